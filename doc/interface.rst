@@ -69,7 +69,8 @@ because every supported raster is progressive.
 A line whose SAV has V = 0 is an active line. Its pixels are the cycles between that SAV
 and the next EAV. The receiver packs pixels in pairs into 32-bit words, pixel 2q in the
 low half and pixel 2q+1 in the high half, each half as ``{Y, C}``, and writes word q to
-address q of the current write bank. At most 1,024 words are written. An active line
+address q of the current write bank. At most 1,024 words are written, and a final
+unpaired pixel is not written. An active line
 that follows a line with V = 1 is the first active line of an input frame.
 
 Line store and servo
@@ -184,10 +185,14 @@ samples, treating x[n] as 0 outside 0 to N-1. Output sample m lies at input posi
 
   y(m) = sat11((Σ\ :sub:`k=0..T-1` H[φ][k] x[b - h + k] + 1024) >>> 11)
 
-Luma uses the table HY and both chroma components use HC. Each phase of either table
-sums to exactly 2,048. ``model/gen_tables.py`` computes them from a Blackman-windowed
-sinc at a cutoff of 0.45 (luma) and 0.25 (chroma) cycles per input pixel, and writes them
-into ``rtl/taikodrum_tables_pkg.sv`` with SIN.
+Luma uses the table HY and both chroma components use HC. Each tap is a sinc at a
+cutoff of 0.45 (luma) or 0.25 (chroma) cycles per input pixel, evaluated at the tap's
+distance t = φ/8 + h - k from the output position and weighted by a Blackman window
+centred on the output position and TAPS + 1 pixels wide. Each phase is scaled to 2,048
+and rounded half away from zero, and the remainder is added to its largest tap (the
+lowest k on a tie), so every phase sums to exactly 2,048. ``model/gen_tables.py``
+computes the tables and writes them into ``rtl/taikodrum_tables_pkg.sv`` with SIN, which
+is rounded the same way.
 
 Pre-emphasis
 ~~~~~~~~~~~~
@@ -233,7 +238,8 @@ Byte    Value      Meaning
 7       CS         (51 + A + DH + DL) modulo 256
 ======  =========  ==========================================================
 
-A packet with another identifier is ignored. A packet with identifier 51 and a wrong
+The parser looks for the flag at every byte, so a packet may follow a stray 00. Payload
+bytes must not form a timing reference code. A packet with another identifier is ignored. A packet with identifier 51 and a wrong
 checksum is discarded and sets the error flag. A packet is parsed only between SAV and
 EAV of a V = 1 line, and a timing reference code or the end of the line abandons a
 packet in progress. A write to an address not in the table is ignored without error.

@@ -54,7 +54,7 @@ Register    Value      Reason
 ==========  =========  ==================================================
 ``M10``     8191       U follows luma at the largest gain
 ``M20``     -8192      V follows luma with the opposite sign
-``OFF1``    -1004      centres U on zero: U swings -876 to +875
+``OFF1``    -1004      centres U on zero: U swings -876 to +876
 ``OFF2``    1004       centres V on zero: V swings +876 to -876
 others      reset      luma row at 2.5, burst, levels and subcarrier unchanged
 ==========  =========  ==================================================
