@@ -1,0 +1,176 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work started, by
+engineers who had no part in it. The DR cases come from that review and the SR cases
+from a second review of the corrected architecture. Each case was shown with a concrete
+failing example, and the architecture was changed for each. No requirement was
+eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 7 29 18 8
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - The die could not hold the east pad row. 29 east pads need 2,320 um, but a
+       2,920 um die leaves 2,280 um once the bond pad, seal-ring offset and I/O cell are
+       counted at each end. The ring depth is about 355 um, not 300 um.
+     - high
+     - Ring depth derived as 355 um and die as 3,030 um. One IOVDD and IOVSS pair moved
+       from east to north, leaving 27 east pads (2,160 um of a 2,390 um row).
+     - CI floorplan check of pad and filler width per side, pad-ring stage
+     - in the plan
+   * - DR-2
+     - An unreset TAP took over the video path. With ``trst_n`` never asserted, the
+       instruction register powers up at random, so EXTEST can drive the DAC pins or
+       BIST can switch the macros to their BIST ports. ``tdo`` on a two-state pad also
+       breaks IEEE 1149.1.
+     - high
+     - The board drives ``trst_n`` low at power-on (changed by SR-3). Boundary-scan
+       select and BIST request act only under their own instruction. ``tdo`` uses
+       ``sg13g2_IOPadTriOut16mA`` and is driven only in the shift states from falling
+       ``tck``.
+     - four-state reset simulation, ``+test=jtag``
+     - in the plan
+   * - DR-3
+     - The power virus could not be driven from the pins. 4:2:2 input carries one chroma
+       pair per two pixels, so chroma cannot reverse hue every pixel at the filters.
+     - high
+     - The virus loads a matrix whose U and V rows take luma, so luma alternating each
+       pixel reaches the filters as opposite full-saturation hues. Candidate patterns
+       are compared by netlist power.
+     - ``+test=virus``, power of candidate patterns in runs/
+     - fixed
+   * - DR-4
+     - BIST_EN came straight from a TAP register. It could change within one cycle of a
+       macro access, and it switches port A between ``vid_clk`` and ``raster_clk`` with a
+       possible runt pulse.
+     - medium
+     - The TAP bit is only a request, synchronized into the raster domain. A sequencer
+       holds MEN and BIST_MEN low for three cycles on each side of the ``bist_enable``
+       change.
+     - assertion in each macro wrapper, ``+test=mbist``, ``mbist`` timing report
+     - in the plan
+   * - DR-5
+     - Scan shift asserted the domain resets. The reset synchronizers are scanned, so
+       the first 0 that reaches a last stage resets its domain and clears the chains in
+       flight.
+     - medium
+     - The reset wrapper passes the ``rst_n`` pad to the domain resets while
+       ``test_mode`` is 1.
+     - scan shift simulation through every chain on the final netlist
+     - in the plan
+   * - DR-6
+     - The ``frame_sync`` and ``status`` outputs missed their budget. 4.7 ns are
+       available, and clock pad 0.18, branch buffer 0.20, clock to output 0.39, mux 0.41
+       and pad into 5 pF 3.62 ns leave a slack of -0.12 ns.
+     - medium
+     - Registers clocked from the pad net through at most one buffer, on adjacent north
+       sites, listed as timing offsets. The mux is in the budget as ``sg13g2_mux2_2``.
+     - slow-corner ``func`` report on the placed design, sign-off timing
+     - in the plan
+   * - DR-7
+     - A configuration update could be torn. A transfer at output frame start falls in
+       input blanking, when packets arrive, so a matrix update could be split across two
+       output frames.
+     - medium
+     - The shadow set is committed at the end of input blanking, sent by toggle
+       handshake and applied at the next output frame start.
+     - ``+test=config``, sign-off crossings check
+     - fixed
+   * - DR-8
+     - Pre-emphasis after the clip overflowed the DAC code. The FIR (-a, 1 + 2a, -a) on
+       1000, 200, 900 gives -175 at a = 0.25, which wraps to 849.
+     - medium
+     - Saturation to 0 to 1023 after the FIR sum. Latency is now 26 to 27 cycles.
+     - ``+test=virus`` and ``+test=workload`` against the reference model
+     - fixed
+   * - DR-9
+     - Clock buffers would fail as a region. A grid that just meets 2% at 1.25 times the
+       virus power leaves a central band between 1.5% and 2%, where the interpolators'
+       leaf buffers sit.
+     - medium
+     - Grid sized for 1.5% per rail over standard-cell regions and 2% elsewhere. The ECO
+       handles only local hot spots.
+     - clock-buffer drop script on the first IR map
+     - in the plan
+   * - DR-10
+     - The read-to-DAC latency could not be seen at the pins, because no port marks when
+       a read address is issued.
+     - medium
+     - An RTL assertion checks the latency from the first read of each active line. The
+       limits keep only the line time (3,520 cycles).
+     - the assertion in every bench run, a mutant that adds a pipeline stage
+     - in the plan
+   * - DR-11
+     - The interpolator estimate covered little more than its multipliers. With adders,
+       delay lines and pipeline registers it is about 14,000 cells at 4 taps, and the
+       chip about 35,500.
+     - low
+     - Estimates corrected, ``TAPS`` = 3 expected, interpolator synthesized alone at 3
+       to 6 taps.
+     - synthesis statistics in runs/
+     - in the plan
+   * - DR-12
+     - A servo correction could remove ``frame_sync`` for a frame. A correction on any
+       blanking line can drop output line 1 or change the vertical sync length.
+     - low
+     - Repeat or drop only on the last vertical-blanking line before active video.
+     - ``+test=servo``
+     - fixed
+   * - DR-13
+     - The macro block did not fit its region. Four rows, two channels and the gap need
+       1,881.5 um, but the table gave 1,880 um, overlapping row 1 with channel A. The
+       sign-off utilization divides by the whole core.
+     - low
+     - Block y 200 to 2,082 um with rows snapped to the row grid. Utilization is taken
+       over the core less the keep-out, by a project script.
+     - CI floorplan check of macro boxes, ``check_placement``
+     - in the plan
+   * - SR-1
+     - The raster side did not know where an input frame starts. After reset or a missed
+       frame, output line FA could show any input line, for example the fourth, and
+       nothing brought the picture back to its first line.
+     - high
+     - The writer records the frame base F at the first active line of each input frame
+       and sends it with a frame-start toggle. Output active line j reads index F + j.
+     - ``+test=servo``, ``+test=workload``
+     - fixed
+   * - SR-2
+     - Scan capture was untimed. With ``scan_en`` held at 1 by case analysis and the
+       domains kept in asynchronous groups, no capture path between former domains on
+       ``scan_clk`` was checked.
+     - medium
+     - The ``shift`` constraints leave ``scan_en`` free and time all ``scan_clk``
+       registers without asynchronous groups at both corners.
+     - sign-off timing in ``shift`` mode, capture-cycle simulation still to come
+     - in the plan
+   * - SR-3
+     - Resetting the TAP from ``rst_n`` breaks IEEE 1149.1 board test. A system reset
+       during an interconnect test clears the instruction and the boundary values.
+     - high
+     - The TAP is reset only by ``trst_n`` and ``tms``. The board drives ``trst_n`` low at
+       power-on, which replaces that part of the DR-2 fix. The four-state reset
+       simulation pulses both ``trst_n`` and ``rst_n``.
+     - four-state reset simulation, ``+test=resets``, ``+test=jtag``
+     - fixed
+   * - SR-4
+     - Fill could land in the reserved corner. Placement and routing blockages do not
+       stop the kit's fill scripts, which would place Activ, GatPoly and metal fill where
+       mask merge puts the process monitor and fuse bank.
+     - medium
+     - The keep-out carries the kit's no-fill layers for all layers below TopMetal1, and
+       the final GDS is checked for shapes inside it.
+     - fill and GDS stages, GDS check of the keep-out
+     - not built yet
+
+A case is "fixed" where its fix is a rule of the Interface or Verification
+specification. It is "in the plan" where the fix is a design measure of the
+architecture that has not yet been verified, and "not built yet" where neither the fix
+nor its check exists.

@@ -1,0 +1,484 @@
+Architecture
+============
+
+Taikodrum-VTX is an HD-TVI camera transmitter. It takes 16-bit BT.1120 4:2:2 video on a
+forwarded 74.25 MHz pixel clock, holds eight lines in two-port SRAM and reads them out
+on a 99.0 MHz raster clock. The raster datapath converts colour, interpolates luma and
+chroma by 3:8, modulates the chroma onto a line-locked subcarrier, inserts sync and
+burst, applies pre-emphasis and drives an external 10-bit video DAC with two samples per
+raster cycle. Memory BIST covers the eight macros, and an IEEE 1149.1 TAP gives board
+test access.
+
+The chip is built flat in IHP SG13G2 as one level named ``taikodrum``. The top module
+``taikodrum`` contains the pad ring and one instance of ``taikodrum_core``. No partition
+is hardened separately, because about 32,000 cells and eight macros route flat within a
+few hours.
+
+The behaviour at the pins, the register map and the rules of the servo, the
+configuration transfer, BIST and the resets are specified in the Interface
+specification.
+
+Data flow
+---------
+
+The receiver decodes the timing reference codes, packs pixel pairs into 32-bit words and
+writes each active line into the next of eight ``sram_2p_1024x32`` macros on
+``vid_clk``. Configuration packets in vertical-blanking lines are parsed in the same
+domain. On ``raster_clk`` the line store reads the pixels back two to a word, 1,920
+pixels in 2,560 raster cycles for 1080p25, which is three pixels in every four cycles.
+The colour unit upsamples chroma to 4:4:4 and applies the 3x3 matrix with offsets. The
+interpolators turn three input pixels into eight output samples, so each component gives
+exactly two samples a cycle during the active line. The modulator adds the chroma on the
+subcarrier to luma and inserts sync and burst, and the pre-emphasis filter saturates
+each sample to 0 to 1023 before the DAC output register.
+
+Timing signals for line start, sync, burst, active window and frame start travel beside
+the data and are delayed by each unit exactly as the data are. Sync and burst are
+therefore aligned with the picture at the DAC pins without a separate delay line.
+
+Clocks and resets
+-----------------
+
+===============  ==========================  =========  ==============================================
+Clock            Source                      Period     Contents
+===============  ==========================  =========  ==============================================
+``raster_clk``   pad, north side             10.0 ns    line store read side, servo, raster timing,
+                                                        datapath, BIST, DAC registers
+``vid_clk``      pad, west side              13.468 ns  input registers, timing-reference decode,
+                                                        packet parser, line store write side
+``tck``          pad, south side             100 ns     TAP, boundary-scan register
+``dac_clk``      generated at port           10.0 ns    forwarded ``raster_clk`` for the DAC
+                 ``dac_clk``
+``scan_clk``     ``raster_clk`` pad, shift   40 ns      every scanned register
+                 mode only
+===============  ==========================  =========  ==============================================
+
+The three input clocks are asynchronous to each other. Setup uncertainty is 3% of each
+period and hold uncertainty is 50 ps. The raster clock is timed at 10.0 ns at the slow
+corner (1.08 V, 125 °C), which is 1% faster than 99.0 MHz, and hold is also checked at
+the fast corner.
+
+``rst_n`` asserts asynchronously and is released through one ``reset_sync`` in each of
+the pixel and raster domains, and each domain leaves reset synchronously to its clock.
+The TAP is reset only by ``trst_n`` and by ``tms`` held high, as IEEE 1149.1 requires,
+and never by ``rst_n``. While ``test_mode`` is 1 the reset wrapper passes the ``rst_n``
+pad directly to the domain resets, because the synchronizers are scanned and would
+otherwise reset the chains in mid-shift. Minimum reset lengths and the behaviour of each
+domain while the other is in reset are given in the Interface specification, section
+Resets.
+
+Modes
+-----
+
+==========  ====================================  ===============================  ==========================
+Mode        Pins                                  Clocks                           Use
+==========  ====================================  ===============================  ==========================
+``func``    ``test_mode`` = 0, ``scan_en`` = 0    ``raster_clk``, ``vid_clk``,     normal operation
+                                                  ``tck``, ``dac_clk``
+``shift``   ``test_mode`` = 1                     ``scan_clk`` at 25 MHz, ``tck``  scan on eight chains
+``mbist``   ``test_mode`` = 0, ``bist_enable``    as ``func``                      memory BIST at 10.0 ns
+            held at 1
+==========  ====================================  ===============================  ==========================
+
+In ``test_mode`` the ``clock_mux`` at the root of the pixel domain selects
+``raster_clk``, so all scanned registers run on one test clock and no chain needs a
+lockup latch. The ``shift`` constraints leave ``scan_en`` free, so the capture cycle is
+timed as well as the shift, and they time all ``scan_clk`` registers as one clock
+without asynchronous groups at both corners. The TAP and the boundary-scan register are
+not scanned.
+
+The ``mbist`` constraints hold the raster-domain ``bist_enable`` register at 1 by case
+analysis on its output. The TAP only requests BIST. The request is synchronized into the
+raster domain, where a sequencer holds the MEN and BIST_MEN pins of all macros low for
+three raster cycles on each side of a change of ``bist_enable``. This keeps the macros'
+rule of no access within one cycle of a BIST_EN edge, including the switch of port A
+from ``vid_clk`` to ``raster_clk``, and needs no pixel clock.
+
+Units
+-----
+
+Cell counts are estimates until the first synthesis of the whole chip, when they are
+replaced by measured figures.
+
+==============  ===========  ===================================================  ============
+Module          Domain       Function                                             Cells (est.)
+==============  ===========  ===================================================  ============
+``vid_rx``      pixel        input registers, SAV and EAV decode, line counters,  2,500
+                             pixel pair packing, write control
+``cfg_regs``    both         packet parser, shadow and commit sets, transfer to   2,000
+                             the raster domain
+``line_store``  both         eight macro wrappers, read addressing, read-data     1,800
+                             registers and select, write count synchronizer,
+                             servo, ``frame_sync``
+``raster_gen``  raster       line and frame counters for five rasters, sync and   700
+                             burst timing
+``csc``         raster       pixel sequencer, chroma upsampler, 3x3 matrix        4,500
+``interp``      raster       luma and chroma 3:8 polyphase filters                14,000
+``nco``         raster       32-bit phase accumulator, sine and cosine for two    2,500
+                             samples a cycle
+``modulator``   raster       quadrature modulation, luma sum, sync and burst,     2,500
+                             clipping
+``preemph``     raster       three-tap FIR, saturation, DAC output register       1,900
+``mbist``       raster       March C- controller and one collar per macro         2,000
+``jtag_tap``    ``tck``      TAP, instruction and data registers, boundary scan   800
+wrappers        all          synchronizers, clock gates, clock mux, clock         300
+                             forwarding, test muxes
+total                        at ``TAPS`` = 4                                      35,500
+==============  ===========  ===================================================  ============
+
+One tap per phase costs six multipliers with their adders and pipeline registers, about
+3,300 cells, so 32,000 cells is expected near ``TAPS`` = 3. The interpolator is
+synthesized alone at 3 to 6 taps to measure this slope. After the first synthesis of the
+whole chip, ``TAPS`` is set within 3 to 6 to come nearest 32,000 logic cells, with
+buffers and ties not counted.
+
+Latency
+-------
+
+The read address of an active line is issued a fixed number of cycles before the line's
+first active sample reaches the DAC output register. Sync and burst are inserted against
+the raster count, so this latency must stay a constant of the design at each ``TAPS``
+setting.
+
+=================================================  ==============
+Stage                                              Raster cycles
+=================================================  ==============
+read address to macro                              1
+macro read into the register beside the macro      1
+channel select register                            1
+bank select and word unpack                        1
+pixel sequencer                                    1
+chroma upsampler                                   2
+colour matrix                                      4
+interpolator (``TAPS`` 3 to 4, 5 to 6)             6, 7
+modulation, sync and burst                         5
+pre-emphasis with saturation                       3
+DAC output register                                1
+total (``TAPS`` 3 to 4, 5 to 6), limit 28          26, 27
+=================================================  ==============
+
+No pin shows when a read address is issued. An assertion in the core checks the count
+from the first read of each active line to its first sample in the DAC output register.
+
+Line store and servo
+--------------------
+
+Each input line is written to one macro at word addresses 0 to 959, two pixels a word.
+Port A writes on ``vid_clk`` and port B reads on ``raster_clk``. The writer keeps a
+4-bit count W of completed lines, which crosses to the raster domain Gray coded through
+``sync_bit``. At the first active line of each input frame the writer records the frame
+base F and sends it to the raster domain with a frame-start toggle. The raster side
+reads output active line j from index F + j, so the first active output line is always
+the first line of an input frame.
+
+The servo compares the registered distance between W and the read index with a window at
+each line start. Only the last vertical-blanking line before active video is ever
+repeated or left out, which keeps corrections clear of the vertical sync and of
+``frame_sync``. Eight lines with a window centred on a distance of four absorb a rate
+offset of about 0.25% over one active field, well beyond the difference of two crystals.
+The decision table is in the Interface specification, section Line store and servo.
+
+The decision from the registered distance through the window compare and bank select to
+the read enables and addresses of all eight macros must finish in one raster cycle. The
+three possible bank selects are decoded in parallel and only the final choice waits for
+the compare.
+
+Each macro's read data is registered beside the macro. Clock to output is 7.48 ns at the
+slow corner, which leaves about 1.6 ns for wire, setup, derate and uncertainty, too
+little to reach the datapath. ``A_DLY`` and ``B_DLY`` are tied to 1, the byte masks to
+all ones, and the port B write inputs are held inactive.
+
+Configuration
+-------------
+
+Packets are parsed into a shadow set in the pixel domain. At the first active line of
+each input frame the shadow set is copied to a commit set and sent to the raster domain
+by a toggle handshake. It is applied at the next output line 1, so every output frame
+uses one whole configuration. After reset the raster side starts line 1 a few cycles
+after its domain leaves reset, and a commit that has arrived by then is applied to that
+first output frame.
+
+Test
+----
+
+Scan uses muxed-D scan flip-flops on eight chains balanced to within one register. The
+chains enter on ``vid_d[7:0]`` and leave on ``dac_d[7:0]`` through test muxes in the
+RTL, so scan needs no extra pads.
+
+Memory BIST runs March C- on all eight macros in parallel through the BIST ports of the
+macros, writing on port A and reading on port B, both on ``raster_clk``. One controller
+is shared and each macro has a collar that generates the background and compares the
+read data.
+
+The TAP implements the IEEE 1149.1 mandatory instructions, IDCODE and two BIST
+instructions. ``tdo`` uses a tristate pad and is driven only in Shift-IR and Shift-DR,
+from a register on the falling edge of ``tck``. The boundary-scan output select and the
+BIST request act only while their own instruction is loaded.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is sized for 53% utilization, defined as the area of standard cells (without
+fill, decap and tap) and macros over the core area less the keep-out. It is measured by
+a project script. The sign-off figure ``utilisation_pct`` divides by the whole core and
+reads about 0.6 points lower.
+
+The average cell area is taken from the kit's slow-corner Liberty as a mix of about 15%
+scan flip-flops (``sg13g2_sdfrbpq_1``, 63.5 um²) and 85% combinational cells. The
+combinational cells average about 12.3 um² between two-input gates (``sg13g2_nand2_1``,
+7.3 um²), AOI cells (``sg13g2_a21oi_1``, 9.1 um²), XOR cells (``sg13g2_xor2_1``, 14.5
+um²) and multiplexers (``sg13g2_mux2_1``, 18.1 um²). This gives about 20 um² a cell, an
+estimate to be replaced by the area of the first synthesis.
+
+==================================  ==============  ==============
+Item                                32,000 cells    35,500 cells
+==================================  ==============  ==============
+standard cells at 20 um²            640,000 um²     710,000 um²
+eight macros of 385.37 x 685.49 um  2,113,338 um²   2,113,338 um²
+sum                                 2,753,338 um²   2,823,338 um²
+divided by 0.53                     5,194,978 um²   5,327,053 um²
+plus keep-out of 250 x 250 um       5,257,478 um²   5,389,553 um²
+square core side                    2,293 um        2,322 um
+==================================  ==============  ==============
+
+The core is planned at 2,320 um square, which gives 53.1% at 35,500 cells and 51.8% at
+32,000 cells. The outline is fixed at RTL freeze from the measured cell area. Note that
+the macros take about 40% of the core, so the standard-cell density outside the macros
+is only about 22% and the interpolators have room to route.
+
+Die and pad ring
+~~~~~~~~~~~~~~~~
+
+From the die edge inward the ring takes the 70 um bond pad, the 70 um seal-ring offset,
+the 180 um I/O cell and about 35 um for the core power ring, 355 um in all. The die is
+therefore 2,320 + 2 x 355 = 3,030 um square.
+
+Each side holds its pads and I/O fillers between two 180 um corner cells. The row length
+is 3,030 - 2 x (70 + 70) - 2 x 180 = 2,390 um. Each pad is 80 um wide, and the kit's
+fillers (1 to 50 um) close any remaining gap.
+
+=======  =======  ============  ==========  =====  ==============  ===========
+Side     Signal   VDD and VSS   IOVDD and   Pads   Pad width (um)  Filler (um)
+                                IOVSS
+=======  =======  ============  ==========  =====  ==============  ===========
+west     17       4             0           21     1,680           710
+east     21       4             2           27     2,160           230
+north    4        2             2           8      640             1,750
+south    8        2             2           12     960             1,430
+total    50       12            6           68
+=======  =======  ============  ==========  =====  ==============  ===========
+
+The east side is the tightest at 230 um of filler. The pad list with pad cells is in the
+Integration notes.
+
+Regions
+~~~~~~~
+
+Coordinates are in micrometres from the south-west corner of the core.
+
+==============  ===================================  ================================================
+Region          Extent                               Contents
+==============  ===================================  ================================================
+west strip      x 0 to 180                           input registers, receiver, packet parser, write
+                                                     control, pixel clock root
+macro block     x 200 to 1,591, y 200 to 2,082       eight macros, channels A and B
+south band      below the macro block                TAP, BIST controller, reset synchronizers
+north band      above the macro block                raster clock root, ``frame_sync`` and
+                                                     ``status`` registers beside their pads
+east region     x 1,611 to 2,320                     servo and read select at the west edge, then
+                                                     colour, interpolators, subcarrier and
+                                                     modulator, with pre-emphasis and DAC registers
+                                                     along the east edge
+keep-out        x 2,070 to 2,320, y 2,070 to 2,320   nothing below TopMetal1
+==============  ===================================  ================================================
+
+The data flow sets this arrangement. Video enters on the west side and is written next
+to the macros, and the raster datapath runs from the read select eastward to the DAC
+pads.
+
+Macros
+~~~~~~
+
+The eight macros form two columns and four rows, with 20 um between the columns. All
+signal pins of the macro are on one long edge, at the bottom in orientation N. Rows 1
+and 3 are placed FS, with their pins up, and rows 2 and 4 are placed N, with their pins
+down. Rows 1 and 2 therefore face each other across channel A, rows 3 and 4 across
+channel B, and rows 2 and 3 stand back to back 20 um apart.
+
+=====  ==========  ===========  ===================
+Row    y (um)      Orientation  Pins face
+=====  ==========  ===========  ===================
+1      200         FS           channel A
+2      745.4       N            channel A
+3      1,150.7     FS           channel B
+4      1,696.1     N            channel B
+=====  ==========  ===========  ===================
+
+Each row is 385.37 um high. Channel A spans y 585.4 to 745.4 and channel B y 1,536.1 to
+1,696.1. Each channel is 160 um high and holds, for its four macros, the read-data
+registers, the BIST collars, the write-data fan-out and the hold buffers on the macro
+inputs. The block needs 4 x 385.37 + 2 x 160 + 20 = 1,881.5 um of height. The floorplan
+script snaps each row to the 3.78 um row grid and the 0.48 um site grid.
+
+Keep-out
+~~~~~~~~
+
+The north-east core corner, 250 x 250 um, is reserved for the process monitor and fuse
+bank that mask merge adds. It has a hard placement blockage and a routing blockage on
+Metal1 to Metal5. Only the TopMetal1 and TopMetal2 straps cross it, without via stacks.
+Because the kit's fill scripts honour no-fill layers and not blockages, the keep-out
+also carries the no-fill layers of all layers below TopMetal1 (Activ, GatPoly and Metal1
+to Metal5 ``nofill``, datatype 23). The final GDS is checked for any shape below
+TopMetal1 inside it.
+
+The keep-out is about 10% of an 800 x 800 um density window, so fill around it must
+reach about 28% for the kit's 25% minimum coverage of Activ and of each metal.
+
+Clock structure
+---------------
+
+The raster clock enters in the north band and drives the tree of the east region, the
+channels and the macros' read and BIST clock pins. The pixel clock enters in the middle
+of the west side, passes the test ``clock_mux`` and drives the west strip and the
+macros' write clock pins. The TAP clock runs around the ring to the boundary-scan cells
+beside their pads. Each tree is built to a fanout of at most 8 and its slew is measured
+at all corners.
+
+The ``frame_sync`` and ``status`` registers are clocked from the ``raster_clk`` pad net
+through at most one buffer and placed at adjacent north pad sites. The output budget
+leaves no room for tree insertion delay.
+
+===================================================  =======
+``frame_sync`` and ``status`` budget                 ns
+===================================================  =======
+period                                               10.00
+output delay                                         -5.00
+setup uncertainty (3%)                               -0.30
+available from the ``raster_clk`` pin                4.70
+output pad into 5 pF, slow corner with 5% derate     -3.62
+boundary-scan mux (``sg13g2_mux2_2``)                -0.30
+left for clock pad, one buffer and clock to output   0.78
+clock pad 0.18, buffer 0.20, clock to output 0.39    0.77
+===================================================  =======
+
+The margin is about 10 ps, so the three registers sit well ahead of the tree's mean
+arrival and are listed under ``[[timing.offset]]`` with that reason. The slow-corner
+report on the placed design, with boundary scan in, decides whether it holds.
+
+``dac_clk`` leaves through the ``clock_fwd`` wrapper, driven from the same leaf net as
+the DAC output registers, and uses the same output pad as the data. Pad delays of clock
+and data therefore cancel to first order. The DAC needs the data 4.5 ns before and 1.0
+ns after its clock edge, so the data must change between 1.0 ns and 10.0 - 4.5 - 0.3 =
+5.2 ns after the ``dac_clk`` edge at the pins. Hold is met by delay cells on the data
+side, which the 5.5 ns setup room affords.
+
+Power grid
+----------
+
+The core ring is on TopMetal1 and TopMetal2 and joins the six VDD and six VSS core pads.
+The VDD and VSS rings are each 10 um wide and 5 um apart, 4 um from the core edge, which
+fits in the 35 um allowed for the ring. TopMetal1 straps run north to south and
+TopMetal2 straps east to west in VDD and VSS pairs. Via stacks from Metal1 to TopMetal1
+join the follow-pin rails at each strap crossing over the rows. Over each macro, Metal5
+straps cross its Metal4 VDD, VDDARRAY and VSS pins and are joined up to TopMetal1.
+Signals use Metal1 to Metal5.
+
+Any TopMetal2 line wider than 5 um keeps 5 um from a neighbour that runs beside it for
+more than 50 um (TM2.bR). This applies to the rings, and to the straps if they are
+widened beyond 5 um.
+
+Drop budget
+~~~~~~~~~~~
+
+The grid is sized for the power virus at 1.25 times its power. The static drop must stay
+at most 2% of 1.2 V (24 mV) per rail everywhere and at most 1.5% (18 mV) per rail over
+the standard-cell regions, where the clock buffers are. Sign-off takes the virus power
+itself, at which these limits are 1.6% and 1.2%. Only local hot spots are left for the
+ECO.
+
+==================================  =====================
+Part of the path                    Budget at 1.25x (mV)
+==================================  =====================
+ring, pad to strap end              2
+TopMetal1 and TopMetal2 mesh        12
+via stacks and Metal1 rails         4
+total over standard cells           18
+==================================  =====================
+
+Power estimate
+~~~~~~~~~~~~~~
+
+This first estimate of core power under the virus uses typical-corner Liberty energies
+and assumed activities. It will be replaced by sign-off power over the virus window of
+the netlist.
+
+================  =================================================================  ====
+Part              Basis                                                              mW
+================  =================================================================  ====
+clock             5,300 flip-flops x 0.07 pJ a cycle (clock pin, wire and tree)      37
+flip-flop data    5,300 flip-flops x 0.5 toggles a cycle x 0.03 pJ                   8
+logic             30,000 cells x 0.5 toggles a cycle x 0.0083 pJ                     12
+line store        27 M reads of 48 pJ and 27 M writes of 59 pJ each second           3
+total             at 99 MHz                                                          60
+================  =================================================================  ====
+
+At 1.25 times this estimate each rail carries about 62.5 mA. Memory BIST accesses all
+eight macros each cycle and draws about 40 mW in the macro block (estimate), at a lower
+density than the east region, so the same mesh covers it.
+
+Strap sizing
+~~~~~~~~~~~~
+
+The mesh is treated as a sheet fed from the ring on all four sides. For a uniformly
+loaded square of side L with current density J and sheet resistance R in both
+directions, the largest drop is at the centre and equals 0.074 J R L². TopMetal1
+conducts north to south and TopMetal2 east to west, each with R equal to its sheet
+resistance times strap pitch over strap width, the pitch taken between straps of one
+net. The larger of the two values is used for both directions, which is pessimistic.
+
+As a pessimistic load, about 80% of the current is drawn in the east region (1.58 mm²),
+which gives J = 50 mA / 1.58 mm² = 32 mA/mm², and this density is applied over the whole
+core (L = 2,320 um). A 12 mV mesh budget then allows R up to 0.95 ohm per square. With
+sheet resistances of 0.021 (TopMetal1) and 0.0145 (TopMetal2) ohm per square from the
+technology LEF, the ratio of pitch to width must stay below 45 on TopMetal1 and 65 on
+TopMetal2.
+
+The first grid uses straps 4 um wide at a pitch of 100 um per net on both layers, which
+gives R = 0.53 ohm per square on TopMetal1 and a mesh drop of about 6.6 mV. This leaves
+a factor of 1.8 for error in the power estimate. A strap carries at most about 3.7 mA
+(0.9 mA/um), well under 70% of the DC limit (10.5 mA/um on TopMetal1, 11.2 mA/um on
+TopMetal2). Metal1 rails between via stacks 100 um apart add about 0.05 mV, and the
+rings, treated as lines fed at the pads, about 1.7 mV. The widths and pitch are revised
+once the virus power is measured on the netlist, and the IR map is recorded before and
+after the ECO.
+
+The keep-out has no via stacks, so rows beside it are fed from their other three sides.
+
+Timing budgets
+--------------
+
+=================================  ========================  ===============  ===============
+Ports                              Reference                 Minimum          Maximum
+=================================  ========================  ===============  ===============
+``vid_d[15:0]``                    rising ``vid_clk``        input 1.0 ns     input 6.0 ns
+``dac_d[19:0]``                    rising ``dac_clk``        output -1.0 ns   output 4.5 ns
+``frame_sync``, ``status[1:0]``    rising ``raster_clk``     output 0.0 ns    output 5.0 ns
+``tdi``, ``tms``                   rising ``tck``            hold 20 ns       setup 20 ns
+``tdo``                            falling ``tck``                            valid 30 ns
+=================================  ========================  ===============  ===============
+
+Each reference is the clock at its pin. ``rst_n``, ``trst_n``, ``test_mode`` and
+``scan_en`` are asynchronous or static and have no budget. Sign-off times all modes at
+the slow and fast corners with extracted parasitics and 5% OCV. The paths that shape the
+design are the macro read into its register, the servo decision, the multiplier and
+adder trees of the matrix, interpolators and modulator, the 32-bit phase accumulators,
+and the ``frame_sync`` and ``status`` outputs. The RTL is pipelined until placed slack
+at the slow corner, with scan flip-flops, clock gates, OCV and uncertainty included, is
+within 5% of the period.
+
+Note that the kit's slow-corner Liberty limits the pad pin of ``sg13g2_IOPadOut16mA`` to
+2.1 pF (4.2 pF typical, 6.5 pF fast), below the 5 pF board load. The capacitance check
+on the output pads at the slow corner must be resolved before sign-off.
