@@ -310,7 +310,10 @@ BIST ends when the request falls: the instruction changes, the run bit is cleare
 ``trst_n`` or a TAP reset through ``tms`` acts, or ``rst_n`` acts. The sequencer holds
 MEN and BIST_MEN low for three cycles, clears ``bist_enable``, and waits three more
 cycles before the video path may access a macro again. Done and fail bits keep their
-values until the next request starts BIST or ``rst_n`` acts.
+values until the next request starts BIST or ``rst_n`` acts. Busy is high from the start
+of the entry window until done, or until the exit window of an abandoned run ends. BIST
+starts only on a rising request, so a request still high when ``rst_n`` ends starts
+nothing until it has fallen and risen again.
 
 While BIST runs, sync and burst continue on the DAC pins and the active picture is
 undefined until the first output frame that starts after the exit window. Video input
