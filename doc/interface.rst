@@ -84,10 +84,8 @@ raster domain with a frame-start toggle. Because 1,080 and 720 are multiples of 
 input frame starts in the same bank once the writer has seen a whole frame.
 
 The raster side reads output active line j (j = 0 for the first active line of the
-output frame) from index R = F + j modulo 16, bank R mod 8. At the start of every output
-line the registered distance D = W - R modulo 16 is compared with the window
-``WIN_LO`` to ``WIN_HI``, and ``status[0]`` shows whether D lies inside it. ``status[0]``
-is updated at the start of each active line and of the decision line, and holds between.
+output frame) from index R = F + j modulo 16, bank R mod 8, so the distance W - R stays
+near the decision distance D0 below through the frame.
 
 Output line FA - 1 (the last vertical-blanking line before active video) is the only
 line that the servo moves. At the end of line FA - 2 the servo decides what follows,
@@ -104,7 +102,8 @@ D0 < ``WIN_LO``                    FA - 2 again                          repeat
 D0 >= 8                            FA - 2 again, pending cleared         frame missed
 =================================  ===================================  ================
 
-A repeated or dropped line is always a vertical-blanking line clear of the vertical sync
+``status[0]`` is set by a normal decision and cleared by a repeat, a drop or a missed
+frame, and holds between decisions. A repeated or dropped line is always a vertical-blanking line clear of the vertical sync
 and of line 1, so ``frame_sync`` is high for exactly one full line in every output frame.
 At the start of line FA the read index R is set to F. In lock the input's first active
 line begins between ``WIN_LO`` and ``WIN_HI`` output lines before output line FA - 1, so
@@ -384,6 +383,8 @@ pixel domain in reset    no line is written, no packet is parsed, no frame start
                          raster side repeats line FA - 2 and outputs blanking lines with sync
 raster domain in reset   outputs as for ``rst_n``; the pixel side writes lines, and commits
                          wait for the acknowledge
+pixel domain reset only  the shadow and commit sets return to their reset values, and the
+                         raster side applies them at its next output frame start
 ``trst_n`` low           TAP in Test-Logic-Reset, IDCODE selected, no BIST request, outputs
                          from the core, ``tdo`` high impedance
 =======================  ================================================================

@@ -1,0 +1,203 @@
+module cfg_regs (
+  input  logic         vid_clk,
+  input  logic         vid_rst_n,
+  input  logic [7:0]   rx_byte,
+  input  logic         rx_byte_valid,
+  input  logic         rx_commit,
+
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         frame_apply,
+
+  output logic [2:0]   cfg_raster,
+  output logic [125:0] cfg_matrix,
+  output logic [32:0]  cfg_offset,
+  output logic [7:0]   cfg_window,
+  output logic [31:0]  cfg_fcw,
+  output logic [8:0]   cfg_burst_amp,
+  output logic [5:0]   cfg_pe_gain,
+  output logic [9:0]   cfg_blank,
+  output logic [9:0]   cfg_sync,
+  output logic [15:0]  cfg_phase,
+  output logic         cfg_error
+);
+
+  localparam int REGISTERS = 21;
+
+  function automatic logic [15:0] reset_value(int address);
+    case (address)
+      1:       return 16'd2560;
+      5:       return 16'd2048;
+      9:       return 16'd2048;
+      10:      return 16'h07D8;
+      13:      return 16'h0053;
+      14:      return 16'h6666;
+      15:      return 16'h3666;
+      16:      return 16'd256;
+      17:      return 16'd8;
+      18:      return 16'd256;
+      19:      return 16'd16;
+      default: return 16'd0;
+    endcase
+  endfunction
+
+  // packet parser
+  logic [2:0]  byte_index;
+  logic [7:0]  packet_address;
+  logic [15:0] packet_data;
+  logic [7:0]  packet_sum;
+  logic        packet_end;
+  logic        packet_good;
+  logic        packet_bad;
+  logic        packet_write;
+
+  assign packet_end   = rx_byte_valid && byte_index == 3'd7;
+  assign packet_good  = packet_end && rx_byte == packet_sum;
+  assign packet_bad   = packet_end && rx_byte != packet_sum;
+  assign packet_write = packet_good && packet_address < 8'(REGISTERS);
+
+  always_ff @(posedge vid_clk or negedge vid_rst_n) begin
+    if (!vid_rst_n) begin
+      byte_index     <= 3'd0;
+      packet_address <= 8'd0;
+      packet_data    <= 16'd0;
+      packet_sum     <= 8'd0;
+    end else if (!rx_byte_valid) begin
+      byte_index <= 3'd0;
+    end else begin
+      case (byte_index)
+        3'd0: begin
+          byte_index <= (rx_byte == 8'h00) ? 3'd1 : 3'd0;
+        end
+        3'd1, 3'd2: begin
+          if (rx_byte == 8'hFF) begin
+            byte_index <= byte_index + 3'd1;
+          end else begin
+            byte_index <= (rx_byte == 8'h00) ? 3'd1 : 3'd0;
+          end
+        end
+        3'd3: begin
+          if (rx_byte == 8'h51) begin
+            byte_index <= 3'd4;
+          end else begin
+            byte_index <= (rx_byte == 8'h00) ? 3'd1 : 3'd0;
+          end
+        end
+        3'd4: begin
+          byte_index     <= 3'd5;
+          packet_address <= rx_byte;
+          packet_sum     <= 8'h51 + rx_byte;
+        end
+        3'd5: begin
+          byte_index        <= 3'd6;
+          packet_data[15:8] <= rx_byte;
+          packet_sum        <= packet_sum + rx_byte;
+        end
+        3'd6: begin
+          byte_index       <= 3'd7;
+          packet_data[7:0] <= rx_byte;
+          packet_sum       <= packet_sum + rx_byte;
+        end
+        default: begin
+          byte_index <= 3'd0;
+        end
+      endcase
+    end
+  end
+
+  // shadow and commit sets
+  logic [15:0] shadow [REGISTERS];
+  logic        shadow_error;
+  logic [15:0] committed [REGISTERS];
+  logic        committed_error;
+  logic        request;
+  logic        acknowledge;
+  logic        acknowledge_sync;
+  logic        commit;
+
+  assign commit = rx_commit && request == acknowledge_sync;
+
+  // a packet that ends in the commit cycle is written after the copy
+  always_ff @(posedge vid_clk or negedge vid_rst_n) begin
+    if (!vid_rst_n) begin
+      for (int i = 0; i < REGISTERS; i++) begin
+        shadow[i]    <= reset_value(i);
+        committed[i] <= reset_value(i);
+      end
+      shadow_error    <= 1'b0;
+      committed_error <= 1'b0;
+      request         <= 1'b0;
+    end else begin
+      if (packet_write) begin
+        shadow[packet_address[4:0]] <= packet_data;
+      end
+
+      shadow_error <= (shadow_error && !commit) || packet_bad;
+
+      if (commit) begin
+        for (int i = 0; i < REGISTERS; i++) begin
+          committed[i] <= shadow[i];
+        end
+        committed_error <= shadow_error;
+        request         <= !request;
+      end
+    end
+  end
+
+  sync_bit u_acknowledge_sync (
+    .clk  (vid_clk),
+    .rst_n(vid_rst_n),
+    .d    (acknowledge),
+    .q    (acknowledge_sync)
+  );
+
+  // working set
+  logic        request_sync;
+  logic        apply;
+  logic [15:0] working [REGISTERS];
+
+  sync_bit u_request_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (request),
+    .q    (request_sync)
+  );
+
+  assign apply = frame_apply && request_sync != acknowledge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < REGISTERS; i++) begin
+        working[i] <= reset_value(i);
+      end
+      cfg_error   <= 1'b0;
+      acknowledge <= 1'b0;
+    end else if (apply) begin
+      for (int i = 0; i < REGISTERS; i++) begin
+        working[i] <= committed[i];
+      end
+      cfg_error   <= committed_error;
+      acknowledge <= request_sync;
+    end
+  end
+
+  // register fields
+  assign cfg_raster = working[0][2:0];
+
+  for (genvar k = 0; k < 9; k++) begin : g_matrix
+    assign cfg_matrix[14*k+13:14*k] = working[1+k][13:0];
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_offset
+    assign cfg_offset[11*k+10:11*k] = working[10+k][10:0];
+  end
+
+  assign cfg_window    = working[13][7:0];
+  assign cfg_fcw       = {working[15], working[14]};
+  assign cfg_burst_amp = working[16][8:0];
+  assign cfg_pe_gain   = working[17][5:0];
+  assign cfg_blank     = working[18][9:0];
+  assign cfg_sync      = working[19][9:0];
+  assign cfg_phase     = working[20];
+
+endmodule
