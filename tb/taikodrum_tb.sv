@@ -1,0 +1,1190 @@
+`timescale 1ns/1ps
+
+module taikodrum_tb;
+  import taikodrum_tb_pkg::*;
+
+  localparam int ERROR_LIMIT = 20;
+  localparam int EXPECTED_SIZE = 65536;
+  localparam int LINE_BUFFER = 5400;
+  localparam int PLAN_FRAMES = 4;
+  localparam int RST_MIN_CYCLES = 16;
+  localparam real TRST_MIN_NS = 100.0;
+
+  localparam int FIRST_ANY = 0;
+  localparam int FIRST_REPEAT = 1;
+  localparam int FIRST_DROP = 2;
+
+  localparam int START_REPEAT = 0;
+  localparam int START_DROP = 1;
+
+  // pins
+  logic raster_clk = 1'b0;
+  logic vid_clk = 1'b0;
+  logic tck = 1'b0;
+  logic [15:0] vid_d = 16'h1080;
+  logic rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic tdo_probe = 1'b0;
+  wire [19:0] dac_d;
+  wire dac_clk;
+  wire frame_sync;
+  wire [1:0] status;
+  wire tdo;
+
+  // the kit's tri-state pad leaves tdo floating, so a weak driver shows whether it is driven
+  assign (weak0, weak1) tdo = tdo_probe;
+
+  taikodrum dut (
+    .vid_clk(vid_clk),
+    .vid_d(vid_d),
+    .raster_clk(raster_clk),
+    .frame_sync(frame_sync),
+    .status(status),
+    .dac_clk(dac_clk),
+    .dac_d(dac_d),
+    .rst_n(rst_n),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en)
+  );
+
+  // clocks
+  real raster_period = 10.0;
+  real vid_period = 13.468;
+  real tck_period = 100.0;
+  bit raster_run = 1'b1;
+  longint raster_edges = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", raster_period))
+      raster_period = 10.0;
+    forever begin
+      #(raster_period / 2.0) raster_clk = raster_run;
+      #(raster_period / 2.0) raster_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("vid_period_ns=%f", vid_period))
+      vid_period = 13.468;
+    forever #(vid_period / 2.0) vid_clk = !vid_clk;
+  end
+
+  initial begin
+    if (!$value$plusargs("tck_period_ns=%f", tck_period))
+      tck_period = 100.0;
+    forever #(tck_period / 2.0) tck = !tck;
+  end
+
+  always @(posedge raster_clk) raster_edges = raster_edges + 1;
+
+
+  // verdict
+  int errors = 0;
+  int dac_clock_errors = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    $error("%s", text);
+    if (errors >= ERROR_LIMIT) begin
+      $display("stopping after %0d failed checks", errors);
+      finish_bench();
+    end
+  endfunction
+
+  function automatic void finish_bench();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void note(input string text);
+    $display("%0.1f ns: %s", $realtime, text);
+  endfunction
+
+  // dac_clk must follow raster_clk in phase
+  longint dac_edges = 0;
+  longint last_dac_edges = 0;
+  bit dac_counted = 1'b0;
+
+  always @(posedge dac_clk) begin
+    dac_edges = dac_edges + 1;
+    if (raster_clk !== 1'b1 && dac_clock_errors < 3) begin
+      dac_clock_errors++;
+      fail($sformatf("dac_clk rose at %0.1f ns while raster_clk was low", $realtime));
+    end
+  end
+
+  // expected lines
+  logic [20:0] expected [0:EXPECTED_SIZE-1];
+
+  task automatic load_case(input string name, input int base, input int lines, input int line_cycles);
+    int last;
+    last = base + lines * line_cycles - 1;
+    for (int index = base; index <= last; index++)
+      expected[index] = 21'h100000;
+    $readmemh({"tests/cases/", name, ".hex"}, expected, base, last);
+    if (expected[base][20] || expected[last][20])
+      fail($sformatf("tests/cases/%0s.hex holds fewer than %0d lines of %0d words", name, lines, line_cycles));
+  endtask
+
+  // monitor settings, per frame after each reset
+  raster_format_t format = '{3520, 1125, 42, 132, 160, 120, 640, 2560, 1920};
+  int blank_level = 256;
+  int sync_level = 16;
+  bit monitor_on = 1'b0;
+  int plan_case_base [1:PLAN_FRAMES] = '{default: 0};
+  int plan_case_lines [1:PLAN_FRAMES] = '{default: 0};
+  int plan_status0 [1:PLAN_FRAMES] = '{default: -1};
+  int plan_status1 [1:PLAN_FRAMES] = '{default: -1};
+  int plan_first_active [1:PLAN_FRAMES] = '{default: 0};
+  bit plan_picture [1:PLAN_FRAMES] = '{default: 1'b1};
+
+  // monitor state
+  logic [19:0] line_words [0:LINE_BUFFER-1];
+  int position = 0;
+  bit line_open = 1'b0;
+  int line_number = 0;
+  int frame_count = 0;
+  real line_start_ns = 0.0;
+  real frame_start_ns = 0.0;
+  logic [19:0] last_word = 20'd0;
+  logic last_frame_sync = 1'b0;
+  logic [1:0] last_status = 2'b00;
+  logic [1:0] line_status = 2'b00;
+  int active_index = 0;
+  int first_active_line = 0;
+  int lines_in_frame = 0;
+  bit frame_whole = 1'b0;
+  bit status1_reported = 1'b0;
+  bit reset_reported = 1'b0;
+  longint restart_edge = -1;
+  int compared_lines = 0;
+  event line_compared;
+  event line_closed;
+  int status0_falls [1:PLAN_FRAMES] = '{default: 0};
+  int status0_fall_index [1:PLAN_FRAMES] = '{default: 0};
+
+  // figures
+  int last_line_cycles = 0;
+  int active_span = 0;
+  int active_low = 1023;
+  int active_high = 0;
+  real compared_first_ns = 0.0;
+  real compared_end_ns = 0.0;
+
+  task automatic arm_watchdog(input real limit_ns);
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: the run did not finish within %0.0f ns (%0d lines compared)", limit_ns, compared_lines));
+        finish_bench();
+      end
+    join_none
+  endtask
+
+  function automatic int plan_index();
+    return frame_count > PLAN_FRAMES ? PLAN_FRAMES : (frame_count < 1 ? 1 : frame_count);
+  endfunction
+
+  function automatic logic [19:0] level_word(input int level);
+    return {level[9:0], level[9:0]};
+  endfunction
+
+  function automatic bit sync_edge(input logic [19:0] word, input logic [19:0] previous);
+    return 2 * int'(word[9:0]) < blank_level + sync_level && 2 * int'(previous[9:0]) > blank_level + sync_level;
+  endfunction
+
+  function automatic void plan_frame(input int frame, input int case_base, input int case_lines,
+                                     input int status0, input int status1, input int first_rule,
+                                     input bit picture = 1'b1);
+    plan_case_base[frame] = case_base;
+    plan_case_lines[frame] = case_lines;
+    plan_status0[frame] = status0;
+    plan_status1[frame] = status1;
+    plan_first_active[frame] = first_rule;
+    plan_picture[frame] = picture;
+  endfunction
+
+  function automatic void monitor_reset();
+    line_open = 1'b0;
+    line_number = 0;
+    frame_count = 0;
+    frame_whole = 1'b0;
+    last_word = 20'd0;
+    last_frame_sync = 1'b0;
+    last_status = 2'b00;
+    for (int frame = 1; frame <= PLAN_FRAMES; frame++) begin
+      status0_falls[frame] = 0;
+      status0_fall_index[frame] = 0;
+    end
+  endfunction
+
+  always @(negedge raster_clk) begin
+    if (rst_n && dac_counted && dac_edges != last_dac_edges + 1 && dac_clock_errors < 3) begin
+      dac_clock_errors++;
+      fail($sformatf("dac_clk rose %0d times in the raster_clk cycle before %0.1f ns", dac_edges - last_dac_edges, $realtime));
+    end
+    dac_counted = rst_n;
+    last_dac_edges = dac_edges;
+    if (!rst_n) begin
+      if (monitor_on && !reset_reported && (dac_d !== 20'd0 || frame_sync !== 1'b0 || status !== 2'b00)) begin
+        reset_reported = 1'b1;
+        fail($sformatf("outputs not cleared while rst_n is low at %0.1f ns: dac_d %05x, frame_sync %b, status %b",
+                       $realtime, dac_d, frame_sync, status));
+      end
+      monitor_reset();
+    end else if (monitor_on) begin
+      reset_reported = 1'b0;
+      monitor_sample();
+    end
+  end
+
+  function automatic void monitor_sample();
+    logic [19:0] word;
+    logic sync_now;
+    logic [1:0] status_now;
+    bit rise;
+    bit edge_seen;
+    word = dac_d;
+    sync_now = frame_sync;
+    status_now = status;
+    rise = sync_now === 1'b1 && last_frame_sync !== 1'b1;
+    edge_seen = line_open && position > format.active_start + format.active_length + 1 && sync_edge(word, last_word);
+
+    if (rise && line_open && !edge_seen)
+      fail($sformatf("frame_sync rose at cycle %0d of a line at %0.1f ns, away from a sync edge", position, $realtime));
+
+    if (rise || edge_seen) begin
+      if (line_open)
+        close_line();
+      open_line(rise, sync_now, status_now);
+    end else if (line_open) begin
+      if (sync_now !== last_frame_sync)
+        fail($sformatf("frame_sync changed to %b at cycle %0d of line %0d, %0.1f ns", sync_now, position, line_number, $realtime));
+      if (status_now !== last_status)
+        fail($sformatf("status changed from %b to %b at cycle %0d of line %0d, %0.1f ns", last_status, status_now, position,
+                       line_number, $realtime));
+      if (position >= format.line_cycles + 64) begin
+        fail($sformatf("no sync edge within %0d cycles of the line that began at %0.1f ns", position, line_start_ns));
+        line_open = 1'b0;
+        line_number = 0;
+        frame_whole = 1'b0;
+      end
+    end
+
+    if (line_open && position < LINE_BUFFER) begin
+      line_words[position] = word;
+      position++;
+    end
+    last_word = word;
+    last_frame_sync = sync_now;
+    last_status = status_now;
+  endfunction
+
+  function automatic void open_line(input bit rise, input logic sync_now, input logic [1:0] status_now);
+    int index;
+    if (rise) begin
+      start_frame();
+    end else begin
+      if (sync_now === 1'b1)
+        fail($sformatf("frame_sync still high at the start of the line after line 1, %0.1f ns", $realtime));
+      if (line_number > 0)
+        line_number++;
+    end
+    index = plan_index();
+    if (line_number > 0) begin
+      lines_in_frame++;
+      if (plan_status1[index] >= 0 && status_now[1] !== plan_status1[index][0] && !status1_reported) begin
+        status1_reported = 1'b1;
+        fail($sformatf("status[1] is %b at line %0d of frame %0d, %0.1f ns, expected %0d", status_now[1], line_number,
+                       frame_count, $realtime, plan_status1[index]));
+      end
+      if (status_now[0] === 1'b0 && line_status[0] === 1'b1 && first_active_line > 0) begin
+        status0_falls[index]++;
+        status0_fall_index[index] = active_index;
+      end
+    end
+    line_status = status_now;
+    position = 0;
+    line_open = 1'b1;
+    line_start_ns = $realtime - raster_period / 2.0;
+  endfunction
+
+  function automatic void start_frame();
+    longint delay;
+    if (frame_count > 0 && frame_whole)
+      check_frame_length();
+    if (restart_edge >= 0) begin
+      delay = raster_edges - restart_edge;
+      note($sformatf("frame_sync rose %0d raster cycles after the raster domain's reset ended", delay));
+      if (delay < 30 || delay > 35)
+        fail($sformatf("frame_sync rose %0d raster cycles after the raster domain's reset ended, expected 30 to 35", delay));
+      restart_edge = -1;
+    end
+    frame_count++;
+    line_number = 1;
+    lines_in_frame = 0;
+    active_index = 0;
+    first_active_line = 0;
+    frame_whole = 1'b1;
+    status1_reported = 1'b0;
+    frame_start_ns = $realtime - raster_period / 2.0;
+    note($sformatf("frame %0d starts", frame_count));
+  endfunction
+
+  function automatic void check_frame_length();
+    int wanted;
+    wanted = format.lines + (first_active_line > 0 ? first_active_line - format.first_active : 0);
+    note($sformatf("frame %0d had %0d lines, first active line at position %0d", frame_count, lines_in_frame, first_active_line));
+    if (first_active_line > 0 && lines_in_frame != wanted)
+      fail($sformatf("frame %0d had %0d lines, expected %0d", frame_count, lines_in_frame, wanted));
+  endfunction
+
+  function automatic void close_line();
+    if (line_number == 0)
+      return;
+    if (position != format.line_cycles)
+      fail($sformatf("line %0d of frame %0d from %0.1f ns lasted %0d cycles, expected %0d", line_number, frame_count,
+                     line_start_ns, position, format.line_cycles));
+    if (line_number <= 5)
+      check_vsync_line();
+    else
+      check_picture_line(plan_index());
+  endfunction
+
+  function automatic void check_vsync_line();
+    int middle;
+    int tail;
+    middle = (format.line_cycles - format.sync) / 2;
+    tail = format.line_cycles - format.sync / 2;
+    if (line_words[middle] !== level_word(sync_level) || line_words[tail] !== level_word(blank_level))
+      fail($sformatf("vertical sync line %0d from %0.1f ns: cycle %0d is %05x and cycle %0d is %05x, expected %05x and %05x",
+                     line_number, line_start_ns, middle, line_words[middle], tail, line_words[tail],
+                     level_word(sync_level), level_word(blank_level)));
+  endfunction
+
+  function automatic void check_picture_line(input int index);
+    bit flat;
+    bit full;
+    int base;
+    flat = 1'b1;
+    for (int cycle = format.active_start; cycle < format.active_start + format.active_length; cycle++)
+      if (line_words[cycle] !== level_word(blank_level))
+        flat = 1'b0;
+
+    if (!flat && first_active_line == 0) begin
+      first_active_line = line_number;
+      check_first_active(index);
+    end
+
+    full = !flat && plan_picture[index] && active_index < plan_case_lines[index];
+    if (plan_case_lines[index] > 0) begin
+      base = plan_case_base[index] + (full ? active_index * format.line_cycles : 0);
+      compare_line(base, full, index);
+    end
+    if (!flat)
+      active_index++;
+    ->line_closed;
+  endfunction
+
+  function automatic void check_first_active(input int index);
+    int rule;
+    bit good;
+    rule = plan_first_active[index];
+    note($sformatf("frame %0d: first active line at position %0d (FA is %0d)", frame_count, line_number, format.first_active));
+    case (rule)
+      FIRST_REPEAT: good = line_number > format.first_active;
+      FIRST_DROP: good = line_number == format.first_active - 1;
+      default: good = 1'b1;
+    endcase
+    if (!good)
+      fail($sformatf("frame %0d: first active line at position %0d, expected %0s", frame_count, line_number,
+                     rule == FIRST_REPEAT ? "after FA (repeats)" : "at FA - 1 (drop)"));
+  endfunction
+
+  function automatic void compare_line(input int base, input bit full, input int index);
+    int mismatches;
+    int first;
+    int low;
+    int high;
+    logic [19:0] blank_word;
+    mismatches = 0;
+    first = -1;
+    for (int cycle = 0; cycle < format.line_cycles && cycle < position; cycle++) begin
+      if (!full && cycle >= format.active_start - 1 && cycle <= format.active_start + format.active_length)
+        continue;
+      if (line_words[cycle] !== expected[base + cycle][19:0]) begin
+        if (first < 0)
+          first = cycle;
+        mismatches++;
+      end
+    end
+    if (mismatches > 0)
+      fail($sformatf("%0s line %0d of frame %0d%0s: %0d words differ, first at cycle %0d, %0.1f ns: expected %05x, seen %05x",
+                     full ? "active" : "blanking", line_number, frame_count,
+                     full ? $sformatf(" (input line %0d)", active_index) : "", mismatches, first,
+                     line_start_ns + first * raster_period, expected[base + first][19:0], line_words[first]));
+    if (!full)
+      return;
+
+    compared_lines++;
+    ->line_compared;
+    last_line_cycles = position;
+    if (plan_status0[index] >= 0 && line_status[0] !== plan_status0[index][0])
+      fail($sformatf("status[0] is %b on active line %0d of frame %0d (input line %0d), expected %0d", line_status[0],
+                     line_number, frame_count, active_index, plan_status0[index]));
+
+    // pre-emphasis widens the window by one cycle either side
+    blank_word = level_word(blank_level);
+    low = -1;
+    high = -1;
+    for (int cycle = format.active_start - 1; cycle <= format.active_start + format.active_length; cycle++)
+      if (line_words[cycle] !== blank_word) begin
+        if (low < 0)
+          low = cycle;
+        high = cycle;
+      end
+    if (low >= 0 && high - low - 1 > active_span)
+      active_span = high - low - 1;
+    for (int cycle = format.active_start; cycle < format.active_start + format.active_length; cycle++) begin
+      active_low = line_words[cycle][9:0] < active_low ? line_words[cycle][9:0] : active_low;
+      active_low = line_words[cycle][19:10] < active_low ? line_words[cycle][19:10] : active_low;
+      active_high = line_words[cycle][9:0] > active_high ? line_words[cycle][9:0] : active_high;
+      active_high = line_words[cycle][19:10] > active_high ? line_words[cycle][19:10] : active_high;
+    end
+    if (compared_first_ns == 0.0)
+      compared_first_ns = line_start_ns;
+    compared_end_ns = $realtime - raster_period / 2.0;
+  endfunction
+
+  // test access port
+  tap_state_t tap_state = TAP_RESET;
+  tap_state_t tap_state_at_fall = TAP_RESET;
+  logic tdo_seen = 1'b0;
+  bit tdo_check_on = 1'b0;
+  int trst_events = 0;
+  int first_accesses = 0;
+  event first_access_done;
+
+  always @(posedge tck or negedge trst_n)
+    if (!trst_n)
+      tap_state <= TAP_RESET;
+    else
+      tap_state <= tap_next(tap_state, tms);
+
+  always @(trst_n) trst_events++;
+
+  task automatic probe_tdo(output logic value, output bit driven);
+    logic low;
+    logic high;
+    tdo_probe = 1'b0;
+    #0.001;
+    low = tdo;
+    tdo_probe = 1'b1;
+    #0.001;
+    high = tdo;
+    driven = low === high;
+    value = low;
+  endtask
+
+  // tdo is driven from the falling edge of tck in the shift states and is steady until the next one
+  always @(negedge tck) begin
+    tap_state_at_fall = tap_state;
+    if (tdo_check_on)
+      check_tdo();
+  end
+
+  task automatic check_tdo();
+    logic early_value;
+    logic late_value;
+    bit early_driven;
+    bit late_driven;
+    bit wanted;
+    int events;
+    events = trst_events;
+    #(0.35 * tck_period);
+    probe_tdo(early_value, early_driven);
+    tdo_seen = early_value;
+    wanted = trst_n === 1'b1 && (tap_state_at_fall == TAP_SHIFT_DR || tap_state_at_fall == TAP_SHIFT_IR);
+    if (events == trst_events && early_driven != wanted)
+      fail($sformatf("tdo is %0s at %0.1f ns in %0s", early_driven ? "driven" : "high impedance", $realtime,
+                     tap_state_at_fall.name()));
+    #(0.6 * tck_period);
+    probe_tdo(late_value, late_driven);
+    if (events == trst_events && (late_driven != early_driven || late_value !== early_value))
+      fail($sformatf("tdo changed between %0.1f ns and %0.1f ns, away from the falling edge of tck",
+                     $realtime - 0.6 * tck_period, $realtime));
+  endtask
+
+  task automatic tap_step(input logic mode, input logic data, output logic out);
+    @(negedge tck);
+    #(0.05 * tck_period);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    out = tdo_seen;
+  endtask
+
+  task automatic tap_idle(input int cycles);
+    logic out;
+    repeat (cycles) tap_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_reset();
+    logic out;
+    repeat (5) tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] value, output logic [3:0] captured);
+    logic out;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      tap_step(bit_index == 3, value[bit_index], out);
+      captured[bit_index] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] value);
+    logic [3:0] captured;
+    tap_ir(value, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("instruction register captured %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] data, output logic [63:0] captured);
+    logic out;
+    captured = 64'd0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      tap_step(bit_index == length - 1, data[bit_index], out);
+      captured[bit_index] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  // shifts sixteen marker bits through and expects them after exactly length cycles
+  task automatic tap_check_length(input int length, input string name);
+    logic [63:0] data;
+    logic [63:0] captured;
+    data = {$urandom, $urandom};
+    data[length + 15] = 1'b0;
+    tap_dr(length + 16, data, captured);
+    if (captured[length +: 16] !== data[15:0])
+      fail($sformatf("%0s register is not %0d bits long: marker %04x came back as %04x", name, length, data[15:0],
+                     captured[length +: 16]));
+  endtask
+
+  task automatic tap_read_idcode(input string when);
+    logic [63:0] captured;
+    tap_dr(32, 64'd0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %0s reads %08x, expected %08x", when, captured[31:0], IDCODE_VALUE));
+  endtask
+
+  // tms stays low through the reset, so the first rising edge of tck after it takes the TAP to Run-Test/Idle
+  task automatic tap_first_access();
+    if (trst_n !== 1'b0)
+      @(negedge trst_n);
+    @(posedge trst_n);
+    @(posedge tck);
+    tap_read_idcode("in the first tck cycle after trst_n");
+    first_accesses++;
+    ->first_access_done;
+  endtask
+
+  task automatic wait_first_accesses(input int count);
+    while (first_accesses < count)
+      @(first_access_done);
+  endtask
+
+  task automatic trst_pulse();
+    @(negedge tck);
+    #((0.1 + 0.3 * $urandom_range(0, 1000) / 1000.0) * tck_period);
+    tms = 1'b0;
+    trst_n = 1'b0;
+    #(TRST_MIN_NS);
+    trst_n = 1'b1;
+  endtask
+
+  task automatic tap_mbist_status(input int busy, input int done, input int fails, input string when);
+    logic [63:0] captured;
+    tap_instruction(IR_MBIST_STAT);
+    tap_idle(10);
+    tap_dr(MBIST_STAT_LENGTH, 64'd0, captured);
+    note($sformatf("MBIST_STAT %0s: busy %b, done %b, fail %08b", when, captured[0], captured[1], captured[9:2]));
+    if ((busy >= 0 && captured[0] !== busy[0]) || captured[1] !== done[0] || captured[9:2] !== fails[7:0])
+      fail($sformatf("MBIST_STAT %0s reads busy %b, done %b, fail %08b, expected busy %0d, done %0d, fail %08b", when,
+                     captured[0], captured[1], captured[9:2], busy, done, fails[7:0]));
+  endtask
+
+  // video source
+  raster_format_t input_format = '{3520, 1125, 42, 132, 160, 120, 640, 2560, 1920};
+  logic [63:0] packet_queue [$];
+  int packets_per_line = 8;
+  logic [31:0] tail_bytes = 32'd0;
+  bit tail_pending = 1'b0;
+  bit video_abort = 1'b0;
+  bit video_busy = 1'b0;
+  bit last_line_active = 1'b0;
+  event active_eav_event;
+  event video_idle;
+
+  // data changes on the falling edge of vid_clk, which keeps zero-delay simulation free of races
+  task automatic vid_cycle(input logic [15:0] value);
+    vid_d = value;
+    @(negedge vid_clk);
+  endtask
+
+  function automatic logic [15:0] trs_value(input int index, input bit vertical, input bit horizontal);
+    logic [7:0] code;
+    code = index == 0 ? 8'hFF : index == 3 ? timing_word(vertical, horizontal) : 8'h00;
+    return {code, code};
+  endfunction
+
+  task automatic send_line(input bit vertical, input int index, input int pattern, input bit from_sav = 1'b0);
+    int total;
+    int pixels;
+    int sav_at;
+    int taken;
+    int pixel_index;
+    logic [63:0] bytes;
+    logic [7:0] payload [$];
+    logic [15:0] value;
+    bit tail;
+    total = input_line_cycles(input_format);
+    pixels = input_format.pixels;
+    sav_at = total - pixels - 4;
+    taken = 0;
+    tail = 1'b0;
+    if (vertical) begin
+      while (packet_queue.size() > 0 && taken < packets_per_line) begin
+        bytes = packet_queue.pop_front();
+        for (int byte_index = 0; byte_index < 8; byte_index++)
+          payload.push_back(bytes[8 * byte_index +: 8]);
+        taken++;
+      end
+      tail = tail_pending;
+      tail_pending = 1'b0;
+    end
+
+    for (int cycle = from_sav ? sav_at : 0; cycle < total; cycle++) begin
+      if (video_abort)
+        return;
+      if (cycle < 4) begin
+        value = trs_value(cycle, vertical, 1'b1);
+      end else if (cycle < sav_at) begin
+        value = 16'h1080;
+      end else if (cycle < sav_at + 4) begin
+        value = trs_value(cycle - sav_at, vertical, 1'b0);
+      end else begin
+        pixel_index = cycle - sav_at - 4;
+        if (!vertical)
+          value = pattern_pixel(pattern, index, pixel_index);
+        else if (pixel_index < payload.size())
+          value = {payload[pixel_index], 8'h80};
+        else if (tail && pixel_index >= pixels - 4)
+          value = {tail_bytes[8 * (pixel_index - pixels + 4) +: 8], 8'h80};
+        else
+          value = 16'h1080;
+      end
+      vid_cycle(value);
+      if (cycle == 3 && last_line_active)
+        ->active_eav_event;
+    end
+    last_line_active = !vertical;
+  endtask
+
+  function automatic bit frame_start_due(input int frame, input int rule);
+    real line_ns;
+    real decision_ns;
+    if (frame_count != frame || line_number == 0)
+      return 1'b0;
+    if (rule == START_REPEAT)
+      return line_number >= format.first_active - 3;
+    line_ns = format.line_cycles * raster_period;
+    decision_ns = frame_start_ns + (format.first_active - 2) * line_ns;
+    return $realtime >= decision_ns - 6.5 * line_ns;
+  endfunction
+
+  // blanking until the rule says, then active lines 0 onwards
+  task automatic send_frame(input int frame, input int rule, input int active_lines, input int pattern);
+    while (!video_abort && !frame_start_due(frame, rule))
+      send_line(1'b1, 0, pattern);
+    if (packet_queue.size() > 0 || tail_pending)
+      fail($sformatf("%0d packets were still waiting when input frame %0d began", packet_queue.size(), frame));
+    for (int line = 0; line < active_lines && !video_abort; line++)
+      send_line(1'b0, line, pattern);
+  endtask
+
+  task automatic send_blanking();
+    while (!video_abort)
+      send_line(1'b1, 0, PATTERN_RAMP);
+  endtask
+
+  task automatic video_stop();
+    video_abort = 1'b1;
+    while (video_busy)
+      @(video_idle);
+    video_abort = 1'b0;
+  endtask
+
+  task automatic video_frames(input int first_rule, input int first_lines, input int second_rule, input int second_lines,
+                              input int pattern);
+    video_busy = 1'b1;
+    fork
+      begin
+        send_frame(1, first_rule, first_lines, pattern);
+        if (second_lines > 0)
+          send_frame(2, second_rule, second_lines, pattern);
+        send_blanking();
+        video_busy = 1'b0;
+        ->video_idle;
+      end
+    join_none
+  endtask
+
+  // resets and sessions
+  task automatic random_delay(input real span_ns);
+    #($urandom_range(0, 999) * span_ns / 1000.0);
+  endtask
+
+  task automatic clear_of_vid_edge();
+    if (vid_clk)
+      @(negedge vid_clk);
+    #(vid_period / 4.0);
+  endtask
+
+  task automatic stop_raster();
+    raster_run = 1'b0;
+    if (raster_clk)
+      @(negedge raster_clk);
+  endtask
+
+  task automatic start_raster();
+    restart_edge = raster_edges;
+    raster_run = 1'b1;
+  endtask
+
+  // rst_n low for exactly its minimum of raster edges, optionally with trst_n at its own minimum
+  task automatic chip_reset(input bit hold_raster, input bit with_trst, input bit random_start);
+    if (random_start) begin
+      @(negedge tck);
+      #((0.1 + 0.3 * $urandom_range(0, 1000) / 1000.0) * tck_period);
+    end
+    rst_n = 1'b0;
+    if (with_trst) begin
+      tms = 1'b0;
+      trst_n = 1'b0;
+      fork
+        begin
+          #(TRST_MIN_NS);
+          trst_n = 1'b1;
+        end
+      join_none
+    end
+    repeat (RST_MIN_CYCLES) @(posedge raster_clk);
+    if (hold_raster)
+      stop_raster();
+    else
+      random_delay(0.8 * raster_period);
+    clear_of_vid_edge();
+    rst_n = 1'b1;
+    if (!hold_raster)
+      restart_edge = raster_edges;
+  endtask
+
+  // the raster side stays in reset while the packets and one committing active line go in
+  task automatic start_session(input int raster_code, input bit with_trst, input bit random_start);
+    format = raster_format(raster_code);
+    input_format = format;
+    chip_reset(1'b1, with_trst, random_start);
+    repeat (2) @(posedge vid_clk);
+    @(negedge vid_clk);
+    packets_per_line = 8;
+    last_line_active = 1'b0;
+    send_line(1'b1, 0, PATTERN_RAMP, 1'b1);
+    while (packet_queue.size() > 0)
+      send_line(1'b1, 0, PATTERN_RAMP);
+    send_line(1'b1, 0, PATTERN_RAMP);
+    send_line(1'b0, 0, PATTERN_RAMP);
+    send_line(1'b1, 0, PATTERN_RAMP);
+    start_raster();
+  endtask
+
+  task automatic wait_compared(input int lines);
+    while (compared_lines < lines)
+      @(line_compared);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    arm_watchdog(6.0e6);
+    load_case("workload", 0, 12, 3520);
+    plan_frame(1, 0, 12, 1, 0, FIRST_REPEAT);
+    start_session(0, 1'b1, 1'b1);
+    video_frames(START_REPEAT, 16, START_REPEAT, 0, PATTERN_RAMP);
+    wait_compared(12);
+    $display("FIGURE line_cycles %0d", last_line_cycles);
+    $display("FIGURE active_cycles %0d", active_span);
+  endtask
+
+  task automatic run_virus();
+    arm_watchdog(6.0e6);
+    load_case("virus", 0, 10, 3520);
+    plan_frame(1, 0, 10, 1, 0, FIRST_REPEAT);
+    packet_queue = '{packet(REG_M10, 16'd8191), packet(REG_M20, -16'sd8192), packet(REG_OFF1, -16'sd1004),
+                     packet(REG_OFF2, 16'd1004)};
+    start_session(0, 1'b1, 1'b1);
+    video_frames(START_REPEAT, 14, START_REPEAT, 0, PATTERN_VIRUS);
+    wait_compared(10);
+    $display("FIGURE virus_start_ns %0.1f", compared_first_ns);
+    $display("FIGURE virus_end_ns %0.1f", compared_end_ns);
+    $display("FIGURE virus_swing_codes %0d", active_high - active_low);
+    note($sformatf("virus active window spans DAC codes %0d to %0d, a chroma amplitude of at most %0d codes", active_low,
+                   active_high, (active_high - active_low) / 2));
+  endtask
+
+  task automatic run_raster(input int code, input string name);
+    raster_format_t target;
+    target = raster_format(code);
+    arm_watchdog(45.0 * target.line_cycles * raster_period + 2.0e6);
+    load_case(name, 0, 3, target.line_cycles);
+    plan_frame(1, 0, 3, 1, 0, FIRST_REPEAT);
+    packet_queue = '{packet(REG_RASTER, code)};
+    start_session(code, 1'b1, 1'b1);
+    video_frames(START_REPEAT, 6, START_REPEAT, 0, PATTERN_RAMP);
+    wait_compared(3);
+  endtask
+
+  task automatic run_config();
+    logic [63:0] cut;
+    arm_watchdog(3.0e7);
+    load_case("r720p60", 0, 3, 2200);
+    load_case("config", 6600, 3, 2200);
+    plan_frame(1, 0, 3, 1, 1, FIRST_REPEAT);
+    plan_frame(2, 6600, 3, 1, 0, FIRST_REPEAT);
+    packet_queue = '{packet(REG_RASTER, 16'd4), packet(REG_M00, 16'd1000, PACKET_ID, 8'h5A)};
+    start_session(4, 1'b1, 1'b1);
+
+    // one update spread over the blanking lines before the next frame start
+    packets_per_line = 1;
+    cut = packet(REG_PE_GAIN, 16'd40);
+    tail_bytes = cut[31:0];
+    tail_pending = 1'b1;
+    packet_queue = '{packet(REG_M00, 16'd100), packet(REG_M11, 16'd3000, 8'h52), packet(8'h15, 16'h1234),
+                     packet(REG_M00, 16'd2048), packet(REG_M01, 16'd300), packet(REG_M02, -16'sd200),
+                     packet(REG_M10, -16'sd600), packet(REG_M11, 16'd1800), packet(REG_M12, 16'd400),
+                     packet(REG_M20, 16'd500), packet(REG_M21, -16'sd300), packet(REG_M22, 16'd1900),
+                     packet(REG_OFF0, -16'sd20), packet(REG_OFF1, 16'd30), packet(REG_OFF2, -16'sd25)};
+    video_frames(START_REPEAT, 4, START_REPEAT, 4, PATTERN_RAMP);
+    wait_compared(6);
+  endtask
+
+  task automatic run_servo();
+    arm_watchdog(1.5e7);
+    load_case("r720p60", 0, 3, 2200);
+
+    // repeats, then the distance drifts out of the window late in the frame
+    plan_frame(1, 0, 3, 1, 0, FIRST_REPEAT);
+    servo_packets();
+    start_session(4, 1'b1, 1'b1);
+    video_frames(START_REPEAT, 240, START_REPEAT, 0, PATTERN_RAMP);
+    while (active_index < 240)
+      @(line_closed);
+    note($sformatf("status[0] fell %0d times, last at active line %0d", status0_falls[1], status0_fall_index[1]));
+    if (status0_falls[1] != 1 || status0_fall_index[1] < 95 || status0_fall_index[1] > 205)
+      fail($sformatf("status[0] fell %0d times in the frame, last at active line %0d; expected once, at 95 to 205",
+                     status0_falls[1], status0_fall_index[1]));
+
+    // an early frame start drops line FA - 1
+    fork
+      video_stop();
+    join_none
+    plan_frame(1, 0, 3, 0, 0, FIRST_DROP);
+    servo_packets();
+    start_session(4, 1'b0, 1'b1);
+    video_frames(START_DROP, 4, START_REPEAT, 0, PATTERN_RAMP);
+    wait_compared(6);
+  endtask
+
+  task automatic servo_packets();
+    packet_queue = '{packet(REG_RASTER, 16'd4), packet(REG_WIN, 16'h0042)};
+  endtask
+
+  task automatic run_mbist();
+    logic [63:0] captured;
+    arm_watchdog(4.0e6);
+    load_case("r720p60", 0, 3, 2200);
+    plan_frame(1, 0, 2, 1, 0, FIRST_REPEAT);
+    packet_queue = '{packet(REG_RASTER, 16'd4)};
+    tdo_check_on = 1'b1;
+    start_session(4, 1'b1, 1'b1);
+    video_frames(START_REPEAT, 60, START_REPEAT, 0, PATTERN_RAMP);
+    tap_idle(2);
+    wait_compared(2);
+
+    // abort by trst_n part way through the march
+    plan_picture[1] = 1'b0;
+    tap_instruction(IR_MBIST_RUN);
+    tap_dr(1, 64'd1, captured);
+    note("BIST requested");
+    #(3000 * raster_period);
+    trst_pulse();
+    note("trst_n pulsed during the march");
+    tap_idle(1);
+    tap_mbist_status(0, 0, 0, "after trst_n");
+
+    // a whole march
+    tap_instruction(IR_MBIST_RUN);
+    tap_dr(1, 64'd1, captured);
+    note("BIST requested again");
+    #(50000 * raster_period);
+    tap_mbist_status(0, 1, 0, "after the march");
+    repeat (3)
+      @(line_closed);
+  endtask
+
+  task automatic run_resets();
+    int offsets [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int done;
+    logic [63:0] captured;
+    logic out;
+    arm_watchdog(2.0e7);
+    load_case("resets", 0, 2, 2200);
+    load_case("workload", 4400, 2, 3520);
+    plan_frame(1, 0, 2, 1, 0, FIRST_REPEAT);
+
+    // both resets together from power-on, each at its minimum
+    tdo_check_on = 1'b1;
+    blank_level = 240;
+    sync_level = 24;
+    fork
+      tap_first_access();
+    join_none
+    session_packets();
+    start_session(4, 1'b1, 1'b1);
+    video_frames(START_REPEAT, 12, START_REPEAT, 0, PATTERN_RAMP);
+    wait_compared(1);
+
+    // trst_n alone, in the middle of a data register scan
+    tap_instruction(IR_BYPASS);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    repeat ($urandom_range(5, 20)) tap_step(1'b0, 1'b1, out);
+    fork
+      tap_first_access();
+    join_none
+    trst_pulse();
+    note("trst_n pulsed during a BYPASS scan");
+    wait_first_accesses(2);
+    tap_instruction(IR_BYPASS);
+    wait_compared(2);
+    done = 2;
+
+    // rst_n alone, in each cycle of the write count's crossing after an active line
+    foreach (offsets[index]) begin
+      @(active_eav_event);
+      repeat (offsets[index]) @(posedge raster_clk);
+      note($sformatf("rst_n asserted %0d raster cycles after an EAV", offsets[index]));
+      fork
+        video_stop();
+      join_none
+      session_packets();
+      start_session(4, 1'b0, 1'b0);
+      tap_check_length(1, "BYPASS after rst_n,");
+      video_frames(START_REPEAT, 12, START_REPEAT, 0, PATTERN_RAMP);
+      wait_compared(done + 2);
+      done += 2;
+    end
+
+    // both together in mid-traffic
+    fork
+      video_stop();
+      tap_first_access();
+    join_none
+    session_packets();
+    start_session(4, 1'b1, 1'b1);
+    wait_first_accesses(3);
+    video_frames(START_REPEAT, 12, START_REPEAT, 0, PATTERN_RAMP);
+    wait_compared(done + 2);
+    done += 2;
+
+    // rst_n alone while raster_clk runs, so the reset configuration returns
+    fork
+      video_stop();
+    join_none
+    plan_frame(1, 4400, 2, 1, 0, FIRST_REPEAT);
+    format = raster_format(0);
+    input_format = format;
+    blank_level = 256;
+    sync_level = 16;
+    chip_reset(1'b0, 1'b0, 1'b1);
+    while (video_busy)
+      @(video_idle);
+    repeat (2) @(posedge vid_clk);
+    @(negedge vid_clk);
+    video_frames(START_REPEAT, 6, START_REPEAT, 0, PATTERN_RAMP);
+    wait_compared(done + 2);
+  endtask
+
+  task automatic session_packets();
+    packet_queue = '{packet(REG_RASTER, 16'd4), packet(REG_BLANK_LVL, 16'd240), packet(REG_SYNC_LVL, 16'd24),
+                     packet(REG_BURST_AMP, 16'd300), packet(REG_PE_GAIN, 16'd12), packet(REG_NCO_PHASE, 16'h4000),
+                     packet(REG_M01, 16'd200), packet(REG_OFF0, -16'sd30)};
+  endtask
+
+  task automatic run_jtag();
+    logic [63:0] captured;
+    logic [63:0] preload;
+    logic [63:0] update;
+    logic [63:0] data;
+    logic [19:0] dac_before;
+    logic frame_sync_before;
+    logic [1:0] status_before;
+    logic [3:0] instruction;
+    logic [3:0] unused_codes [3] = '{4'b0101, 4'b0111, 4'b1110};
+    arm_watchdog(2.0e6);
+    monitor_on = 1'b0;
+    tdo_check_on = 1'b1;
+
+    fork
+      tap_first_access();
+    join_none
+    chip_reset(1'b0, 1'b1, 1'b1);
+    wait_first_accesses(1);
+
+    // identification and bypass
+    tap_check_length(32, "IDCODE");
+    tap_instruction(IR_IDCODE);
+    tap_read_idcode("selected by its instruction");
+    tap_instruction(IR_BYPASS);
+    tap_dr(17, 64'h1_2C35, captured);
+    if (captured[0] !== 1'b0 || captured[16:1] !== 16'h2C35)
+      fail($sformatf("BYPASS scan returned %05x, expected a captured 0 and then the data", captured[16:0]));
+    foreach (unused_codes[index]) begin
+      instruction = unused_codes[index];
+      tap_instruction(instruction);
+      tap_check_length(1, $sformatf("instruction %b", instruction));
+    end
+    tap_instruction(IR_MBIST_STAT);
+    tap_check_length(MBIST_STAT_LENGTH, "MBIST_STAT");
+    tap_mbist_status(0, 0, 0, "after reset");
+    tap_instruction(IR_MBIST_RUN);
+    tap_check_length(1, "MBIST_RUN");
+
+    // rst_n leaves the TAP alone
+    tap_instruction(IR_SAMPLE);
+    chip_reset(1'b0, 1'b0, 1'b1);
+    tap_check_length(BOUNDARY_LENGTH, "boundary-scan after rst_n,");
+
+    // a reset through tms selects IDCODE
+    tap_reset();
+    tap_read_idcode("after a reset through tms");
+
+    // sample with the pins held still
+    if (frame_sync !== 1'b1)
+      @(posedge frame_sync);
+    #(100 * raster_period);
+    stop_raster();
+    vid_d = 16'hC35A;
+    scan_en = 1'b1;
+    dac_before = dac_d;
+    frame_sync_before = frame_sync;
+    status_before = status;
+    preload = 64'h0000_02A5_5A0F_F0C3;
+    tap_instruction(IR_SAMPLE);
+    tap_dr(BOUNDARY_LENGTH, preload, captured);
+    data = {22'd0, status_before, frame_sync_before, dac_before, scan_en, test_mode, rst_n, vid_d};
+    if (captured[41:0] !== data[41:0])
+      fail($sformatf("SAMPLE captured %011x, expected %011x from the pins", captured[41:0], data[41:0]));
+    if (dac_d !== dac_before || frame_sync !== frame_sync_before || status !== status_before)
+      fail("SAMPLE/PRELOAD changed the output pins");
+    scan_en = 1'b0;
+
+    // extest drives the outputs from the update register
+    tap_instruction(IR_EXTEST);
+    tap_idle(1);
+    if (dac_d !== preload[38:19] || frame_sync !== preload[39] || status !== preload[41:40])
+      fail($sformatf("EXTEST drives dac_d %05x, frame_sync %b, status %b, expected %05x, %b, %b from PRELOAD", dac_d, frame_sync,
+                     status, preload[38:19], preload[39], preload[41:40]));
+    update = ~preload;
+    vid_d = 16'h5AC3;
+    tap_dr(BOUNDARY_LENGTH, update, captured);
+    data = {22'd0, status_before, frame_sync_before, dac_before, scan_en, test_mode, rst_n, vid_d};
+    if (captured[41:0] !== data[41:0])
+      fail($sformatf("EXTEST captured %011x, expected %011x from the input pins and the core", captured[41:0], data[41:0]));
+    if (dac_d !== update[38:19] || frame_sync !== update[39] || status !== update[41:40])
+      fail($sformatf("EXTEST update drives dac_d %05x, frame_sync %b, status %b, expected %05x, %b, %b", dac_d, frame_sync,
+                     status, update[38:19], update[39], update[41:40]));
+    start_raster();
+    repeat (200) begin
+      @(negedge raster_clk);
+      if (dac_d !== update[38:19] || frame_sync !== update[39] || status !== update[41:40]) begin
+        fail($sformatf("output pins left the EXTEST values while the core ran, at %0.1f ns", $realtime));
+        break;
+      end
+    end
+    stop_raster();
+    tap_dr(BOUNDARY_LENGTH, update, captured);
+
+    // the core takes the pins back
+    tap_instruction(IR_BYPASS);
+    tap_idle(1);
+    if (dac_d !== captured[38:19] || frame_sync !== captured[39] || status !== captured[41:40])
+      fail($sformatf("after EXTEST the pins show dac_d %05x, frame_sync %b, status %b, expected the core's %05x, %b, %b", dac_d,
+                     frame_sync, status, captured[38:19], captured[39], captured[41:40]));
+    start_raster();
+    tap_idle(20);
+  endtask
+
+  initial begin
+    string test;
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    void'($urandom(seed));
+    monitor_on = 1'b1;
+    note($sformatf("run %0s, raster_clk %0.3f ns, vid_clk %0.3f ns, tck %0.1f ns", test, raster_period, vid_period,
+                   tck_period));
+
+    case (test)
+      "workload": run_workload();
+      "virus": run_virus();
+      "r720p25": run_raster(1, "r720p25");
+      "r720p30": run_raster(2, "r720p30");
+      "r720p50": run_raster(3, "r720p50");
+      "r720p60": run_raster(4, "r720p60");
+      "config": run_config();
+      "servo": run_servo();
+      "resets": run_resets();
+      "jtag": run_jtag();
+      "mbist": run_mbist();
+      default: fail($sformatf("unknown run %0s", test));
+    endcase
+    note($sformatf("%0d active lines compared", compared_lines));
+    finish_bench();
+  end
+
+endmodule
