@@ -77,7 +77,7 @@ Run                           What it shows
 ``+test=r720p25`` to ``r720p60``  each 720p raster set by packet, a few active lines compared
 ``+test=config``              bad checksums set ``status[1]`` for one frame; a matrix update sent on
                               each blanking line in turn is applied whole at a frame start
-``+test=servo``               repeat and drop at the decision line; ``frame_sync`` high for exactly one
+``+test=servo``               repeat, drop and missed frame at the decision line; ``frame_sync`` high for exactly one
                               line in every frame
 ``+test=resets``              each reset alone in mid-traffic, both together, at minimum length,
                               an access in the first cycle after each ends

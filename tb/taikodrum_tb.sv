@@ -16,6 +16,11 @@ module taikodrum_tb;
 
   localparam int START_REPEAT = 0;
   localparam int START_DROP = 1;
+  localparam int START_MISS = 2;
+  localparam int START_AFTER_DECISION = 3;
+
+  localparam int LATENCY_CYCLES = 26;
+  localparam real DECISION_MARGIN_NS = 200.0;
 
   // pins
   logic raster_clk = 1'b0;
@@ -172,8 +177,17 @@ module taikodrum_tb;
   int compared_lines = 0;
   event line_compared;
   event line_closed;
+  int status0_rises [1:PLAN_FRAMES] = '{default: 0};
   int status0_falls [1:PLAN_FRAMES] = '{default: 0};
-  int status0_fall_index [1:PLAN_FRAMES] = '{default: 0};
+  int status0_rise_line [1:PLAN_FRAMES] = '{default: 0};
+  int status0_fall_line [1:PLAN_FRAMES] = '{default: 0};
+
+  // servo decisions as the bench sees them
+  int servo_window = 8'h53;
+  int decision_distance [1:PLAN_FRAMES] = '{default: -1};
+  int decision_line [1:PLAN_FRAMES] = '{default: 0};
+  real decision_ns [1:PLAN_FRAMES] = '{default: 0.0};
+  bit decision_unclear [1:PLAN_FRAMES] = '{default: 1'b0};
 
   // figures
   int last_line_cycles = 0;
@@ -224,9 +238,15 @@ module taikodrum_tb;
     last_word = 20'd0;
     last_frame_sync = 1'b0;
     last_status = 2'b00;
+    line_status = 2'b00;
     for (int frame = 1; frame <= PLAN_FRAMES; frame++) begin
+      status0_rises[frame] = 0;
       status0_falls[frame] = 0;
-      status0_fall_index[frame] = 0;
+      status0_rise_line[frame] = 0;
+      status0_fall_line[frame] = 0;
+      decision_distance[frame] = -1;
+      decision_line[frame] = 0;
+      decision_unclear[frame] = 1'b0;
     end
   endfunction
 
@@ -310,15 +330,51 @@ module taikodrum_tb;
         fail($sformatf("status[1] is %b at line %0d of frame %0d, %0.1f ns, expected %0d", status_now[1], line_number,
                        frame_count, $realtime, plan_status1[index]));
       end
-      if (status_now[0] === 1'b0 && line_status[0] === 1'b1 && first_active_line > 0) begin
-        status0_falls[index]++;
-        status0_fall_index[index] = active_index;
+      if (status_now[0] === 1'b1 && line_status[0] !== 1'b1) begin
+        status0_rises[index]++;
+        status0_rise_line[index] = line_number;
       end
+      if (status_now[0] !== 1'b1 && line_status[0] === 1'b1) begin
+        status0_falls[index]++;
+        status0_fall_line[index] = line_number;
+      end
+      if (first_active_line == 0 && line_number >= format.first_active - 1)
+        record_decision(index);
     end
     line_status = status_now;
     position = 0;
     line_open = 1'b1;
     line_start_ns = $realtime - raster_period / 2.0;
+  endfunction
+
+  // D0 counted at the pins, with the decision placed back from the DAC by the pipeline latency
+  function automatic void record_decision(input int index);
+    real when;
+    int count;
+    real nearest;
+    real gap;
+    when = $realtime - raster_period / 2.0 - LATENCY_CYCLES * raster_period;
+    count = 0;
+    nearest = 1.0e12;
+    if (frame_sav_ns < 0.0 || frame_sav_ns > when)
+      return;
+
+    foreach (input_eav_ns[item]) begin
+      if (input_eav_ns[item] <= when)
+        count++;
+      gap = input_eav_ns[item] > when ? input_eav_ns[item] - when : when - input_eav_ns[item];
+      if (gap < nearest)
+        nearest = gap;
+    end
+
+    if (decision_distance[index] < 0) begin
+      decision_distance[index] = count % 16;
+      decision_line[index] = line_number - 1;
+      decision_ns[index] = when;
+      decision_unclear[index] = nearest < DECISION_MARGIN_NS;
+    end
+    note($sformatf("D0 = %0d at the end of line %0d (%0.1f ns at the servo), %0d EAVs after the frame start sent at %0.1f ns, WIN 0x%02x",
+                   count % 16, line_number - 1, when, count, frame_sav_ns, servo_window));
   endfunction
 
   function automatic void start_frame();
@@ -646,6 +702,8 @@ module taikodrum_tb;
   bit video_abort = 1'b0;
   bit video_busy = 1'b0;
   bit last_line_active = 1'b0;
+  real frame_sav_ns = -1.0;
+  real input_eav_ns [$];
   event active_eav_event;
   event video_idle;
 
@@ -707,6 +765,12 @@ module taikodrum_tb;
         else
           value = 16'h1080;
       end
+      if (cycle == 3 && last_line_active)
+        input_eav_ns.push_back($realtime + vid_period / 2.0);
+      if (cycle == sav_at + 3 && !vertical && !last_line_active) begin
+        frame_sav_ns = $realtime + vid_period / 2.0;
+        input_eav_ns.delete();
+      end
       vid_cycle(value);
       if (cycle == 3 && last_line_active)
         ->active_eav_event;
@@ -714,16 +778,22 @@ module taikodrum_tb;
     last_line_active = !vertical;
   endtask
 
+  // the frame starts on the first input line that begins after the lead, so D0 takes one of two values
+  // at the decision (6 or 7 for a drop, 8 or 9 for a miss)
   function automatic bit frame_start_due(input int frame, input int rule);
     real line_ns;
-    real decision_ns;
+    real decision_at;
+    real lead;
     if (frame_count != frame || line_number == 0)
       return 1'b0;
     if (rule == START_REPEAT)
       return line_number >= format.first_active - 3;
+    if (rule == START_AFTER_DECISION)
+      return line_number >= format.first_active - 1;
+    lead = rule == START_MISS ? 10.0 : 7.5;
     line_ns = format.line_cycles * raster_period;
-    decision_ns = frame_start_ns + (format.first_active - 2) * line_ns;
-    return $realtime >= decision_ns - 6.5 * line_ns;
+    decision_at = frame_start_ns + (format.first_active - 2) * line_ns;
+    return $realtime >= decision_at - lead * line_ns;
   endfunction
 
   // blanking until the rule says, then active lines 0 onwards
@@ -903,29 +973,71 @@ module taikodrum_tb;
   task automatic run_servo();
     arm_watchdog(1.5e7);
     load_case("r720p60", 0, 3, 2200);
+    servo_window = 8'h42;
 
-    // repeats, then the distance drifts out of the window late in the frame
+    // lock by repeats, then status[0] holds through the frame while the distance drifts
     plan_frame(1, 0, 3, 1, 0, FIRST_REPEAT);
     servo_packets();
     start_session(4, 1'b1, 1'b1);
     video_frames(START_REPEAT, 240, START_REPEAT, 0, PATTERN_RAMP);
     while (active_index < 240)
       @(line_closed);
-    note($sformatf("status[0] fell %0d times, last at active line %0d", status0_falls[1], status0_fall_index[1]));
-    if (status0_falls[1] != 1 || status0_fall_index[1] < 95 || status0_fall_index[1] > 205)
-      fail($sformatf("status[0] fell %0d times in the frame, last at active line %0d; expected once, at 95 to 205",
-                     status0_falls[1], status0_fall_index[1]));
-
-    // an early frame start drops line FA - 1
+    note($sformatf("status[0] rose %0d times, last at line %0d, and fell %0d times, last at line %0d, first active line %0d",
+                   status0_rises[1], status0_rise_line[1], status0_falls[1], status0_fall_line[1], first_active_line));
+    if (status0_rises[1] != 1 || status0_rise_line[1] != first_active_line - 1 || status0_falls[1] != 0)
+      fail($sformatf("status[0] rose %0d times (last at line %0d) and fell %0d times (last at line %0d) up to active line 240; expected one rise, at line %0d, and no fall",
+                     status0_rises[1], status0_rise_line[1], status0_falls[1], status0_fall_line[1], first_active_line - 1));
     fork
       video_stop();
     join_none
+
+    // an early frame start drops line FA - 1
     plan_frame(1, 0, 3, 0, 0, FIRST_DROP);
     servo_packets();
     start_session(4, 1'b0, 1'b1);
-    video_frames(START_DROP, 4, START_REPEAT, 0, PATTERN_RAMP);
-    wait_compared(6);
+    video_frames(START_DROP, 12, START_REPEAT, 0, PATTERN_RAMP);
+    wait_compared(compared_lines + 3);
+    check_decision(1, "drop");
+    if (status0_rises[1] != 0)
+      fail($sformatf("status[0] rose at line %0d after a drop, expected low through the frame", status0_rise_line[1]));
+    fork
+      video_stop();
+    join_none
+
+    // a frame start too early is missed, and the output waits for the next one
+    plan_frame(1, 0, 3, 1, 0, FIRST_REPEAT);
+    servo_packets();
+    start_session(4, 1'b0, 1'b1);
+    video_busy = 1'b1;
+    fork
+      begin
+        send_frame(1, START_MISS, 12, PATTERN_VIRUS);
+        send_line(1'b1, 0, PATTERN_RAMP);
+        send_frame(1, START_AFTER_DECISION, 6, PATTERN_RAMP);
+        send_blanking();
+        video_busy = 1'b0;
+        ->video_idle;
+      end
+    join_none
+    wait_compared(compared_lines + 3);
+    check_decision(1, "miss");
+    if (status0_rises[1] != 1 || status0_rise_line[1] != first_active_line - 1 || status0_falls[1] != 0)
+      fail($sformatf("status[0] rose %0d times (last at line %0d) and fell %0d times after a missed frame; expected one rise, at line %0d",
+                     status0_rises[1], status0_rise_line[1], status0_falls[1], first_active_line - 1));
   endtask
+
+  // the stimulus itself must put D0 clearly in the intended row of the decision table
+  function automatic void check_decision(input int index, input string outcome);
+    int distance;
+    bit fits;
+    distance = decision_distance[index];
+    fits = outcome == "drop" ? distance > servo_window[7:4] && distance <= 7 : distance >= 8;
+    note($sformatf("first decision of frame %0d at the end of line %0d, %0.1f ns: D0 = %0d with WIN 0x%02x, first active line at %0d",
+                   index, decision_line[index], decision_ns[index], distance, servo_window, first_active_line));
+    if (distance < 0 || decision_unclear[index] || !fits)
+      fail($sformatf("stimulus: the first decision of frame %0d saw D0 = %0d%0s with WIN 0x%02x, not a clear %0s", index, distance,
+                     decision_unclear[index] ? " within an EAV's margin" : "", servo_window, outcome));
+  endfunction
 
   task automatic servo_packets();
     packet_queue = '{packet(REG_RASTER, 16'd4), packet(REG_WIN, 16'h0042)};
@@ -954,7 +1066,24 @@ module taikodrum_tb;
     tap_idle(1);
     tap_mbist_status(0, 0, 0, "after trst_n");
 
+    // a request held high through rst_n starts nothing
+    tap_instruction(IR_MBIST_RUN);
+    tap_dr(1, 64'd1, captured);
+    note("BIST requested, rst_n follows during the march");
+    #(3000 * raster_period);
+    fork
+      video_stop();
+    join_none
+    plan_frame(1, 0, 2, 1, 0, FIRST_REPEAT);
+    packet_queue = '{packet(REG_RASTER, 16'd4)};
+    start_session(4, 1'b0, 1'b1);
+    video_frames(START_REPEAT, 60, START_REPEAT, 0, PATTERN_RAMP);
+    wait_compared(compared_lines + 2);
+    #(50000 * raster_period);
+    tap_mbist_status(0, 0, 0, "with the request held high through rst_n");
+
     // a whole march
+    plan_picture[1] = 1'b0;
     tap_instruction(IR_MBIST_RUN);
     tap_dr(1, 64'd1, captured);
     note("BIST requested again");
