@@ -108,10 +108,10 @@ and of line 1, so ``frame_sync`` is high for exactly one full line in every outp
 At the start of line FA the read index R is set to F. In lock the input's first active
 line begins between ``WIN_LO`` and ``WIN_HI`` output lines before output line FA - 1, so
 output line FA shows input active line 0 and output line FA + j shows input active
-line j. An image signal processor that times its own frame from ``frame_sync`` must
-start its frame (its line 1) between 40 and 43 output lines after the rising edge of
-``frame_sync`` in 1080p, and between 24 and 27 in 720p, which puts its first active
-line inside the window. A source that starts anywhere else is locked by repeats within
+line j. An image signal processor that times its own frame
+from ``frame_sync`` must start its line 1 between ``WIN_LO`` + 1 and ``WIN_HI`` + 2 output
+lines before the rising edge of ``frame_sync`` (4 to 7 lines with the reset window), which
+puts D0 inside the window at the decision. A source that starts anywhere else is locked by repeats within
 one frame time.
 
 Raster formats
