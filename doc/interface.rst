@@ -302,7 +302,8 @@ macro's MEN and BIST_MEN low, waits three raster cycles, sets ``bist_enable`` (a
 sixteen BIST_EN pins), waits three more cycles and runs March C- on all eight macros in
 parallel: ⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0). Writes use port A and
 reads port B, both clocked by ``raster_clk``. The data background is all zeros for 0 and
-all ones for 1. Done is set when the last read has been compared. A macro's fail bit is
+all ones for 1. Done is set when the last read has been compared, between 10,240 and
+10,300 raster cycles after the Update-DR that raised the request. A macro's fail bit is
 set by any mismatch and stays set.
 
 BIST ends when the request falls: the instruction changes, the run bit is cleared,
@@ -399,6 +400,9 @@ Test mode
 ---------
 
 While ``test_mode`` is 1 the pixel domain is clocked by ``raster_clk``, every domain
-reset follows ``rst_n`` directly, and ``scan_en`` selects shift. Scan shift runs at
+reset follows ``rst_n`` directly, and ``scan_en`` selects shift. With ``scan_en`` at 0 the
+chip then works as in normal operation with ``vid_d`` sampled on ``raster_clk``, so a
+video stream sent at the raster clock rate is processed, ``dac_d[19:8]`` carry the DAC
+samples and ``dac_d[7:0]`` carry the scan chain outputs. Scan shift runs at
 25 MHz on eight chains balanced to within one register. The TAP and the boundary-scan
 register are not scanned.
