@@ -75,56 +75,107 @@ module csc (
 
   // chroma upsampler
   logic [31:0] word2;
-  logic        odd2;
+  logic        odd2 [3];
   logic        valid2;
-  logic  [7:0] luma3;
-  logic  [7:0] blue3;
-  logic  [7:0] red3;
   logic        valid3;
   logic  [8:0] blue_pair;
   logic  [8:0] red_pair;
+  logic  [7:0] luma;
+  logic  [7:0] blue;
+  logic  [7:0] red;
 
   // an odd pixel averages with the next pair, which sits on ls_word two cycles ahead of word2
   assign blue_pair = {1'b0, word2[7:0]} + {1'b0, ls_word[7:0]} + 9'd1;
   assign red_pair = {1'b0, word2[23:16]} + {1'b0, ls_word[23:16]} + 9'd1;
+  assign luma = odd2[0] ? word2[31:24] : word2[15:8];
+  assign blue = odd2[1] ? blue_pair[8:1] : word2[7:0];
+  assign red = odd2[2] ? red_pair[8:1] : word2[23:16];
+
+  for (genvar k = 0; k < 3; k++) begin : odd_copy
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        odd2[k] <= 1'b0;
+      end else begin
+        odd2[k] <= odd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word2 <= '0;
-      odd2 <= 1'b0;
       valid2 <= 1'b0;
-      luma3 <= '0;
-      blue3 <= '0;
-      red3 <= '0;
       valid3 <= 1'b0;
     end else begin
       word2 <= word1;
-      odd2 <= odd1;
       valid2 <= valid1;
-      luma3 <= odd2 ? word2[31:24] : word2[15:8];
-      blue3 <= odd2 ? blue_pair[8:1] : word2[7:0];
-      red3 <= odd2 ? red_pair[8:1] : word2[23:16];
       valid3 <= valid2;
     end
   end
 
+  // Booth controls
+  // the pixel is Booth coded in radix 4 before the matrix register, and every matrix row
+  // gets its own copy of the controls (marked keep) to hold the fanout to one row.
+  localparam int DIGITS = 5;
+
+  logic signed [9:0] operand [3];
+  logic        [2:0] booth [3][DIGITS];
+  logic        [2:0] control [3][3][DIGITS];
+
+  assign operand[0] = {2'b0, luma};
+  assign operand[1] = {~blue[7], ~blue[7], ~blue[7], blue[6:0]};
+  assign operand[2] = {~red[7], ~red[7], ~red[7], red[6:0]};
+
+  always_comb begin
+    logic [10:0] extended;
+    for (int k = 0; k < 3; k++) begin
+      extended = {operand[k], 1'b0};
+      for (int i = 0; i < DIGITS; i++) begin
+        booth[k][i][0] = extended[2*i+1] ^ extended[2*i];
+        booth[k][i][1] = (extended[2*i+2] & ~extended[2*i+1] & ~extended[2*i]) | (~extended[2*i+2] & extended[2*i+1] & extended[2*i]);
+        booth[k][i][2] = extended[2*i+2] & ~(extended[2*i+1] & extended[2*i]);
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 3; r++) begin : control_row
+    for (genvar k = 0; k < 3; k++) begin : control_operand
+      for (genvar i = 0; i < DIGITS; i++) begin : control_digit
+        // the top digit of the unsigned luma is only 0 or +1
+        if (k == 0 && i == DIGITS - 1) begin : luma_top
+          assign control[r][k][i][2:1] = 2'b00;
+
+          (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+              control[r][k][i][0] <= 1'b0;
+            end else begin
+              control[r][k][i][0] <= booth[k][i][0];
+            end
+          end
+        end else begin : signed_digit
+          (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+              control[r][k][i] <= '0;
+            end else begin
+              control[r][k][i] <= booth[k][i];
+            end
+          end
+        end
+      end
+    end
+  end
+
   // colour matrix
-  // each operand is Booth coded in radix 4. A row keeps its sign bit inverted and the constant
-  // row takes back the bias, so no row is sign extended. The offset joins the sum at 2^10.
-  logic signed [9:0]  operand [3];
+  // a row keeps its sign bit inverted and the constant row takes back the bias, so no row is
+  // sign extended. The offset joins the sum at 2^10.
   logic        [24:0] partial_sum [3];
   logic        [24:0] partial_carry [3];
   logic signed [24:0] sum5 [3];
   logic signed [10:0] saturated6 [3];
   logic               valid4;
   logic               valid5;
-  logic               valid6;
+  logic               valid6 [3];
 
-  assign operand[0] = {2'b0, luma3};
-  assign operand[1] = {~blue3[7], ~blue3[7], ~blue3[7], blue3[6:0]};
-  assign operand[2] = {~red3[7], ~red3[7], ~red3[7], red3[6:0]};
-
-  localparam int DIGITS = 5;
   localparam int ROWS = 3 * DIGITS + 5;
 
   function automatic logic [24:0] bias();
@@ -143,7 +194,6 @@ module csc (
 
     always_comb begin
       logic signed [13:0] weight;
-      logic        [10:0] extended;
       logic               single;
       logic               double;
       logic               negative;
@@ -154,11 +204,10 @@ module csc (
       end
       for (int k = 0; k < 3; k++) begin
         weight = signed'(cfg_matrix[14*(3*r+k) +: 14]);
-        extended = {operand[k], 1'b0};
         for (int i = 0; i < DIGITS; i++) begin
-          single = extended[2*i+1] ^ extended[2*i];
-          double = (extended[2*i+2] & ~extended[2*i+1] & ~extended[2*i]) | (~extended[2*i+2] & extended[2*i+1] & extended[2*i]);
-          negative = extended[2*i+2] & ~(extended[2*i+1] & extended[2*i]);
+          single = control[r][k][i][0];
+          double = control[r][k][i][1];
+          negative = control[r][k][i][2];
           multiple = single ? 15'(weight) : (double ? {weight, 1'b0} : 15'd0);
           multiple = multiple ^ {15{negative}};
           rows[DIGITS*k+i] = 25'({~multiple[14], multiple[13:0]}) << (2 * i);
@@ -183,6 +232,16 @@ module csc (
   logic        [24:0] partial_carry4 [3];
   logic signed [14:0] scaled [3];
 
+  for (genvar r = 0; r < 3; r++) begin : valid_copy
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid6[r] <= 1'b0;
+      end else begin
+        valid6[r] <= valid5;
+      end
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       scaled[r] = 15'(sum5[r] >>> 10);
@@ -199,7 +258,6 @@ module csc (
       end
       valid4 <= 1'b0;
       valid5 <= 1'b0;
-      valid6 <= 1'b0;
       pix_y <= '0;
       pix_u <= '0;
       pix_v <= '0;
@@ -218,10 +276,9 @@ module csc (
       end
       valid4 <= valid3;
       valid5 <= valid4;
-      valid6 <= valid5;
-      pix_y <= valid6 ? saturated6[0] : '0;
-      pix_u <= valid6 ? saturated6[1] : '0;
-      pix_v <= valid6 ? saturated6[2] : '0;
+      pix_y <= valid6[0] ? saturated6[0] : '0;
+      pix_u <= valid6[1] ? saturated6[1] : '0;
+      pix_v <= valid6[2] ? saturated6[2] : '0;
     end
   end
 

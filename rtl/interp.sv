@@ -77,12 +77,10 @@ module interp #(
   logic       active_q;
   logic [1:0] step_q;
   logic [1:0] step;
-  logic       shift;
+  logic [1:0] following;
 
   assign step = (pix_tim[3] & ~active_q) ? 2'd0 : step_q + 2'd1;
-
-  // the cadence runs on past the active window so that the tail reads zeros as x[n] for n >= N.
-  assign shift = pix_tim[3] ? pix_slot : (step != 2'd3);
+  assign following = step + 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,6 +90,23 @@ module interp #(
       active_q <= pix_tim[3];
       step_q <= step;
     end
+  end
+
+  // the cadence runs on past the active window so that the tail reads zeros as x[n] for n >= N.
+  // Outside the window no line starts, so the shift for the next cycle is known a cycle early.
+  logic tail_shift [3];
+  logic shift [3];
+
+  for (genvar c = 0; c < 3; c++) begin : shift_copy
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tail_shift[c] <= 1'b1;
+      end else begin
+        tail_shift[c] <= following != 2'd3;
+      end
+    end
+
+    assign shift[c] = pix_tim[3] ? pix_slot : tail_shift[c];
   end
 
   // pixel history
@@ -116,10 +131,12 @@ module interp #(
           history[c][i] <= '0;
         end
       end
-    end else if (shift) begin
+    end else begin
       for (int c = 0; c < 3; c++) begin
-        for (int i = 0; i < DEPTH; i++) begin
-          history[c][i] <= window[c][i];
+        if (shift[c]) begin
+          for (int i = 0; i < DEPTH; i++) begin
+            history[c][i] <= window[c][i];
+          end
         end
       end
     end
@@ -176,21 +193,35 @@ module interp #(
     return 28'(constant);
   endfunction
 
-  // window select
-  logic recent [2];
-
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      recent[lane] = 1'b0;
-      for (int s = 0; s < 4; s++) begin
-        if (step == 2'(s)) begin
-          recent[lane] = newest_index(s, lane) == lowest_index(lane);
-        end
-      end
+  // the control patterns below hold one bit per input step
+  function automatic logic [3:0] control_pattern(input int component, input int lane, input int tap,
+                                                 input int position, input int kind);
+    logic [3:0] pattern;
+    int         digit;
+    for (int s = 0; s < 4; s++) begin
+      digit = booth_digit(coefficient(component, phase_of(s, lane), tap), position);
+      case (kind)
+        0: pattern[s] = (digit == 1) || (digit == -1);
+        1: pattern[s] = (digit == 2) || (digit == -2);
+        default: pattern[s] = digit < 0;
+      endcase
     end
-  end
+    return pattern;
+  endfunction
+
+  function automatic logic [3:0] window_pattern(input int lane);
+    logic [3:0] pattern;
+    for (int s = 0; s < 4; s++) begin
+      pattern[s] = newest_index(s, lane) == lowest_index(lane);
+    end
+    return pattern;
+  endfunction
 
   // Booth rows
+  // window selects, Booth controls and the constant row are registered, and decoded from a step
+  // counted two cycles ahead. Every copy is marked keep so that synthesis does not merge them.
+  // They are wrong in the first two input cycles of a line, which is harmless because those
+  // outputs fall before the active window and are zeroed.
   logic [27:0] reduced_sum [3][2];
   logic [27:0] reduced_carry [3][2];
 
@@ -198,58 +229,88 @@ module interp #(
     for (genvar lane = 0; lane < 2; lane++) begin : output_lane
       localparam int LOW = (lane == 0) ? LOW0 : LOW1;
       localparam int USED = used_rows(c, lane);
+      localparam logic [3:0] RECENT = window_pattern(lane);
+      localparam logic [27:0] CONSTANT [4] = '{
+        constant_row(c, phase_of(0, lane)),
+        constant_row(c, phase_of(1, lane)),
+        constant_row(c, phase_of(2, lane)),
+        constant_row(c, phase_of(3, lane))
+      };
 
       // the pixel enters as x + 1024, so every row is unsigned and needs no sign extension.
       logic        [10:0] tap_data [TAPS];
       logic        [27:0] rows [USED];
+      logic               recent [TAPS];
+      logic         [2:0] control [TAPS][DIGITS];
+      logic        [27:0] constant_q;
+      logic         [1:0] ahead;
+
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          ahead <= 2'd2;
+        end else begin
+          ahead <= following + 2'd1;
+        end
+      end
+
+      for (genvar k = 0; k < TAPS; k++) begin : tap
+        (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            recent[k] <= 1'b0;
+          end else begin
+            recent[k] <= RECENT[ahead];
+          end
+        end
+
+        for (genvar i = 0; i < DIGITS; i++) begin : digit
+          for (genvar b = 0; b < 3; b++) begin : kind
+            localparam logic [3:0] PATTERN = control_pattern(c, lane, k, i, b);
+
+            if (PATTERN == 4'b0000 || PATTERN == 4'b1111) begin : fixed
+              assign control[k][i][b] = PATTERN[0];
+            end else begin : stepped
+              (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                  control[k][i][b] <= 1'b0;
+                end else begin
+                  control[k][i][b] <= PATTERN[ahead];
+                end
+              end
+            end
+          end
+        end
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          constant_q <= '0;
+        end else begin
+          constant_q <= CONSTANT[ahead];
+        end
+      end
 
       always_comb begin
         int          row_count;
-        int          digit;
-        logic        single;
-        logic        double;
-        logic        negative;
         logic [11:0] multiple;
 
-        row_count = 0;
-        digit = 0;
-        single = 1'b0;
-        double = 1'b0;
-        negative = 1'b0;
-        multiple = '0;
-
         for (int k = 0; k < TAPS; k++) begin
-          tap_data[k] = recent[lane] ? window[c][LOW + TAPS - 1 - k] : window[c][LOW + TAPS - k];
+          tap_data[k] = recent[k] ? window[c][LOW + TAPS - 1 - k] : window[c][LOW + TAPS - k];
           tap_data[k][10] = ~tap_data[k][10];
         end
 
+        row_count = 0;
+        multiple = '0;
         rows = '{default: '0};
         for (int k = 0; k < TAPS; k++) begin
           for (int i = 0; i < DIGITS; i++) begin
             if (row_used(c, lane, k, i)) begin
-              single = 1'b0;
-              double = 1'b0;
-              negative = 1'b0;
-              for (int s = 0; s < 4; s++) begin
-                if (step == 2'(s)) begin
-                  digit = booth_digit(coefficient(c, phase_of(s, lane), k), i);
-                  single = (digit == 1) || (digit == -1);
-                  double = (digit == 2) || (digit == -2);
-                  negative = digit < 0;
-                end
-              end
-              multiple = single ? {1'b0, tap_data[k]} : (double ? {tap_data[k], 1'b0} : 12'd0);
-              rows[row_count] = 28'(multiple ^ {12{negative}}) << (2 * i);
+              multiple = control[k][i][0] ? {1'b0, tap_data[k]} : (control[k][i][1] ? {tap_data[k], 1'b0} : 12'd0);
+              rows[row_count] = 28'(multiple ^ {12{control[k][i][2]}}) << (2 * i);
               row_count = row_count + 1;
             end
           end
         end
-
-        for (int s = 0; s < 4; s++) begin
-          if (step == 2'(s)) begin
-            rows[row_count] = constant_row(c, phase_of(s, lane));
-          end
-        end
+        rows[row_count] = constant_q;
       end
 
       carry_save #(
@@ -278,6 +339,20 @@ module interp #(
     end
   end
 
+  logic               in_window [3][2];
+
+  for (genvar c = 0; c < 3; c++) begin : mask_copy
+    for (genvar lane = 0; lane < 2; lane++) begin : output_lane
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          in_window[c][lane] <= 1'b0;
+        end else begin
+          in_window[c][lane] <= tim_pipe[LATENCY-3][3];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 3; c++) begin
@@ -294,7 +369,7 @@ module interp #(
           partial_sum[c][lane] <= reduced_sum[c][lane];
           partial_carry[c][lane] <= reduced_carry[c][lane];
           sum[c][lane] <= partial_sum[c][lane] + partial_carry[c][lane];
-          if (!tim_pipe[LATENCY-2][3]) begin
+          if (!in_window[c][lane]) begin
             result[c][lane] <= '0;
           end else if (scaled[c][lane] > 17'sd1023) begin
             result[c][lane] <= 11'sd1023;

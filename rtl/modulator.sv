@@ -67,9 +67,28 @@ module modulator (
 
   // the burst reuses the sine product with the amplitude negated, because SIN[i + 512] is -SIN[i].
   // the interpolator holds luma at 0 outside the active window, where the level is then blanking.
+  // the window flags are registered in copies and the operand is chosen a stage later, so that the
+  // interpolator's tim register does not drive every operand bit.
   logic signed [11:0] level [3][2];
   logic signed [10:0] sine_operand [3][2];
   logic signed [10:0] cosine_operand [3][2];
+  logic               sine_active [2];
+  logic               cosine_active [2];
+  logic               burst [2];
+
+  for (genvar j = 0; j < 2; j++) begin : window_copy
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sine_active[j] <= 1'b0;
+        cosine_active[j] <= 1'b0;
+        burst[j] <= 1'b0;
+      end else begin
+        sine_active[j] <= int_tim[3];
+        cosine_active[j] <= int_tim[3];
+        burst[j] <= int_tim[2];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,22 +102,21 @@ module modulator (
     end else begin
       for (int j = 0; j < 2; j++) begin
         level[0][j] <= signed'({2'b0, cfg_blank}) + luma[j];
-        if (int_tim[3]) begin
-          sine_operand[0][j] <= blue[j];
-          cosine_operand[0][j] <= red[j];
-        end else if (int_tim[2]) begin
-          sine_operand[0][j] <= -signed'({2'b0, cfg_burst_amp});
-          cosine_operand[0][j] <= '0;
+        sine_operand[0][j] <= blue[j];
+        cosine_operand[0][j] <= red[j];
+        if (sine_active[j]) begin
+          sine_operand[1][j] <= sine_operand[0][j];
+        end else if (burst[j]) begin
+          sine_operand[1][j] <= -signed'({2'b0, cfg_burst_amp});
         end else begin
-          sine_operand[0][j] <= '0;
-          cosine_operand[0][j] <= '0;
+          sine_operand[1][j] <= '0;
         end
+        cosine_operand[1][j] <= cosine_active[j] ? cosine_operand[0][j] : '0;
       end
-      for (int s = 1; s < 3; s++) begin
-        level[s] <= level[s-1];
-        sine_operand[s] <= sine_operand[s-1];
-        cosine_operand[s] <= cosine_operand[s-1];
-      end
+      level[1] <= level[0];
+      level[2] <= level[1];
+      sine_operand[2] <= sine_operand[1];
+      cosine_operand[2] <= cosine_operand[1];
     end
   end
 
@@ -181,12 +199,23 @@ module modulator (
   logic signed [23:0] total [2];
   logic signed [13:0] sample [2];
   logic         [9:0] clipped [2];
+  logic               sync [2];
+
+  for (genvar j = 0; j < 2; j++) begin : sync_copy
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sync[j] <= 1'b0;
+      end else begin
+        sync[j] <= tim_pipe[LATENCY-3][1];
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       total[j] = partial_sum4[j] + partial_carry4[j];
       sample[j] = 14'(total[j] >>> 10);
-      if (tim_pipe[LATENCY-2][1]) begin
+      if (sync[j]) begin
         clipped[j] = cfg_sync;
       end else if (sample[j] < 14'sd0) begin
         clipped[j] = '0;

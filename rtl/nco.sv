@@ -13,13 +13,26 @@ module nco (
   import taikodrum_tables_pkg::*;
 
   // phase accumulators
+  // the add is split at bit 16 and both upper sums are formed in parallel, so the lower carry only
+  // selects one. A single 32-bit carry chain took about 6 ns at the slow corner.
   logic [31:0] theta [2];
   logic [31:0] start [2];
   logic [31:0] step;
+  logic [16:0] lower [2];
+  logic [15:0] upper [2];
+  logic [15:0] upper_carry [2];
 
   assign start[0] = {cfg_phase, 16'd0};
   assign start[1] = {cfg_phase, 16'd0} + cfg_fcw;
   assign step = {cfg_fcw[30:0], 1'b0};
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      lower[j] = {1'b0, theta[j][15:0]} + {1'b0, step[15:0]};
+      upper[j] = theta[j][31:16] + step[31:16];
+      upper_carry[j] = theta[j][31:16] + step[31:16] + 16'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -27,7 +40,11 @@ module nco (
       theta[1] <= '0;
     end else begin
       for (int j = 0; j < 2; j++) begin
-        theta[j] <= tim[0] ? start[j] : theta[j] + step;
+        if (tim[0]) begin
+          theta[j] <= start[j];
+        end else begin
+          theta[j] <= {lower[j][16] ? upper_carry[j] : upper[j], lower[j][15:0]};
+        end
       end
     end
   end

@@ -1,5 +1,5 @@
 module taikodrum_core #(
-  parameter int TAPS = 4
+  parameter int TAPS = 6
 ) (
   input  logic        raster_clk,
   input  logic        vid_clk,
