@@ -96,17 +96,18 @@ ISP and frame_sync
 ------------------
 
 ``frame_sync`` is high for the whole of output line 1 of each output frame. An ISP that
-times its frame from ``frame_sync`` must start its line 1 between 40 and 43 output lines
-after the rising edge of ``frame_sync`` in 1080p25, and between 24 and 27 output lines
-after it in the 720p rasters. This places the ISP's first active line inside the servo
-window. An ISP that starts anywhere else is brought into lock by repeated lines within
-one frame time.
+times its frame from ``frame_sync`` must start its line 1 between 4 and 7 output lines
+before the rising edge of ``frame_sync`` with the reset window (``WIN_LO`` + 1 to
+``WIN_HI`` + 2 lines in general), in every raster. This places the decision distance
+inside the servo window. An ISP that starts anywhere else is brought into lock by
+repeated lines within one frame time.
 
 The ISP sends configuration packets in the luma byte of vertical-blanking lines. A
 change takes effect at an output frame start, and every output frame uses one whole
 configuration.
 
-``status[0]`` is high while the servo is inside its window. ``status[1]`` is high for
+``status[0]`` is high after a normal servo decision and low after a repeat, a drop or a
+missed frame. ``status[1]`` is high for
 the output frame after an input frame that carried a packet with a bad checksum. Both
 hold each value for at least one full line and can be read by a slow general-purpose
 input.
