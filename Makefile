@@ -31,7 +31,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(COMMON)
 $(BUILD)/2_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON)
 	$(OPENROAD) flow/pdn.tcl | tee $(BUILD)/logs/2_pdn.log
 
-$(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb flow/global_place.tcl $(COMMON)
+$(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb flow/global_place.tcl flow/pad_cells.tcl $(COMMON)
 	$(OPENROAD) flow/global_place.tcl | tee $(BUILD)/logs/3_global.log
 
 $(BUILD)/3_place.odb: $(BUILD)/3_global.odb flow/detail_place.tcl $(COMMON)
@@ -41,6 +41,48 @@ $(BUILD)/reports/place.png: $(BUILD)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl | tee $(BUILD)/logs/3_picture.log
 	test -s $@
 
+.PHONY: scan cts route final gds layout
+
+scan: $(BUILD)/4_scan.odb
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+final: $(BUILD)/7_final.odb
+gds: $(BUILD)/7_final.gds
+layout: gds
+
+ROUTE_THREADS ?= 8
+BACKEND := flow/load_corners.tcl flow/procs.tcl
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+$(BUILD)/4_scan.odb: $(BUILD)/3_place.odb flow/scan.tcl flow/procs.tcl $(COMMON)
+	$(OPENROAD) flow/scan.tcl | tee $(BUILD)/logs/4_scan.log
+
+$(BUILD)/5_cts.odb: $(BUILD)/4_scan.odb flow/clock_tree.tcl flow/fast_hold.tcl $(BACKEND) $(COMMON)
+	$(OPENROAD) flow/clock_tree.tcl | tee $(BUILD)/logs/5_cts.log
+	CORNERS=fast $(OPENROAD) flow/fast_hold.tcl | tee $(BUILD)/logs/5_fast_hold.log
+
+$(BUILD)/6_route.odb: $(BUILD)/5_cts.odb flow/route.tcl $(BACKEND) $(COMMON)
+	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl | tee $(BUILD)/logs/6_route.log
+
+$(BUILD)/7_final.odb: $(BUILD)/6_route.odb flow/final.tcl flow/report.tcl $(BACKEND) $(COMMON)
+	$(OPENROAD) flow/final.tcl | tee $(BUILD)/logs/7_final.log
+	for corner in slow fast; do \
+	    CORNERS=$$corner $(OPENROAD) flow/report.tcl | tee $(BUILD)/logs/7_report_$$corner.log; \
+	done
+
+$(BUILD)/7_final.gds: $(BUILD)/7_final.odb flow/stream.py flow/fill.py scripts/check_keep_out.py
+	$(PYTHON_EXE) flow/stream.py $(BUILD)/7_final.def $(BUILD)/7_keep_out.txt $(BUILD)/7_stream.gds | tee $(BUILD)/logs/7_gds.log
+	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/sealring.py \
+	    -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(BUILD)/7_final.def) \
+	    -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(BUILD)/7_final.def) \
+	    -rd input=$(BUILD)/7_stream.gds -rd output=$(BUILD)/7_sealed.gds | tee -a $(BUILD)/logs/7_gds.log
+	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/7_metal_fill.gds -rd no_activ \
+	    $(BUILD)/7_sealed.gds | tee -a $(BUILD)/logs/7_gds.log
+	$(PYTHON_EXE) flow/fill.py $(BUILD)/7_metal_fill.gds $(BUILD)/7_keep_out.txt $(BUILD)/7_filled.gds | tee -a $(BUILD)/logs/7_gds.log
+	$(PYTHON_EXE) scripts/check_keep_out.py $(BUILD)/7_filled.gds $(BUILD)/7_keep_out.txt | tee -a $(BUILD)/logs/7_gds.log
+	mv $(BUILD)/7_filled.gds $@
+
 check-floorplan: $(BUILD)/3_global.odb
 	DB=$< openroad -no_init -exit scripts/check_floorplan.tcl | tee $(BUILD)/logs/check_floorplan.log
 
@@ -48,10 +90,103 @@ early: $(BUILD)/3_global.odb
 	signoff run signoff/taikodrum.toml --early $< --out build/signoff-early -j $(THREADS)
 
 ci:
-	signoff run signoff/taikodrum.toml --only lock,design,bench --out build/signoff-ci -j $(THREADS)
+	signoff run signoff/taikodrum.toml --only lock,design,bench,mutants --out build/signoff-ci -j $(THREADS)
 	$(MAKE) global
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)
+
+OWN := build/ownchecks
+SIGNOFF_OUT := build/signoff/taikodrum
+FINAL_DB ?= $(BUILD)/7_final.odb
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+OWN_OPENROAD := openroad -no_init -threads 2 -exit
+UDP := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: signoff signoff-own own-bad own-utilization own-clock-skew own-clock-slew own-current-density \
+    own-clock-buffer-drop own-topmetal2 own-scan-shift own-reset
+
+signoff:
+	signoff run signoff/taikodrum.toml -j $(THREADS)
+	$(MAKE) -k signoff-own
+
+signoff-own: own-utilization own-clock-skew own-clock-slew own-current-density own-clock-buffer-drop \
+    own-topmetal2 own-scan-shift own-reset
+
+own-utilization:
+	mkdir -p $(OWN)
+	DB=$(FINAL_DB) openroad -no_init -exit scripts/check_floorplan.tcl | tee $(OWN)/utilization.log
+
+own-clock-skew:
+	mkdir -p $(OWN)
+	for corner in $(CORNERS); do for mode in func shift; do \
+	    CORNER=$$corner MODE=$$mode DB=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	        $(OWN_OPENROAD) scripts/clock_skew.tcl | tee $(OWN)/clock_skew_$${mode}_$$corner.log; \
+	done; done
+
+own-clock-slew:
+	mkdir -p $(OWN)
+	for corner in $(CORNERS); do for mode in func shift mbist; do \
+	    CORNER=$$corner MODE=$$mode DB=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	        $(OWN_OPENROAD) scripts/clock_slew.tcl | tee $(OWN)/clock_slew_$${mode}_$$corner.log; \
+	done; done
+
+own-current-density:
+	mkdir -p $(OWN)
+	DB=$(FINAL_DB) IR=$(SIGNOFF_OUT)/ir $(OWN_OPENROAD) scripts/current_density.tcl | tee $(OWN)/current_density.log
+
+own-clock-buffer-drop:
+	mkdir -p $(OWN)
+	CORNER=typ_1p20V_25C MODE=func DB=$(FINAL_DB) IR=$(SIGNOFF_OUT)/ir HISTOGRAM=$(OWN)/clock_buffer_histogram.txt \
+	    $(OWN_OPENROAD) scripts/clock_buffer_drop.tcl | tee $(OWN)/clock_buffer_drop.log
+
+own-topmetal2:
+	mkdir -p $(OWN)
+	DB=$(FINAL_DB) $(OWN_OPENROAD) scripts/topmetal2_spacing.tcl | tee $(OWN)/topmetal2_spacing.log
+
+# Icarus rejects the kit's edge-sensitive ifnone paths, so the specify blocks go. Without them a flip-flop
+# behind more clock buffers takes its neighbour's new Q, so every Q gets 0.1 ns.
+$(OWN)/sim/models.v: $(SIM_MODELS)
+	mkdir -p $(@D)
+	sed -e '/^\s*specify/,/^\s*endspecify/d' -e 's/delayed_//g' \
+	    -e 's/^\(\s*\)buf (Q\(_N\)*, /\1buf #(0.1) (Q\2, /' $^ > $@
+
+$(OWN)/sim/final.v: $(FINAL_DB) scripts/final_netlist.tcl
+	mkdir -p $(@D)
+	DB=$< NETLIST=$@ $(OWN_OPENROAD) scripts/final_netlist.tcl
+
+own-scan-shift: scripts/scan_shift.sv $(OWN)/sim/final.v $(OWN)/sim/models.v
+	iverilog -g2012 -s scan_shift -o $(OWN)/sim/scan_shift.vvp $^ $(UDP)
+	vvp -n $(OWN)/sim/scan_shift.vvp +chains=$(SCAN_CHAINS) | tee $(OWN)/scan_shift.log
+
+own-reset: scripts/reset_fourstate.sv $(OWN)/sim/final.v $(OWN)/sim/models.v
+	iverilog -g2012 -s reset_fourstate -o $(OWN)/sim/reset_fourstate.vvp $^ $(UDP)
+	vvp -n $(OWN)/sim/reset_fourstate.vvp | tee $(OWN)/reset_fourstate.log
+
+# each check on a bad input, which must fail, with the simulations on the stitched netlist
+BAD_SIM_DB ?= $(BUILD)/4_scan.odb
+
+own-bad: $(OWN)/sim/models.v $(BAD_SIM_DB)
+	mkdir -p $(OWN)/bad
+	! DB=$(OWN)/bad/missing.odb openroad -no_init -exit scripts/check_floorplan.tcl | tee $(OWN)/bad/utilization.log
+	! CORNER=slow_1p08V_125C MODE=func DB=$(BUILD)/3_place.odb \
+	    $(OWN_OPENROAD) scripts/clock_skew.tcl | tee $(OWN)/bad/clock_skew.log
+	! CORNER=slow_1p08V_125C MODE=func DB=$(BUILD)/3_place.odb SDC=tests/cases/clock_slew_tight.sdc \
+	    $(OWN_OPENROAD) scripts/clock_slew.tcl | tee $(OWN)/bad/clock_slew.log
+	! DB=$(BUILD)/3_place.odb IR=tests/cases/ir_standin \
+	    $(OWN_OPENROAD) scripts/current_density.tcl | tee $(OWN)/bad/current_density.log
+	! CORNER=typ_1p20V_25C MODE=func DB=$(BUILD)/3_place.odb IR=tests/cases/ir_standin \
+	    $(OWN_OPENROAD) scripts/clock_buffer_drop.tcl | tee $(OWN)/bad/clock_buffer_drop.log
+	! DB=tests/cases/topmetal2_close.def $(OWN_OPENROAD) scripts/topmetal2_spacing.tcl | tee $(OWN)/bad/topmetal2_spacing.log
+	DB=$(BAD_SIM_DB) NETLIST=$(OWN)/bad/netlist.v $(OWN_OPENROAD) scripts/final_netlist.tcl
+	iverilog -g2012 -s scan_shift -o $(OWN)/bad/scan_shift.vvp scripts/scan_shift.sv $(OWN)/bad/netlist.v $(OWN)/sim/models.v $(UDP)
+	! vvp -n $(OWN)/bad/scan_shift.vvp +chains=tests/cases/scan_chains_short.txt | tee $(OWN)/bad/scan_shift.log
+	iverilog -g2012 -s reset_fourstate -o $(OWN)/bad/reset_fourstate.vvp scripts/reset_fourstate.sv $(OWN)/bad/netlist.v $(OWN)/sim/models.v $(UDP)
+	! vvp -n $(OWN)/bad/reset_fourstate.vvp +rst_cycles=0 +trst_ns=0 | tee $(OWN)/bad/reset_fourstate.log

@@ -1,11 +1,108 @@
 source flow/load.tcl
+source flow/pad_cells.tcl
 
 read_db $build/2_pdn.odb
 read_constraints func
 check_endpoints
 source $platform/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+
+# Repair buffers start at sg13g2_buf_2, because chains of sg13g2_buf_1 on long nets cost 0.6 to 1.2 ns a stage.
+set_dont_use [get_lib_cells sg13g2_buf_1]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# clock pads
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set block [ord::get_db_block]
+set pads [dict create]
+set clock_nets {}
+foreach bterm [$block getBTerms] {
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getInst] isPad] && [[$iterm getMTerm] getName] eq "pad"} {
+            dict set pads [$bterm getName] [$iterm getInst]
+        }
+    }
+}
+foreach port $clock_ports {
+    set p2c [[dict get $pads $port] findITerm p2c]
+    if {$p2c ne "NULL"} {
+        lappend clock_nets [$p2c getNet]
+    }
+}
+
+# Output registers, boundary-scan muxes and the clock-forwarding buffer are fixed beside their pads.
+# The clock tree must keep these registers on the clock pad net or one buffer below it, because the
+# 5.0 ns budget of frame_sync and status has no room for the tree's insertion delay.
+set raster_net [[[dict get $pads raster_clk] findITerm p2c] getNet]
+dict for {port pad} $pads {
+    if {[$pad findITerm c2p] eq "NULL"} continue
+    set chain [output_chain $pad $clock_nets]
+    set registers {}
+    foreach inst $chain {
+        if {[clock_pin $inst] ne "NULL" && [[clock_pin $inst] getNet] eq $raster_net} {
+            lappend registers [$inst getName]
+        }
+    }
+    if {[regexp {^(frame_sync|status|dac_d)} $port] && [llength $registers] != 1} {
+        stop "$port is not driven from one register on the raster_clk pad net: $registers"
+    }
+    if {![llength $chain]} continue
+
+    # a weak gate into the pad adds about 1 ns to the pad delay at 5 pF
+    set driver [lindex $chain 0]
+    switch -glob [[$driver getMaster] getName] {
+        sg13g2_mux2_1 { $driver swapMaster [[ord::get_db] findMaster sg13g2_mux2_2] }
+        sg13g2_mux2_2 - sg13g2_buf_* - sg13g2_sdf* {}
+        default {
+            set net [[$pad findITerm c2p] getNet]
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name [$pad getName]_drive -net_name [$pad getName]_c2p]
+            set chain [linsert $chain 0 [$block findInst [get_full_name $buffer]]]
+        }
+    }
+    place_chain $pad $chain
+
+    # The pad register drives only its own mux, and its other loads go behind a buffer. The
+    # clock-to-output of frame_sync_q grew from 0.31 to 0.57 ns with the raster logic on its Q.
+    foreach name $registers {
+        set output [[$block findInst $name] findITerm Q]
+        set others {}
+        foreach load [signal_loads [$output getNet]] {
+            if {[$load getInst] ni $chain} {
+                lappend others $load
+            }
+        }
+        if {![llength $others]} continue
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] [$pad getName]_split]
+        set branch [odb::dbNet_create $block [$pad getName]_branch]
+        [$buffer findITerm A] connect [$output getNet]
+        [$buffer findITerm X] connect $branch
+        foreach load $others {
+            $load disconnect
+            $load connect $branch
+        }
+        set box [[$output getInst] getBBox]
+        place_near $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    puts "$port: [join [lmap inst $chain {$inst getName}] { <- }]"
+}
+
+# input registers beside their pads, and a buffer beside every other input pad
+dict for {port pad} $pads {
+    if {$port in $clock_ports || [$pad findITerm p2c] eq "NULL" || [$pad findITerm c2p] ne "NULL"} continue
+    set registers [input_registers $pad]
+    if {[llength $registers]} {
+        place_chain $pad $registers
+        continue
+    }
+    set net [[$pad findITerm p2c] getNet]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name [$pad getName]_drive -net_name [$pad getName]_p2c]
+    place_chain $pad [list [$block findInst [get_full_name $buffer]]]
+}
 
 global_placement -density 0.62 -pad_left 1 -pad_right 1
 
@@ -13,8 +110,11 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 40 -cap_margin 20
 global_connect
+
+# Legalize here so that the floorplan check and the early sign-off see no cell over the keep-out edge.
+detailed_placement
 
 check_macros
 check_supplies 0

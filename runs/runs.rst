@@ -5,10 +5,13 @@ Figures are at the slow corner (1.08 V, 125 °C) in ``func`` with ideal clocks, 
 uncertainty and scan flip-flops, on placement-estimated parasitics. Area is the
 utilization over the core less the keep-out.
 
-=====================  ===========  ===========  ============  ==========  ========  =====  ===========
-Run                    Stage        WNS (ns)     TNS (ns)      Hold (ns)   Overflow  DRC    Area
-=====================  ===========  ===========  ============  ==========  ========  =====  ===========
-`first_placement`_     placement    -9.765       -2,870.5      0.464       n/a       n/a    49.7%
-=====================  ===========  ===========  ============  ==========  ========  =====  ===========
+==================================  ===========  ===========  ============  ==========  ========  =====  ===========
+Run                                 Stage        WNS (ns)     TNS (ns)      Hold (ns)   Overflow  DRC    Area
+==================================  ===========  ===========  ============  ==========  ========  =====  ===========
+`first_placement`_                  placement    -9.765       -2,870.5      0.464       n/a       n/a    49.7%
+`placement_closure`_, earlier flow  placement    -1.648       -11.4         0.464       n/a       n/a    51.8%
+`placement_closure`_                placement    0.451        0.0           0.464       n/a       n/a    52.1%
+==================================  ===========  ===========  ============  ==========  ========  =====  ===========
 
 .. _first_placement: first_placement.rst
+.. _placement_closure: placement_closure.rst
