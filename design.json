@@ -69,7 +69,8 @@
       "tests/cases/r720p50.hex",
       "tests/cases/r720p60.hex",
       "tests/cases/config.hex",
-      "tests/cases/resets.hex"
+      "tests/cases/resets.hex",
+      "tests/cases/saturation.hex"
     ],
     "plusargs": {
       "test=workload": "+test=workload +verilator+error+limit+100",
@@ -82,7 +83,8 @@
       "test=servo": "+test=servo +verilator+error+limit+100",
       "test=resets": "+test=resets +verilator+error+limit+100",
       "test=jtag": "+test=jtag +verilator+error+limit+100",
-      "test=mbist": "+test=mbist +verilator+error+limit+100"
+      "test=mbist": "+test=mbist +verilator+error+limit+100",
+      "test=test_mode": "+test=test_mode +verilator+error+limit+100"
     }
   },
   "spec": "doc/interface.rst",

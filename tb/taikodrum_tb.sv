@@ -22,6 +22,13 @@ module taikodrum_tb;
   localparam int LATENCY_CYCLES = 26;
   localparam real DECISION_MARGIN_NS = 200.0;
 
+  // the raster gains a line on the input about every hundred lines, which moves the distance out of the window
+  localparam int DRIFT_LINES = 120;
+
+  localparam int WAKE_WORDS = 8;
+  localparam int MBIST_DONE_FIRST = 10240;
+  localparam int MBIST_DONE_LAST = 10300;
+
   // pins
   logic raster_clk = 1'b0;
   logic vid_clk = 1'b0;
@@ -64,6 +71,8 @@ module taikodrum_tb;
   // clocks
   real raster_period = 10.0;
   real vid_period = 13.468;
+  real source_period = 13.468;
+  bit source_raster = 1'b0;
   real tck_period = 100.0;
   bit raster_run = 1'b1;
   longint raster_edges = 0;
@@ -80,6 +89,7 @@ module taikodrum_tb;
   initial begin
     if (!$value$plusargs("vid_period_ns=%f", vid_period))
       vid_period = 13.468;
+    source_period = vid_period;
     forever #(vid_period / 2.0) vid_clk = !vid_clk;
   end
 
@@ -148,6 +158,8 @@ module taikodrum_tb;
   int blank_level = 256;
   int sync_level = 16;
   bit monitor_on = 1'b0;
+  logic [19:0] pin_mask = 20'hFFFFF;
+  int release_cycles = 2;
   int plan_case_base [1:PLAN_FRAMES] = '{default: 0};
   int plan_case_lines [1:PLAN_FRAMES] = '{default: 0};
   int plan_status0 [1:PLAN_FRAMES] = '{default: -1};
@@ -182,8 +194,16 @@ module taikodrum_tb;
   int status0_rise_line [1:PLAN_FRAMES] = '{default: 0};
   int status0_fall_line [1:PLAN_FRAMES] = '{default: 0};
 
+  // first words after each reset
+  logic [19:0] wake_words [$];
+  logic [19:0] wake_reference [$];
+  bit wake_open = 1'b0;
+
   // servo decisions as the bench sees them
   int servo_window = 8'h53;
+  bit servo_waiting = 1'b0;
+  int predicted_first = 0;
+  real consumed_sav_ns = 0.0;
   int decision_distance [1:PLAN_FRAMES] = '{default: -1};
   int decision_line [1:PLAN_FRAMES] = '{default: 0};
   real decision_ns [1:PLAN_FRAMES] = '{default: 0.0};
@@ -212,7 +232,7 @@ module taikodrum_tb;
   endfunction
 
   function automatic logic [19:0] level_word(input int level);
-    return {level[9:0], level[9:0]};
+    return {level[9:0], level[9:0]} & pin_mask;
   endfunction
 
   function automatic bit sync_edge(input logic [19:0] word, input logic [19:0] previous);
@@ -248,6 +268,11 @@ module taikodrum_tb;
       decision_line[frame] = 0;
       decision_unclear[frame] = 1'b0;
     end
+    servo_waiting = 1'b0;
+    predicted_first = 0;
+    consumed_sav_ns = $realtime;
+    wake_words.delete();
+    wake_open = 1'b1;
   endfunction
 
   always @(negedge raster_clk) begin
@@ -258,7 +283,7 @@ module taikodrum_tb;
     dac_counted = rst_n;
     last_dac_edges = dac_edges;
     if (!rst_n) begin
-      if (monitor_on && !reset_reported && (dac_d !== 20'd0 || frame_sync !== 1'b0 || status !== 2'b00)) begin
+      if (monitor_on && !reset_reported && ((dac_d & pin_mask) !== 20'd0 || frame_sync !== 1'b0 || status !== 2'b00)) begin
         reset_reported = 1'b1;
         fail($sformatf("outputs not cleared while rst_n is low at %0.1f ns: dac_d %05x, frame_sync %b, status %b",
                        $realtime, dac_d, frame_sync, status));
@@ -276,9 +301,11 @@ module taikodrum_tb;
     logic [1:0] status_now;
     bit rise;
     bit edge_seen;
-    word = dac_d;
+    word = dac_d & pin_mask;
     sync_now = frame_sync;
     status_now = status;
+    if (wake_open)
+      check_wake(word);
     rise = sync_now === 1'b1 && last_frame_sync !== 1'b1;
     edge_seen = line_open && position > format.active_start + format.active_length + 1 && sync_edge(word, last_word);
 
@@ -310,6 +337,24 @@ module taikodrum_tb;
     last_word = word;
     last_frame_sync = sync_now;
     last_status = status_now;
+  endfunction
+
+  // the words after a reset must not depend on the state before it
+  function automatic void check_wake(input logic [19:0] word);
+    wake_words.push_back(word);
+    if (wake_words.size() < WAKE_WORDS)
+      return;
+    wake_open = 1'b0;
+    if (wake_reference.size() == 0) begin
+      wake_reference = wake_words;
+      return;
+    end
+    for (int index = 0; index < WAKE_WORDS; index++)
+      if (wake_words[index] !== wake_reference[index]) begin
+        fail($sformatf("cycle %0d after the reset was released shows %05x at %0.1f ns, %05x after the first reset of the run", index,
+                       wake_words[index], $realtime - (WAKE_WORDS - 1 - index) * raster_period, wake_reference[index]));
+        break;
+      end
   endfunction
 
   function automatic void open_line(input bit rise, input logic sync_now, input logic [1:0] status_now);
@@ -353,10 +398,15 @@ module taikodrum_tb;
     int count;
     real nearest;
     real gap;
+    bit fresh;
     when = $realtime - raster_period / 2.0 - LATENCY_CYCLES * raster_period;
     count = 0;
     nearest = 1.0e12;
-    if (frame_sav_ns < 0.0 || frame_sav_ns > when)
+    fresh = frame_sav_ns > consumed_sav_ns;
+    gap = frame_sav_ns > when ? frame_sav_ns - when : when - frame_sav_ns;
+    if (servo_waiting && fresh && gap < DECISION_MARGIN_NS)
+      predict_unclear("a frame start");
+    if (frame_sav_ns < 0.0 || frame_sav_ns > when || !fresh)
       return;
 
     foreach (input_eav_ns[item]) begin
@@ -375,6 +425,32 @@ module taikodrum_tb;
     end
     note($sformatf("D0 = %0d at the end of line %0d (%0.1f ns at the servo), %0d EAVs after the frame start sent at %0.1f ns, WIN 0x%02x",
                    count % 16, line_number - 1, when, count, frame_sav_ns, servo_window));
+    if (!servo_waiting)
+      return;
+    if (nearest < DECISION_MARGIN_NS)
+      predict_unclear("an input EAV");
+    else
+      predict_outcome(count % 16);
+  endfunction
+
+  // the outcome of every decision that a frame start reaches, from the decision table
+  function automatic void predict_outcome(input int distance);
+    if (distance >= 8) begin
+      consumed_sav_ns = frame_sav_ns;
+      return;
+    end
+    if (distance < servo_window[3:0])
+      return;
+    consumed_sav_ns = frame_sav_ns;
+    servo_waiting = 1'b0;
+    predicted_first = distance > servo_window[7:4] ? line_number : line_number + 1;
+  endfunction
+
+  function automatic void predict_unclear(input string reason);
+    note($sformatf("decision at the end of line %0d falls within %0.0f ns of %0s, no outcome predicted", line_number - 1,
+                   DECISION_MARGIN_NS, reason));
+    servo_waiting = 1'b0;
+    predicted_first = -1;
   endfunction
 
   function automatic void start_frame();
@@ -383,14 +459,17 @@ module taikodrum_tb;
       check_frame_length();
     if (restart_edge >= 0) begin
       delay = raster_edges - restart_edge;
-      note($sformatf("frame_sync rose %0d raster cycles after the raster domain's reset ended", delay));
-      if (delay < 30 || delay > 35)
-        fail($sformatf("frame_sync rose %0d raster cycles after the raster domain's reset ended, expected 30 to 35", delay));
+      note($sformatf("frame_sync rose %0d raster cycles after the reset was released", delay));
+      if (delay < 28 + release_cycles || delay > 33 + release_cycles)
+        fail($sformatf("frame_sync rose %0d raster cycles after the reset was released, expected %0d to %0d", delay, 28 + release_cycles,
+                       33 + release_cycles));
       restart_edge = -1;
     end
     frame_count++;
     line_number = 1;
     lines_in_frame = 0;
+    servo_waiting = 1'b1;
+    predicted_first = 0;
     active_index = 0;
     first_active_line = 0;
     frame_whole = 1'b1;
@@ -442,6 +521,9 @@ module taikodrum_tb;
     if (!flat && first_active_line == 0) begin
       first_active_line = line_number;
       check_first_active(index);
+    end else if (flat && first_active_line == 0 && line_number == predicted_first && plan_picture[index]) begin
+      fail($sformatf("frame %0d: line %0d is blank, but the servo decision before it puts the first active line there",
+                     frame_count, line_number));
     end
 
     full = !flat && plan_picture[index] && active_index < plan_case_lines[index];
@@ -467,6 +549,9 @@ module taikodrum_tb;
     if (!good)
       fail($sformatf("frame %0d: first active line at position %0d, expected %0s", frame_count, line_number,
                      rule == FIRST_REPEAT ? "after FA (repeats)" : "at FA - 1 (drop)"));
+    if (predicted_first > 0 && plan_picture[index] && line_number != predicted_first)
+      fail($sformatf("frame %0d: first active line at position %0d, but D0 at the decisions puts it at %0d", frame_count,
+                     line_number, predicted_first));
   endfunction
 
   function automatic void compare_line(input int base, input bit full, input int index);
@@ -480,7 +565,7 @@ module taikodrum_tb;
     for (int cycle = 0; cycle < format.line_cycles && cycle < position; cycle++) begin
       if (!full && cycle >= format.active_start - 1 && cycle <= format.active_start + format.active_length)
         continue;
-      if (line_words[cycle] !== expected[base + cycle][19:0]) begin
+      if (line_words[cycle] !== (expected[base + cycle][19:0] & pin_mask)) begin
         if (first < 0)
           first = cycle;
         mismatches++;
@@ -490,7 +575,7 @@ module taikodrum_tb;
       fail($sformatf("%0s line %0d of frame %0d%0s: %0d words differ, first at cycle %0d, %0.1f ns: expected %05x, seen %05x",
                      full ? "active" : "blanking", line_number, frame_count,
                      full ? $sformatf(" (input line %0d)", active_index) : "", mismatches, first,
-                     line_start_ns + first * raster_period, expected[base + first][19:0], line_words[first]));
+                     line_start_ns + first * raster_period, expected[base + first][19:0] & pin_mask, line_words[first]));
     if (!full)
       return;
 
@@ -531,6 +616,9 @@ module taikodrum_tb;
   bit tdo_check_on = 1'b0;
   int trst_events = 0;
   int first_accesses = 0;
+  real update_dr_ns = 0.0;
+  real update_ir_ns = 0.0;
+  real request_ns = 0.0;
   event first_access_done;
 
   always @(posedge tck or negedge trst_n)
@@ -557,6 +645,10 @@ module taikodrum_tb;
   // tdo is driven from the falling edge of tck in the shift states and is steady until the next one
   always @(negedge tck) begin
     tap_state_at_fall = tap_state;
+    if (tap_state == TAP_UPDATE_DR)
+      update_dr_ns = $realtime;
+    if (tap_state == TAP_UPDATE_IR)
+      update_ir_ns = $realtime;
     if (tdo_check_on)
       check_tdo();
   end
@@ -682,6 +774,28 @@ module taikodrum_tb;
     trst_n = 1'b1;
   endtask
 
+  // a fresh Update-DR of the run bit raises the request, whatever the bit held before
+  task automatic mbist_request();
+    logic [63:0] captured;
+    tap_instruction(IR_MBIST_RUN);
+    tap_dr(1, 64'd0, captured);
+    tap_dr(1, 64'd1, captured);
+    request_ns = update_dr_ns;
+  endtask
+
+  // loading MBIST_STAT drops the request at its Update-IR, which must fall in the given window after the request rose
+  task automatic mbist_status_at(input int earliest, input int latest, input int busy, input int done, input string when);
+    int cycles;
+    while ($realtime + 9.5 * tck_period < request_ns + (earliest + 5) * raster_period)
+      tap_idle(1);
+    tap_mbist_status(busy, done, 0, when);
+    cycles = $rtoi((update_ir_ns - request_ns) / raster_period);
+    note($sformatf("MBIST_STAT loaded %0d raster cycles after the request rose", cycles));
+    if (cycles < earliest || cycles > latest)
+      fail($sformatf("stimulus: MBIST_STAT loaded %0d raster cycles after the request rose, outside %0d to %0d", cycles,
+                     earliest, latest));
+  endtask
+
   task automatic tap_mbist_status(input int busy, input int done, input int fails, input string when);
     logic [63:0] captured;
     tap_instruction(IR_MBIST_STAT);
@@ -710,7 +824,10 @@ module taikodrum_tb;
   // data changes on the falling edge of vid_clk, which keeps zero-delay simulation free of races
   task automatic vid_cycle(input logic [15:0] value);
     vid_d = value;
-    @(negedge vid_clk);
+    if (source_raster)
+      @(negedge raster_clk);
+    else
+      @(negedge vid_clk);
   endtask
 
   function automatic logic [15:0] trs_value(input int index, input bit vertical, input bit horizontal);
@@ -766,9 +883,9 @@ module taikodrum_tb;
           value = 16'h1080;
       end
       if (cycle == 3 && last_line_active)
-        input_eav_ns.push_back($realtime + vid_period / 2.0);
+        input_eav_ns.push_back($realtime + source_period / 2.0);
       if (cycle == sav_at + 3 && !vertical && !last_line_active) begin
-        frame_sav_ns = $realtime + vid_period / 2.0;
+        frame_sav_ns = $realtime + source_period / 2.0;
         input_eav_ns.delete();
       end
       vid_cycle(value);
@@ -838,10 +955,15 @@ module taikodrum_tb;
     #($urandom_range(0, 999) * span_ns / 1000.0);
   endtask
 
-  task automatic clear_of_vid_edge();
-    if (vid_clk)
-      @(negedge vid_clk);
-    #(vid_period / 4.0);
+  task automatic clear_of_source_edge();
+    if (source_raster) begin
+      @(negedge raster_clk);
+      #(raster_period / 4.0);
+    end else begin
+      if (vid_clk)
+        @(negedge vid_clk);
+      #(vid_period / 4.0);
+    end
   endtask
 
   task automatic stop_raster();
@@ -852,6 +974,7 @@ module taikodrum_tb;
 
   task automatic start_raster();
     restart_edge = raster_edges;
+    consumed_sav_ns = $realtime;
     raster_run = 1'b1;
   endtask
 
@@ -877,7 +1000,7 @@ module taikodrum_tb;
       stop_raster();
     else
       random_delay(0.8 * raster_period);
-    clear_of_vid_edge();
+    clear_of_source_edge();
     rst_n = 1'b1;
     if (!hold_raster)
       restart_edge = raster_edges;
@@ -949,11 +1072,16 @@ module taikodrum_tb;
   task automatic run_config();
     logic [63:0] cut;
     arm_watchdog(3.0e7);
-    load_case("r720p60", 0, 3, 2200);
+    load_case("saturation", 0, 3, 2200);
     load_case("config", 6600, 3, 2200);
     plan_frame(1, 0, 3, 1, 1, FIRST_REPEAT);
     plan_frame(2, 6600, 3, 1, 0, FIRST_REPEAT);
-    packet_queue = '{packet(REG_RASTER, 16'd4), packet(REG_M00, 16'd1000, PACKET_ID, 8'h5A)};
+
+    // the first frame drives every interpolator into both of its limits
+    packet_queue = '{packet(REG_RASTER, 16'd4), packet(REG_M00, 16'd1000, PACKET_ID, 8'h5A), packet(REG_M00, 16'd1024),
+                     packet(REG_OFF0, -16'sd1024), packet(REG_M10, 16'd8191), packet(REG_M11, 16'd8191),
+                     packet(REG_OFF1, -16'sd1024), packet(REG_M20, -16'sd8192), packet(REG_M22, -16'sd8192),
+                     packet(REG_OFF2, 16'd1023)};
     start_session(4, 1'b1, 1'b1);
 
     // one update spread over the blanking lines before the next frame start
@@ -979,14 +1107,14 @@ module taikodrum_tb;
     plan_frame(1, 0, 3, 1, 0, FIRST_REPEAT);
     servo_packets();
     start_session(4, 1'b1, 1'b1);
-    video_frames(START_REPEAT, 240, START_REPEAT, 0, PATTERN_RAMP);
-    while (active_index < 240)
+    video_frames(START_REPEAT, DRIFT_LINES, START_REPEAT, 0, PATTERN_RAMP);
+    while (active_index < DRIFT_LINES)
       @(line_closed);
     note($sformatf("status[0] rose %0d times, last at line %0d, and fell %0d times, last at line %0d, first active line %0d",
                    status0_rises[1], status0_rise_line[1], status0_falls[1], status0_fall_line[1], first_active_line));
     if (status0_rises[1] != 1 || status0_rise_line[1] != first_active_line - 1 || status0_falls[1] != 0)
-      fail($sformatf("status[0] rose %0d times (last at line %0d) and fell %0d times (last at line %0d) up to active line 240; expected one rise, at line %0d, and no fall",
-                     status0_rises[1], status0_rise_line[1], status0_falls[1], status0_fall_line[1], first_active_line - 1));
+      fail($sformatf("status[0] rose %0d times (last at line %0d) and fell %0d times (last at line %0d) up to active line %0d; expected one rise, at line %0d, and no fall",
+                     status0_rises[1], status0_rise_line[1], status0_falls[1], status0_fall_line[1], DRIFT_LINES, first_active_line - 1));
     fork
       video_stop();
     join_none
@@ -1079,18 +1207,39 @@ module taikodrum_tb;
     start_session(4, 1'b0, 1'b1);
     video_frames(START_REPEAT, 60, START_REPEAT, 0, PATTERN_RAMP);
     wait_compared(compared_lines + 2);
-    #(50000 * raster_period);
+    #(MBIST_DONE_LAST * raster_period);
     tap_mbist_status(0, 0, 0, "with the request held high through rst_n");
 
-    // a whole march
+    // a march stopped just short of its shortest length leaves done low
     plan_picture[1] = 1'b0;
-    tap_instruction(IR_MBIST_RUN);
-    tap_dr(1, 64'd1, captured);
+    mbist_request();
     note("BIST requested again");
-    #(50000 * raster_period);
-    tap_mbist_status(0, 1, 0, "after the march");
+    mbist_status_at(MBIST_DONE_FIRST - 60, MBIST_DONE_FIRST - 20, 0, 0, "after a march stopped before its end");
+
+    // a whole march is done by its longest length
+    mbist_request();
+    note("BIST requested for a whole march");
+    mbist_status_at(MBIST_DONE_LAST + 20, MBIST_DONE_LAST + 60, 0, 1, "after the march");
     repeat (3)
       @(line_closed);
+  endtask
+
+  // only dac_d[19:8] are compared, because dac_d[7:0] carry scan outputs in test mode
+  task automatic run_test_mode();
+    arm_watchdog(3.0e6);
+    load_case("workload", 0, 3, 3520);
+    plan_frame(1, 0, 3, 1, 0, FIRST_REPEAT);
+    test_mode = 1'b1;
+    source_raster = 1'b1;
+    source_period = raster_period;
+    pin_mask = 20'hFFF00;
+    release_cycles = 0;
+    format = raster_format(0);
+    input_format = format;
+    chip_reset(1'b0, 1'b1, 1'b1);
+    repeat (2) @(negedge raster_clk);
+    video_frames(START_REPEAT, 6, START_REPEAT, 0, PATTERN_RAMP);
+    wait_compared(3);
   endtask
 
   task automatic run_resets();
@@ -1310,6 +1459,7 @@ module taikodrum_tb;
       "resets": run_resets();
       "jtag": run_jtag();
       "mbist": run_mbist();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown run %0s", test));
     endcase
     note($sformatf("%0d active lines compared", compared_lines));
