@@ -52,18 +52,25 @@ by packets:
 ==========  =========  ==================================================
 Register    Value      Reason
 ==========  =========  ==================================================
+``M00``     -2560      luma row at -2.5, so luma steps against U
+``OFF0``    587        keeps luma within 0 to 547
 ``M10``     8191       U follows luma at the largest gain
 ``M20``     -8192      V follows luma with the opposite sign
 ``OFF1``    -1004      centres U on zero: U swings -876 to +876
 ``OFF2``    1004       centres V on zero: V swings +876 to -876
-others      reset      luma row at 2.5, burst, levels and subcarrier unchanged
+others      reset      burst, levels and subcarrier unchanged
 ==========  =========  ==================================================
 
 Luma alternating between 16 and 235 on every pixel therefore reaches the chroma
 interpolators as opposite full-saturation hues on every pixel, and toggles the luma
-path at its largest step. The run prints ``FIGURE virus_start_ns`` at the sync edge of
-the first virus line at the DAC, ``FIGURE virus_end_ns`` at the sync edge after the
-tenth, and the largest chroma amplitude seen in the active window.
+path at its largest step in the opposite sense to U. The run prints ``FIGURE
+virus_start_ns`` at the sync edge of the first virus line at the DAC, ``FIGURE
+virus_end_ns`` at the sync edge after the tenth, and the largest chroma amplitude seen
+in the active window.
+
+This configuration was chosen by comparing candidate patterns by gate-level power on
+the placed netlist (``make virus-compare``), and the comparison is repeated on the final
+netlist.
 
 Runs
 ----

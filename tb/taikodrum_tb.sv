@@ -1045,8 +1045,8 @@ module taikodrum_tb;
     arm_watchdog(6.0e6);
     load_case("virus", 0, 10, 3520);
     plan_frame(1, 0, 10, 1, 0, FIRST_REPEAT);
-    packet_queue = '{packet(REG_M10, 16'd8191), packet(REG_M20, -16'sd8192), packet(REG_OFF1, -16'sd1004),
-                     packet(REG_OFF2, 16'd1004)};
+    packet_queue = '{packet(REG_M00, -16'sd2560), packet(REG_OFF0, 16'd587), packet(REG_M10, 16'd8191),
+                     packet(REG_M20, -16'sd8192), packet(REG_OFF1, -16'sd1004), packet(REG_OFF2, 16'd1004)};
     start_session(0, 1'b1, 1'b1);
     video_frames(START_REPEAT, 14, START_REPEAT, 0, PATTERN_VIRUS);
     wait_compared(10);

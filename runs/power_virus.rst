@@ -1,0 +1,134 @@
+Power virus selection
+=====================
+
+The power virus is the input pattern and configuration that give the highest power on
+the netlist. Candidates were compared by gate-level simulation of the placed netlist
+through reset, the configuration packets, servo lock and ten 1080p25 active lines,
+with the activity of those ten lines annotated in OpenSTA.
+
+Method
+------
+
+.. code-block:: sh
+
+   make -j 4 virus-compare DB=build/place2/3_place.odb
+
+============================  ==============================================================
+Item                          Setting
+============================  ==============================================================
+Netlist                       ``build/place2/3_place.odb`` written by ``write_verilog``,
+                              pads and 4,230 scan flip-flops included, no clock tree
+Cell models                   the kit's standard-cell and pad Verilog, specify blocks removed
+SRAM model                    the kit's behavioural ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+Simulator                     Verilator 5.046, zero delay, SAIF from ``$dumpvars``
+Window                        sync edge of active line 1 to the sync edge after line 10 at
+                              the DAC (1,681,975 ns to 2,033,975 ns, 35,200 raster cycles)
+Liberty                       typical (1.20 V, 25 C) for cells, pads and macros
+Parasitics                    placement estimate (``estimate_parasitics -placement``)
+Mode                          ``func``, clocks propagated over the ideal clock nets
+============================  ==============================================================
+
+The harness (``tests/power/power_tb.sv``) starts a session as the top-level testbench
+does. The first active line is recognised only at its end, so the window starts one
+line later than the bench's ``virus_start_ns`` and covers input lines 1 to 10. Every
+candidate reached its first active line at the same output line, so all windows are
+identical.
+
+Candidates
+----------
+
+All candidates use the reset configuration except where a register is listed.
+
+=======================  ================================================  ==================================
+Candidate                Pixels                                            Registers
+=======================  ================================================  ==================================
+``virus``                Y 16/235 per pixel, Cb = Cr = 128                 M10 8191, M20 -8192, OFF1 -1004,
+                                                                           OFF2 1004
+``ramp``                 the workload ramp                                 reset
+``luma``                 Y 16/235 per pixel, Cb = Cr = 128                 reset
+``luma_chroma``          Y 16/235 per pixel, Cb 16/240 and Cr 240/16 per   reset
+                         pair
+``random``               hashed Y, Cb and Cr in 1 to 254                   reset
+``virus_luma_inverted``  as ``virus``                                      ``virus`` and M00 -2560, OFF0 587
+``virus_preemph``        as ``virus``                                      ``virus`` and PE_GAIN 63
+``virus_subcarrier``     as ``virus``                                      ``virus`` and NCO_FCW 0x70000000
+``virus_chroma``         as ``luma_chroma``                                as ``virus``
+=======================  ================================================  ==================================
+
+Results
+-------
+
+Power is for the whole chip. The core column leaves out the pad cells. The ratio is to
+the previous virus. Every candidate annotated 139,883 of 139,933 pins (the 50 others
+are bond-pad pins).
+
+=======================  ==========  =============  ==============  ============  =========  =====
+Candidate                Total (mW)  Internal (mW)  Switching (mW)  Leakage (uW)  Core (mW)  Ratio
+=======================  ==========  =============  ==============  ============  =========  =====
+``virus_luma_inverted``  109.13      68.20          40.92           13.47         70.83      1.005
+``virus_preemph``        109.13      68.21          40.91           13.47         70.85      1.005
+``virus``                108.62      68.08          40.53           13.47         70.70      1.000
+``luma_chroma``          107.54      67.52          40.01           13.46         70.25      0.990
+``virus_chroma``         107.47      67.47          39.98           13.48         70.76      0.989
+``virus_subcarrier``     106.26      67.47          38.78           13.47         69.45      0.978
+``random``               105.09      65.72          39.35           13.49         69.50      0.967
+``luma``                 102.13      66.83          35.29           13.43         69.11      0.940
+``ramp``                 101.55      64.56          36.98           13.49         67.85      0.935
+=======================  ==========  =============  ==============  ============  =========  =====
+
+``virus_luma_inverted`` is the highest at 109.133 mW against 109.131 mW for
+``virus_preemph``, and it becomes the virus. Its configuration is given in the
+specification (Verification, Power virus). The new expected lines were generated by the
+model, and a copy of the bench with the two added packets passes ``+test=virus`` on the
+RTL.
+
+Breakdown of the previous virus:
+
+.. code-block:: text
+
+   Group                  Internal  Switching    Leakage      Total
+   Sequential             5.36e-02   1.17e-03   2.88e-06   5.47e-02  50.4%
+   Combinational          5.63e-03   9.90e-03   5.44e-06   1.55e-02  14.3%
+   Clock                  2.34e-05   2.49e-04   3.01e-09   2.72e-04   0.3%
+   Macro                  1.38e-04   0.00e+00   5.10e-06   1.43e-04   0.1%
+   Pad                    8.71e-03   2.92e-02   3.39e-08   3.79e-02  34.9%
+
+The flip-flops' clock pins take half of the power whatever the pattern, so the
+candidates differ by only 7%. The spread lies in the combinational logic, where the
+per-pixel luma step and the full chroma swing of the virus matrix add about 3 mW over
+the ramp.
+
+Activity file
+-------------
+
+Verilator's SAIF counts toggles from ``$dumpvars`` but times every net from zero as if
+it were 0 before the dump. The first comparison read these files as written and would
+have diluted every activity by the ratio of run time to window (5.8). The SAIF is
+therefore rewritten by ``tests/power/saif_window.awk``, which moves DURATION and T0 to
+the window start and fails where T0 and T1 do not add up to the window.
+
+A first annotation escaped ``$`` in the flat flip-flop names, and OpenSTA matched none
+of the 4,230 flip-flops:
+
+.. code-block:: text
+
+   saif        114394
+   unannotated 25539
+   virus_compare: FAIL, virus annotates 114394 of 139933 pins
+
+The names are now left as written, and the comparison fails whenever fewer than 95% of
+the pins are annotated.
+
+Open items
+----------
+
+* The placed netlist has no clock tree, and its parasitics are estimated. The margin of
+  0.5% over the previous virus is smaller than the error this leaves, so the
+  comparison must be repeated on the final netlist with the extracted parasitics
+  (``make virus-compare DB=build/flow/7_final.odb SPEF=...``).
+* ``virus_luma_inverted`` and ``virus_preemph`` raise different units and were not
+  tried together.
+* The macro power of 0.14 mW for eight macros read on most raster cycles is low and
+  has not been checked against the macro's Liberty.
+* The sign-off power window is the bench's own (input lines 0 to 9), one line earlier
+  than this window.
