@@ -62,8 +62,11 @@ $(BUILD)/5_cts.odb: $(BUILD)/4_scan.odb flow/clock_tree.tcl flow/fast_hold.tcl $
 	$(OPENROAD) flow/clock_tree.tcl | tee $(BUILD)/logs/5_cts.log
 	CORNERS=fast $(OPENROAD) flow/fast_hold.tcl | tee $(BUILD)/logs/5_fast_hold.log
 
-$(BUILD)/6_route.odb: $(BUILD)/5_cts.odb flow/route.tcl $(BACKEND) $(COMMON)
-	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl | tee $(BUILD)/logs/6_route.log
+$(BUILD)/6_global_route.odb: $(BUILD)/5_cts.odb flow/global_route.tcl $(BACKEND) $(COMMON)
+	$(OPENROAD) flow/global_route.tcl | tee $(BUILD)/logs/6_global_route.log
+
+$(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb flow/detail_route.tcl flow/load_corners.tcl flow/checks.tcl
+	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl | tee $(BUILD)/logs/6_route.log
 
 $(BUILD)/7_final.odb: $(BUILD)/6_route.odb flow/final.tcl flow/report.tcl $(BACKEND) $(COMMON)
 	$(OPENROAD) flow/final.tcl | tee $(BUILD)/logs/7_final.log
@@ -190,3 +193,44 @@ own-bad: $(OWN)/sim/models.v $(BAD_SIM_DB)
 	! vvp -n $(OWN)/bad/scan_shift.vvp +chains=tests/cases/scan_chains_short.txt | tee $(OWN)/bad/scan_shift.log
 	iverilog -g2012 -s reset_fourstate -o $(OWN)/bad/reset_fourstate.vvp scripts/reset_fourstate.sv $(OWN)/bad/netlist.v $(OWN)/sim/models.v $(UDP)
 	! vvp -n $(OWN)/bad/reset_fourstate.vvp +rst_cycles=0 +trst_ns=0 | tee $(OWN)/bad/reset_fourstate.log
+
+# power of each candidate pattern on a netlist, over ten active lines of gate-level simulation
+DB ?= $(FINAL_DB)
+SPEF ?=
+POWER := build/power/$(subst /,_,$(basename $(DB)))
+VIRUS_CANDIDATES := virus ramp luma luma_chroma random virus_luma_inverted virus_preemph virus_subcarrier virus_chroma
+POWER_SRAM := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: virus-compare
+
+virus-compare: $(VIRUS_CANDIDATES:%=$(POWER)/activity/%.saif) tests/power/power.tcl scripts/timing_session.tcl
+	CANDIDATES="$(VIRUS_CANDIDATES)" ACTIVITY=$(POWER)/activity CORNER=typ_1p20V_25C MODE=func DB=$(DB) SPEF=$(SPEF) \
+	    $(OWN_OPENROAD) tests/power/power.tcl | tee $(POWER)/compare.log
+
+$(POWER)/netlist.v: $(DB) scripts/final_netlist.tcl
+	mkdir -p $(@D)
+	DB=$< NETLIST=$@ $(OWN_OPENROAD) scripts/final_netlist.tcl
+
+# Verilator has no use for the kit's specify blocks, and it rejects a pad declared inout on an input port.
+$(POWER)/cells.v: $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	mkdir -p $(@D)
+	sed -e '/^\s*specify/,/^\s*endspecify/d' -e 's/delayed_//g' $< > $@
+
+$(POWER)/pads.v: $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+	mkdir -p $(@D)
+	sed -e '/^\s*specify/,/^\s*endspecify/d' -e '/^module sg13g2_IOPadIn /,/^endmodule/s/inout pad;/input pad;/' \
+	    -e '/^module sg13g2_IOPad\(Tri\)*Out/,/^endmodule/s/inout pad;/output pad;/' $< > $@
+
+$(POWER)/obj/power_tb: $(POWER)/cells.v $(POWER)/pads.v $(POWER)/netlist.v tb/taikodrum_tb_pkg.sv tests/power/power_tb.sv
+	verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DFUNCTIONAL -j 4 --output-split 20000 --Mdir $(@D) -o $(@F) \
+	    --top-module power_tb $(POWER)/cells.v $(UDP) $(POWER)/pads.v $(POWER_SRAM) $(POWER)/netlist.v \
+	    tb/taikodrum_tb_pkg.sv tests/power/power_tb.sv > $(POWER)/build.log
+
+$(POWER)/activity/%.saif: $(POWER)/obj/power_tb tests/power/saif_window.awk
+	mkdir -p $(@D)
+	$< +candidate=$* +saif=$(@D)/$*.raw.saif > $(@D)/$*.log
+	grep -q '^POWER RUN DONE' $(@D)/$*.log
+	awk -v start_ps=$$(awk '/^SAIF start_ps/ {print $$3}' $(@D)/$*.log) -f tests/power/saif_window.awk $(@D)/$*.raw.saif > $@
+	rm $(@D)/$*.raw.saif

@@ -3,15 +3,21 @@ Runs
 
 Figures are at the slow corner (1.08 V, 125 °C) in ``func`` with ideal clocks, 5% derate,
 uncertainty and scan flip-flops, on placement-estimated parasitics. Area is the
-utilization over the core less the keep-out.
+utilization over the core less the keep-out. From the clock tree on, clocks are
+propagated and hold is at the fast corner. Routed figures are on OpenRCX parasitics with
+one corner loaded a session, and their hold is the worst of all clocks (``dac_d``).
 
-==================================  ===========  ===========  ============  ==========  ========  =====  ===========
-Run                                 Stage        WNS (ns)     TNS (ns)      Hold (ns)   Overflow  DRC    Area
-==================================  ===========  ===========  ============  ==========  ========  =====  ===========
-`first_placement`_                  placement    -9.765       -2,870.5      0.464       n/a       n/a    49.7%
-`placement_closure`_, earlier flow  placement    -1.648       -11.4         0.464       n/a       n/a    51.8%
-`placement_closure`_                placement    0.451        0.0           0.464       n/a       n/a    52.1%
-==================================  ===========  ===========  ============  ==========  ========  =====  ===========
+==================================  ============  ========  ========  =========  ========  ===  =====
+Run                                 Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
+==================================  ============  ========  ========  =========  ========  ===  =====
+`first_placement`_                  placement     -9.765    -2,870.5  0.464      n/a       n/a  49.7%
+`placement_closure`_, earlier flow  placement     -1.648    -11.4     0.464      n/a       n/a  51.8%
+`placement_closure`_                placement     0.451     0.0       0.464      n/a       n/a  52.1%
+`first_route`_, run A               clock tree    -3.887    -102.7    0.052      n/a       n/a  n/a
+`first_route`_, run A, gaps open    global route  n/a       n/a       n/a        9,671     n/a  n/a
+`first_route`_, run A               route         -0.164    -0.5      -1.317     0         0    50.7%
+==================================  ============  ========  ========  =========  ========  ===  =====
 
 .. _first_placement: first_placement.rst
 .. _placement_closure: placement_closure.rst
+.. _first_route: first_route.rst

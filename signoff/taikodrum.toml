@@ -1,14 +1,16 @@
 include = "signoff/taikodrum.limits.toml"
 design = "design.json"
 
-# stage = "3_place" judges a placed database while the later stages are built
+# stage = "3_place" judges a placed database while the later stages are built, and build
+# points at another build folder
 [vars]
-stage = "6_final"
+build = "build/flow"
+stage = "7_final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/7_final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -41,7 +43,7 @@ sdc = ["constraints/mbist.sdc"]
 hold = { test_mode = 0, scan_en = 0 }
 ports = []
 stage = "layout"
-reason = "scan flops replace the flops after floorplan and their chains are stitched in layout, onto vid_d[7:0] and dac_d[7:0] through the test muxes"
+reason = "scan flops replace the flops before the power grid, and eight chains are stitched after placement from vid_d[7:0] to the test muxes in front of dac_d[7:0], which the RTL ties low until then, so no port is added"
 
 # budgets of the specification's Timing at the pins that the lock leaves out
 [[timing.port]]

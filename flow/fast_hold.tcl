@@ -1,0 +1,26 @@
+source flow/load_corners.tcl
+source flow/procs.tcl
+
+read_db $build/5_1_cts.odb
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}]
+estimate_parasitics -placement
+set reports $build/reports
+
+# hold at the fast corner alone, where dac_clk takes its own pad delay
+report_checks -path_delay min -to [get_ports dac_d*] -format end > $reports/dac_hold_before.rpt
+repair_timing -hold -hold_margin 0.1
+detailed_placement -max_displacement {800 200}
+check_placement -verbose
+estimate_parasitics -placement
+report_checks -path_delay min -to [get_ports dac_d*] -group_path_count 20 -format end > $reports/dac_hold_after.rpt
+puts [read [open $reports/dac_hold_after.rpt]]
+
+global_connect
+check_supplies
+check_endpoints
+write_db $build/5_cts.odb

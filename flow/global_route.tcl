@@ -1,0 +1,47 @@
+source flow/load_corners.tcl
+source flow/procs.tcl
+
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}]
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# The platform's tracks miss the cells' 0.48 by 0.42 um grid, which slows pin access. Rows
+# start on that grid, so the tracks are laid again from the origin.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# global route
+# Metal2 carries most pin access, so it is reserved the most. Overflow stops the run here.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/global_route_hold.rpt
+write_slack_table $reports/global_route_slack.txt
+
+# hold again on routed clock wires
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05
+detailed_placement -max_displacement {800 200}
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+write_slack_table $reports/global_route_repaired.txt
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement
+check_endpoints
+write_db $build/6_global_route.odb
