@@ -197,7 +197,7 @@ foreach chain $chains index {0 1 2 3 4 5 6 7} {
     if {$high} {
         [$mux findITerm X] connect $output_net
     } else {
-        set inverted [odb::dbNet_create $block "scan_out_mux_$index"]
+        set inverted [odb::dbNet_create $block "scan_out_inverted_$index"]
         [$mux findITerm X] connect $inverted
         set inverter [sta::sta_to_db_inst [make_instance "scan_out_inv_$index" sg13g2_inv_1]]
         $inverter setLocation {*}$location
