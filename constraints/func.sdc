@@ -50,6 +50,4 @@ set_max_delay 50.0 -ignore_clock_latency -from [get_clocks tck] -to [get_ports {
 
 # Boundary-scan cells capture the video pins on tck. Bound these to one pixel period and drop hold.
 set_max_delay 13.468 -ignore_clock_latency -from [get_clocks vid_clk] -to [get_clocks tck]
-set_max_delay 13.468 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks vid_clk]
 set_false_path -hold -from [get_clocks vid_clk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks vid_clk]
