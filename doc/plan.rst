@@ -97,40 +97,40 @@ from ``vid_clk`` to ``raster_clk``, and needs no pixel clock.
 Units
 -----
 
-Cell counts are estimates until the first synthesis of the whole chip, when they are
-replaced by measured figures.
+The cell counts below are logic cells (buffers and ties aside) from synthesis at the slow
+corner with ``TAPS`` = 6. The units were synthesized alone with ``flow/synth_unit.tcl``,
+and the whole chip with ``flow/synth.tcl`` (run placement_closure in ``runs/``). The
+plan's estimates are kept beside them.
 
-==============  ===========  ===================================================  ============
-Module          Domain       Function                                             Cells (est.)
-==============  ===========  ===================================================  ============
-``vid_rx``      pixel        input registers, SAV and EAV decode, line counters,  2,500
-                             pixel pair packing, write control
-``cfg_regs``    both         packet parser, shadow and commit sets, transfer to   2,000
-                             the raster domain
-``line_store``  both         eight macro wrappers, read addressing, read-data     1,800
-                             registers and select, write count synchronizer,
-                             servo, ``frame_sync``
-``raster_gen``  raster       line and frame counters for five rasters, sync and   700
-                             burst timing
-``csc``         raster       pixel sequencer, chroma upsampler, 3x3 matrix        4,500
-``interp``      raster       luma and chroma 3:8 polyphase filters                14,000
-``nco``         raster       32-bit phase accumulator, sine and cosine for two    2,500
-                             samples a cycle
-``modulator``   raster       quadrature modulation, luma sum, sync and burst,     2,500
-                             clipping
-``preemph``     raster       three-tap FIR, saturation, DAC output register       1,900
-``mbist``       raster       March C- controller and one collar per macro         2,000
-``jtag_tap``    ``tck``      TAP, instruction and data registers, boundary scan   800
-wrappers        all          synchronizers, clock gates, clock mux, clock         300
-                             forwarding, test muxes
-total                        at ``TAPS`` = 4                                      35,500
-==============  ===========  ===================================================  ============
+================  ===========  ===================================================  ========  ==========
+Module            Domain       Function                                             Estimate  Measured
+================  ===========  ===================================================  ========  ==========
+``vid_rx``        pixel        input registers, SAV and EAV decode, line counters,  2,500     389
+                               pixel pair packing, write control
+``cfg_regs``      both         packet parser, shadow and commit sets, transfer to   2,000     1,846
+                               the raster domain
+``raster_gen``    raster       line and frame counters for five rasters, sync and   700       294
+                               burst timing
+``csc``           raster       pixel sequencer, chroma upsampler, 3x3 matrix        4,500     5,489
+``interp``        raster       luma and chroma 3:8 polyphase filters                14,000    17,437
+``modulator``     raster       quadrature modulation, luma sum, sync and burst,     5,000     5,057
+                               clipping, with ``nco`` (1,945 of them)
+``preemph``       raster       three-tap FIR, saturation, DAC output register       1,900     1,234
+``jtag_tap``      ``tck``      TAP, instruction and data registers, boundary scan   800       575
+``line_store``,   both         macro wrappers, read addressing and select, servo,   4,100     1,744
+``mbist``,                     March controller and collars, synchronizers, clock
+wrappers                       gate, clock mux, forwarding, test muxes
+total                                                                               35,500    34,065
+================  ===========  ===================================================  ========  ==========
 
-One tap per phase costs six multipliers with their adders and pipeline registers, about
-3,300 cells, so 32,000 cells is expected near ``TAPS`` = 3. The interpolator is
-synthesized alone at 3 to 6 taps to measure this slope. After the first synthesis of the
-whole chip, ``TAPS`` is set within 3 to 6 to come nearest 32,000 logic cells, with
-buffers and ties not counted.
+The last row of units is the whole chip less the units above. The interpolator was
+synthesized alone at 3 to 6 taps before the first whole-chip synthesis
+(``runs/interp_taps.rst``): its Booth-coded form costs about 2,130 logic cells a tap
+rather than the 3,300 planned. The first whole-chip synthesis measured 28,568 logic cells
+at ``TAPS`` = 4, so ``TAPS`` = 6 (about 32,700 by that slope) came nearest 32,000 and was
+chosen. The registers that later took the cadence decodes off the interpolator's critical
+path raised the count to 34,065, about 6% over the target. ``TAPS`` = 5 would now give
+about 30,800, which is no nearer, so ``TAPS`` stays at 6.
 
 Latency
 -------
@@ -374,6 +374,13 @@ and data therefore cancel to first order. The DAC needs the data 4.5 ns before a
 ns after its clock edge, so the data must change between 1.0 ns and 10.0 - 4.5 - 0.3 =
 5.2 ns after the ``dac_clk`` edge at the pins. Hold is met by delay cells on the data
 side, which the 5.5 ns setup room affords.
+
+Apart from the offset registers, the registers of each clock must arrive within 0.3 ns
+of each other (3% of the raster period) at every corner, and the insertion delay from
+the clock pin must stay under 2.5 ns (a quarter of the period), so that hold repair pays
+for no skew and the port budgets keep their meaning. The project's clock script
+(``scripts/clock_skew.tcl``) measures both from the register clock-pin arrivals on the
+final layout.
 
 Power grid
 ----------
