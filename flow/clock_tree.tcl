@@ -9,41 +9,22 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}]
 set block [ord::get_db_block]
 
-# gaps between macros
-# The 20 um gaps between the macro columns and between the back-to-back rows are walled in on
-# Metal1 and Metal3, so a buffer placed there has no way out for its nets and global routing
-# overflows over the macros. The gaps are blocked before the tree and repair add cells.
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros [$inst getBBox]
-    }
-}
-set widest_gap [expr {40 * [$block getDbUnitsPerMicron]}]
-set gaps 0
-foreach first $macros {
-    foreach second $macros {
-        set gap_x [expr {[$second xMin] - [$first xMax]}]
-        set gap_y [expr {[$second yMin] - [$first yMax]}]
-        set low_y [expr {max([$first yMin], [$second yMin])}]
-        set high_y [expr {min([$first yMax], [$second yMax])}]
-        set low_x [expr {max([$first xMin], [$second xMin])}]
-        set high_x [expr {min([$first xMax], [$second xMax])}]
-        if {$gap_x > 0 && $gap_x < $widest_gap && $high_y > $low_y} {
-            odb::dbBlockage_create $block [$first xMax] $low_y [$second xMin] $high_y
-            incr gaps
-        }
-        if {$gap_y > 0 && $gap_y < $widest_gap && $high_x > $low_x} {
-            odb::dbBlockage_create $block $low_x [$first yMax] $high_x [$second yMin]
-            incr gaps
-        }
-    }
-}
-puts "blocked $gaps gaps between macros"
+set displacement {400 450}
 
-# cells in the gaps may have to travel along them past a whole macro
-set displacement {800 200}
-detailed_placement -max_displacement $displacement
+# macro clock pins off the tree
+# The tree builder gives the macros a tree of their own, four buffers deep against sixteen for the
+# registers, and their clock pins ran about 1 ns early. They are taken off before the tree is
+# built and hung on register leaves of their own clock afterwards.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {CLK$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lappend macro_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+puts "macro clock pins taken off the tree: [llength $macro_pins]"
 
 # raster, pixel and TAP trees
 # The kit's Liberty allows a fanout of 8 on every pin, clock pins included, so clusters stay at
@@ -57,13 +38,124 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 60 \
     -macro_clustering_size 8 \
     -distance_between_buffers 100 \
-    -balance_levels \
     -repair_clock_nets \
     -apply_ndr none
 
+# input net of the buffer that drives a tree net, or NULL above the tree
+proc clock_parent {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    return NULL
+}
+
+# a clock buffer at the centre of the given pins, driving a new net
+proc add_clock_buffer {name master input near} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    set x 0
+    set y 0
+    foreach iterm $near {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    $buffer setLocation [expr {$x / [llength $near]}] [expr {$y / [llength $near]}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# macro clock pins onto the nearest register leaf that drives fewer than 8 pins and descends from
+# the net that the pin had before
+set original_nets [lsort -unique [lmap entry $macro_pins {lindex $entry 1}]]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL" && $net ni $original_nets} {
+        set net [clock_parent $net]
+    }
+    if {$net ne "NULL"} {
+        lappend leaves [list $inst $net]
+    }
+}
+foreach entry $macro_pins {
+    lassign $entry iterm original
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best {}
+    foreach leaf $leaves {
+        lassign $leaf inst root
+        set output [[$inst findITerm X] getNet]
+        if {$root ne $original || [llength [$output getITerms]] > 8} continue
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $output]
+        }
+    }
+    if {$best eq ""} {
+        stop "no register leaf of [$original getName] left for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect [lindex $best 1]
+}
+puts "macro clock pins hung on register leaves: [llength $macro_pins]"
+
+# gated branches level with the rest
+# A clock gate sits on the shallow tree of the non-register sinks, so the registers below it can
+# arrive early. Buffers go in front of each gate until they are within 0.05 ns of the others.
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+estimate_parasitics -placement
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    set gate_inst [sta::sta_to_db_inst $gate]
+    set gated_net [[$gate_inst findITerm GCLK] getNet]
+    set gated {}
+    set others {}
+    foreach pin [all_registers -clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks] -clock_pins] {
+        set net [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+        set net [$net getNet]
+        while {$net ne "NULL" && $net ne $gated_net} {
+            set net [clock_parent $net]
+        }
+        if {$net eq "NULL"} {
+            lappend others $pin
+        } else {
+            lappend gated $pin
+        }
+    }
+    for {set step 1} {$step <= 8} {incr step} {
+        set lead [expr {[mean_arrival $others] - [mean_arrival $gated]}]
+        if {$lead < 0.05} break
+        set clock_pin [sta::find_pin "[$gate_inst getName]/CLK"]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $clock_pin] \
+            -location [lmap value [$gate_inst getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
+            -buffer_name [$gate_inst getName]_delay_$step -net_name [$gate_inst getName]_delay_${step}_out
+        [[[$block findInst [$gate_inst getName]_delay_$step] findITerm X] getNet] setSigType CLOCK
+        estimate_parasitics -placement
+    }
+    puts [format "%s: %d registers, %.3f ns ahead of the other %d after %d buffers" [$gate_inst getName] [llength $gated] $lead [llength $others] [expr {$step - 1}]]
+}
+
 # frame_sync and status registers off the tree
 # Their 5.0 ns output budget has no room for the tree's insertion delay, so they take the
-# raster_clk pad net through a single buffer of their own.
+# raster_clk pad net through one buffer beside the pad. Straight on the pad net, the 900 um of
+# wire to status[1] gave the pad a slew of 0.55 ns and cost 0.06 ns more than the buffer. The
+# tree moves behind a second buffer beside the pad, so that the pad drives two inputs only.
 set offset_registers {}
 foreach timing_path [find_timing_paths -from [get_clocks raster_clk] -to [get_ports {frame_sync status*}] -group_path_count 100 -endpoint_path_count 10] {
     lappend offset_registers [sta::sta_to_db_inst [get_cells -of_objects [get_property $timing_path startpoint]]]
@@ -74,58 +166,80 @@ if {[llength $offset_registers] != 3} {
 }
 
 set raster_pad_net [pad_net raster_clk p2c]
-set x 0
-set y 0
-foreach inst $offset_registers {
-    incr x [lindex [$inst getLocation] 0]
-    incr y [lindex [$inst getLocation] 1]
+set pad_pins {}
+set tree_loads {}
+foreach iterm [$raster_pad_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend tree_loads $iterm
+    } else {
+        lappend pad_pins $iterm
+    }
 }
-set offset_buffer [sta::sta_to_db_inst [make_instance raster_offset_buffer sg13g2_buf_4]]
-set offset_net [sta::sta_to_db_net [make_net raster_offset_clk]]
-$offset_net setSigType CLOCK
-[$offset_buffer findITerm A] connect $raster_pad_net
-[$offset_buffer findITerm X] connect $offset_net
-$offset_buffer setLocation [expr {$x / 3}] [expr {$y / 3}]
-$offset_buffer setPlacementStatus PLACED
+set tree_root [add_clock_buffer raster_root_buffer sg13g2_buf_16 $raster_pad_net $pad_pins]
+foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $tree_root
+}
+
+set offset_clock [add_clock_buffer raster_offset_buffer sg13g2_buf_16 $raster_pad_net $pad_pins]
 set emptied {}
 foreach inst $offset_registers {
     set clock_pin [$inst findITerm CLK]
-    set leaf [$clock_pin getNet]
+    lappend emptied [$clock_pin getNet]
     $clock_pin disconnect
-    $clock_pin connect $offset_net
-    lappend emptied $leaf
+    $clock_pin connect $offset_clock
 }
 
-# dac_clk from a leaf of the DAC output registers
+# DAC registers and dac_clk on one branch
+# With the forwarding buffer on one leaf and the DAC registers on eleven others, the 5% derates of
+# the separate branches cost about 0.3 ns of DAC hold at the fast corner and as much setup at the
+# slow corner. The registers and the forwarding buffer move onto three new leaves below one new
+# buffer, fed two levels above the old leaves so that the registers keep their arrival.
 foreach iterm [[pad_net dac_clk c2p] getITerms] {
     if {[$iterm isOutputSignal]} {
         set forward_buffer [$iterm getInst]
     }
 }
-set dac_leaves {}
 set dac_registers {}
 foreach timing_path [find_timing_paths -from [get_clocks raster_clk] -to [get_ports dac_d*] -group_path_count 100 -endpoint_path_count 10] {
     lappend dac_registers [sta::sta_to_db_inst [get_cells -of_objects [get_property $timing_path startpoint]]]
 }
-foreach inst [lsort -unique $dac_registers] {
-    dict incr dac_leaves [[$inst findITerm CLK] getNet]
+set dac_registers [lsort -unique $dac_registers]
+if {[llength $dac_registers] != 20} {
+    stop "expected 20 DAC registers, found [llength $dac_registers]"
 }
-set best {}
-dict for {leaf registers} $dac_leaves {
-    set loads [llength [$leaf getITerms]]
-    if {$best eq "" || $loads < [lindex $best 1]} {
-        set best [list $leaf $loads]
+
+set forward_y [lindex [$forward_buffer getLocation] 1]
+set nearest [lindex [lsort -integer -index 0 [lmap inst $dac_registers {
+    list [expr {abs([lindex [$inst getLocation] 1] - $forward_y)}] $inst
+}]] 0 1]
+set anchor [clock_parent [clock_parent [[$nearest findITerm CLK] getNet]]]
+while {$anchor ne "NULL" && [llength [$anchor getITerms]] > 8} {
+    set anchor [clock_parent $anchor]
+}
+if {$anchor eq "NULL"} {
+    stop "no tree net with room for the DAC branch"
+}
+
+set sinks [lmap inst $dac_registers {$inst findITerm CLK}]
+lappend sinks [$forward_buffer findITerm A]
+set sinks [lmap entry [lsort -integer -index 0 [lmap iterm $sinks {
+    list [lindex [[$iterm getInst] getLocation] 1] $iterm
+}]] {lindex $entry 1}]
+foreach iterm $sinks {
+    lappend emptied [$iterm getNet]
+}
+
+set trunk [add_clock_buffer dac_clock_trunk sg13g2_buf_8 $anchor $sinks]
+foreach index {0 1 2} {
+    set group [lrange $sinks [expr {$index * 7}] [expr {$index * 7 + 6}]]
+    set leaf [add_clock_buffer dac_clock_leaf_$index sg13g2_buf_8 $trunk $group]
+    foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf
     }
 }
-lassign $best dac_leaf loads
-if {$loads > 8} {
-    stop "no DAC leaf has room for the forwarding buffer"
-}
-set forward_input [$forward_buffer findITerm A]
-lappend emptied [$forward_input getNet]
-$forward_input disconnect
-$forward_input connect $dac_leaf
-puts "dac_clk forwarded from [$dac_leaf getName], [dict size $dac_leaves] DAC leaves"
+puts "DAC branch from [$anchor getName]: 20 registers and the dac_clk buffer on 3 leaves"
 
 # leaf buffers left without sinks
 foreach net [lsort -unique $emptied] {

@@ -9,19 +9,20 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_
 # Repair buffers start at sg13g2_buf_2, because chains of sg13g2_buf_1 on long nets cost 0.6 to 1.2 ns a stage.
 set_dont_use [get_lib_cells sg13g2_buf_1]
 
-detailed_placement
+set displacement {400 450}
+detailed_placement -max_displacement $displacement
 
 # repair once more on legal positions, where long nets to the macro pins show their real slew
 estimate_parasitics -placement
 repair_design -slew_margin 40 -cap_margin 20
 global_connect
-detailed_placement
+detailed_placement -max_displacement $displacement
 
 # setup repair at the slow corner, 0.3 ns beyond zero for the tree and the routed wires, then legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 60
 global_connect
-detailed_placement
+detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose
 check_macros

@@ -1,4 +1,5 @@
 source flow/load_corners.tcl
+source flow/procs.tcl
 
 read_db $build/6_global_route.odb
 set reports $build/reports
@@ -10,8 +11,9 @@ detailed_route {*}$route_options
 
 # antennas left after routing get diodes and a reroute of their nets
 for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/antenna_$round.rpt]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    repair_antennas_legal 1
     detailed_route {*}$route_options
 }
 check_antennas -report_file $reports/antenna.rpt
+check_placement -verbose
 write_db $build/6_route.odb

@@ -102,6 +102,29 @@ set signal_cells [concat [get_cells -filter "ref_name == sg13g2_IOPadIn" *] [get
 place_bondpad -bond bondpad_70x70 $signal_cells -offset [list 5.0 [expr {-$bond_pad}]]
 remove_io_rows
 
+# Signal terminals go on the pad cell's own pad pin at Metal5, because place_bondpad leaves them on
+# the TopMetal2 bond pad and signal nets must stay on Metal1 to Metal5.
+set terminal_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pad_pin NULL
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getInst] isPad] && [[$iterm getMTerm] getName] eq "pad"} {
+            set pad_pin $iterm
+        }
+    }
+    if {$pad_pin eq "NULL"} {
+        stop "[$bterm getName] has no pad cell"
+    }
+    foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    set box [$pad_pin getBBox]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $terminal_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $pin setPlacementStatus FIRM
+}
+
 # Supply pads get their bond pads here, since place_bondpad serves only pads with a pad pin.
 # Their block pins sit on the pad's own supply bus, because PSM does not join the shapes of one pad pin.
 set dbu [$block getDbUnitsPerMicron]
@@ -192,6 +215,46 @@ foreach name $macros index {0 1 2 3 4 5 6 7} {
     set x [expr {$core_x + round([lindex $columns $column] / $site_width) * $site_width}]
     set y [expr {$core_y + round([lindex $rows $row] / $row_height) * $row_height}]
     place_macro -macro_name $name -location [list $x $y] -orientation [lindex $orients $row]
+}
+
+# The 20 um gaps between the macro columns and between the back-to-back rows are walled in on
+# Metal1 and Metal3, so a cell placed there has no way out for its nets. Every gap narrower
+# than 40 um between two macros is blocked before global placement.
+set widest_gap [expr {40 * $dbu}]
+set macro_boxes [lmap name $macros {[$block findInst $name] getBBox}]
+set gaps {}
+foreach first $macro_boxes {
+    foreach second $macro_boxes {
+        set gap_x [expr {[$second xMin] - [$first xMax]}]
+        set gap_y [expr {[$second yMin] - [$first yMax]}]
+        set low_x [expr {max([$first xMin], [$second xMin])}]
+        set high_x [expr {min([$first xMax], [$second xMax])}]
+        set low_y [expr {max([$first yMin], [$second yMin])}]
+        set high_y [expr {min([$first yMax], [$second yMax])}]
+        if {$gap_x > 0 && $gap_x < $widest_gap && $high_y > $low_y} {
+            lappend gaps [list [$first xMax] $low_y [$second xMin] $high_y]
+        }
+        if {$gap_y > 0 && $gap_y < $widest_gap && $high_x > $low_x} {
+            lappend gaps [list $low_x [$first yMax] $high_x [$second yMin]]
+        }
+    }
+}
+
+# the square where a column gap crosses the gap between back-to-back rows
+foreach lower $gaps {
+    foreach upper $gaps {
+        lassign $lower x1 y1 x2 y2
+        lassign $upper u1 v1 u2 v2
+        if {$u1 == $x1 && $u2 == $x2 && $v1 > $y2 && $v1 - $y2 < $widest_gap} {
+            lappend gaps [list $x1 $y2 $x2 $v1]
+        }
+    }
+}
+if {[llength $gaps] != 7} {
+    stop "expected 7 gaps between macros, found [llength $gaps]"
+}
+foreach gap $gaps {
+    odb::dbBlockage_create $block {*}$gap
 }
 
 # keep-out for the process monitor and fuse bank

@@ -66,6 +66,9 @@ dict for {port pad} $pads {
     }
     place_chain $pad $chain
 
+    # The net into the pad is left to the cell beside the pad, so that no later repair buffers it.
+    [[$pad findITerm c2p] getNet] setDoNotTouch 1
+
     # The pad register drives only its own mux, and its other loads go behind a buffer. The
     # clock-to-output of frame_sync_q grew from 0.31 to 0.57 ns with the raster logic on its Q.
     foreach name $registers {
@@ -114,7 +117,10 @@ repair_design -slew_margin 40 -cap_margin 20
 global_connect
 
 # Legalize here so that the floorplan check and the early sign-off see no cell over the keep-out edge.
-detailed_placement
+# Repair puts wire buffers over the macro block, whose middle lies about 400 um from the nearest free
+# row now that the gaps are blocked, so the legalizer may move a cell that far.
+set displacement {400 450}
+detailed_placement -max_displacement $displacement
 
 check_macros
 check_supplies 0

@@ -31,16 +31,21 @@ estimate_parasitics -global_routing
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/global_route_hold.rpt
 write_slack_table $reports/global_route_slack.txt
 
-# hold again on routed clock wires
+# Hold again on routed clock wires, after electrical repair, because legalization after the tree
+# moved cells up to 180 um and left a sg13g2_nor2b_1 driving 0.29 pF at a slew of 3.7 ns. With
+# both corners loaded dac_clk takes the slow pad delay at the fast corner, so the DAC hold stays
+# with the fast-corner session of the tree stage.
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+set_false_path -hold -to [get_ports dac_d*]
 repair_timing -hold -hold_margin 0.05
-detailed_placement -max_displacement {800 200}
+detailed_placement -max_displacement {400 450}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 write_slack_table $reports/global_route_repaired.txt
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas_legal 5
 global_connect
 check_placement
 check_endpoints

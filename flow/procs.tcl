@@ -42,3 +42,17 @@ proc write_slack_table {path} {
     close $table
     puts [read [open $path]]
 }
+
+# Diodes from antenna repair are legalized within the placer's default reach, and one beside the
+# blocked macro gaps found no site there (DPL-0036). Such a diode is legalized again with the
+# flow's wider reach, and every cell must then be legal.
+proc repair_antennas_legal {iterations} {
+    if {[catch {repair_antennas sg13g2_antennanp -iterations $iterations -ratio_margin 30} message]} {
+        if {![string match *DPL-0036* $message]} {
+            error $message
+        }
+        puts "antenna repair stopped at legalization: $message"
+        detailed_placement -max_displacement {400 450}
+    }
+    check_placement -verbose
+}

@@ -3,17 +3,40 @@ source flow/procs.tcl
 
 read_db $build/7_final.odb
 set ::clock_tree_built 1
-read_constraints func
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+read_constraints $mode
 set_propagated_clock [all_clocks]
 set reports $build/reports
 set corner [lindex $corners 0]
 
 # one corner a session, so that dac_clk takes its own pad delay
+# extract_parasitics alone leaves the timer without parasitics, so they go through a SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+set name ${mode}_$corner
+write_spef $build/7_final_$name.spef
+read_spef $build/7_final_$name.spef
 
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/final_setup_$corner.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/final_hold_$corner.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical_$corner.rpt
-report_clock_skew > $reports/final_skew_$corner.rpt
-write_slack_table $reports/final_slack_$corner.txt
+# Only ports with the pad pins on the board side, and outputs that drive nothing, such as the
+# tree's dummy loads and the unused macro port A outputs, may stay without parasitics.
+utl::teeStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::teeStringEnd]
+set missing {}
+foreach line [split $annotation "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match Found* $pin] || [string first / $pin] < 0} continue
+    if {[string match */pad $pin]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] < 2} continue
+    lappend missing $pin
+}
+if {[llength $missing]} {
+    stop "[llength $missing] drivers without parasitics, first [lrange $missing 0 4]"
+}
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/final_setup_$name.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/final_hold_$name.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical_$name.rpt
+report_clock_skew > $reports/final_skew_$name.rpt
+write_slack_table $reports/final_slack_$name.txt

@@ -14,15 +14,12 @@ proc reconnect {inst pin net} {
     $iterm connect $net
 }
 
-# TAP registers go back to plain flops
-set tap_flops {}
-foreach cell [all_registers -clock tck -cells] {
+proc make_plain {cell plain} {
     set inst [sta::sta_to_db_inst $cell]
-    set master [[$inst getMaster] getName]
-    if {![regsub {^sg13g2_sdf} $master {sg13g2_df} plain]} continue
     set name [$inst getName]
     set location [$inst getLocation]
     set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
     set nets {}
     foreach pin [get_pins -of_objects $cell] {
         set net [get_nets -quiet -of_objects $pin]
@@ -33,21 +30,45 @@ foreach cell [all_registers -clock tck -cells] {
     delete_instance $cell
     set cell [make_instance $name $plain]
     dict for {pin net} $nets {
-        connect_pin $net [get_pins -of_objects $cell -filter "lib_pin_name == $pin"]
+        set new_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $pin"]
+        if {[llength $new_pin]} {
+            connect_pin $net $new_pin
+        }
     }
     set inst [sta::sta_to_db_inst $cell]
     $inst setOrient $orient
     $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-    lappend tap_flops $name
+    $inst setPlacementStatus $status
+    return $name
+}
+
+# TAP registers go back to plain flops
+set tap_flops {}
+foreach cell [all_registers -clock tck -cells] {
+    set master [get_property $cell ref_name]
+    if {![regsub {^sg13g2_sdf} $master {sg13g2_df} plain]} continue
+    lappend tap_flops [make_plain $cell $plain]
 }
 puts "TAP flops made plain: [llength $tap_flops]"
+
+# The frame_sync and status registers leave the chains for sg13g2_dfrbpq_1, whose clock to output is
+# 0.04 ns shorter than the scan flop's, because their 5.0 ns output budget has no other room.
+set offset_flops {}
+foreach timing_path [find_timing_paths -from [get_clocks raster_clk] -to [get_ports {frame_sync status*}] -group_path_count 100 -endpoint_path_count 10] {
+    lappend offset_flops [get_full_name [get_cells -of_objects [get_property $timing_path startpoint]]]
+}
+set offset_flops [lsort -unique $offset_flops]
+if {[llength $offset_flops] != 3} {
+    stop "expected the frame_sync and two status registers, found [llength $offset_flops]"
+}
+set offset_flops [lmap name $offset_flops {make_plain [get_cells $name] sg13g2_dfrbpq_1}]
+puts "offset registers made plain: $offset_flops"
 
 # scanned registers, every one on the raster or the pixel clock
 set flops {}
 foreach cell [all_registers -clock {raster_clk vid_clk} -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [$inst getName] in $offset_flops} continue
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         stop "[$inst getName] is no scan flop"
     }
@@ -221,7 +242,7 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
-detailed_placement
+detailed_placement -max_displacement {400 450}
 check_placement -verbose
 check_macros
 check_supplies

@@ -5,7 +5,9 @@ Figures are at the slow corner (1.08 V, 125 °C) in ``func`` with ideal clocks, 
 uncertainty and scan flip-flops, on placement-estimated parasitics. Area is the
 utilization over the core less the keep-out. From the clock tree on, clocks are
 propagated and hold is at the fast corner. Routed figures are on OpenRCX parasitics with
-one corner loaded a session, and their hold is the worst of all clocks (``dac_d``).
+one corner loaded a session, and their hold is the worst of all clocks. The routed row
+of the first route was timed without parasitics, because the extraction was not read
+back (see `second_route`_).
 
 ==================================  ============  ========  ========  =========  ========  ===  =====
 Run                                 Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
@@ -16,8 +18,12 @@ Run                                 Stage         WNS (ns)  TNS (ns)  Hold (ns) 
 `first_route`_, run A               clock tree    -3.887    -102.7    0.052      n/a       n/a  n/a
 `first_route`_, run A, gaps open    global route  n/a       n/a       n/a        9,671     n/a  n/a
 `first_route`_, run A               route         -0.164    -0.5      -1.317     0         0    50.7%
+`second_route`_                     clock tree    -0.401    -1.1      0.052      n/a       n/a  53.1%
+`second_route`_                     global route  -0.387    -1.1      0.055      0         n/a  n/a
+`second_route`_                     route         -0.176    -0.5      -0.257     0         0    53.1%
 ==================================  ============  ========  ========  =========  ========  ===  =====
 
 .. _first_placement: first_placement.rst
 .. _placement_closure: placement_closure.rst
 .. _first_route: first_route.rst
+.. _second_route: second_route.rst

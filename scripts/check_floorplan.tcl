@@ -66,9 +66,43 @@ foreach net [$block getNets] {
             }
         }
     }
+}
+
+# routed wires, walked path by path because a wire's bounding box comes back as an optional
+set top_signal [$tech findLayer Metal5]
+set high {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL" && [overlaps [$wire getBBox] {*}$keep]} {
-        lappend inside "[$net getName] wire"
+    if {$wire eq "NULL"} continue
+    set layers {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layer [$via getBottomLayer]
+                lappend layers [[$via getTopLayer] getName]
+            } else {
+                set layer [$shape getTechLayer]
+                lappend layers [$layer getName]
+            }
+            if {[overlaps $shape {*}$keep] && [$layer getRoutingLevel] < $top_level} {
+                lappend inside "[$net getName] wire"
+            }
+        }
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach layer [lsort -unique $layers] {
+        if {[[$tech findLayer $layer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
+            lappend high "[$net getName] on $layer"
+        }
     }
 }
 set blocked 0
@@ -224,24 +258,73 @@ if {[llength $misplaced]} {
     pass "8 macros on the region table, rows 1 and 3 FS, rows 2 and 4 N"
 }
 
-# signal routing layers
-set top_signal [$tech findLayer Metal5]
-set max_level [$block getMaxRoutingLayer]
-set high {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach layer [lsort -unique [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}]] {
-        if {[[$tech findLayer $layer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
-            lappend high "[$net getName] on $layer"
+# gaps narrower than 40 um between macros, blocked and empty
+set macro_boxes [lmap inst $macros {$inst getBBox}]
+set gaps {}
+foreach first $macro_boxes {
+    foreach second $macro_boxes {
+        set low_x [expr {max([$first xMin], [$second xMin])}]
+        set high_x [expr {min([$first xMax], [$second xMax])}]
+        set low_y [expr {max([$first yMin], [$second yMin])}]
+        set high_y [expr {min([$first yMax], [$second yMax])}]
+        set gap_x [expr {[$second xMin] - [$first xMax]}]
+        set gap_y [expr {[$second yMin] - [$first yMax]}]
+        if {$gap_x > 0 && $gap_x < 40 * $dbu && $high_y > $low_y} {
+            lappend gaps [list [$first xMax] $low_y [$second xMin] $high_y]
+        }
+        if {$gap_y > 0 && $gap_y < 40 * $dbu && $high_x > $low_x} {
+            lappend gaps [list $low_x [$first yMax] $high_x [$second yMin]]
         }
     }
 }
+set open_gaps 0
+set cells_in_gaps 0
+foreach gap $gaps {
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMin] <= [lindex $gap 0] && [$box yMin] <= [lindex $gap 1] && [$box xMax] >= [lindex $gap 2] && [$box yMax] >= [lindex $gap 3]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        incr open_gaps
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master getType] eq "COVER"} continue
+    foreach gap $gaps {
+        if {[overlaps [$inst getBBox] {*}$gap]} {
+            incr cells_in_gaps
+            break
+        }
+    }
+}
+if {![llength $gaps]} {
+    fail "no gaps found between macros"
+} elseif {$open_gaps || $cells_in_gaps} {
+    fail "macro gaps: $open_gaps of [llength $gaps] without a placement blockage, $cells_in_gaps cells inside"
+} else {
+    pass "[llength $gaps] gaps between macros blocked and empty"
+}
+
+# signal routing layers, wires and port terminals
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
+                lappend high "[$bterm getName] terminal on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+set max_level [$block getMaxRoutingLayer]
 if {$max_level != [$top_signal getRoutingLevel]} {
     fail "signal routing layers end at level $max_level, expected Metal5"
 } elseif {[llength $high]} {
-    fail "signal wires above Metal5: [lrange $high 0 4]"
+    fail "signal shapes above Metal5: [lrange $high 0 4]"
 } else {
     pass "signals on Metal1 to Metal5"
 }
