@@ -45,10 +45,10 @@ $(BUILD)/reports/place.png: $(BUILD)/3_place.odb flow/picture.tcl
 
 scan: $(BUILD)/4_scan.odb
 cts: $(BUILD)/5_cts.odb
-route: $(BUILD)/6_route.odb
+route: $(BUILD)/6_route.odb $(BUILD)/reports/route.png
 final: $(BUILD)/7_final.odb
 gds: $(BUILD)/7_final.gds
-layout: gds
+layout: gds $(BUILD)/reports/route.png
 
 ROUTE_THREADS ?= 8
 BACKEND := flow/load_corners.tcl flow/procs.tcl
@@ -58,23 +58,36 @@ KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 $(BUILD)/4_scan.odb: $(BUILD)/3_place.odb flow/scan.tcl flow/procs.tcl $(COMMON)
 	$(OPENROAD) flow/scan.tcl | tee $(BUILD)/logs/4_scan.log
 
-$(BUILD)/5_cts.odb: $(BUILD)/4_scan.odb flow/clock_tree.tcl flow/fast_hold.tcl $(BACKEND) $(COMMON)
+$(BUILD)/5_cts.odb: $(BUILD)/4_scan.odb flow/clock_tree.tcl flow/shift_hold.tcl flow/fast_hold.tcl flow/dac_setup.tcl $(BACKEND) $(COMMON)
 	$(OPENROAD) flow/clock_tree.tcl | tee $(BUILD)/logs/5_cts.log
+	$(OPENROAD) flow/shift_hold.tcl | tee $(BUILD)/logs/5_shift_hold.log
 	CORNERS=fast $(OPENROAD) flow/fast_hold.tcl | tee $(BUILD)/logs/5_fast_hold.log
+	CORNERS=slow $(OPENROAD) flow/dac_setup.tcl | tee $(BUILD)/logs/5_dac_setup.log
 
 $(BUILD)/6_global_route.odb: $(BUILD)/5_cts.odb flow/global_route.tcl $(BACKEND) $(COMMON)
 	$(OPENROAD) flow/global_route.tcl | tee $(BUILD)/logs/6_global_route.log
 
-$(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb flow/detail_route.tcl flow/load_corners.tcl flow/checks.tcl
+ECO_OPENROAD := openroad -no_init -threads $(ROUTE_THREADS) -exit
+
+$(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(BACKEND) flow/checks.tcl
 	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl | tee $(BUILD)/logs/6_route.log
 
-$(BUILD)/7_final.odb: $(BUILD)/6_route.odb flow/final.tcl flow/report.tcl $(BACKEND) $(COMMON)
-	$(OPENROAD) flow/final.tcl | tee $(BUILD)/logs/7_final.log
-	for corner in slow fast; do \
-	    CORNERS=$$corner $(OPENROAD) flow/report.tcl | tee $(BUILD)/logs/7_report_$$corner.log; \
-	done
+$(BUILD)/reports/route.png: $(BUILD)/6_route.odb flow/picture.tcl
+	STAGE=6_route IMAGE=route.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl | tee $(BUILD)/logs/6_picture.log
+	test -s $@
 
-$(BUILD)/7_final.gds: $(BUILD)/7_final.odb flow/stream.py flow/fill.py scripts/check_keep_out.py
+$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/hold_eco.tcl $(BACKEND) $(COMMON)
+	MODE=func ECO_ROUTE=0 ECO_INPUT=6_route ECO_OUTPUT=6_eco_func $(ECO_OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_func.log
+	MODE=shift ECO_ROUTE=0 ECO_INPUT=6_eco_func ECO_OUTPUT=6_eco_shift $(ECO_OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_shift.log
+	MODE=func CORNERS=fast ECO_ROUTE=1 ECO_INPUT=6_eco_shift ECO_OUTPUT=6_eco $(ECO_OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_dac.log
+
+$(BUILD)/7_final.odb: $(BUILD)/6_eco.odb flow/final.tcl flow/report.tcl $(BACKEND) $(COMMON)
+	$(OPENROAD) flow/final.tcl | tee $(BUILD)/logs/7_final.log
+	for mode in func shift mbist; do for corner in slow fast; do \
+	    MODE=$$mode CORNERS=$$corner $(OPENROAD) flow/report.tcl | tee $(BUILD)/logs/7_report_$${mode}_$$corner.log; \
+	done; done
+
+$(BUILD)/7_metal_fill.gds: $(BUILD)/7_final.odb flow/stream.py
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/7_final.def $(BUILD)/7_keep_out.txt $(BUILD)/7_stream.gds | tee $(BUILD)/logs/7_gds.log
 	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/sealring.py \
 	    -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(BUILD)/7_final.def) \
@@ -82,8 +95,10 @@ $(BUILD)/7_final.gds: $(BUILD)/7_final.odb flow/stream.py flow/fill.py scripts/c
 	    -rd input=$(BUILD)/7_stream.gds -rd output=$(BUILD)/7_sealed.gds | tee -a $(BUILD)/logs/7_gds.log
 	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/7_metal_fill.gds -rd no_activ \
 	    $(BUILD)/7_sealed.gds | tee -a $(BUILD)/logs/7_gds.log
-	$(PYTHON_EXE) flow/fill.py $(BUILD)/7_metal_fill.gds $(BUILD)/7_keep_out.txt $(BUILD)/7_filled.gds | tee -a $(BUILD)/logs/7_gds.log
-	$(PYTHON_EXE) scripts/check_keep_out.py $(BUILD)/7_filled.gds $(BUILD)/7_keep_out.txt | tee -a $(BUILD)/logs/7_gds.log
+
+$(BUILD)/7_final.gds: $(BUILD)/7_metal_fill.gds flow/fill.py scripts/check_keep_out.py
+	$(PYTHON_EXE) flow/fill.py $< $(BUILD)/7_keep_out.txt $(BUILD)/7_filled.gds | tee $(BUILD)/logs/7_fill.log
+	$(PYTHON_EXE) scripts/check_keep_out.py $(BUILD)/7_filled.gds $(BUILD)/7_keep_out.txt | tee -a $(BUILD)/logs/7_fill.log
 	mv $(BUILD)/7_filled.gds $@
 
 check-floorplan: $(BUILD)/3_global.odb
@@ -93,7 +108,7 @@ early: $(BUILD)/3_global.odb
 	signoff run signoff/taikodrum.toml --early $< --out build/signoff-early -j $(THREADS)
 
 ci:
-	signoff run signoff/taikodrum.toml --only lock,design,bench,mutants --out build/signoff-ci -j $(THREADS)
+	signoff run signoff/taikodrum.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS)
 	$(MAKE) global
 	$(MAKE) early
 	$(MAKE) check-floorplan
