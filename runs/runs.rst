@@ -21,9 +21,14 @@ Run                                 Stage         WNS (ns)  TNS (ns)  Hold (ns) 
 `second_route`_                     clock tree    -0.401    -1.1      0.052      n/a       n/a  53.1%
 `second_route`_                     global route  -0.387    -1.1      0.055      0         n/a  n/a
 `second_route`_                     route         -0.176    -0.5      -0.257     0         0    53.1%
+`gds_clean`_, first route database  GDS           n/a       n/a       n/a        n/a       0    50.7%
 ==================================  ============  ========  ========  =========  ========  ===  =====
+
+The DRC column counts router violations up to the route and the counted markers of the
+kit's main and density decks at the GDS (the extra-rule decks did not finish).
 
 .. _first_placement: first_placement.rst
 .. _placement_closure: placement_closure.rst
 .. _first_route: first_route.rst
 .. _second_route: second_route.rst
+.. _gds_clean: gds_clean.rst

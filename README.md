@@ -21,8 +21,8 @@ The design is **not signed off**. Figures name the run under `runs/` that made t
 | Supply current density | under 70% of the DC limit | not yet measured | |
 | Drop at clock buffers | at most 1.5% per rail at 1.25 times virus power | not yet measured | |
 | Clock skew | 0.3 ns among registers of a clock | raster 0.654 ns, pixel 0.136 ns (placement estimate) | second_route, 249a656 |
-| DRC and LVS | clean, no waiver | first route: LVS shorts from the Activ fill, fill and pad-exit DRC items | first_route, ad896f5 |
-| Keep-out | nothing below TopMetal1 | empty in the first route's GDS | first_route, ad896f5 |
+| DRC and LVS | clean, no waiver | first route with reworked fill: LVS passes; main DRC and density decks clean but for the kit's Pad.fR markers, which sign-off does not count; extra-rule decks not finished | gds_clean, 1825346 |
+| Keep-out | nothing below TopMetal1 | empty in the final GDS | gds_clean, 1825346 |
 | 1080p25 line time | 3,520 raster cycles | 3,520 (`+test=workload`, RTL) | bench, 249a656 |
 | Power virus | highest of the candidate patterns | 109.13 mW, 0.5% above the next (placed netlist) | power_virus, ee22f1a |
 | Testbench | every run passes | 12 of 12 runs pass in about 40 s | bench, 249a656 |
@@ -33,7 +33,7 @@ The design is **not signed off**. Figures name the run under `runs/` that made t
 
 The RTL is frozen at commit 8e323c7; later RTL changes need a reason from a report, a review or a failing test. The standard cells occupy the core less the keep-out at 53.1% after routing, with eight macros of 264,167 um2 each, in a 2,320 um square core and a 3,030 um square die (doc/plan.rst derives both).
 
-Open items are listed in `signoff/pending` with their figures. The main ones: the `frame_sync` and `status` outputs miss their 5.0 ns budget by up to 0.18 ns, hold is not closed in shift, a whole sign-off run on the TAPS 6 layout has not been made, the Activ and poly fill of the first route broke LVS and is being replaced, and one mutant more than the bar allows survives (runs/mutants.rst gives why none of the five can be seen at the pins). The sign-off run of the first route (TAPS 4) was made in every mode and corner; its timing figures rest on a netlist reading that failed on a name clash, fixed since.
+Open items are listed in `signoff/pending` with their figures. The main ones: the `frame_sync` and `status` outputs miss their 5.0 ns budget by up to 0.18 ns, hold is not closed in shift, a whole sign-off run on the TAPS 6 layout has not been made, and one mutant more than the bar allows survives (runs/mutants.rst gives why none of the five can be seen at the pins). A whole sign-off run was made on the first route (TAPS 4) in every mode and corner. Its netlist checks stopped on a name clash in the scan stitching and its LVS on the fill, both fixed since, and it found the shift-mode hold misses and the pad-port layer that the second route then addressed.
 
 ## Tools
 
