@@ -165,12 +165,15 @@ eased.
        stop the kit's fill scripts, which would place Activ, GatPoly and metal fill where
        mask merge puts the process monitor and fuse bank.
      - medium
-     - The keep-out carries the kit's no-fill layers for all layers below TopMetal1, and
-       the final GDS is checked for shapes inside it.
-     - fill and GDS stages, GDS check of the keep-out
-     - not built yet
+     - Every fill step of the GDS stage keeps the keep-out, grown by the fill rules'
+       distances, free of all layers below TopMetal1, and the final GDS is checked for
+       any shape there. Density passes with the area empty.
+     - GDS stage, ``scripts/check_keep_out.py`` (fails the build on a shape in the
+       keep-out), run gds_clean
+     - checked
 
 A case is "fixed" where its fix is a rule of the Interface or Verification
 specification. It is "in the plan" where the fix is a design measure of the
-architecture that has not yet been verified, and "not built yet" where neither the fix
-nor its check exists.
+architecture that has not yet been verified, "checked" where the fix is built and its
+check passes on the final layout, and "not built yet" where neither the fix nor its
+check exists.
