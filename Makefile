@@ -67,8 +67,6 @@ $(BUILD)/5_cts.odb: $(BUILD)/4_scan.odb flow/clock_tree.tcl flow/shift_hold.tcl 
 $(BUILD)/6_global_route.odb: $(BUILD)/5_cts.odb flow/global_route.tcl $(BACKEND) $(COMMON)
 	$(OPENROAD) flow/global_route.tcl | tee $(BUILD)/logs/6_global_route.log
 
-ECO_OPENROAD := openroad -no_init -threads $(ROUTE_THREADS) -exit
-
 $(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(BACKEND) flow/checks.tcl
 	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl | tee $(BUILD)/logs/6_route.log
 
@@ -76,12 +74,7 @@ $(BUILD)/reports/route.png: $(BUILD)/6_route.odb flow/picture.tcl
 	STAGE=6_route IMAGE=route.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl | tee $(BUILD)/logs/6_picture.log
 	test -s $@
 
-$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/hold_eco.tcl $(BACKEND) $(COMMON)
-	MODE=func ECO_ROUTE=0 ECO_INPUT=6_route ECO_OUTPUT=6_eco_func $(ECO_OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_func.log
-	MODE=shift ECO_ROUTE=0 ECO_INPUT=6_eco_func ECO_OUTPUT=6_eco_shift $(ECO_OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_shift.log
-	MODE=func CORNERS=fast ECO_ROUTE=1 ECO_INPUT=6_eco_shift ECO_OUTPUT=6_eco $(ECO_OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_dac.log
-
-$(BUILD)/7_final.odb: $(BUILD)/6_eco.odb flow/final.tcl flow/report.tcl $(BACKEND) $(COMMON)
+$(BUILD)/7_final.odb: $(BUILD)/6_route.odb flow/final.tcl flow/report.tcl $(BACKEND) $(COMMON)
 	$(OPENROAD) flow/final.tcl | tee $(BUILD)/logs/7_final.log
 	for mode in func shift mbist; do for corner in slow fast; do \
 	    MODE=$$mode CORNERS=$$corner $(OPENROAD) flow/report.tcl | tee $(BUILD)/logs/7_report_$${mode}_$$corner.log; \

@@ -42,16 +42,16 @@ While ``test_mode`` is 1, ``vid_d[7:0]`` carry scan chain inputs 0 to 7 and
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
 
-==================================  ==========  ====================================
-Interface                           Reference   Budget
-==================================  ==========  ====================================
-``vid_d`` setup and hold            ``vid_clk``  valid from 1.0 ns to 6.0 ns after the rising edge
-``dac_d`` to the DAC                ``dac_clk``  DAC setup 4.5 ns, hold 1.0 ns
-``frame_sync``, ``status``          ``raster_clk``  output delay 5.0 ns, 0.0 ns minimum
-``tdi``, ``tms`` to ``tck``         ``tck``      20 ns setup and hold
-``tdo`` from falling ``tck``        ``tck``      valid 30 ns after the falling edge
-``rst_n``, ``trst_n``, ``test_mode``, ``scan_en``  none  asynchronous or static
-==================================  ==========  ====================================
+=================================================  ==============  =================================================
+Interface                                          Reference       Budget
+=================================================  ==============  =================================================
+``vid_d`` setup and hold                           ``vid_clk``     valid from 1.0 ns to 6.0 ns after the rising edge
+``dac_d`` to the DAC                               ``dac_clk``     DAC setup 4.5 ns, hold 1.0 ns
+``frame_sync``, ``status``                         ``raster_clk``  output delay 5.0 ns, 0.0 ns minimum
+``tdi``, ``tms`` to ``tck``                        ``tck``         20 ns setup and hold
+``tdo`` from falling ``tck``                       ``tck``         valid 30 ns after the falling edge
+``rst_n``, ``trst_n``, ``test_mode``, ``scan_en``  none            asynchronous or static
+=================================================  ==============  =================================================
 
 Video input
 -----------
@@ -121,15 +121,15 @@ All times are raster cycles counted from the first cycle of the line, in which t
 pulse begins. Each raster cycle carries two DAC samples, so sample s of a line belongs to
 cycle s/2. The input line lasts exactly three quarters as many ``vid_clk`` cycles.
 
-==========  ========  =========  =====  ===========  ============  ==========  ==========  ========
-``RASTER``  Format    Line       Lines  Active lines  Sync width    Burst       Active      Input px
-==========  ========  =========  =====  ===========  ============  ==========  ==========  ========
-0           1080p25   3,520      1,125  42 to 1,121  132           160 + 120   640 + 2,560  1,920
-1           720p25    5,280      750    26 to 745    88            108 + 80    360 + 1,708  1,280
-2           720p30    4,400      750    26 to 745    88            108 + 80    360 + 1,708  1,280
-3           720p50    2,640      750    26 to 745    88            108 + 80    360 + 1,708  1,280
-4           720p60    2,200      750    26 to 745    88            108 + 80    360 + 1,708  1,280
-==========  ========  =========  =====  ===========  ============  ==========  ==========  ========
+==========  =======  =====  =====  ============  ==========  =========  ===========  ========
+``RASTER``  Format   Line   Lines  Active lines  Sync width  Burst      Active       Input px
+==========  =======  =====  =====  ============  ==========  =========  ===========  ========
+0           1080p25  3,520  1,125  42 to 1,121   132         160 + 120  640 + 2,560  1,920
+1           720p25   5,280  750    26 to 745     88          108 + 80   360 + 1,708  1,280
+2           720p30   4,400  750    26 to 745     88          108 + 80   360 + 1,708  1,280
+3           720p50   2,640  750    26 to 745     88          108 + 80   360 + 1,708  1,280
+4           720p60   2,200  750    26 to 745     88          108 + 80   360 + 1,708  1,280
+==========  =======  =====  =====  ============  ==========  =========  ===========  ========
 
 "Burst" and "Active" give the first cycle and the length. FA is the first active line
 (42 or 26). Lines 1 to 5 are vertical-sync lines. Values 5 to 7 of ``RASTER`` select

@@ -75,29 +75,29 @@ netlist.
 Runs
 ----
 
-============================  ==============================================================
-Run                           What it shows
-============================  ==============================================================
-``+test=workload``            1080p25 ramp, sustained; prints ``FIGURE line_cycles`` (sync edge to
-                              sync edge) and ``FIGURE active_cycles``
-``+test=virus``               the power virus above
+================================  ===========================================================================
+Run                               What it shows
+================================  ===========================================================================
+``+test=workload``                1080p25 ramp, sustained; prints ``FIGURE line_cycles`` (sync edge to
+                                  sync edge) and ``FIGURE active_cycles``
+``+test=virus``                   the power virus above
 ``+test=r720p25`` to ``r720p60``  each 720p raster set by packet, a few active lines compared
-``+test=config``              a saturating matrix drives every interpolator to both limits; bad
-                              checksums set ``status[1]`` for one frame; a matrix update sent on
-                              each blanking line in turn is applied whole at a frame start
-``+test=servo``               repeat, drop and missed frame at the decision line, each decision predicted
-                              from D0 counted at the pins; ``frame_sync`` high for exactly one
-                              line in every frame
-``+test=resets``              each reset alone in mid-traffic, both together, at minimum length,
-                              an access in the first cycle after each ends
-``+test=jtag``                IDCODE, BYPASS, SAMPLE and EXTEST; ``tdo`` high impedance outside the
-                              shift states and changing on falling ``tck``
-``+test=mbist``               BIST entry and exit with video streaming; ``trst_n`` in mid-March; done
-                              and pass read through MBIST_STAT, polled just before and after the
-                              specified run length; a request held high through ``rst_n``
-``+test=test_mode``           1080p25 with ``test_mode`` 1 and ``scan_en`` 0, video sent on
-                              ``raster_clk``, DAC samples compared on ``dac_d[19:8]``
-============================  ==============================================================
+``+test=config``                  a saturating matrix drives every interpolator to both limits; bad
+                                  checksums set ``status[1]`` for one frame; a matrix update sent on
+                                  each blanking line in turn is applied whole at a frame start
+``+test=servo``                   repeat, drop and missed frame at the decision line, each decision predicted
+                                  from D0 counted at the pins; ``frame_sync`` high for exactly one
+                                  line in every frame
+``+test=resets``                  each reset alone in mid-traffic, both together, at minimum length,
+                                  an access in the first cycle after each ends
+``+test=jtag``                    IDCODE, BYPASS, SAMPLE and EXTEST; ``tdo`` high impedance outside the
+                                  shift states and changing on falling ``tck``
+``+test=mbist``                   BIST entry and exit with video streaming; ``trst_n`` in mid-March; done
+                                  and pass read through MBIST_STAT, polled just before and after the
+                                  specified run length; a request held high through ``rst_n``
+``+test=test_mode``               1080p25 with ``test_mode`` 1 and ``scan_en`` 0, video sent on
+                                  ``raster_clk``, DAC samples compared on ``dac_d[19:8]``
+================================  ===========================================================================
 
 Every run has a watchdog, checks that no DAC sample of a compared line differs from the
 model, and ends with ``BENCH PASS`` or ``BENCH FAIL``.

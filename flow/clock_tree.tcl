@@ -181,8 +181,21 @@ foreach iterm $tree_loads {
     $iterm connect $tree_root
 }
 
+# test clock mux from the tree root
+# In shift both domains run on raster_clk through the mux. Fed from a branch of the raster tree,
+# the pixel registers arrived about 1.8 ns after the raster registers and every chain link between
+# the domains missed hold, so the mux takes the root buffer output instead.
+set test_mux [$block findInst u_core.u_pixel_clock_mux.u_mux]
+if {$test_mux eq "NULL"} {
+    stop "no test clock mux u_core.u_pixel_clock_mux.u_mux"
+}
+set mux_raster_pin [$test_mux findITerm A1]
+set emptied [list [$mux_raster_pin getNet]]
+puts "test clock mux moved from [[$mux_raster_pin getNet] getName] to [$tree_root getName]"
+$mux_raster_pin disconnect
+$mux_raster_pin connect $tree_root
+
 set offset_clock [add_clock_buffer raster_offset_buffer sg13g2_buf_16 $raster_pad_net $pad_pins]
-set emptied {}
 foreach inst $offset_registers {
     set clock_pin [$inst findITerm CLK]
     lappend emptied [$clock_pin getNet]

@@ -56,3 +56,44 @@ proc repair_antennas_legal {iterations} {
     }
     check_placement -verbose
 }
+
+# Delay cells go between each DAC register and its boundary-scan mux, one round at a time, until
+# every dac_d pin has the margin. They cost about 2.5 times their delay in setup at the slow corner,
+# so the smaller cells take the last step and overshoot stays small.
+proc add_dac_delay_cells {margin rounds prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set delay_cells 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set short 0
+        foreach port [get_ports dac_d*] {
+            set timing_path [find_timing_paths -path_delay min -to $port]
+            if {[get_property $timing_path slack] >= $margin} continue
+            incr short
+            set register [sta::sta_to_db_inst [get_cells -of_objects [get_property $timing_path startpoint]]]
+            set output [[$register findITerm Q] getNet]
+            set loads {}
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal] && ![string match *_split [[$iterm getInst] getName]]} {
+                    lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                }
+            }
+            set needed [expr {$margin - [get_property $timing_path slack]}]
+            if {$needed > 0.25} {
+                set delay_cell sg13g2_dlygate4sd3_1
+            } elseif {$needed > 0.15} {
+                set delay_cell sg13g2_dlygate4sd2_1
+            } else {
+                set delay_cell sg13g2_dlygate4sd1_1
+            }
+            regexp {\[([0-9]+)\]} [get_full_name $port] -> index
+            insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+                -location [lmap value [$register getLocation] {expr {double($value) / $dbu}}] \
+                -buffer_name ${prefix}_${index}_$round -net_name ${prefix}_${index}_${round}_out
+            incr delay_cells
+        }
+        if {!$short || $round == $rounds} break
+        estimate_parasitics -placement
+    }
+    puts "DAC hold: $delay_cells delay cells"
+}

@@ -12,15 +12,15 @@ closure.
 Results
 -------
 
-=================  ===========
-Stage              Time (s)
-=================  ===========
-synthesis          38
-floorplan          4
-power grid         10
-global placement   34
+=====================  ========
+Stage                  Time (s)
+=====================  ========
+synthesis              38
+floorplan              4
+power grid             10
+global placement       34
 detailed placement 41
-=================  ===========
+=====================  ========
 
 Synthesis gives 28,568 logic cells and 1,694 buffers and ties, with 8 macros and 68 pads.
 Utilization over the core less the keep-out is 49.7% after global placement, against the

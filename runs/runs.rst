@@ -21,6 +21,10 @@ Run                                 Stage         WNS (ns)  TNS (ns)  Hold (ns) 
 `second_route`_                     clock tree    -0.401    -1.1      0.052      n/a       n/a  53.1%
 `second_route`_                     global route  -0.387    -1.1      0.055      0         n/a  n/a
 `second_route`_                     route         -0.176    -0.5      -0.257     0         0    53.1%
+`second_route`_, hold run           clock tree    -0.401    -1.1      0.051      n/a       n/a  n/a
+`second_route`_, hold run           global route  -0.388    -1.1      0.053      0         n/a  n/a
+`second_route`_, hold run           route         -0.178    -0.5      -0.264     0         0    n/a
+`second_route`_, hold ECO           ECO route     n/a       n/a       n/a        n/a       n/a  n/a
 `gds_clean`_, first route database  GDS           n/a       n/a       n/a        n/a       0    50.7%
 ==================================  ============  ========  ========  =========  ========  ===  =====
 

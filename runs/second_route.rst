@@ -178,9 +178,9 @@ global route, repair, antennas         1 min 43 s      overflow 0
 detailed route, 8 threads              7 min 47 s      0 violations
 antenna rounds and reroute             7 min 27 s      0 antennas
 fill cells and outputs                 1 min 47 s
-six report sessions                    about 2 min each
+six report sessions                    2 min each
 stream, seal ring and metal fill       5 min 50 s
-Activ, GatPoly and fine metal fill     over 10 min    not finished
+Activ, GatPoly and fine metal fill     over 10 min     not finished
 =====================================  ==============  ===============
 
 Wire length is 2.83 m with 307,059 vias.
@@ -246,3 +246,117 @@ Open and unchecked
 * The fill step of the stream had not finished after 10 minutes, so this run has no
   checked GDS yet. Sign-off, DRC, LVS, IR drop and the project's own scripts were not
   run on this database.
+
+Hold closure after routing
+--------------------------
+
+The run was repeated from the clock-tree stage in ``build/hold`` with three changes
+for hold in ``shift`` and ``func``.
+
+The test clock mux took ``raster_clk`` from ``clknet_1_0_2_raster_clk_in``, a branch of
+the tree of the non-register sinks, so in ``shift`` the pixel registers hung about 1.8 ns
+below the raster registers:
+
+.. code-block:: text
+
+   0.211    1.818 ^ clkbuf_1_0_2_raster_clk_in/X (sg13g2_buf_8)
+   0.505    2.323 ^ u_core.u_pixel_clock_mux.u_mux/X (sg13g2_mux2_2)
+   0.644    4.961 ^ clkbuf_leaf_186_u_core.pixel_clk/X (sg13g2_buf_8)
+           -1.099   slack (VIOLATED)
+
+The clock-tree stage now connects the mux input ``A1`` to ``raster_root_buffer_out``.
+A second session of the stage then reads the ``shift`` constraints, in which
+``scan_en`` is free, and repairs hold at both corners with a margin of 0.05 ns. On
+placement estimates it found -0.521 ns (slow) and -0.567 ns (fast) on 536 and 580
+endpoints and inserted 953 buffers (0.6% of the area). Raster
+setup at global route was unchanged (-0.388 against -0.387 ns).
+
+Hold repair before routing works on estimates, so a hold ECO was tried on the routed
+database. It takes three sessions, each on OpenRCX parasitics written to
+a SPEF and read back:
+
+================  =========  ====================================  ============
+Session           Corners    Repair                                Cells added
+================  =========  ====================================  ============
+``func``          slow fast  ``repair_timing -hold``, ``dac_d``    11
+                             excluded
+``shift``         slow fast  ``repair_timing -hold``               33
+``func``, DAC     fast       delay cells at the ``dac_d`` pins     10
+================  =========  ====================================  ============
+
+Every repair runs between ``global_route -start_incremental`` and
+``-end_incremental`` and is legalized. The wires of each net whose pins changed, or
+whose cells were added, moved or resized, are removed. The last session routes the open
+nets with ``detailed_route`` and repairs antennas as the route stage does. The margin
+is 0.03 ns, because buffer nets have no extracted parasitics until they are routed.
+
+A detailed route on a routed database read back from disk stopped at the first
+iteration on nets into macro and pad pins, touched or not:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(619.47, 940.9) end=(619.68, 943.2), layer Metal2 on net net486
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2014.32, 319.855) end=(2004, 321.72), layer Metal3 on net tdo_en_out
+
+Removing the wires of the 31 nets named and routing again stopped on 28 others, all on
+the macro pin rows (y = 940.9 and 2052.67 um) or at a pad. On ``6_eco_shift.odb`` the
+same 28 nets came back in three more rounds after their wires had been removed, so the
+wire is not the only source of the message. The last session therefore
+also removes the wires of the 2,370 nets on a macro pin or on the core side of a pad
+before it routes. The router then did not converge:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 329062.
+   [INFO DRT-0199]   Number of violations = 325437.
+
+These are the first two iterations, and a second attempt gave the same first figure. The
+ECO was stopped there, so this run has no routed ECO database, and ``final.tcl`` and the
+report sessions were run on ``6_route.odb`` instead.
+
+The routed database of this run, before the ECO, against the second route. Both are on
+extracted parasitics from the report sessions. Slack is in ns, with the number of
+failing hold endpoints in parentheses:
+
+======  ======  ======  ==============  ==============  ==============  ==============
+Mode    Corner  Clock   Setup before    Setup after     Hold before     Hold after
+======  ======  ======  ==============  ==============  ==============  ==============
+func    slow    raster  -0.176          -0.178          -0.077 (2)      -0.146 (10)
+func    slow    vid     5.414           5.362           -0.395 (19)     -0.392 (15)
+func    slow    dac     0.671           0.666           1.725           1.716
+func    fast    raster  2.639           2.637           -0.253 (11)     -0.053 (3)
+func    fast    vid     6.501           6.452           -0.257 (15)     -0.264 (15)
+func    fast    dac     3.303           3.301           -0.090 (3)      -0.093 (3)
+shift   slow    scan    10.752          10.666          -1.099 (333)    -0.392 (25)
+shift   fast    scan    15.463          15.396          -0.742 (344)    -0.264 (37)
+======  ======  ======  ==============  ==============  ==============  ==============
+
+In ``mbist`` every clock reads as in ``func`` at both corners. The remaining misses in
+``shift`` are the same paths as in ``func``, from the pixel registers into the macro
+write-data pins.
+
+Repair on the extracted parasitics of this run, with the new nets still unrouted and
+without parasitics, reached these figures in the ECO sessions:
+
+===========================  ==================  ==================
+Session                      Before              After
+===========================  ==================  ==================
+``func``, slow and fast      -0.392 (39)         0.037 (0)
+``shift``, slow and fast     -0.548 (51)         0.045 (0)
+``dac_d``, fast              -0.093 (3)          no report
+===========================  ==================  ==================
+
+Open and unchecked
+^^^^^^^^^^^^^^^^^^
+
+* The hold ECO does not route. The cause of DRT-1010 on read-back wires into the macro
+  pins was not found, and a route that removes those wires leaves over 300,000
+  violations. The ECO script is therefore not part of the flow, and ``7_final`` is built from
+  ``6_route.odb``.
+* The ECO figures above rest on unrouted buffer nets and were not confirmed by a
+  report session.
+* The shift repair before routing added 953 buffers. Whether the pixel tree on the root
+  buffer is now early or late against the raster tree in ``shift`` was not measured.
+  Choosing the mux input by the mean register arrival in ``shift`` could save most of
+  these buffers.
+* ``frame_sync``, ``status``, the clock skew and the GDS remain as listed above.
