@@ -13,7 +13,7 @@ The design is **not signed off**. Figures name the run under `runs/` that made t
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Raster clock, setup | 10.0 ns at the slow corner, every mode | placed +0.449 ns; routed func -0.176 ns on `frame_sync`/`status` only | second_route, 249a656 |
-| Hold | every mode, slow and fast corners | func -0.395 ns (19 endpoints); shift -1.099 ns (333 endpoints) | second_route, 249a656 |
+| Hold | every mode, slow and fast corners | func -0.392 ns (15 endpoints, vid_clk, slow); shift -0.392 ns (25); dac_d -0.093 ns (3 pins, fast) | second_route hold run, f518854 |
 | Cells | about 32,000 logic cells | 34,065 at `TAPS` = 6 (28,568 at `TAPS` = 4) | placement_closure, c942c82 |
 | Utilization | 53% (core less the keep-out) | 53.1% on the final database | second_route, 249a656 |
 | Routing | no overflow, no violation | overflow 0, router violations 0, antennas 0 | second_route, 249a656 |
@@ -33,7 +33,7 @@ The design is **not signed off**. Figures name the run under `runs/` that made t
 
 The RTL is frozen at commit 8e323c7; later RTL changes need a reason from a report, a review or a failing test. The standard cells occupy the core less the keep-out at 53.1% after routing, with eight macros of 264,167 um2 each, in a 2,320 um square core and a 3,030 um square die (doc/plan.rst derives both).
 
-Open items are listed in `signoff/pending` with their figures. The main ones: the `frame_sync` and `status` outputs miss their 5.0 ns budget by up to 0.18 ns, hold is not closed in shift, a whole sign-off run on the TAPS 6 layout has not been made, and one mutant more than the bar allows survives (runs/mutants.rst gives why none of the five can be seen at the pins). A whole sign-off run was made on the first route (TAPS 4) in every mode and corner. Its netlist checks stopped on a name clash in the scan stitching and its LVS on the fill, both fixed since, and it found the shift-mode hold misses and the pad-port layer that the second route then addressed.
+Open items are listed in `signoff/pending` with their figures. The main ones: the `frame_sync` and `status` outputs miss their 5.0 ns budget by up to 0.18 ns, hold is not closed (shift and func, mostly pixel registers into the macro write-data pins), a whole sign-off run on the TAPS 6 layout has not been made, and one mutant more than the bar allows survives (runs/mutants.rst gives why none of the five can be seen at the pins). A whole sign-off run was made on the first route (TAPS 4) in every mode and corner. Its netlist checks stopped on a name clash in the scan stitching and its LVS on the fill, both fixed since, and it found the shift-mode hold misses and the pad-port layer that the second route then addressed.
 
 ## Tools
 
