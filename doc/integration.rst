@@ -122,7 +122,10 @@ JTAG, reset and test
 The kit has no pad with a pull-up, so ``tms`` and ``tdi`` need pull-ups on the board.
 The TAP is not reset by ``rst_n``, as IEEE 1149.1 requires. ``trst_n`` must therefore be
 driven low by the board's power-on reset, or held low by a pull-down where no tester is
-connected, so that the TAP starts in Test-Logic-Reset. ``tdo`` is high impedance outside
+connected, so that the TAP starts in Test-Logic-Reset. ``trst_n`` has no synchronizer, so it
+must rise while ``tms`` is high, which the pull-up gives when no tester drives it: the
+controller then stays in Test-Logic-Reset at every ``tck`` edge, however close to the
+release. ``tdo`` is high impedance outside
 the shift states. ``tck`` runs at 10 MHz at most.
 
 ``rst_n`` must meet the minimum length given in the Interface specification, section
