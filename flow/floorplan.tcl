@@ -277,7 +277,9 @@ foreach row [$block getRows] {
     if {[$box yMax] <= $keep_y_dbu || [$box xMax] <= $keep_x_dbu} continue
     set site [$row getSite]
     set origin [$row getOrigin]
-    set sites [expr {($keep_x_dbu - [lindex $origin 0]) / [$site getWidth]}]
+    # A cell in the last site reaches into the keep-out by up to 0.21 um with its n-well, so the
+    # rows beside it stop one site short.
+    set sites [expr {($keep_x_dbu - [lindex $origin 0]) / [$site getWidth] - 1}]
     set name [$row getName]
     set orient [$row getOrient]
     odb::dbRow_destroy $row
