@@ -280,6 +280,7 @@ write_slack_table $reports/cts_before_repair.txt
 # is left to a session with the fast corner alone.
 repair_timing -setup -repair_tns 20 -max_passes 20
 set_false_path -hold -to [get_ports dac_d*]
+macro_hold_uncertainty 0.5
 repair_timing -hold -hold_margin 0.05
 detailed_placement -max_displacement $displacement
 check_placement -verbose

@@ -17,11 +17,14 @@ report_checks -path_delay min -to [get_ports dac_d*] -group_path_count 20 -forma
 # DAC hold by delay cells
 # Data and dac_clk leave through like pads, so the data changes about 0.25 ns before the clock at the
 # fast corner, where the DAC needs 1.0 ns after it. repair_timing does not touch these paths.
-add_dac_delay_cells 0.1 10 dac_hold
+# After routing the margin of 0.1 ns fell to -0.09 ns on three pins, so 0.25 ns is kept here.
+add_dac_delay_cells 0.25 10 dac_hold
 detailed_placement -max_displacement {400 450}
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin 0.1
+# The BIST engine's registers lost up to 0.15 ns of hold to routing with a margin of 0.1 ns.
+macro_hold_uncertainty 0.5
+repair_timing -hold -hold_margin 0.15
 detailed_placement -max_displacement {400 450}
 check_placement -verbose
 estimate_parasitics -placement

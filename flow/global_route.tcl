@@ -19,12 +19,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # global route
-# Metal2 carries most pin access, so it is reserved the most. Overflow stops the run here.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Overflow stops the run here.
+global_route_layers
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -38,6 +34,7 @@ write_slack_table $reports/global_route_slack.txt
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 set_false_path -hold -to [get_ports dac_d*]
+macro_hold_uncertainty 0.5
 repair_timing -hold -hold_margin 0.05
 detailed_placement -max_displacement {400 450}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

@@ -97,3 +97,48 @@ proc add_dac_delay_cells {margin rounds prefix} {
     }
     puts "DAC hold: $delay_cells delay cells"
 }
+
+# Extra hold uncertainty at the macros' clock pins, for the hold repairs before routing only.
+# On the routed second route the macros' clock pins arrived up to 0.75 ns after the registers that
+# write them, against about 0.3 ns on the estimates, and 19 write-data paths missed hold by up to
+# 0.39 ns at the slow corner. A post-route repair does not route (DRT-1010), so the margin is taken
+# here. The sign-off constraints keep the specification's uncertainty.
+proc macro_hold_uncertainty {uncertainty} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[regexp {CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    if {[llength $pins] != 32} {
+        stop "expected 32 connected macro clock pins, found [llength $pins]"
+    }
+    set_clock_uncertainty -hold $uncertainty $pins
+    puts "hold uncertainty $uncertainty ns at [llength $pins] macro clock pins"
+}
+
+# Global routing on Metal2 to Metal5. Metal2 carries most pin access, so it is reserved the most.
+proc global_route_layers {} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+}
+
+# Detailed routing with Metal1 open for pin access (the guides stay on Metal2 to Metal5), then up
+# to three rounds of diodes and rerouting for the antennas left. Reports take the prefix.
+proc detailed_route_rounds {reports prefix} {
+    set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+    set route_options [list -output_drc $reports/${prefix}route_drc.rpt -droute_end_iter 64 -verbose 1]
+    detailed_route {*}$route_options
+    for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/${prefix}antenna_$round.rpt]} {incr round} {
+        repair_antennas_legal 1
+        detailed_route {*}$route_options
+    }
+    check_antennas -report_file $reports/${prefix}antenna.rpt
+    check_placement -verbose
+}

@@ -14,6 +14,7 @@ write_slack_table $reports/shift_before_repair.txt
 
 # hold in shift at both corners
 # scan_en is left free in this mode, so the chain links into the scan inputs are timed and repaired here.
+macro_hold_uncertainty 0.5
 repair_timing -hold -hold_margin 0.05
 detailed_placement -max_displacement {400 450}
 check_placement -verbose
