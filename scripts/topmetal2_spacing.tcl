@@ -30,9 +30,17 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach box [$wire getShapes] {
-            if {![$box isVia] && [$box getTechLayer] eq $layer} {
-                lappend shapes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        # a routed wire is read path by path
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set box [$path_shape cget -shape]
+                if {![$box isVia] && [$box getTechLayer] eq $layer} {
+                    lappend shapes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
             }
         }
     }
