@@ -45,7 +45,7 @@ $(BUILD)/reports/place.png: $(BUILD)/3_place.odb flow/picture.tcl
 
 scan: $(BUILD)/4_scan.odb
 cts: $(BUILD)/5_cts.odb
-route: $(BUILD)/6_route.odb $(BUILD)/reports/route.png
+route: $(BUILD)/6_eco.odb $(BUILD)/reports/route.png
 final: $(BUILD)/7_final.odb
 gds: $(BUILD)/7_final.gds
 layout: gds $(BUILD)/reports/route.png
@@ -70,11 +70,19 @@ $(BUILD)/6_global_route.odb: $(BUILD)/5_cts.odb flow/global_route.tcl $(BACKEND)
 $(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(BACKEND) flow/checks.tcl
 	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl | tee $(BUILD)/logs/6_route.log
 
-$(BUILD)/reports/route.png: $(BUILD)/6_route.odb flow/picture.tcl
-	STAGE=6_route IMAGE=route.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl | tee $(BUILD)/logs/6_picture.log
+# hold ECO on the routed database: one repair session per mode on extracted parasitics, then
+# the chip is routed again
+$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/hold_eco.tcl flow/eco_route.tcl $(BACKEND) $(COMMON)
+	ECO_STEP=func ECO_INPUT=6_route ECO_OUTPUT=6_eco_func $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_func.log
+	ECO_STEP=shift ECO_INPUT=6_eco_func ECO_OUTPUT=6_eco_shift $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_shift.log
+	CORNERS=fast ECO_STEP=dac ECO_INPUT=6_eco_shift ECO_OUTPUT=6_eco_dac $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_dac.log
+	ECO_INPUT=6_eco_dac openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl | tee $(BUILD)/logs/6_eco_route.log
+
+$(BUILD)/reports/route.png: $(BUILD)/6_eco.odb flow/picture.tcl
+	STAGE=6_eco IMAGE=route.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl | tee $(BUILD)/logs/6_picture.log
 	test -s $@
 
-$(BUILD)/7_final.odb: $(BUILD)/6_route.odb flow/final.tcl flow/report.tcl $(BACKEND) $(COMMON)
+$(BUILD)/7_final.odb: $(BUILD)/6_eco.odb flow/final.tcl flow/report.tcl $(BACKEND) $(COMMON)
 	$(OPENROAD) flow/final.tcl | tee $(BUILD)/logs/7_final.log
 	for mode in func shift mbist; do for corner in slow fast; do \
 	    MODE=$$mode CORNERS=$$corner $(OPENROAD) flow/report.tcl | tee $(BUILD)/logs/7_report_$${mode}_$$corner.log; \
@@ -122,14 +130,15 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_io/ve
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: signoff signoff-own own-bad own-utilization own-clock-skew own-clock-slew own-current-density \
-    own-clock-buffer-drop own-topmetal2 own-scan-shift own-reset
+    own-clock-buffer-drop own-topmetal2 own-scan-shift own-reset own-ir-map
 
-signoff:
+# the chip is built first where it is missing or older than its inputs
+signoff: layout
 	signoff run signoff/taikodrum.toml -j $(THREADS)
 	$(MAKE) -k signoff-own
 
 signoff-own: own-utilization own-clock-skew own-clock-slew own-current-density own-clock-buffer-drop \
-    own-topmetal2 own-scan-shift own-reset
+    own-topmetal2 own-scan-shift own-reset own-ir-map
 
 own-utilization:
 	mkdir -p $(OWN)
@@ -137,17 +146,17 @@ own-utilization:
 
 own-clock-skew:
 	mkdir -p $(OWN)
-	for corner in $(CORNERS); do for mode in func shift; do \
+	failed=0; for corner in $(CORNERS); do for mode in func shift; do \
 	    CORNER=$$corner MODE=$$mode DB=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
-	        $(OWN_OPENROAD) scripts/clock_skew.tcl | tee $(OWN)/clock_skew_$${mode}_$$corner.log; \
-	done; done
+	        $(OWN_OPENROAD) scripts/clock_skew.tcl | tee $(OWN)/clock_skew_$${mode}_$$corner.log || failed=1; \
+	done; done; exit $$failed
 
 own-clock-slew:
 	mkdir -p $(OWN)
-	for corner in $(CORNERS); do for mode in func shift mbist; do \
+	failed=0; for corner in $(CORNERS); do for mode in func shift mbist; do \
 	    CORNER=$$corner MODE=$$mode DB=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
-	        $(OWN_OPENROAD) scripts/clock_slew.tcl | tee $(OWN)/clock_slew_$${mode}_$$corner.log; \
-	done; done
+	        $(OWN_OPENROAD) scripts/clock_slew.tcl | tee $(OWN)/clock_slew_$${mode}_$$corner.log || failed=1; \
+	done; done; exit $$failed
 
 own-current-density:
 	mkdir -p $(OWN)
@@ -157,6 +166,11 @@ own-clock-buffer-drop:
 	mkdir -p $(OWN)
 	CORNER=typ_1p20V_25C MODE=func DB=$(FINAL_DB) IR=$(SIGNOFF_OUT)/ir HISTOGRAM=$(OWN)/clock_buffer_histogram.txt \
 	    $(OWN_OPENROAD) scripts/clock_buffer_drop.tcl | tee $(OWN)/clock_buffer_drop.log
+
+# the static drop of the sign-off IR run as a picture (typical corner, 1.2 V)
+own-ir-map:
+	mkdir -p $(OWN)
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir 1.2 $(OWN)/ir_map.png | tee $(OWN)/ir_map.log
 
 own-topmetal2:
 	mkdir -p $(OWN)

@@ -69,16 +69,17 @@ top.fill_region(front_free, tile.cell_index(), box(0, 0, 5.0, 10.0), db.Point(0,
                 remaining, db.Vector(), None, front_free.bbox())
 top.fill_region(remaining, activ_only.cell_index(), box(0, 0, 5.0, 5.0), db.Point(0, 0))
 
-# Metal1 to Metal3 where the kit's fill left the coverage low
+# Metal1 to Metal4 where the kit's fill left the coverage low
 # The kit's squares need 1.84 um of clear space on a fixed grid, which the routed logic
 # rarely leaves. In each 200 um square below 32%, 1 um squares are added wherever they fit,
-# 0.42 um from every wire and fill shape. Macros and pads keep only their own metal.
+# 0.42 um from every wire and fill shape. Macros and pads keep only their own metal. Metal4 joined
+# when two 800 um windows over the east region fell under the deck's 25% (M4Fil.h).
 metal_free = inside - macro_outlines - keep_out
 square_box = box(0, 0, 1.42, 1.42)
 square_step = micron(1.42)
 die = top.bbox()
 step = micron(200.0)
-metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30}
+metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50}
 for name, layer in metals.items():
     fill_index = layout.layer(layer, 22)
     pattern = layout.create_cell(f"{name.upper()}_FINE_FILL")

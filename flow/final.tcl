@@ -1,7 +1,7 @@
 source flow/load_corners.tcl
 source flow/procs.tcl
 
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]

@@ -142,3 +142,42 @@ proc detailed_route_rounds {reports prefix} {
     check_antennas -report_file $reports/${prefix}antenna.rpt
     check_placement -verbose
 }
+
+# The platform's setRC.tcl lowers the cut layers' resistance in the database tenfold (Via1 2 ohm
+# against the technology LEF's 20), and extraction reads it from there. Sign-off extracts with the
+# LEF's, so they are set back from the LEF before each extraction.
+proc kit_via_resistance {} {
+    set lef [open $::platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set type ""
+    set count 0
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+            set type ""
+        } elseif {[regexp {^\s*TYPE\s+(\S+)} $line -> type]} {
+        } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            incr count
+        }
+    }
+    close $lef
+    if {$count < 7} {
+        stop "only $count cut resistances in the technology LEF"
+    }
+}
+
+# Parasitics of the wires as they stand for one corner, written to a SPEF: the LEF's cut
+# resistances, and the rules' capacitance scaled as sign-off scales it for its max and min RC
+# (1.12 at the slow corner, 0.88 at the fast one).
+proc extract_corner_spef {corner path} {
+    kit_via_resistance
+    if {![info exists ::rcx_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::rcx_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    set factor [dict get {slow 1.12 fast 0.88} $corner]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $path
+    puts "parasitics of the $corner corner in $path, capacitance times $factor"
+}

@@ -11,10 +11,8 @@ set corner [lindex $corners 0]
 
 # one corner a session, so that dac_clk takes its own pad delay
 # extract_parasitics alone leaves the timer without parasitics, so they go through a SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 set name ${mode}_$corner
-write_spef $build/7_final_$name.spef
+extract_corner_spef $corner $build/7_final_$name.spef
 read_spef $build/7_final_$name.spef
 
 # Only ports with the pad pins on the board side, and outputs that drive nothing, such as the
