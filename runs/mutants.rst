@@ -48,3 +48,27 @@ draws)                                             first video read after BIST o
 ``frame_base`` (control)                           raster cycles of the toggle, before the write
                                                    count can change at the next EAV
 =================================================  =============================================
+
+Third route
+-----------
+
+The whole sign-off runs of ``third_route`` drew 24 of 30 caught over all modules (3 proved
+equivalent, 1 set aside) and 18 of 20 in control logic; the bar is 85% (26 of 30). Five
+survivors are those above. One is new:
+
+=================================================  =============================================
+Mutant                                             Why the bench does not see it
+=================================================  =============================================
+``modulator`` ``partial_sum4`` bit 2 of 24 stuck   the DAC code is the sum and carry shifted
+at 1                                               right by ten bits, so forcing bit 2 of the
+                                                   sum adds 4 and changes a code only where the
+                                                   low ten bits of sum plus carry lie between
+                                                   1,020 and 1,023 while bit 2 of the sum is 0,
+                                                   and the sample is neither clipped nor a sync
+                                                   level; it survived the bench, so no compared
+                                                   sample reached that window
+=================================================  =============================================
+
+Unlike the others this one can be seen at the pins: a subcarrier, burst and chroma setting
+whose products land in that window would show it. No such test was written in this pass,
+and the mutant stays listed in ``signoff/pending``.

@@ -26,13 +26,30 @@ Run                                 Stage         WNS (ns)  TNS (ns)  Hold (ns) 
 `second_route`_, hold run           route         -0.178    -0.5      -0.264     0         0    n/a
 `second_route`_, hold ECO           ECO route     n/a       n/a       n/a        n/a       n/a  n/a
 `gds_clean`_, first route database  GDS           n/a       n/a       n/a        n/a       0    50.7%
+`third_route`_                      clock tree    -0.401    -1.1      0.048      n/a       n/a  n/a
+`third_route`_                      global route  -0.388    -1.1      0.052      0         n/a  n/a
+`third_route`_                      route         -0.150    -0.4      -0.086     0         0    n/a
+`third_route`_, first ECO           ECO route     -0.180    -0.5      -0.141     n/a       0    53.6%
+`third_route`_, ECO on kept guides  ECO route     -0.164    -0.5      0.034      n/a       0    53.6%
+`third_route`_, first ECO           GDS           -0.195    -0.8      -0.107     n/a       2    53.6%
+`third_route`_, ECO on kept guides  GDS           -0.164    -0.5      0.034      n/a       1    53.6%
 ==================================  ============  ========  ========  =========  ========  ===  =====
 
 The DRC column counts router violations up to the route and the counted markers of the
-kit's main and density decks at the GDS (the extra-rule decks did not finish).
+kit's main and density decks at the GDS (the extra-rule decks did not finish or were left
+out); the GDS rows of ``third_route`` are sign-off's figures. The routed
+rows of ``third_route`` are from the flow's report and ECO sessions; the route row and
+the first ECO are on the nominal extraction rules with the platform's via resistances, and
+the ECO on kept guides on the corner-scaled extraction with the technology LEF's (see the
+run record).
 
 .. _first_placement: first_placement.rst
 .. _placement_closure: placement_closure.rst
 .. _first_route: first_route.rst
 .. _second_route: second_route.rst
 .. _gds_clean: gds_clean.rst
+.. _third_route: third_route.rst
+
+``runs/signoff.csv`` is generated: ``signoff run signoff/taikodrum.toml -D build=build/v5
+--record`` wrote it from the whole sign-off run on the final chip of ``third_route``, and
+the sign-off check ``record`` compares later runs' main figures with it.
