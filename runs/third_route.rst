@@ -241,8 +241,8 @@ electrical     16 of 28 items; slew up to 2.796 ns (limit 2.507) on 9 pins and c
                ``channel_word`` and ``macro_word`` nets across the macro block
 clocks         27 of 30 items; clock-pin slew up to 288.6 ps at the typical corner on 46 of
                4,230 pins (limit 150)
-drc            3 of 4 items; one M2.b marker at (2,606.88, 924.12) um among routed Metal2
-               wires and vias; M4Fil.h is gone; 844 Pad.fR markers inside the kit's bond
+drc            3 of 4 items; one M2.b marker at (2,606.88, 924.12) um, where the route of
+               ``net4990`` jogs 5 nm off its track; M4Fil.h is gone; 844 Pad.fR markers inside the kit's bond
                pads are not counted; the extra-rule decks were left out
 lvs            25 of 25
 ir             0.769% (9.2 mV) at 89.4 mW
@@ -323,8 +323,10 @@ Open and unchecked
 * Clock-pin slew at the typical corner and the skew of the raster and pixel trees: the
   ``u_vid_rx`` registers beside the west pads need a branch of their own, and the deep
   raster tree spreads its registers by about 1 ns at the slow corner.
-* One M2.b marker, between wires that the router and sign-off's routing check pass; its
-  net was not traced.
+* One M2.b marker, on ``net4990``: the detailed route jogs 5 nm off its track
+  (Metal2 from x = 2,606.875 to 2,606.88 um at y = 924.0 um) and leaves a notch that the
+  router's own check and sign-off's routing check pass. Rerouting that net by ECO was not
+  tried.
 * The modulator mutant that a test at the pins could catch has no test yet.
 * The extra-rule DRC decks were not run.
 * The ECO's setup repair found nothing to do on this database at a 0.05 ns margin, so it

@@ -39,7 +39,7 @@ A whole sign-off run (`signoff run signoff/taikodrum.toml`, every mode and corne
 * Slew (up to 2.80 ns against 2.51) and capacitance (up to 441 fF against 300) on nine to twelve `u_line_store` nets routed across the macro block.
 * Clock-pin slew up to 289 ps at the typical corner (limit 150) on 46 of 4,230 pins; one pixel-clock buffer drives the `u_vid_rx` capture registers beside the west pads over 1.4 mm of wire.
 * Clock skew by `scripts/clock_skew.tcl`: raster 1.090 ns and pixel 0.815 ns at the slow corner, against 0.3 ns, and insertion above its target.
-* One DRC marker, M2.b (Metal2 space or notch of 0.21 um) at (2,606.88, 924.12) um, between routed wires that the router's own check passes.
+* One DRC marker, M2.b (Metal2 space or notch of 0.21 um) at (2,606.88, 924.12) um, where the route of one net jogs 5 nm off its track; the router's own check passes it.
 * Mutants: 24 of 30 caught over all modules against 26; runs/mutants.rst gives the reasons and the one survivor that a test at the pins could still catch.
 
 The project's own scripts ran on the same database in `make signoff-own`: utilization, current density, drop at the clock buffers, TopMetal2 spacing, the scan shift through all eight chains and the four-state reset simulation pass; clock skew fails as listed; the clock-slew script reports N/A, because no SDC sets a clock-path transition limit. `make own-bad` shows each of them failing on a bad input.
