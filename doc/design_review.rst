@@ -24,8 +24,9 @@ eased.
      - high
      - Ring depth derived as 355 um and die as 3,030 um. One IOVDD and IOVSS pair moved
        from east to north, leaving 27 east pads (2,160 um of a 2,390 um row).
-     - CI floorplan check of pad and filler width per side, pad-ring stage
-     - in the plan
+     - CI floorplan check of pad and filler width per side, pad-ring stage; passes on
+       the final database of run third_route
+     - checked
    * - DR-2
      - An unreset TAP took over the video path. With ``trst_n`` never asserted, the
        instruction register powers up at random, so EXTEST can drive the DAC pins or
@@ -36,8 +37,9 @@ eased.
        select and BIST request act only under their own instruction. ``tdo`` uses
        ``sg13g2_IOPadTriOut16mA`` and is driven only in the shift states from falling
        ``tck``.
-     - four-state reset simulation, ``+test=jtag``
-     - in the plan
+     - four-state reset simulation, ``+test=jtag``; in run third_route the first passes on
+       the final netlist and the second on the RTL
+     - checked
    * - DR-3
      - The power virus could not be driven from the pins. 4:2:2 input carries one chroma
        pair per two pixels, so chroma cannot reverse hue every pixel at the filters.
@@ -64,8 +66,9 @@ eased.
      - medium
      - The reset wrapper passes the ``rst_n`` pad to the domain resets while
        ``test_mode`` is 1.
-     - scan shift simulation through every chain on the final netlist
-     - in the plan
+     - scan shift simulation through every chain on the final netlist; passes in run
+       third_route
+     - checked
    * - DR-6
      - The ``frame_sync`` and ``status`` outputs missed their budget. 4.7 ns are
        available, and clock pad 0.18, branch buffer 0.20, clock to output 0.39, mux 0.41
@@ -73,7 +76,8 @@ eased.
      - medium
      - Registers clocked from the pad net through at most one buffer, on adjacent north
        sites, listed as timing offsets. The mux is in the budget as ``sg13g2_mux2_2``.
-     - slow-corner ``func`` report on the placed design, sign-off timing
+     - slow-corner ``func`` report on the placed design, sign-off timing; fails in run
+       third_route by 0.164 ns, listed in ``signoff/pending``
      - in the plan
    * - DR-7
      - A configuration update could be torn. A transfer at output frame start falls in
@@ -98,8 +102,9 @@ eased.
      - medium
      - Grid sized for 1.5% per rail over standard-cell regions and 2% elsewhere. The ECO
        handles only local hot spots.
-     - clock-buffer drop script on the first IR map
-     - in the plan
+     - clock-buffer drop script on the first IR map; 0.96% (VSS) at 1.25 times the power
+       in run third_route
+     - checked
    * - DR-10
      - The read-to-DAC latency could not be seen at the pins, because no port marks when
        a read address is issued.
