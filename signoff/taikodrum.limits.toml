@@ -70,3 +70,9 @@ output_ns = [0.0, 5.0]
 figure = "bench_line_cycles"
 min = 3520
 max = 3520
+
+# outline at RTL freeze: 53% utilization of the core less the reserved corner, with the
+# standard-cell and macro areas then measured, in the square die of the planned pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 9260000
