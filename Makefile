@@ -6,7 +6,7 @@ BUILD ?= build/flow
 THREADS ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
-COMMON := flow/load.tcl flow/checks.tcl $(SDC)
+COMMON := flow/load.tcl flow/checks.tcl flow/rc.tcl $(SDC)
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 export BUILD
 

@@ -4,7 +4,7 @@ source flow/procs.tcl
 read_db $build/4_scan.odb
 read_constraints func
 check_endpoints
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}]
 set block [ord::get_db_block]
@@ -112,7 +112,7 @@ puts "macro clock pins hung on register leaves: [llength $macro_pins]"
 # A clock gate sits on the shallow tree of the non-register sinks, so the registers below it can
 # arrive early. Buffers go in front of each gate until they are within 0.05 ns of the others.
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
 estimate_parasitics -placement
 proc mean_arrival {pins} {
     set total 0.0

@@ -5,7 +5,7 @@ read_db $build/5_cts.odb
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
 estimate_parasitics -placement
 
 # setup of dac_d at the slow corner alone, after the hold delay cells

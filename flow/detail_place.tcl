@@ -3,7 +3,7 @@ source flow/load.tcl
 read_db $build/3_global.odb
 read_constraints func
 check_endpoints
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 
 # Repair buffers start at sg13g2_buf_2, because chains of sg13g2_buf_1 on long nets cost 0.6 to 1.2 ns a stage.

@@ -11,7 +11,7 @@ read_db $build/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 set reports $build/reports
 

@@ -5,7 +5,7 @@ read_db $build/6_eco.odb
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
 set reports $build/reports
 
 # Plain fill only, because the kit's decap cells break Metal1 spacing (M1.b) beside routed wires.

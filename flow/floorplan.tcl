@@ -54,10 +54,17 @@ dict for {kind pads} $supply_pads {
     dict set supply_pads $kind [lsort -dictionary $pads]
 }
 
+# The raster clock pad and the three outputs timed from its pad net stand 100 um apart in the
+# middle of their slots, so that the pad net reaches their registers over a short wire.
+set clock_group {raster_clk frame_sync status[0] status[1]}
+set group_pitch 100.0
+
 set pad_width 80.0
-set row_length [expr {$die - 2 * ($seal_ring + $bond_pad + $io_depth)}]
+set ring_offset [expr {$seal_ring + $bond_pad + $io_depth}]
+set row_length [expr {$die - 2 * $ring_offset}]
 foreach {row slots} $sides {
     set pitch [expr {$row_length / [llength $slots]}]
+    set group_slots [lmap name $clock_group {lsearch -exact $slots $name}]
     set slot 0
     foreach name $slots {
         if {[dict exists $supply_pads $name]} {
@@ -71,7 +78,12 @@ foreach {row slots} $sides {
         if {$pad eq ""} {
             stop "no pad left for $name on $row"
         }
-        set offset [expr {$seal_ring + $bond_pad + $io_depth + ($slot + 0.5) * $pitch - $pad_width / 2}]
+        set offset [expr {$ring_offset + ($slot + 0.5) * $pitch - $pad_width / 2}]
+        set member [lsearch -exact $clock_group $name]
+        if {$member >= 0} {
+            set group_middle [expr {$ring_offset + ([lindex $group_slots 0] + [lindex $group_slots end] + 1) * $pitch / 2}]
+            set offset [expr {$group_middle + ($member - ([llength $clock_group] - 1) / 2.0) * $group_pitch - $pad_width / 2}]
+        }
         place_pad -row $row -location [expr {round($offset)}] $pad
         incr slot
     }

@@ -5,7 +5,7 @@ read_db $build/5_cts.odb
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}]
 set block [ord::get_db_block]
 set reports $build/reports

@@ -3,7 +3,7 @@ source flow/procs.tcl
 
 read_db $build/3_place.odb
 read_constraints func
-source $platform/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 
 proc reconnect {inst pin net} {

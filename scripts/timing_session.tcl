@@ -57,7 +57,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     sta::set_path_divider /
     set parasitics $::env(SPEF)
 } else {
-    source $platform/setRC.tcl
+    source flow/rc.tcl
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
