@@ -25,7 +25,7 @@ $(BUILD)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/check_modes.tcl $(COMMON)
 	    MODE=$$mode $(OPENROAD) flow/check_modes.tcl | tee $(BUILD)/logs/1_check_$$mode.log; \
 	done
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(COMMON)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/tracks.tcl $(COMMON)
 	$(OPENROAD) flow/floorplan.tcl | tee $(BUILD)/logs/2_floorplan.log
 
 $(BUILD)/2_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON)

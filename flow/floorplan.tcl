@@ -12,7 +12,7 @@ set core_size 2320.0
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die $die] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_size}] [expr {$core_margin + $core_size}]]
-source $platform/make_tracks.tcl
+source flow/tracks.tcl
 
 # pad ring sites
 set seal_ring 70.0

@@ -131,9 +131,12 @@ proc global_route_layers {} {
 
 # Detailed routing with Metal1 open for pin access (the guides stay on Metal2 to Metal5), then up
 # to three rounds of diodes and rerouting for the antennas left. Reports take the prefix.
+# One access point is asked for each pin. With the default of three, a pin that covers a single
+# on-track point, such as sg13g2_nand2_1/A, also gets points at its centre 5 nm off the track, and a
+# route that jogged onto one left a Metal2 notch of 0.205 um (M2.b, 0.21 um).
 proc detailed_route_rounds {reports prefix} {
     set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-    set route_options [list -output_drc $reports/${prefix}route_drc.rpt -droute_end_iter 64 -verbose 1]
+    set route_options [list -output_drc $reports/${prefix}route_drc.rpt -droute_end_iter 64 -min_access_points 1 -verbose 1]
     detailed_route {*}$route_options
     for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/${prefix}antenna_$round.rpt]} {incr round} {
         repair_antennas_legal 1
@@ -143,34 +146,11 @@ proc detailed_route_rounds {reports prefix} {
     check_placement -verbose
 }
 
-# The platform's setRC.tcl lowers the cut layers' resistance in the database tenfold (Via1 2 ohm
-# against the technology LEF's 20), and extraction reads it from there. Sign-off extracts with the
-# LEF's, so they are set back from the LEF before each extraction.
-proc kit_via_resistance {} {
-    set lef [open $::platform/lef/sg13g2_tech.lef]
-    set layer ""
-    set type ""
-    set count 0
-    while {[gets $lef line] >= 0} {
-        if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
-            set type ""
-        } elseif {[regexp {^\s*TYPE\s+(\S+)} $line -> type]} {
-        } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-            incr count
-        }
-    }
-    close $lef
-    if {$count < 7} {
-        stop "only $count cut resistances in the technology LEF"
-    }
-}
-
 # Parasitics of the wires as they stand for one corner, written to a SPEF: the LEF's cut
-# resistances, and the rules' capacitance scaled as sign-off scales it for its max and min RC
-# (1.12 at the slow corner, 0.88 at the fast one).
+# resistances, which flow/rc.tcl writes into the database, and the rules' capacitance scaled as
+# sign-off scales it for its max and min RC (1.12 at the slow corner, 0.88 at the fast one).
 proc extract_corner_spef {corner path} {
-    kit_via_resistance
+    source flow/rc.tcl
     if {![info exists ::rcx_corner_defined]} {
         define_process_corner -ext_model_index 0 X
         set ::rcx_corner_defined 1

@@ -9,31 +9,31 @@ one corner loaded a session, and their hold is the worst of all clocks. The rout
 of the first route was timed without parasitics, because the extraction was not read
 back (see `second_route`_).
 
-==================================  ============  ========  ========  =========  ========  ===  =====
-Run                                 Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
-==================================  ============  ========  ========  =========  ========  ===  =====
-`first_placement`_                  placement     -9.765    -2,870.5  0.464      n/a       n/a  49.7%
-`placement_closure`_, earlier flow  placement     -1.648    -11.4     0.464      n/a       n/a  51.8%
-`placement_closure`_                placement     0.451     0.0       0.464      n/a       n/a  52.1%
-`first_route`_, run A               clock tree    -3.887    -102.7    0.052      n/a       n/a  n/a
-`first_route`_, run A, gaps open    global route  n/a       n/a       n/a        9,671     n/a  n/a
-`first_route`_, run A               route         -0.164    -0.5      -1.317     0         0    50.7%
-`second_route`_                     clock tree    -0.401    -1.1      0.052      n/a       n/a  53.1%
-`second_route`_                     global route  -0.387    -1.1      0.055      0         n/a  n/a
-`second_route`_                     route         -0.176    -0.5      -0.257     0         0    53.1%
-`second_route`_, hold run           clock tree    -0.401    -1.1      0.051      n/a       n/a  n/a
-`second_route`_, hold run           global route  -0.388    -1.1      0.053      0         n/a  n/a
-`second_route`_, hold run           route         -0.178    -0.5      -0.264     0         0    n/a
-`second_route`_, hold ECO           ECO route     n/a       n/a       n/a        n/a       n/a  n/a
-`gds_clean`_, first route database  GDS           n/a       n/a       n/a        n/a       0    50.7%
-`third_route`_                      clock tree    -0.401    -1.1      0.048      n/a       n/a  n/a
-`third_route`_                      global route  -0.388    -1.1      0.052      0         n/a  n/a
-`third_route`_                      route         -0.150    -0.4      -0.086     0         0    n/a
-`third_route`_, first ECO           ECO route     -0.180    -0.5      -0.141     n/a       0    53.6%
-`third_route`_, ECO on kept guides  ECO route     -0.164    -0.5      0.034      n/a       0    53.6%
-`third_route`_, first ECO           GDS           -0.195    -0.8      -0.107     n/a       2    53.6%
-`third_route`_, ECO on kept guides  GDS           -0.164    -0.5      0.034      n/a       1    53.6%
-==================================  ============  ========  ========  =========  ========  ===  =====
+==================================  ============  ========  ========  =========  ========  ===  =====  ===========
+Run                                 Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area   vs sign-off
+==================================  ============  ========  ========  =========  ========  ===  =====  ===========
+`first_placement`_                  placement     -9.765    -2,870.5  0.464      n/a       n/a  49.7%  n/a
+`placement_closure`_, earlier flow  placement     -1.648    -11.4     0.464      n/a       n/a  51.8%  n/a
+`placement_closure`_                placement     0.451     0.0       0.464      n/a       n/a  52.1%  n/a
+`first_route`_, run A               clock tree    -3.887    -102.7    0.052      n/a       n/a  n/a    n/a
+`first_route`_, run A, gaps open    global route  n/a       n/a       n/a        9,671     n/a  n/a    n/a
+`first_route`_, run A               route         -0.164    -0.5      -1.317     0         0    50.7%  n/a
+`second_route`_                     clock tree    -0.401    -1.1      0.052      n/a       n/a  53.1%  n/a
+`second_route`_                     global route  -0.387    -1.1      0.055      0         n/a  n/a    n/a
+`second_route`_                     route         -0.176    -0.5      -0.257     0         0    53.1%  n/a
+`second_route`_, hold run           clock tree    -0.401    -1.1      0.051      n/a       n/a  n/a    n/a
+`second_route`_, hold run           global route  -0.388    -1.1      0.053      0         n/a  n/a    n/a
+`second_route`_, hold run           route         -0.178    -0.5      -0.264     0         0    n/a    n/a
+`second_route`_, hold ECO           ECO route     n/a       n/a       n/a        n/a       n/a  n/a    n/a
+`gds_clean`_, first route database  GDS           n/a       n/a       n/a        n/a       0    50.7%  n/a
+`third_route`_                      clock tree    -0.401    -1.1      0.048      n/a       n/a  n/a    -0.237
+`third_route`_                      global route  -0.388    -1.1      0.052      0         n/a  n/a    -0.224
+`third_route`_                      route         -0.150    -0.4      -0.086     0         0    n/a    +0.001
+`third_route`_, first ECO           ECO route     -0.180    -0.5      -0.141     n/a       0    53.6%  n/a
+`third_route`_, ECO on kept guides  ECO route     -0.164    -0.5      0.034      n/a       0    53.6%  0.000
+`third_route`_, first ECO           GDS           -0.195    -0.8      -0.107     n/a       2    53.6%  n/a
+`third_route`_, ECO on kept guides  GDS           -0.164    -0.5      0.034      n/a       1    53.6%  n/a
+==================================  ============  ========  ========  =========  ========  ===  =====  ===========
 
 The DRC column counts router violations up to the route and the counted markers of the
 kit's main and density decks at the GDS (the extra-rule decks did not finish or were left
@@ -42,6 +42,18 @@ rows of ``third_route`` are from the flow's report and ECO sessions; the route r
 the first ECO are on the nominal extraction rules with the platform's via resistances, and
 the ECO on kept guides on the corner-scaled extraction with the technology LEF's (see the
 run record).
+
+The vs sign-off column gives a stage's setup WNS less the setup WNS that sign-off found on
+the chip which that stage led to (-0.164 ns, ``func`` at the slow corner, in the sign-off
+run of ``third_route``), so a negative figure means that the stage read worse than sign-off.
+It is filled for the stage rows of ``third_route`` whose reports were kept in that run's
+build folder: ``cts_slack.txt`` (clock tree, -0.401 ns), ``global_route_repaired.txt``
+(global route, -0.388 ns), ``6_eco_func_before.txt`` (the routed database before the ECO,
+-0.163 ns on the corner-scaled extraction, where the route row's -0.150 ns is on the nominal
+one) and ``final_slack_func_slow.txt`` (ECO on kept guides, -0.164 ns). Each of these worst
+paths ends at ``frame_sync`` or ``status``. The first ECO's reports were not kept, and the
+GDS rows are sign-off's own figures. The clock tree and global route rows were read on the
+platform's wire and via RC, before ``flow/rc.tcl`` took sign-off's values.
 
 .. _first_placement: first_placement.rst
 .. _placement_closure: placement_closure.rst
