@@ -94,10 +94,58 @@ Run                               What it shows
                                   shift states and changing on falling ``tck``
 ``+test=mbist``                   BIST entry and exit with video streaming; ``trst_n`` in mid-March; done
                                   and pass read through MBIST_STAT, polled just before and after the
-                                  specified run length; a request held high through ``rst_n``
+                                  specified run length; a request held high through ``rst_n``; a stuck
+                                  cell in each macro in turn, read back as that macro's fail bit alone
 ``+test=test_mode``               1080p25 with ``test_mode`` 1 and ``scan_en`` 0, video sent on
                                   ``raster_clk``, DAC samples compared on ``dac_d[19:8]``
 ================================  ===========================================================================
 
 Every run has a watchdog, checks that no DAC sample of a compared line differs from the
 model, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Output hold
+-----------
+
+In every run the bench times each of ``frame_sync``, ``status[0]`` and ``status[1]`` at
+the falling edge of ``raster_clk``, and fails when a value ends before it has lasted one
+line of the current format (3,520 raster cycles in 1080p25, 2,200 in 720p60). A value that
+begins while ``rst_n`` is low, or while EXTEST drives the pins, is not timed, because it
+need not begin at a line start. ``frame_sync`` is high for exactly one line, so the check
+sits on its bound. With the bound raised by one cycle in a scratch copy of the bench, the
+``r720p60``, ``servo`` and ``jtag`` runs failed on ``frame_sync`` held for 2,200 and 3,520
+cycles, and the bench in the repository passes all twelve runs. Of the three pins only
+``frame_sync`` changes in every run. ``status[0]`` and ``status[1]`` end a timed value in
+the ``config`` run alone, where the shortest was ``status[0]`` low for two lines.
+
+Memory fault injection
+----------------------
+
+The bench cannot reach inside the chip, so a memory fault comes through the macro's
+simulation model. ``signoff/taikodrum.toml`` names ``tb/sram_fault_model.sv`` as the model
+of ``RM_IHPSG13_2P_1024x32_c2_bm_bist``. It wraps the kit's behavioural core, which it
+references in the PDK, and passes every pin through unchanged except port B's read data.
+Each copy finds its bank from its own instance name (``g_bank[3]`` in the RTL,
+``g_bank\[3\]`` in a netlist). When ``fault_bank`` in ``taikodrum_tb_pkg`` names that
+bank, a port B read made with BIST_EN high at ``fault_address`` returns bit ``fault_bit``
+as ``fault_value``. With ``fault_bank`` at -1, its default, the model behaves as the
+kit's. The same model serves the RTL runs, coverage, mutants and both netlists of gatesim.
+
+The ``mbist`` run injects one stuck cell into each macro in turn and reads MBIST_STAT
+through the TAP. Loading MBIST_STAT ends an unfinished run, so each pass is read soon
+after its cell has been compared, and the last one after a whole march:
+
+=====  ======  ===  =====  ==========================  ===================================
+Macro  Word    Bit  Stuck  Found by                    MBIST_STAT expected
+=====  ======  ===  =====  ==========================  ===================================
+0      5       3    1      r0 of the second element    busy 0, done 0, fail bit of macro 0
+1      42      8    0      r1 of the third element     busy 0, done 0, fail bit of macro 1
+2      79      13   1      r0 of the second element    busy 0, done 0, fail bit of macro 2
+3      116     18   0      r1 of the third element     busy 0, done 0, fail bit of macro 3
+4      153     23   1      r0 of the second element    busy 0, done 0, fail bit of macro 4
+5      190     28   0      r1 of the third element     busy 0, done 0, fail bit of macro 5
+6      227     1    1      r0 of the second element    busy 0, done 0, fail bit of macro 6
+7      264     6    0      r1 of the third element     busy 0, done 1, fail bit of macro 7
+=====  ======  ===  =====  ==========================  ===================================
+
+Every other fail bit must read 0. The fault-free march that follows must read done 1
+and no fail bit, which shows that a new request clears the fail bits of the last pass.

@@ -20,55 +20,112 @@ at -1024 and 1023                                          bit 5 inverted
 =========================================================  ==================================
 
 The second run (``--only design,bench,mutants`` on the TAPS 6 RTL, 644 s at ``-j 4``)
-caught 25 of 30 (4 proved equivalent, 1 set aside) and 18 of 20. The draw over all
-modules stays one short of its bar, and the item is open in ``signoff/pending``.
+caught 25 of 30 (4 proved equivalent, 1 set aside) and 18 of 20. The whole sign-off runs of
+``third_route`` then drew 24 of 30 (3 proved equivalent, 1 set aside) and 18 of 20, with
+six survivors in the draw over all modules.
+
+Fault injection
+---------------
+
+No bench run made a macro fail, so the fail value of a BIST collar could be inverted
+unseen. The macro's simulation model is now ``tb/sram_fault_model.sv``, named under
+``[[macro]]`` in ``signoff/taikodrum.toml``. It wraps the kit's behavioural core and, on
+the bench's request through ``taikodrum_tb_pkg``, holds one cell of one macro stuck on
+port B reads during BIST. The ``mbist`` run injects a cell into each of the eight macros
+in turn and reads through the TAP that the fail bit of exactly that macro is set
+(``doc/verification.rst`` gives the cells).
+
+The run ``signoff run signoff/taikodrum.toml --only design,bench,coverage,mutants -j 4``
+on this bench passed design, bench (12 runs, 33 s of simulation in all)
+and coverage, and its mutant check reported::
+
+  PASS  all      86.667 % (at least 85), 26 of 30 caught (4 others proved equivalent, 1 set aside)
+  PASS  control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The check as a whole failed only on its row in ``signoff/pending``, under which nothing
+fails any more.
+
+=======================================  ===============  ========================
+Mutant                                   ``third_route``  fault injection run
+=======================================  ===============  ========================
+``mbist_collar`` fail value inverted     survived         caught by ``test=mbist``
+``modulator`` ``partial_sum4`` bit 2     survived         proved equivalent
+stuck at 1
+``cfg_regs`` ``shadow`` never reset      not drawn        caught by ``test=r720p60``
+all modules                              24 of 30         26 of 30
+control logic                            18 of 20         18 of 20
+=======================================  ===============  ========================
+
+The gatesim check on the same bench (``--only gatesim -j 4``, 615 s, on ``build/flow/1_synth.v``
+and the netlist of ``build/flow/7_final.odb``) passed all 24 items, from three random
+starts and from all ones. Its ``mbist`` runs read each macro's fail bit alone, as on the
+RTL, so the model finds its bank from the escaped instance names of both netlists.
+
+The ``cfg_regs`` mutant was drawn in place of the modulator mutant once the tool had
+proved the latter equivalent.
+
+The modulator mutant
+~~~~~~~~~~~~~~~~~~~~
+
+Earlier records held that this mutant changes a DAC code where the low ten bits of sum
+plus carry lie between 1,020 and 1,023 while bit 2 of the sum is 0, and that a subcarrier,
+burst and chroma setting landing there would show it. That window cannot be reached.
+Only four of the sixteen rows into the carry-save reduction have bits below bit 2 (the two
+lowest Booth rows and the two rows of negation bits), and the final carry row is then 0
+in bits 2 to 0 for every input. Bit 2 of the total is therefore bit 2 of the sum, forcing it
+to 1 adds 4 without a carry, and bits 23 to 10, the only bits used, never change. No
+setting that the specification allows can show it.
+
+This was checked on the RTL with Yosys outside the flow, with every register and input
+of ``modulator`` left free::
+
+  read_slang rtl/taikodrum_tables_pkg.sv rtl/carry_save.sv rtl/nco.sv rtl/modulator.sv --top modulator
+  hierarchy -top modulator; proc; flatten; opt_clean; async2sync
+  sat -seq 1 -verify -prove \sample_lane[0].reduction.carry[2:0] 3'b000 -prove \sample_lane[1].reduction.carry[2:0] 3'b000
+
+The proof passes (``SAT proof finished - no model found: SUCCESS!``), and the same
+command with bits 3 to 0 finds a counterexample. The tool's own proof of the mutant took
+3 s in the fault injection run, but its log was empty in the ``third_route`` run, where
+the mutant stayed a survivor. The figure of 26 therefore rests on that proof finishing.
+Where it does not, the draw reads 25 of 30 and falls one short of the bar.
 
 Survivors
 ---------
 
-No input that the specification allows makes these visible at the pins, as far as the
-reasoning below goes. They stay listed, and the design is not changed for them.
+For each survivor the question was which input that the specification allows makes it
+visible at the pins. None was found. They stay listed, and the design is not changed for
+them.
 
-=================================================  =============================================
-Mutant                                             Why no test at the pins sees it
-=================================================  =============================================
-``mbist_collar`` fail value inverted               a fault-free macro never mismatches, and video
-                                                   access is held off during BIST
-``preemph`` ``value3`` never reset                 it loads from a reset register on the first
-                                                   edge, and reset lasts 16 raster cycles
-``line_store`` ``read_valid`` stuck at 1 (two      the macro output changes only on a read, and the
-draws)                                             first video read after BIST overwrites what the
-                                                   extra captures took
-``csc`` ``step_q`` never reset                     used only while the active flag is high, and the
-                                                   first active cycle clears it
-``mbist`` ``engine_run`` stuck at 1 into           adds writes during the entry and exit windows to
-``bist_wr_en`` (control)                           addresses that the March or the next video line
-                                                   write again before any read
-``vid_rx`` ``frame_first`` inverted for            the raster side takes the frame base within 3
-``frame_base`` (control)                           raster cycles of the toggle, before the write
-                                                   count can change at the next EAV
-=================================================  =============================================
+====================================================  =============================================
+Mutant                                                Why no allowed input shows it
+====================================================  =============================================
+``preemph`` ``value3`` never reset                    it loads from a reset register on every edge,
+                                                      and ``rst_n`` must stay low for 16 running
+                                                      raster cycles, so it is 0 when reset ends
+``line_store`` ``read_valid`` stuck at 1 (bank 4)     the register beside the macro then also takes
+and ``read_enable`` stuck at 1 into ``read_valid``    port B's output when no video read was made,
+(bank 0)                                              which after BIST is the last March read. Every
+                                                      active line reads its first word before the
+                                                      sequencer uses that register, and outside the
+                                                      active window the modulator takes no chroma
+                                                      and no luma
+``csc`` ``step_q`` never reset                        used only while the active flag is high, and
+                                                      the first active cycle after reset or blanking
+                                                      restarts it
+``mbist`` ``engine_run`` stuck at 1 into              adds writes of the current background in the
+``bist_wr_en`` (control)                              entry and exit windows, to an address that the
+                                                      March or the next input line writes again before
+                                                      any read. The picture is undefined until the
+                                                      first frame after the exit window
+``vid_rx`` ``frame_first`` inverted for               the frame base then follows the write count,
+``frame_base`` (control)                              which changes only at the next EAV, and the
+                                                      raster side takes it within 3 raster cycles of
+                                                      the toggle. A toggle sent while the raster
+                                                      domain is in reset is dropped, so only a
+                                                      ``raster_clk`` stopped for most of a line
+                                                      while the chip runs would show it, which the
+                                                      specification does not describe
+====================================================  =============================================
 
-Third route
------------
-
-The whole sign-off runs of ``third_route`` drew 24 of 30 caught over all modules (3 proved
-equivalent, 1 set aside) and 18 of 20 in control logic; the bar is 85% (26 of 30). Five
-survivors are those above. One is new:
-
-=================================================  =============================================
-Mutant                                             Why the bench does not see it
-=================================================  =============================================
-``modulator`` ``partial_sum4`` bit 2 of 24 stuck   the DAC code is the sum and carry shifted
-at 1                                               right by ten bits, so forcing bit 2 of the
-                                                   sum adds 4 and changes a code only where the
-                                                   low ten bits of sum plus carry lie between
-                                                   1,020 and 1,023 while bit 2 of the sum is 0,
-                                                   and the sample is neither clipped nor a sync
-                                                   level; it survived the bench, so no compared
-                                                   sample reached that window
-=================================================  =============================================
-
-Unlike the others this one can be seen at the pins: a subcarrier, burst and chroma setting
-whose products land in that window would show it. No such test was written in this pass,
-and the mutant stays listed in ``signoff/pending``.
+What was not run: the mutants were not repeated on the netlists, and the other survivors
+were not searched by a formal tool.

@@ -24,8 +24,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# the kit's behavioural core behind a wrapper that shows one stuck cell on port B during BIST when
+# the bench asks for it in taikodrum_tb_pkg, so that the mbist run can see each macro's fail bit set
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/sram_fault_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # The kit's extra-rule decks run on one thread each and had not ended after 2.5 hours on this die;
 # a release run of over 10,000 cells leaves them out as well. The main, metal and density decks run.

@@ -29,6 +29,10 @@ module taikodrum_tb;
   localparam int MBIST_DONE_FIRST = 10240;
   localparam int MBIST_DONE_LAST = 10300;
 
+  // raster cycles after the request by which address 0 has been compared in the second (r0) and third (r1) March elements
+  localparam int MBIST_READ0_AT = 1100;
+  localparam int MBIST_READ1_AT = 3150;
+
   // pins
   logic raster_clk = 1'b0;
   logic vid_clk = 1'b0;
@@ -138,6 +142,43 @@ module taikodrum_tb;
       dac_clock_errors++;
       fail($sformatf("dac_clk rose at %0.1f ns while raster_clk was low", $realtime));
     end
+  end
+
+  // frame_sync, status[0] and status[1] each hold a value for at least one line.
+  // a value that begins in reset or while EXTEST drives the pins is not timed, because it need not begin at a line start
+  localparam string HOLD_PIN_NAMES [3] = '{"frame_sync", "status[0]", "status[1]"};
+
+  bit pins_from_boundary = 1'b0;
+  bit hold_clean = 1'b0;
+  logic [2:0] hold_value = 3'b000;
+  int hold_cycles [3] = '{default: 0};
+  bit hold_timed [3] = '{default: 1'b0};
+  real hold_start_ns [3] = '{default: 0.0};
+  int hold_errors = 0;
+
+  always @(negedge raster_clk) begin
+    logic [2:0] pins;
+    bit clean;
+    pins = {status, frame_sync};
+    clean = rst_n === 1'b1 && !pins_from_boundary;
+    for (int pin = 0; pin < 3; pin++) begin
+      if (!clean) begin
+        hold_timed[pin] = 1'b0;
+      end else if (pins[pin] !== hold_value[pin]) begin
+        if (hold_timed[pin] && hold_cycles[pin] < format.line_cycles && hold_errors < 3) begin
+          hold_errors++;
+          fail($sformatf("%0s held %b for %0d raster cycles from %0.1f ns, less than a line of %0d", HOLD_PIN_NAMES[pin],
+                         hold_value[pin], hold_cycles[pin], hold_start_ns[pin], format.line_cycles));
+        end
+        hold_timed[pin] = hold_clean;
+        hold_cycles[pin] = 1;
+        hold_start_ns[pin] = $realtime - raster_period / 2.0;
+      end else begin
+        hold_cycles[pin]++;
+      end
+    end
+    hold_value = pins;
+    hold_clean = clean;
   end
 
   // expected lines
@@ -784,16 +825,35 @@ module taikodrum_tb;
   endtask
 
   // loading MBIST_STAT drops the request at its Update-IR, which must fall in the given window after the request rose
-  task automatic mbist_status_at(input int earliest, input int latest, input int busy, input int done, input string when);
+  task automatic mbist_status_at(input int earliest, input int latest, input int busy, input int done, input int fails,
+                                 input string when);
     int cycles;
     while ($realtime + 9.5 * tck_period < request_ns + (earliest + 5) * raster_period)
       tap_idle(1);
-    tap_mbist_status(busy, done, 0, when);
+    tap_mbist_status(busy, done, fails, when);
     cycles = $rtoi((update_ir_ns - request_ns) / raster_period);
     note($sformatf("MBIST_STAT loaded %0d raster cycles after the request rose", cycles));
     if (cycles < earliest || cycles > latest)
       fail($sformatf("stimulus: MBIST_STAT loaded %0d raster cycles after the request rose, outside %0d to %0d", cycles,
                      earliest, latest));
+  endtask
+
+  // even banks hold a cell at 1, which the first r0 finds, and odd banks a cell at 0, which the first r1 finds.
+  // the last pass runs the whole march, so that its fail bit is seen to last until done.
+  task automatic mbist_fault_pass(input int bank);
+    int found;
+    fault_address = 37 * bank + 5;
+    fault_bit = (5 * bank + 3) % 32;
+    fault_value = bank % 2 == 0;
+    fault_bank = bank;
+    found = (fault_value ? MBIST_READ0_AT : MBIST_READ1_AT) + 2 * fault_address;
+    mbist_request();
+    note($sformatf("BIST requested with bit %0d of word %0d stuck at %b in macro %0d", fault_bit, fault_address, fault_value, bank));
+    if (bank == 7)
+      mbist_status_at(MBIST_DONE_LAST + 20, MBIST_DONE_LAST + 60, 0, 1, 1 << bank, $sformatf("after the march with macro %0d faulty", bank));
+    else
+      mbist_status_at(found, found + 40, 0, 0, 1 << bank, $sformatf("after the stuck cell of macro %0d was read", bank));
+    fault_bank = -1;
   endtask
 
   task automatic tap_mbist_status(input int busy, input int done, input int fails, input string when);
@@ -1210,16 +1270,20 @@ module taikodrum_tb;
     #(MBIST_DONE_LAST * raster_period);
     tap_mbist_status(0, 0, 0, "with the request held high through rst_n");
 
-    // a march stopped just short of its shortest length leaves done low
+    // a stuck cell in each macro in turn sets that macro's fail bit alone
     plan_picture[1] = 1'b0;
+    for (int bank = 0; bank < 8; bank++)
+      mbist_fault_pass(bank);
+
+    // a march stopped just short of its shortest length leaves done low, and the fail bits of the last pass are cleared
     mbist_request();
     note("BIST requested again");
-    mbist_status_at(MBIST_DONE_FIRST - 60, MBIST_DONE_FIRST - 20, 0, 0, "after a march stopped before its end");
+    mbist_status_at(MBIST_DONE_FIRST - 60, MBIST_DONE_FIRST - 20, 0, 0, 0, "after a march stopped before its end");
 
     // a whole march is done by its longest length
     mbist_request();
     note("BIST requested for a whole march");
-    mbist_status_at(MBIST_DONE_LAST + 20, MBIST_DONE_LAST + 60, 0, 1, "after the march");
+    mbist_status_at(MBIST_DONE_LAST + 20, MBIST_DONE_LAST + 60, 0, 1, 0, "after the march");
     repeat (3)
       @(line_closed);
   endtask
@@ -1400,6 +1464,7 @@ module taikodrum_tb;
     scan_en = 1'b0;
 
     // extest drives the outputs from the update register
+    pins_from_boundary = 1'b1;
     tap_instruction(IR_EXTEST);
     tap_idle(1);
     if (dac_d !== preload[38:19] || frame_sync !== preload[39] || status !== preload[41:40])
@@ -1427,6 +1492,7 @@ module taikodrum_tb;
 
     // the core takes the pins back
     tap_instruction(IR_BYPASS);
+    pins_from_boundary = 1'b0;
     tap_idle(1);
     if (dac_d !== captured[38:19] || frame_sync !== captured[39] || status !== captured[41:40])
       fail($sformatf("after EXTEST the pins show dac_d %05x, frame_sync %b, status %b, expected the core's %05x, %b, %b", dac_d,

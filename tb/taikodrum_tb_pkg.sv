@@ -140,4 +140,10 @@ package taikodrum_tb_pkg;
     endcase
   endfunction
 
+  // a stuck cell that the line-store macro model shows on port B reads while BIST_EN is high
+  int fault_bank = -1;
+  int fault_address = 0;
+  int fault_bit = 0;
+  bit fault_value = 1'b0;
+
 endpackage
