@@ -31,7 +31,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/tracks.tcl 
 $(BUILD)/2_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON)
 	$(OPENROAD) flow/pdn.tcl | tee $(BUILD)/logs/2_pdn.log
 
-$(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb flow/global_place.tcl flow/pad_cells.tcl $(COMMON)
+$(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb flow/global_place.tcl flow/pad_cells.tcl flow/place_line_store.tcl $(COMMON)
 	$(OPENROAD) flow/global_place.tcl | tee $(BUILD)/logs/3_global.log
 
 $(BUILD)/3_place.odb: $(BUILD)/3_global.odb flow/detail_place.tcl $(COMMON)

@@ -9,12 +9,16 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_
 # Repair buffers start at sg13g2_buf_2, because chains of sg13g2_buf_1 on long nets cost 0.6 to 1.2 ns a stage.
 set_dont_use [get_lib_cells sg13g2_buf_1]
 
+# flow-only electrical limits at half of the Liberty limits, as at global placement
+set_max_transition 1.25 [current_design]
+set_max_capacitance 0.15 [current_design]
+
 set displacement {400 450}
 detailed_placement -max_displacement $displacement
 
 # repair once more on legal positions, where long nets to the macro pins show their real slew
 estimate_parasitics -placement
-repair_design -slew_margin 40 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 global_connect
 detailed_placement -max_displacement $displacement
 

@@ -11,6 +11,13 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_
 set_dont_use [get_lib_cells sg13g2_buf_1]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# flow-only electrical limits
+# Repair works to half of the Liberty limits (2.507 ns, 0.3 pF), because the placement estimate
+# sees no detour. A line-store net across the macro block read 195 fF here, 344 fF at global route
+# and 441 fF in sign-off. Sign-off keeps the Liberty limits.
+set_max_transition 1.25 [current_design]
+set_max_capacitance 0.15 [current_design]
+
 # clock pads
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -107,13 +114,21 @@ dict for {port pad} $pads {
     place_chain $pad [list [$block findInst [get_full_name $buffer]]]
 }
 
+source flow/place_line_store.tcl
+
 global_placement -density 0.62 -pad_left 1 -pad_right 1
+
+# The line-store registers are fixed for global placement only. Repair upsizes some of them in
+# place, and the legalizer must then be free to move them out of the overlap.
+foreach inst $line_store_registers {
+    $inst setPlacementStatus PLACED
+}
 
 # tie cells beside their loads, then electrical repair on placed wires
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 estimate_parasitics -placement
-repair_design -slew_margin 40 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 global_connect
 
 # Legalize here so that the floorplan check and the early sign-off see no cell over the keep-out edge.

@@ -8,15 +8,14 @@ set_propagated_clock [all_clocks]
 source flow/rc.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}]
 set block [ord::get_db_block]
+
+# flow-only electrical limits at half of the Liberty limits, so that detailed routing and
+# extraction leave nothing for the repair after the route
+set_max_transition 1.25 [current_design]
+set_max_capacitance 0.15 [current_design]
+
 set reports $build/reports
 file mkdir $reports
-
-# The platform's tracks miss the cells' 0.48 by 0.42 um grid, which slows pin access. Rows
-# start on that grid, so the tracks are laid again from the origin.
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
-}
 
 # global route
 # Overflow stops the run here.
@@ -40,6 +39,7 @@ detailed_placement -max_displacement {400 450}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 write_slack_table $reports/global_route_repaired.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.rpt
 
 # antennas
 repair_antennas_legal 5
