@@ -235,12 +235,15 @@ foreach chain $chains index {0 1 2 3 4 5 6 7} {
 }
 close $listing
 
-# repair_design skips a net held by case analysis, so scan_en is freed to get its buffer tree
-unset_case_analysis [get_ports scan_en]
+# repair_design skips a net held by case analysis, so scan_en and test_mode are freed to get their
+# buffer trees. A tree of sg13g2_buf_1 had left 2.38 ns on scan_en against the 2.507 ns that
+# sign-off judges in shift, so the tree starts at sg13g2_buf_2 and keeps a margin.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use [get_lib_cells sg13g2_buf_1]
 global_connect
 estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design -slew_margin 40 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 detailed_placement -max_displacement {400 450}
 check_placement -verbose
