@@ -9,6 +9,9 @@ set_timing_derate -late -net_delay 1.05
 # electrical limits
 set_max_fanout 8 [current_design]
 
+# clock slew, held at the slow corner so that every clock pin stays under 0.15 ns at the typical corner
+set_max_transition -clock_path 0.180 [all_clocks]
+
 # board
 set_load 5.0 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

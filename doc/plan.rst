@@ -340,16 +340,81 @@ reach about 28% for the kit's 25% minimum coverage of Activ and of each metal.
 Clock structure
 ---------------
 
-The raster clock enters in the north band and drives the tree of the east region, the
-channels and the macros' read and BIST clock pins. The pixel clock enters in the middle
-of the west side, passes the test ``clock_mux`` and drives the west strip and the
+The raster clock enters in the north band and drives the east region, the channels and
+the macros' read and BIST clock pins. The pixel clock enters in the middle of the west
+side, passes the test ``clock_mux`` and drives the west strip, the channels and the
 macros' write clock pins. The TAP clock runs around the ring to the boundary-scan cells
-beside their pads. Each tree is built to a fanout of at most 8 and its slew is measured
-at all corners.
+beside their pads.
 
-The ``frame_sync`` and ``status`` registers are clocked from the ``raster_clk`` pad net
-through at most one buffer and placed at adjacent north pad sites. The output budget
-leaves no room for tree insertion delay.
+Each tree is laid out from its data flow rather than left to the tree builder alone
+(``flow/clock_tree.tcl``):
+
+* A root buffer stands beside each clock pad, one beside the output of the
+  ``clock_mux`` and a small one beside the output of each clock gate, so that no pad,
+  mux or gate drives the tree.
+* The sinks of each root are grouped by floorplan region: west strip, east region, north
+  band, south band, and the gaps between macro rows (channel A, the gap between rows 2
+  and 3, channel B). One trunk runs from the root to the centre of each region's sinks,
+  where a hub buffer stands.
+* A region wider or taller than 600 um is cut at the median of its longer side, at most
+  into 8 tiles, and a trunk runs from the hub to the centre of each tile, where the tap
+  stands. The tree builder clusters the tile's sinks below the tap, at most 8 to a leaf
+  and 60 um across, and buffers its branches every 150 um.
+* A trunk follows the L route, or the route through a channel, that crosses the least
+  macro area. Its first buffer stands within 20 um of its driver, so that a root or hub
+  drives short stubs only. The next buffers stand at most 600 um apart along the route,
+  pulled back out of any macro. Rows 2 and 3 and the blockage between them are 790 um
+  across, so a trunk that crosses both has one wire of about 800 um.
+* The test clock mux and the BIST clock gate (``sg13g2_slgcp_1``) take the raster root
+  on trunks of their own, and the gated registers get regions, tiles and taps below the
+  gate like any root.
+* The 32 macro clock pins are taken off before the tree is built and hung on the
+  nearest leaf of their own clock that drives fewer than 8 pins, so that they are timed
+  with the registers beside them.
+* The DAC registers stand beside their pads along the whole east edge. They and the
+  ``dac_clk`` forwarding buffer hang below one buffer fed ahead of the east region's
+  hub, which drives trunks to groups of five neighbouring sinks. That buffer is levelled
+  as one tap, so that no delay buffer stands between the groups.
+* The taps of the raster and pixel trees, and the DAC branch, are levelled with
+  ``sg13g2_buf_4`` delay buffers in front of each early tap, about 0.12 ns each at the
+  slow corner, until the middle of each tap's earliest and latest register is within
+  0.07 ns of the latest tap. The TAP clock is not levelled, since its skew allowance is
+  3 ns.
+
+============================  ==============================  ==============================
+Part of the tree              Cell                            Longest clock wire per buffer
+============================  ==============================  ==============================
+root, trunk, hub, tap         ``sg13g2_buf_16``               600 um (20 um for a trunk's
+                                                              first buffer, about 800 um
+                                                              across rows 2 and 3)
+branches below a tap          ``sg13g2_buf_8``,               150 um
+                              ``sg13g2_buf_16``
+leaf                          ``sg13g2_buf_8``,               8 sinks within 60 um
+                              ``sg13g2_buf_16``
+delay in front of a tap       ``sg13g2_buf_4``                a few micrometres
+============================  ==============================  ==============================
+
+The trunk spacing follows from the flow's clock wire estimate of 1.23 ohm and 0.20 fF per
+micrometre, fitted to the sign-off extraction (``flow/rc.tcl``). A 600 um segment is about
+0.74 kohm and 120 fF, and a ``sg13g2_buf_16`` driving it gives about 0.12 ns of slew at
+the far end at the slow corner, which leaves room under the clock-path limit for the
+routed wire.
+
+The constraints limit the slew on every clock path to 0.18 ns
+(``set_max_transition -clock_path`` in ``constraints/common.sdc``). The tree is built to
+meet it at the slow corner. The leaves are driven by cells, whose slew at the typical
+corner is about two thirds of that at the slow corner, so the register and macro clock
+pins then stay under 0.15 ns at the typical corner, which is the sign-off limit for
+clock pins. A long trunk wire sets its own slew at every corner, which is why the trunk
+segments are kept to 600 um. A clock pad that drives one root buffer falls in about
+0.16 ns at the slow corner. ``scripts/clock_slew.tcl`` reads the
+slew at every pin of every clock net (buffers, gates, muxes, register and macro clock
+pins) in every mode and corner, and fails where one is over.
+
+The ``frame_sync`` and ``status`` registers are placed at the adjacent north pad sites,
+100 um apart, and hang on the raster tree like every other register. No clock path from
+the pad meets the one-cycle budget. With the three registers straight on the pad net,
+the placement estimate of the fourth layout run gives:
 
 ===================================================  =======
 ``frame_sync`` and ``status`` budget                 ns
@@ -358,17 +423,20 @@ period                                               10.00
 output delay                                         -5.00
 setup uncertainty (3%)                               -0.30
 available from the ``raster_clk`` pin                4.70
-output pad into 5 pF, slow corner with 5% derate     -3.62
-boundary-scan mux (``sg13g2_mux2_2``)                -0.30
-left for clock pad, one buffer and clock to output   0.78
-clock pad 0.18, buffer 0.20, clock to output 0.39    0.77
+board driver into the clock pad                      0.30
+clock pad into its net                               0.22
+clock to output                                      0.38
+boundary-scan mux (``sg13g2_mux2_2``)                0.30
+output pad into 5 pF, slow corner with 5% derate     3.64
+total                                                4.84
 ===================================================  =======
 
-The margin is about 10 ps, so the three registers sit well ahead of the tree's mean
-arrival and are listed under ``[[timing.offset]]`` with that reason. The slow-corner
-report on the placed design, with boundary scan in, decides whether it holds.
+The outputs are therefore timed over two raster cycles, with hold on the launching edge.
+Each of them holds every value for at least one line, which the testbench checks at the
+pins in every run, and the Interface specification states the uncertainty that the
+receiver must allow for.
 
-``dac_clk`` leaves through the ``clock_fwd`` wrapper, driven from the same leaf net as
+``dac_clk`` leaves through the ``clock_fwd`` wrapper, driven from the same branch as
 the DAC output registers, and uses the same output pad as the data. Pad delays of clock
 and data therefore cancel to first order. The DAC needs the data 4.5 ns before and 1.0
 ns after its clock edge, so the data must change between 1.0 ns and 10.0 - 4.5 - 0.3 =

@@ -8,8 +8,16 @@ source flow/rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set displacement {400 450}
+
+# Trunk buffers are placed at most this far apart along their route, so that no clock wire
+# driven by one buffer is longer.
+set trunk_wire [expr {round(600 * $dbu)}]
+set trunk_stub [expr {round(20 * $dbu)}]
+# Regions are cut into tiles no wider or taller than this, each with a tap of its own.
+set tile_size [expr {round(600 * $dbu)}]
 
 # macro clock pins off the tree
 # The tree builder gives the macros a tree of their own, four buffers deep against sixteen for the
@@ -26,57 +34,371 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_pins]"
 
-# raster, pixel and TAP trees
-# The kit's Liberty allows a fanout of 8 on every pin, clock pins included, so clusters stay at
-# 8 sinks and the trunk is buffered every 100 um.
 repair_clock_inverters
-clock_tree_synthesis \
-    -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_enable \
-    -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 \
-    -macro_clustering_size 8 \
-    -distance_between_buffers 100 \
-    -repair_clock_nets \
-    -apply_ndr none
 
-# input net of the buffer that drives a tree net, or NULL above the tree
-proc clock_parent {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            return [[[$iterm getInst] findITerm A] getNet]
-        }
+# centre of a list of pins
+proc pin_centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
     }
-    return NULL
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-# a clock buffer at the centre of the given pins, driving a new net
-proc add_clock_buffer {name master input near} {
+# a clock buffer at a point, driven from the input net, driving a new net
+proc add_clock_buffer {name master input point} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $net
-    set x 0
-    set y 0
-    foreach iterm $near {
-        lassign [[$iterm getInst] getLocation] pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
-    }
-    $buffer setLocation [expr {$x / [llength $near]}] [expr {$y / [llength $near]}]
+    lassign $point x y
+    set box [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {$x - $box / 2}] $y
     $buffer setPlacementStatus PLACED
     return $net
 }
 
+proc move_loads {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# input net of the buffer or inverter that drives a tree net, or NULL above the tree
+proc clock_parent {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    return NULL
+}
+
+# root buffers beside the pads
+# Each clock pad drives one root buffer a few micrometres away, because the input pad falls in
+# about 0.16 ns at the slow corner even into that one load.
+proc pad_root {port name} {
+    set pad_net [pad_net $port p2c]
+    set pad_pin {}
+    set loads {}
+    foreach iterm [$pad_net getITerms] {
+        if {[[$iterm getInst] isPad]} {
+            set pad_pin $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    set root [add_clock_buffer $name sg13g2_buf_16 $pad_net [pin_centre [list $pad_pin]]]
+    move_loads $loads $root
+    return $root
+}
+set raster_root [pad_root raster_clk raster_root_buffer]
+set tck_root [pad_root tck tck_root_buffer]
+pad_root vid_clk video_root_buffer
+
+# The test clock mux drives the pixel tree through a root buffer beside it.
+set test_mux [$block findInst u_core.u_pixel_clock_mux.u_mux]
+if {$test_mux eq "NULL"} {
+    stop "no test clock mux u_core.u_pixel_clock_mux.u_mux"
+}
+set pixel_net [[$test_mux findITerm X] getNet]
+set pixel_loads [lsearch -all -inline -not -exact [$pixel_net getITerms] [$test_mux findITerm X]]
+set pixel_root [add_clock_buffer pixel_root_buffer sg13g2_buf_16 $pixel_net [pin_centre [list [$test_mux findITerm X]]]]
+move_loads $pixel_loads $pixel_root
+
+# obstacles for trunk buffers: macros with a margin, and hard placement blockages
+set obstacles {}
+set margin [expr {2 * $dbu}]
+set block_box {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    if {$block_box eq ""} {
+        set block_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $block_box x0 y0 x1 y1
+    set block_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    lappend macro_rows [list [$box yMin] [$box yMax]]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set core [$block getCoreArea]
+
+# middle of each gap between macro rows
+set channels {}
+set rows [lsort -unique -index 0 $macro_rows]
+foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+    if {[lindex $upper 0] > [lindex $lower 1]} {
+        lappend channels [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+    }
+}
+
+proc blocked {x y} {
+    global obstacles core
+    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+        return 1
+    }
+    foreach box $obstacles {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# point at distance s along a path of corner points
+proc path_point {path s} {
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$s <= $length} {
+            if {$length == 0} {
+                return $a
+            }
+            return [list [expr {round($ax + ($bx - $ax) * double($s) / $length)}] [expr {round($ay + ($by - $ay) * double($s) / $length)}]]
+        }
+        set s [expr {$s - $length}]
+    }
+    return [lindex $path end]
+}
+
+proc path_length {path} {
+    set total 0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set total [expr {$total + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    return $total
+}
+
+proc blocked_length {path} {
+    global dbu
+    set step [expr {10 * $dbu}]
+    set count 0
+    for {set s 0} {$s <= [path_length $path]} {incr s $step} {
+        incr count [blocked {*}[path_point $path $s]]
+    }
+    return $count
+}
+
+# A trunk runs from the driving net's buffer to a point, along the L route or the route through a
+# channel that crosses the least macro, and of those the shortest. Its first buffer stands beside the driver, so that a root or hub that feeds several
+# trunks drives short stubs only. The others go at most trunk_wire apart, pulled back along the
+# route out of any macro. Macro rows 2 and 3 with the blockage between them are 790 um across,
+# and a buffer that lands on them is left to legalization.
+proc clock_trunk {input from to name} {
+    global trunk_wire trunk_stub dbu
+    global channels
+    lassign $from fx fy
+    lassign $to tx ty
+    set routes [list [list $from [list $tx $fy] $to] [list $from [list $fx $ty] $to]]
+    foreach y $channels {
+        lappend routes [list $from [list $fx $y] [list $tx $y] $to]
+    }
+    set path [lindex [lsort -integer -index 0 [lmap route $routes {
+        list [expr {[blocked_length $route] * 1000000 + [path_length $route] / 1000}] $route
+    }]] 0 1]
+    set length [path_length $path]
+    set step [expr {5 * $dbu}]
+    set s 0
+    set net $input
+    set index 0
+    if {$length > $trunk_stub} {
+        set s $trunk_stub
+        set net [add_clock_buffer ${name}_$index sg13g2_buf_16 $net [path_point $path $s]]
+        incr index
+    }
+    while {$length - $s > $trunk_wire} {
+        set next [expr {$s + $trunk_wire}]
+        while {$next > $s + $step && [blocked {*}[path_point $path $next]]} {
+            incr next -$step
+        }
+        if {$next <= $s + $step} {
+            set next [expr {$s + $trunk_wire}]
+        }
+        set net [add_clock_buffer ${name}_$index sg13g2_buf_16 $net [path_point $path $next]]
+        incr index
+        set s $next
+    }
+    return [add_clock_buffer ${name}_tap sg13g2_buf_16 $net $to]
+}
+
+# floorplan region of a point: the west strip, the east region, the bands above and below the
+# macro block, or the gap between macro rows that it lies in (channel A, the rows 2 and 3 gap,
+# channel B)
+proc region_of {x y} {
+    global block_box macro_rows
+    lassign $block_box x0 y0 x1 y1
+    if {$x < $x0} {
+        return west
+    }
+    if {$x > $x1} {
+        return east
+    }
+    if {$y >= $y1} {
+        return north
+    }
+    if {$y <= $y0} {
+        return south
+    }
+    set below 0
+    foreach row $macro_rows {
+        if {[lindex $row 1] <= $y} {
+            incr below
+        }
+    }
+    return block_$below
+}
+
+# Tiles of at most tile_size each way: the widest tile is cut at the median of its longer side
+# until every tile fits, or there are 8 of them for the fanout limit of the region's hub.
+proc extent {iterms} {
+    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list [expr {max($width, $height)}] [expr {$width >= $height ? 1 : 2}]]
+}
+proc tiles {iterms} {
+    global tile_size
+    set parts [list $iterms]
+    while {[llength $parts] < 8} {
+        set widest -1
+        set size 0
+        foreach part $parts index [lsearch -all $parts *] {
+            lassign [extent $part] part_size
+            if {[llength $part] > 8 && $part_size > $tile_size && $part_size > $size} {
+                set widest $index
+                set size $part_size
+            }
+        }
+        if {$widest < 0} break
+        set part [lindex $parts $widest]
+        set axis [lindex [extent $part] 1]
+        set sorted [lmap entry [lsort -integer -index 0 [lmap iterm $part {list [lindex [$iterm getAvgXY] $axis] $iterm}]] {lindex $entry 1}]
+        set half [expr {[llength $sorted] / 2}]
+        set parts [lreplace $parts $widest $widest [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    }
+    return $parts
+}
+
+# raster, pixel, TAP and gated trees
+# Each root drives one trunk to the centre of its sinks in each region, and each region one
+# trunk to the centre of each tile. The tree builder then clusters every tile's sinks below
+# its tap.
+set tap_nets {}
+set tap_clock {}
+set hub_inputs {}
+proc region_trunks {root name clock} {
+    global tap_nets tap_clock hub_inputs
+    set driver {}
+    set groups {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups [region_of $x $y] $iterm
+    }
+    set from [pin_centre [list $driver]]
+    dict for {region iterms} $groups {
+        set hub [clock_trunk $root $from [pin_centre $iterms] ${name}_$region]
+        dict set hub_inputs $name $region [[[[ord::get_db_block] findInst ${name}_${region}_tap] findITerm A] getNet]
+        set parts [tiles $iterms]
+        set index 0
+        foreach part $parts {
+            if {[llength $parts] == 1} {
+                set tap $hub
+            } else {
+                set tap [clock_trunk $hub [pin_centre $iterms] [pin_centre $part] ${name}_${region}_tile_$index]
+                incr index
+            }
+            move_loads $part $tap
+            lappend tap_nets $tap
+            dict set tap_clock $tap $clock
+        }
+        puts [format "%-8s %-8s %5d sinks, %d tiles" $name $region [llength $iterms] [llength $parts]]
+    }
+}
+
+# The test clock mux and the clock gates take the raster root on trunks of their own, so that the
+# pixel registers in shift and the gated registers are not a whole leaf tree late.
+set gates [lmap gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {sta::sta_to_db_inst $gate}]
+set own_trunks [list [$test_mux findITerm A1] raster_test_mux]
+set index 0
+foreach gate $gates {
+    lappend own_trunks [$gate findITerm CLK] raster_gate_$index
+    incr index
+}
+foreach {iterm name} $own_trunks {
+    $iterm disconnect
+}
+
+region_trunks $raster_root raster raster_clk
+region_trunks $pixel_root pixel vid_clk
+region_trunks $tck_root tck tck
+
+set raster_from [pin_centre [list [[$block findInst raster_root_buffer] findITerm X]]]
+foreach {iterm name} $own_trunks {
+    $iterm connect [clock_trunk $raster_root $raster_from [pin_centre [list $iterm]] $name]
+}
+# A gate drives one small buffer beside it, since sg13g2_slgcp_1 gave 0.26 ns of slew at the
+# slow corner into the stubs of two trunks.
+set index 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set gated_loads [lsearch -all -inline -not -exact [$gated_net getITerms] [$gate findITerm GCLK]]
+    set gated_root [add_clock_buffer gated_root_$index sg13g2_buf_4 $gated_net [pin_centre [list [$gate findITerm GCLK]]]]
+    move_loads $gated_loads $gated_root
+    region_trunks $gated_root gated_$index raster_clk
+    incr index
+}
+foreach root [list $raster_root $pixel_root $tck_root] {
+    if {[llength [$root getITerms]] > 9} {
+        stop "[$root getName] drives [expr {[llength [$root getITerms]] - 1}] trunks, more than the fanout limit of 8"
+    }
+}
+
+# The kit's Liberty allows a fanout of 8 on every pin, clock pins included. Branches inside a
+# tile are buffered every 150 um, since unbuffered they reached 0.3 ns of slew at the slow corner.
+clock_tree_synthesis \
+    -clk_nets [lmap net $tap_nets {$net getName}] \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 150 \
+    -macro_clustering_size 8 \
+    -repair_clock_nets \
+    -apply_ndr none
+
 # macro clock pins onto the nearest register leaf that drives fewer than 8 pins and descends from
 # the net that the pin had before
+# A leaf drives register clock pins only. A tap or branch net that also drives a few registers
+# had taken a macro pin 1.7 ns early, or across 500 um of wire at 0.25 ns of slew.
 set original_nets [lsort -unique [lmap entry $macro_pins {lindex $entry 1}]]
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    set load_pins [lmap iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        [$iterm getMTerm] getName
+    }]
+    if {"CLK" ni $load_pins || [llength [lsearch -all -inline -not -exact $load_pins CLK]]} continue
     set net [[$inst findITerm A] getNet]
     while {$net ne "NULL" && $net ni $original_nets} {
         set net [clock_parent $net]
@@ -108,106 +430,11 @@ foreach entry $macro_pins {
 }
 puts "macro clock pins hung on register leaves: [llength $macro_pins]"
 
-# gated branches level with the rest
-# A clock gate sits on the shallow tree of the non-register sinks, so the registers below it can
-# arrive early. Buffers go in front of each gate until they are within 0.05 ns of the others.
-set_propagated_clock [all_clocks]
-source flow/rc.tcl
-estimate_parasitics -placement
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
-foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
-    set gate_inst [sta::sta_to_db_inst $gate]
-    set gated_net [[$gate_inst findITerm GCLK] getNet]
-    set gated {}
-    set others {}
-    foreach pin [all_registers -clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks] -clock_pins] {
-        set net [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-        set net [$net getNet]
-        while {$net ne "NULL" && $net ne $gated_net} {
-            set net [clock_parent $net]
-        }
-        if {$net eq "NULL"} {
-            lappend others $pin
-        } else {
-            lappend gated $pin
-        }
-    }
-    for {set step 1} {$step <= 8} {incr step} {
-        set lead [expr {[mean_arrival $others] - [mean_arrival $gated]}]
-        if {$lead < 0.05} break
-        set clock_pin [sta::find_pin "[$gate_inst getName]/CLK"]
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $clock_pin] \
-            -location [lmap value [$gate_inst getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
-            -buffer_name [$gate_inst getName]_delay_$step -net_name [$gate_inst getName]_delay_${step}_out
-        [[[$block findInst [$gate_inst getName]_delay_$step] findITerm X] getNet] setSigType CLOCK
-        estimate_parasitics -placement
-    }
-    puts [format "%s: %d registers, %.3f ns ahead of the other %d after %d buffers" [$gate_inst getName] [llength $gated] $lead [llength $others] [expr {$step - 1}]]
-}
-
-# frame_sync and status registers off the tree
-# Their 5.0 ns output budget has no room for the tree's insertion delay, so they take the
-# raster_clk pad net through one buffer beside the pad. Straight on the pad net, the 900 um of
-# wire to status[1] gave the pad a slew of 0.55 ns and cost 0.06 ns more than the buffer. The
-# tree moves behind a second buffer beside the pad, so that the pad drives two inputs only.
-set offset_registers {}
-foreach timing_path [find_timing_paths -from [get_clocks raster_clk] -to [get_ports {frame_sync status*}] -group_path_count 100 -endpoint_path_count 10] {
-    lappend offset_registers [sta::sta_to_db_inst [get_cells -of_objects [get_property $timing_path startpoint]]]
-}
-set offset_registers [lsort -unique $offset_registers]
-if {[llength $offset_registers] != 3} {
-    stop "expected the frame_sync and two status registers, found [llength $offset_registers]"
-}
-
-set raster_pad_net [pad_net raster_clk p2c]
-set pad_pins {}
-set tree_loads {}
-foreach iterm [$raster_pad_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend tree_loads $iterm
-    } else {
-        lappend pad_pins $iterm
-    }
-}
-set tree_root [add_clock_buffer raster_root_buffer sg13g2_buf_16 $raster_pad_net $pad_pins]
-foreach iterm $tree_loads {
-    $iterm disconnect
-    $iterm connect $tree_root
-}
-
-# test clock mux from the tree root
-# In shift both domains run on raster_clk through the mux. Fed from a branch of the raster tree,
-# the pixel registers arrived about 1.8 ns after the raster registers and every chain link between
-# the domains missed hold, so the mux takes the root buffer output instead.
-set test_mux [$block findInst u_core.u_pixel_clock_mux.u_mux]
-if {$test_mux eq "NULL"} {
-    stop "no test clock mux u_core.u_pixel_clock_mux.u_mux"
-}
-set mux_raster_pin [$test_mux findITerm A1]
-set emptied [list [$mux_raster_pin getNet]]
-puts "test clock mux moved from [[$mux_raster_pin getNet] getName] to [$tree_root getName]"
-$mux_raster_pin disconnect
-$mux_raster_pin connect $tree_root
-
-set offset_clock [add_clock_buffer raster_offset_buffer sg13g2_buf_16 $raster_pad_net $pad_pins]
-foreach inst $offset_registers {
-    set clock_pin [$inst findITerm CLK]
-    lappend emptied [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $offset_clock
-}
-
 # DAC registers and dac_clk on one branch
 # With the forwarding buffer on one leaf and the DAC registers on eleven others, the 5% derates of
 # the separate branches cost about 0.3 ns of DAC hold at the fast corner and as much setup at the
-# slow corner. The registers and the forwarding buffer move onto three new leaves below one new
-# buffer, fed two levels above the old leaves so that the registers keep their arrival.
+# slow corner. The registers and the forwarding buffer move below one new buffer, fed ahead of the
+# east region's hub and levelled as one tap, so that no delay buffer stands between the groups.
 foreach iterm [[pad_net dac_clk c2p] getITerms] {
     if {[$iterm isOutputSignal]} {
         set forward_buffer [$iterm getInst]
@@ -222,17 +449,8 @@ if {[llength $dac_registers] != 20} {
     stop "expected 20 DAC registers, found [llength $dac_registers]"
 }
 
-set forward_y [lindex [$forward_buffer getLocation] 1]
-set nearest [lindex [lsort -integer -index 0 [lmap inst $dac_registers {
-    list [expr {abs([lindex [$inst getLocation] 1] - $forward_y)}] $inst
-}]] 0 1]
-set anchor [clock_parent [clock_parent [[$nearest findITerm CLK] getNet]]]
-while {$anchor ne "NULL" && [llength [$anchor getITerms]] > 8} {
-    set anchor [clock_parent $anchor]
-}
-if {$anchor eq "NULL"} {
-    stop "no tree net with room for the DAC branch"
-}
+set forward_point [pin_centre [list [$forward_buffer findITerm A]]]
+set anchor [dict get $hub_inputs raster [region_of {*}$forward_point]]
 
 set sinks [lmap inst $dac_registers {$inst findITerm CLK}]
 lappend sinks [$forward_buffer findITerm A]
@@ -243,16 +461,86 @@ foreach iterm $sinks {
     lappend emptied [$iterm getNet]
 }
 
-set trunk [add_clock_buffer dac_clock_trunk sg13g2_buf_8 $anchor $sinks]
-foreach index {0 1 2} {
-    set group [lrange $sinks [expr {$index * 7}] [expr {$index * 7 + 6}]]
-    set leaf [add_clock_buffer dac_clock_leaf_$index sg13g2_buf_8 $trunk $group]
+# The registers stand beside their pads along the whole east edge, so the branch carries its own
+# trunks to groups of five neighbouring sinks.
+set trunk_point [pin_centre $sinks]
+set trunk [add_clock_buffer dac_clock_trunk sg13g2_buf_16 $anchor $trunk_point]
+set groups [expr {([llength $sinks] + 4) / 5}]
+for {set index 0} {$index < $groups} {incr index} {
+    set group [lrange $sinks [expr {$index * [llength $sinks] / $groups}] [expr {($index + 1) * [llength $sinks] / $groups - 1}]]
     foreach iterm $group {
         $iterm disconnect
-        $iterm connect $leaf
+    }
+    move_loads $group [clock_trunk $trunk $trunk_point [pin_centre $group] dac_clock_leaf_$index]
+}
+dict set tap_clock $trunk raster_clk
+puts "DAC branch from [$anchor getName]: 20 registers and the dac_clk buffer in $groups groups"
+
+# taps level with the latest of their clock
+# The trunks differ in length by up to about 2 mm, so each early tap gets delay buffers in front
+# of it until it is within 0.07 ns of the latest tap of the same clock.
+# The TAP clock is left as built, since its skew allowance is 3 ns.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tap_pins {}
+foreach clock {raster_clk vid_clk} {
+    set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+    foreach entry $macro_pins {
+        set iterm [lindex $entry 0]
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$clock in [get_full_name [get_property $pin clocks]]} {
+            lappend pins $pin
+        }
+    }
+    foreach pin $pins {
+        set net [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]] getNet]
+        while {$net ne "NULL" && ![dict exists $tap_clock $net]} {
+            set net [clock_parent $net]
+        }
+        if {$net ne "NULL" && [dict get $tap_clock $net] eq $clock} {
+            dict lappend tap_pins $net $pin
+        }
     }
 }
-puts "DAC branch from [$anchor getName]: 20 registers and the dac_clk buffer on 3 leaves"
+# Each tap is judged by the middle of its earliest and latest register. The target is the latest
+# tap as built, so that a tap pushed past it does not raise it.
+proc tap_means {tap_pins} {
+    set means {}
+    dict for {tap pins} $tap_pins {
+        set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+        dict set means $tap [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+    }
+    return $means
+}
+set targets {}
+dict for {tap mean} [tap_means $tap_pins] {
+    set clock [dict get $tap_clock $tap]
+    if {![dict exists $targets $clock] || $mean > [dict get $targets $clock]} {
+        dict set targets $clock $mean
+    }
+}
+for {set round 1} {$round <= 24} {incr round} {
+    set added 0
+    dict for {tap mean} [tap_means $tap_pins] {
+        if {[dict get $targets [dict get $tap_clock $tap]] - $mean < 0.07} continue
+        foreach iterm [$tap getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tap_buffer [$iterm getInst]
+            }
+        }
+        set name [$tap_buffer getName]_delay_$round
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin "[$tap_buffer getName]/A"]] \
+            -location [lmap value [$tap_buffer getLocation] {expr {double($value) / $dbu}}] \
+            -buffer_name $name -net_name ${name}_out
+        [[$tap_buffer findITerm A] getNet] setSigType CLOCK
+        incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+}
+dict for {clock target} $targets {
+    puts [format "%s: taps levelled to %.3f ns, %d rounds" $clock $target [expr {$round - 1}]]
+}
 
 # leaf buffers left without sinks
 foreach net [lsort -unique $emptied] {

@@ -57,6 +57,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     sta::set_path_divider /
     set parasitics $::env(SPEF)
 } else {
+    # clocks propagated first, or the estimate leaves the ideal clock nets without wires
+    set_propagated_clock [all_clocks]
     source flow/rc.tcl
     estimate_parasitics -placement
     set parasitics "placement estimate"
