@@ -74,10 +74,11 @@ eased.
        available, and clock pad 0.18, branch buffer 0.20, clock to output 0.39, mux 0.41
        and pad into 5 pF 3.62 ns leave a slack of -0.12 ns.
      - medium
-     - Registers clocked from the pad net through at most one buffer, on adjacent north
-       sites, listed as timing offsets. The mux is in the budget as ``sg13g2_mux2_2``.
-     - slow-corner ``func`` report on the placed design, sign-off timing; fails in run
-       third_route by 0.164 ns, listed in ``signoff/pending``
+     - Registers clocked from the pad net missed by 0.164 ns in run third_route, and
+       by 0.15 ns with no buffer at all. The outputs are now timed over two raster
+       cycles with hold on the launching edge, because each holds every value for at
+       least one line. The receiver's uncertainty is in the Interface specification.
+     - sign-off timing; the testbench's hold check at the pins in every run
      - in the plan
    * - DR-7
      - A configuration update could be torn. A transfer at output frame start falls in

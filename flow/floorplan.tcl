@@ -54,8 +54,7 @@ dict for {kind pads} $supply_pads {
     dict set supply_pads $kind [lsort -dictionary $pads]
 }
 
-# The raster clock pad and the three outputs timed from its pad net stand 100 um apart in the
-# middle of their slots, so that the pad net reaches their registers over a short wire.
+# raster clock pad and its outputs on adjacent sites, 100 um apart
 set clock_group {raster_clk frame_sync status[0] status[1]}
 set group_pitch 100.0
 

@@ -43,8 +43,6 @@ foreach port $clock_ports {
 }
 
 # Output registers, boundary-scan muxes and the clock-forwarding buffer are fixed beside their pads.
-# The clock tree must keep these registers on the clock pad net or one buffer below it, because the
-# 5.0 ns budget of frame_sync and status has no room for the tree's insertion delay.
 set raster_net [[[dict get $pads raster_clk] findITerm p2c] getNet]
 dict for {port pad} $pads {
     if {[$pad findITerm c2p] eq "NULL"} continue

@@ -51,24 +51,11 @@ foreach cell [all_registers -clock tck -cells] {
 }
 puts "TAP flops made plain: [llength $tap_flops]"
 
-# The frame_sync and status registers leave the chains for sg13g2_dfrbpq_1, whose clock to output is
-# 0.04 ns shorter than the scan flop's, because their 5.0 ns output budget has no other room.
-set offset_flops {}
-foreach timing_path [find_timing_paths -from [get_clocks raster_clk] -to [get_ports {frame_sync status*}] -group_path_count 100 -endpoint_path_count 10] {
-    lappend offset_flops [get_full_name [get_cells -of_objects [get_property $timing_path startpoint]]]
-}
-set offset_flops [lsort -unique $offset_flops]
-if {[llength $offset_flops] != 3} {
-    stop "expected the frame_sync and two status registers, found [llength $offset_flops]"
-}
-set offset_flops [lmap name $offset_flops {make_plain [get_cells $name] sg13g2_dfrbpq_1}]
-puts "offset registers made plain: $offset_flops"
-
 # scanned registers, every one on the raster or the pixel clock
 set flops {}
 foreach cell [all_registers -clock {raster_clk vid_clk} -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] isBlock] || [$inst getName] in $offset_flops} continue
+    if {[[$inst getMaster] isBlock]} continue
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         stop "[$inst getName] is no scan flop"
     }

@@ -4,9 +4,6 @@ source [file join [file dirname [info script]] timing_session.tcl]
 set skew_share 0.03
 set insertion_share 0.25
 
-# registers clocked apart for pin timing
-set offset_registers {u_core.u_raster_gen.frame_sync_q* u_core.u_raster_gen.status_q*}
-
 # Derates are removed so that every arrival is the same nominal edge.
 unset_timing_derate
 
@@ -23,15 +20,7 @@ foreach clock [all_clocks] {
         set instance [sta::sta_to_db_inst [$pin instance]]
         if {![get_property $pin is_register_clock] && ![[$instance getMaster] isBlock]} continue
         if {[lsearch -exact [get_full_name [get_property $pin clocks]] $name] < 0} continue
-        set skip 0
-        foreach pattern $offset_registers {
-            if {[string match $pattern [$instance getName]]} {
-                set skip 1
-            }
-        }
-        if {!$skip} {
-            lappend sinks $pin
-        }
+        lappend sinks $pin
     }
     if {![llength $sinks]} {
         puts [format "%-11s %6d  no register on this clock" $name 0]

@@ -86,10 +86,6 @@ name = ["dac_clk"]
 modes = ["shift"]
 output_ns = [0.0, 0.0]
 
-[[timing.offset]]
-name = ["u_core.u_raster_gen.frame_sync_q*", "u_core.u_raster_gen.status_q*"]
-reason = "clocked from the raster_clk pad net through one buffer beside the pad, well ahead of the tree's mean arrival, because the 5.0 ns output budget leaves no room for tree insertion delay. They are plain sg13g2_dfrbpq_1 flops outside the scan chains, for the shorter clock to output"
-
 [[timing.macro_pin]]
 name = ["u_pad_e_dac_clk/pad", "u_pad_e_dac_d_*/pad", "u_pad_n_frame_sync/pad", "u_pad_n_status_*/pad", "u_pad_s_tdo/pad"]
 reason = "the board load of 5 pF is above the slow-corner capacitance limit of the output pads' pad pin (2.1 pF)"
