@@ -17,8 +17,9 @@ report_checks -path_delay min -to [get_ports dac_d*] -group_path_count 20 -forma
 # DAC hold by delay cells
 # Data and dac_clk leave through like pads, so the data changes about 0.25 ns before the clock at the
 # fast corner, where the DAC needs 1.0 ns after it. repair_timing does not touch these paths.
-# After routing the margin of 0.1 ns fell to -0.09 ns on three pins, so 0.25 ns is kept here.
-add_dac_delay_cells 0.25 10 dac_hold
+# The margin is 0.1 ns, as in the routed ECO that follows. With 0.25 ns, each cell costing about 2.3
+# times its fast delay at the slow corner left dac_d[13] 0.20 ns short of setup there.
+add_dac_delay_cells 0.1 10 dac_hold
 detailed_placement -max_displacement {400 450}
 estimate_parasitics -placement
 
