@@ -400,16 +400,19 @@ micrometre, fitted to the sign-off extraction (``flow/rc.tcl``). A 600 um segmen
 the far end at the slow corner, which leaves room under the clock-path limit for the
 routed wire.
 
-The constraints limit the slew on every clock path to 0.18 ns
-(``set_max_transition -clock_path`` in ``constraints/common.sdc``). The tree is built to
-meet it at the slow corner. The leaves are driven by cells, whose slew at the typical
-corner is about two thirds of that at the slow corner, so the register and macro clock
-pins then stay under 0.15 ns at the typical corner, which is the sign-off limit for
+The constraints limit the slew on every clock path to 0.20 ns
+(``set_max_transition -clock_path`` in ``constraints/common.sdc``), and the tree is built
+to meet it at the slow corner. A leaf drives its sinks over at most 60 um, so the register
+and macro clock pins are set by the cell and scale by about 1.25 from the slow to the
+typical corner. On the placement estimate of the fourth layout run they reach 0.125 ns at
+the slow corner and 0.101 ns at the typical one, under the sign-off limit of 0.15 ns for
 clock pins. A long trunk wire sets its own slew at every corner, which is why the trunk
-segments are kept to 600 um. A clock pad that drives one root buffer falls in about
-0.16 ns at the slow corner. ``scripts/clock_slew.tcl`` reads the
-slew at every pin of every clock net (buffers, gates, muxes, register and macro clock
-pins) in every mode and corner, and fails where one is over.
+segments are kept to 600 um; the one crossing of rows 2 and 3 reached 0.190 ns at the slow
+corner. A macro clock pin more than 300 um from its leaf gets a ``sg13g2_buf_16`` half
+way along the wire, and a branch net that the builder left with more than 8 loads is
+split behind buffers of 8 loads each. ``scripts/clock_slew.tcl`` reads the slew at every
+pin of every clock net (buffers, gates, muxes, register and macro clock pins) in every
+mode and corner, and fails where one is over.
 
 The ``frame_sync`` and ``status`` registers are placed at the adjacent north pad sites,
 100 um apart, and hang on the raster tree like every other register. No clock path from

@@ -384,6 +384,51 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none
 
+# clock nets over the fanout limit
+# The builder leaves a branch point unbuffered where its branches are short, and in the largest
+# east tile one buffer drove 32 others. Such loads are split by position into groups of at most 8,
+# each behind a buffer at its centre.
+set split_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[$iterm getInst] isPad]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set per_column [expr {([llength $loads] + $columns - 1) / $columns}]
+    set loads [lsort -integer -index 0 $loads]
+    set index 0
+    for {set start 0} {$start < [llength $loads]} {incr start $per_column} {
+        set column [lsort -integer -index 1 [lrange $loads $start [expr {$start + $per_column - 1}]]]
+        for {set first 0} {$first < [llength $column]} {incr first 8} {
+            set group [lrange $column $first [expr {$first + 7}]]
+            set x 0
+            set y 0
+            foreach load $group {
+                incr x [lindex $load 0]
+                incr y [lindex $load 1]
+            }
+            set name [$net getName]_split_$index
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_16 \
+                -load_pins [lmap load $group {sta::find_pin "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"}] \
+                -location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]] \
+                -buffer_name $name -net_name ${name}_out]
+            [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+            incr index
+        }
+    }
+    incr split_nets
+    puts "[$net getName]: [llength $loads] loads split behind $index buffers"
+}
+
 # macro clock pins onto the nearest register leaf that drives fewer than 8 pins and descends from
 # the net that the pin had before
 # A leaf drives register clock pins only. A tap or branch net that also drives a few registers
@@ -429,6 +474,26 @@ foreach entry $macro_pins {
     $iterm connect [lindex $best 1]
 }
 puts "macro clock pins hung on register leaves: [llength $macro_pins]"
+
+# A write clock pin of the east macro column has no pixel leaf within 700 um, and the wire alone
+# gave it 0.26 ns of slew at the typical corner. A pin over 300 um from its leaf gets a buffer half
+# way along.
+set relayed 0
+foreach entry $macro_pins {
+    set iterm [lindex $entry 0]
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$leaf getLocation] leaf_x leaf_y
+    if {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y) < 300 * $dbu} continue
+    incr relayed
+    set name macro_clock_relay_$relayed
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 \
+        -load_pins [list [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] \
+        -location [list [expr {($pin_x + $leaf_x) / 2.0 / $dbu}] [expr {($pin_y + $leaf_y) / 2.0 / $dbu}]] \
+        -buffer_name $name -net_name ${name}_out]
+    [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+}
+puts "macro clock pins relayed: $relayed"
 
 # DAC registers and dac_clk on one branch
 # With the forwarding buffer on one leaf and the DAC registers on eleven others, the 5% derates of
