@@ -323,6 +323,17 @@ registers, the BIST collars, the write-data fan-out and the hold buffers on the 
 inputs. The block needs 4 x 385.37 + 2 x 160 + 20 = 1,881.5 um of height. The floorplan
 script snaps each row to the 3.78 um row grid and the 0.48 um site grid.
 
+The registers on each macro's read port are placed on its pin edge before global
+placement (``flow/place_line_store.tcl``): the ``macro_word`` and BIST collar registers
+that capture ``B_DOUT``, the read address register on ``B_ADDR`` and the read enable and
+valid registers, 76 for each macro. They are traced from the macro pins, not found by
+name. A macro output may drive 64 fF, so these registers sit within a few micrometres of
+their pins. The 64 ``channel_word`` registers go at the east mouth of their channel, so
+that their long nets to ``ls_word`` run through the east region, where repair can buffer
+them. The write side and the BIST address and data are shared by all eight macros and
+are left to the placer. The registers are fixed for global placement only, so that
+repair can resize them.
+
 Keep-out
 ~~~~~~~~
 
