@@ -36,7 +36,13 @@ global_route -start_incremental
 # route when the chip is routed again.
 if {$step eq "dac"} {
     report_checks -path_delay min -to [get_ports dac_d*] -group_path_count 20 -format end > $reports/${name}_dac_before.rpt
-    add_dac_delay_cells 0.1 1 dac_eco
+    # One round left dac_d at -0.09 ns after the route had taken 0.4 ns of hold, so up to four run.
+    add_dac_delay_cells 0.1 4 dac_eco 0
+    # Hold is judged again with the fast corner alone, which reads a raster path 0.08 ns worse than
+    # the two-corner sessions do.
+    set_dont_touch [get_cells {dac_hold_* dac_eco_*}]
+    repair_timing -hold -hold_margin 0.05
+    unset_dont_touch [get_cells {dac_hold_* dac_eco_*}]
 } else {
     if {$mode eq "func"} {
         # Slew and capacitance first: routes across the macro block left register outputs at up

@@ -59,8 +59,9 @@ proc repair_antennas_legal {iterations} {
 
 # Delay cells go between each DAC register and its boundary-scan mux, one round at a time, until
 # every dac_d pin has the margin. They cost about 2.5 times their delay in setup at the slow corner,
-# so the smaller cells take the last step and overshoot stays small.
-proc add_dac_delay_cells {margin rounds prefix} {
+# so the smaller cells take the last step and overshoot stays small. On extracted wires the rounds
+# keep the extraction, and the new short nets go without parasitics.
+proc add_dac_delay_cells {margin rounds prefix {estimate 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set delay_cells 0
@@ -93,7 +94,9 @@ proc add_dac_delay_cells {margin rounds prefix} {
             incr delay_cells
         }
         if {!$short || $round == $rounds} break
-        estimate_parasitics -placement
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
     }
     puts "DAC hold: $delay_cells delay cells"
 }
