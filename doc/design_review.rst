@@ -25,7 +25,7 @@ eased.
      - Ring depth derived as 355 um and die as 3,030 um. One IOVDD and IOVSS pair moved
        from east to north, leaving 27 east pads (2,160 um of a 2,390 um row).
      - CI floorplan check of pad and filler width per side, pad-ring stage; passes on
-       the final database of run third_route
+       the final database of run fourth_route
      - checked
    * - DR-2
      - An unreset TAP took over the video path. With ``trst_n`` never asserted, the
@@ -37,7 +37,7 @@ eased.
        select and BIST request act only under their own instruction. ``tdo`` uses
        ``sg13g2_IOPadTriOut16mA`` and is driven only in the shift states from falling
        ``tck``.
-     - four-state reset simulation, ``+test=jtag``; in run third_route the first passes on
+     - four-state reset simulation, ``+test=jtag``; in run fourth_route the first passes on
        the final netlist and the second on the RTL
      - checked
    * - DR-3
@@ -67,7 +67,7 @@ eased.
      - The reset wrapper passes the ``rst_n`` pad to the domain resets while
        ``test_mode`` is 1.
      - scan shift simulation through every chain on the final netlist; passes in run
-       third_route
+       fourth_route
      - checked
    * - DR-6
      - The ``frame_sync`` and ``status`` outputs missed their budget. 4.7 ns are
@@ -78,8 +78,9 @@ eased.
        by 0.15 ns with no buffer at all. The outputs are now timed over two raster
        cycles with hold on the launching edge, because each holds every value for at
        least one line. The receiver's uncertainty is in the Interface specification.
-     - sign-off timing; the testbench's hold check at the pins in every run
-     - in the plan
+     - sign-off timing, which passes in run fourth_route; the testbench's hold check at
+       the pins in every run
+     - checked
    * - DR-7
      - A configuration update could be torn. A transfer at output frame start falls in
        input blanking, when packets arrive, so a matrix update could be split across two
@@ -103,8 +104,8 @@ eased.
      - medium
      - Grid sized for 1.5% per rail over standard-cell regions and 2% elsewhere. The ECO
        handles only local hot spots.
-     - clock-buffer drop script on the first IR map; 0.96% (VSS) at 1.25 times the power
-       in run third_route
+     - clock-buffer drop script on the sign-off IR map; 0.59% (VSS) at 1.25 times the
+       power in run fourth_route
      - checked
    * - DR-10
      - The read-to-DAC latency could not be seen at the pins, because no port marks when

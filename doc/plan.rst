@@ -415,8 +415,8 @@ The constraints limit the slew on every clock path to 0.20 ns
 (``set_max_transition -clock_path`` in ``constraints/common.sdc``), and the tree is built
 to meet it at the slow corner. A leaf drives its sinks over at most 60 um, so the register
 and macro clock pins are set by the cell and scale by about 1.25 from the slow to the
-typical corner. On the placement estimate of the fourth layout run they reach 0.125 ns at
-the slow corner and 0.101 ns at the typical one, under the sign-off limit of 0.15 ns for
+typical corner. On the placement estimate of a trial tree before the fourth layout run they
+reach 0.125 ns at the slow corner and 0.101 ns at the typical one, under the sign-off limit of 0.15 ns for
 clock pins. A long trunk wire sets its own slew at every corner, which is why the trunk
 segments are kept to 600 um; the one crossing of rows 2 and 3 reached 0.190 ns at the slow
 corner. A macro clock pin more than 300 um from its leaf gets a ``sg13g2_buf_16`` half
@@ -428,7 +428,7 @@ mode and corner, and fails where one is over.
 The ``frame_sync`` and ``status`` registers are placed at the adjacent north pad sites,
 100 um apart, and hang on the raster tree like every other register. No clock path from
 the pad meets the one-cycle budget. With the three registers straight on the pad net,
-the placement estimate of the fourth layout run gives:
+a trial of the tree before the fourth layout run gave on the placement estimate:
 
 ===================================================  =======
 ``frame_sync`` and ``status`` budget                 ns

@@ -33,6 +33,12 @@ Run                                 Stage         WNS (ns)  TNS (ns)  Hold (ns) 
 `third_route`_, ECO on kept guides  ECO route     -0.164    -0.5      0.034      n/a       0    53.6%  0.000
 `third_route`_, first ECO           GDS           -0.195    -0.8      -0.107     n/a       2    53.6%  n/a
 `third_route`_, ECO on kept guides  GDS           -0.164    -0.5      0.034      n/a       1    53.6%  n/a
+`fourth_route`_                     placement     0.364     0.0       0.465      n/a       n/a  52.3%  +0.181
+`fourth_route`_                     clock tree    0.085     0.0       0.050      n/a       n/a  n/a    -0.098
+`fourth_route`_                     global route  0.036     0.0       0.052      0         n/a  n/a    -0.147
+`fourth_route`_                     route         -0.128    -0.2      -0.008     0         0    n/a    -0.311
+`fourth_route`_                     ECO route     0.183     0.0       0.027      n/a       0    54.7%  0.000
+`fourth_route`_                     GDS           0.183     0.0       0.027      n/a       0    54.7%  n/a
 ==================================  ============  ========  ========  =========  ========  ===  =====  ===========
 
 The DRC column counts router violations up to the route and the counted markers of the
@@ -55,13 +61,21 @@ paths ends at ``frame_sync`` or ``status``. The first ECO's reports were not kep
 GDS rows are sign-off's own figures. The clock tree and global route rows were read on the
 platform's wire and via RC, before ``flow/rc.tcl`` took sign-off's values.
 
+For ``fourth_route`` the column compares with sign-off's +0.183 ns on that route's chip,
+from ``place_slack.txt``, ``cts_slack.txt``, ``global_route_repaired.txt``,
+``6_eco_func_before.txt`` and ``final_slack_func_slow.txt``, all on the RC of
+``flow/rc.tcl``. Every worst path of these stages is internal, since ``frame_sync`` and
+``status`` are now timed over two cycles. The routed row before the ECO is on the
+corner-scaled extraction, and the ECO's setup repair took it to +0.210 ns.
+
 .. _first_placement: first_placement.rst
 .. _placement_closure: placement_closure.rst
 .. _first_route: first_route.rst
 .. _second_route: second_route.rst
 .. _gds_clean: gds_clean.rst
 .. _third_route: third_route.rst
+.. _fourth_route: fourth_route.rst
 
-``runs/signoff.csv`` is generated: ``signoff run signoff/taikodrum.toml -D build=build/v5
---record`` wrote it from the whole sign-off run on the final chip of ``third_route``, and
-the sign-off check ``record`` compares later runs' main figures with it.
+``runs/signoff.csv`` is generated: ``signoff run signoff/taikodrum.toml -j 12 --record``
+wrote it from the whole sign-off run on the final chip of ``fourth_route``, and the
+sign-off check ``record`` compares later runs' main figures with it.
