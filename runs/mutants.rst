@@ -87,7 +87,10 @@ The proof passes (``SAT proof finished - no model found: SUCCESS!``), and the sa
 command with bits 3 to 0 finds a counterexample. The tool's own proof of the mutant took
 3 s in the fault injection run, but its log was empty in the ``third_route`` run, where
 the mutant stayed a survivor. The figure of 26 therefore rests on that proof finishing.
-Where it does not, the draw reads 25 of 30 and falls one short of the bar.
+Where it does not, the draw reads 25 of 30 and falls one short of the bar. In the
+``fourth_route`` runs it finished in the first whole sign-off run (26 of 30) and stopped
+undecided in a CI run made beside the layout flow and in the second whole run at
+``-j 12`` (25 of 30). Its log then ends after the bounded check of eight frames.
 
 Survivors
 ---------
