@@ -89,8 +89,10 @@ command with bits 3 to 0 finds a counterexample. The tool's own proof of the mut
 the mutant stayed a survivor. The figure of 26 therefore rests on that proof finishing.
 Where it does not, the draw reads 25 of 30 and falls one short of the bar. In the
 ``fourth_route`` runs it finished in the first whole sign-off run (26 of 30) and stopped
-undecided in a CI run made beside the layout flow and in the second whole run at
-``-j 12`` (25 of 30). Its log then ends after the bounded check of eight frames.
+undecided in a CI run made beside the layout flow, in the second whole run at ``-j 12``
+and in a CI run on a quiet machine (25 of 30). Its log then ends after the bounded check
+of eight frames. The proof is given 20 s of CPU; run alone with the same command it took
+17.8, 18.6 and 23.2 s.
 
 Survivors
 ---------

@@ -43,7 +43,7 @@ The project's own scripts ran on the same database (`make signoff-own`): utiliza
 * Clock skew by `scripts/clock_skew.tcl`: raster 0.708 ns at the slow corner against 0.3 ns, and raster insertion 3.47 ns against 2.5 ns; the pixel clock passes (0.391 ns against 0.404). The trunks to channel A, the south band and the macro row between the channels cross macro rows 2 and 3 in one 820 um wire, which the router takes around the macros, so those regions arrive up to 0.5 ns after the east region.
 * Clock-path slew by `scripts/clock_slew.tcl`: six trunk buffer inputs at the end of those wires read up to 0.670 ns at the slow corner against the SDC's 0.20 ns; every register and macro clock pin passes.
 
-The chip is therefore not signed off. `make own-bad` shows each own check failing on a bad input. Two weaknesses are known: the mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, which stopped undecided on a heavily loaded machine twice (25 of 30), and no other survivor has an input that the specification allows to show it; and the power-virus comparison was last made on the third route's netlist.
+The chip is therefore not signed off. `make own-bad` shows each own check failing on a bad input. Two weaknesses are known. The mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, and no other survivor has an input that the specification allows to show it. That proof is given 20 s of CPU, and run alone on this machine it took 17.8, 18.6 and 23.2 s, so the draw reads 26 of 30 in some runs and 25 of 30 in others (three of each so far, CI runs included). No row stands in `signoff/pending` for it, because a row fails every run in which the proof finishes. The power-virus comparison was last made on the third route's netlist.
 
 ## Tools
 
