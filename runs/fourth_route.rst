@@ -237,8 +237,10 @@ caught 26 of 30 over all modules and 18 of 20 in control logic, as did the first
 sign-off run. On a loaded machine the same proof stopped undecided twice (a CI run made
 while this route was running, and the second whole run at ``-j 12``), each time with 25
 of 30. Its log ends after the bounded check of eight frames, without the induction step
-that had settled it in 3 s. The bar therefore rests on that proof finishing, because no
-other survivor has an input that the specification allows to show it.
+that had settled it in 3 s. The command gives a proof 20 s of CPU, and the same command
+run alone took 17.8, 18.6 and 23.2 s. The bar therefore rests on that proof finishing,
+because no other survivor has an input that the specification allows to show it; a CI
+run on a quiet machine after this route also read 25 of 30.
 
 Not run or still open
 ---------------------
