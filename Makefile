@@ -135,10 +135,15 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_io/ve
 .PHONY: signoff signoff-own own-bad own-utilization own-clock-skew own-clock-slew own-current-density \
     own-clock-buffer-drop own-topmetal2 own-scan-shift own-reset own-ir-map own-modulator-carry
 
-# the chip is built first where it is missing or older than its inputs
+# The chip is built first where it is missing or older than its inputs. The own checks of the closed
+# chip and the IR repair, which reads only the sign-off IR run, share the jobs that make is given.
+# SIGNOFF_FLAGS = "--release" makes both sign-off runs release runs, in which nothing may be open.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+
 signoff: layout
-	signoff run signoff/taikodrum.toml -j $(THREADS)
-	$(MAKE) -k signoff-own
+	signoff run signoff/taikodrum.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) -k signoff-own ir-eco
 	$(MAKE) ir-eco-signoff
 	$(MAKE) -k ir-eco-own
 
@@ -269,6 +274,6 @@ $(POWER)/activity/%.saif: $(POWER)/obj/power_tb tests/power/saif_window.awk
 	rm $(@D)/$*.raw.saif
 
 # hand-off views, scan and BIST on the final netlist, and the IR repair
+include eco.mk
 include views.mk
 include gatesim.mk
-include eco.mk

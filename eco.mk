@@ -52,7 +52,7 @@ $(IR_ECO_BUILD)/1_synth.v: $(dir $(IR_ECO_INPUT))1_synth.v
 endif
 
 ir-eco-signoff: ir-eco
-	signoff run signoff/taikodrum_ir_eco.toml -D build=$(IR_ECO_BUILD) -D start=$(IR_ECO_INPUT) --out $(IR_ECO_SIGNOFF) -j $(THREADS)
+	signoff run signoff/taikodrum_ir_eco.toml -D build=$(IR_ECO_BUILD) -D start=$(IR_ECO_INPUT) --out $(IR_ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # the project's own checks on the repaired database, the IR map among them
 ir-eco-own:

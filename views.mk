@@ -3,13 +3,14 @@ $(error views.mk needs BUILD, so it is included after BUILD is set)
 endif
 
 VIEWS ?= build/views
-VIEWS_DB ?= $(BUILD)/7_final.odb
-VIEWS_GDS ?= $(BUILD)/7_final.gds
-VIEWS_SPEF ?= build/signoff/taikodrum/parasitics
+# from the database that the IR repair closed, with the parasitics of its sign-off run
+VIEWS_DB ?= $(IR_ECO_BUILD)/7_final.odb
+VIEWS_GDS ?= $(IR_ECO_BUILD)/7_final.gds
+VIEWS_SPEF ?= $(IR_ECO_SIGNOFF)/parasitics
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift mbist
 VIEWS_OPENROAD := openroad -no_init -threads 2 -exit
-LAYOUT_RUN ?= fourth_route
+LAYOUT_RUN ?= release_run
 
 # The inputs are named by absolute path, so that make compares their dates without rebuilding the
 # layout behind them. A missing input stops the build with "No rule to make target".
