@@ -87,10 +87,29 @@ proc pad_target {pad} {
     return [list [$core xMax] $y]
 }
 
-# Fix an instance on the free legal site nearest to x y, and return its centre.
+# Widest master of a cell's drive family (sg13g2_sdfrbpq_1 and _2, for example).
+proc family_width {master} {
+    set width [$master getWidth]
+    if {![regsub {_[0-9]+$} [$master getName] {} family]} {
+        return $width
+    }
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            if {[regexp "^${family}_\[0-9\]+\$" [$other getName]]} {
+                set width [expr {max($width, [$other getWidth])}]
+            }
+        }
+    }
+    return $width
+}
+
+# Fix an instance on the free legal site nearest to x y, and return its centre. The span kept is
+# as wide as the widest drive of its family: a later repair may size the fixed cell up, and the
+# legalizer moves no fixed cell back into its row. A clean build had put a DAC register flush with
+# a row end, and the scan stage's repair_design then pushed it 0.48 um past it (DPL-0004).
 proc place_near {inst x y} {
     global taken
-    set width [[$inst getMaster] getWidth]
+    set width [family_width [$inst getMaster]]
     set best {}
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
