@@ -93,10 +93,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
 
-    # a synchronizer's first stage must feed nothing but its second, so it never ends a chain
+    # A synchronizer's first stage must feed nothing but its second, so it never ends a chain. Nor
+    # does a register fixed beside a pad or a macro pin: the chain end drives the wire to its scan-out
+    # mux by the DAC pads, and on a clean build that wire (1.15 mm, 0.25 pF) on dac_data[15] had
+    # taken the dac_d[15] output 0.45 ns past its budget after the tree.
     set last [expr {[llength $ordered] - 1}]
     set position $last
-    while {$position > 0 && [string match *.stage1* [[lindex $ordered $position] getName]]} {
+    while {$position > 0 && ([string match *.stage1* [[lindex $ordered $position] getName]]
+            || [[lindex $ordered $position] getPlacementStatus] eq "FIRM")} {
         incr position -1
     }
     if {$position != $last} {
