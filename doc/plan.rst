@@ -203,7 +203,10 @@ Test
 
 Scan uses muxed-D scan flip-flops on eight chains balanced to within one register. The
 chains enter on ``vid_d[7:0]`` and leave on ``dac_d[7:0]`` through test muxes in the
-RTL, so scan needs no extra pads.
+RTL, so scan needs no extra pads. The stitcher orders each band's registers by position
+and ends no chain on a synchronizer's first stage or on a register fixed beside a pad or
+a macro pin: the chain end also drives the wire to its scan-out mux by the DAC pads, up to
+about a millimetre, which a DAC output register's budget cannot carry.
 
 Memory BIST runs March C- on all eight macros in parallel through the BIST ports of the
 macros, writing on port A and reading on port B, both on ``raster_clk``. One controller

@@ -141,11 +141,38 @@ on the same database read 101.21 mW:
    ramp                     94.60     50.22     44.35     17.47     62.21   0.940    100.0%
    luma                     92.00     49.48     42.50     17.43     60.29   0.914    100.0%
 
+Final netlist of the seventh route
+----------------------------------
+
+The comparison was repeated on the final database of ``seventh_route`` with the typical
+SPEF of its whole sign-off run (``make -j 4 virus-compare DB=build/v9/7_final.odb
+SPEF=<sign-off>/parasitics/typ_1p20V_25C.spef``), since the clock trees had been rebuilt
+with fewer stages after the fifth route. ``virus_luma_inverted`` stays the highest, 0.04%
+above ``virus_preemph``, and sign-off's own power run on the same database read 93.80 mW.
+Every candidate annotated 150,286 pins:
+
+.. code-block:: text
+
+   candidate             total_mW intern_mW switch_mW   leak_uW   core_mW   ratio annotated
+   virus_luma_inverted      93.77     46.35     47.41     16.82     56.78   1.006    100.0%
+   virus_preemph            93.73     46.31     47.40     16.81     56.76   1.006    100.0%
+   virus                    93.21     46.17     47.02     16.81     56.61   1.000    100.0%
+   virus_chroma             92.36     45.96     46.39     16.81     56.96   0.991    100.0%
+   luma_chroma              92.00     45.68     46.30     16.79     56.01   0.987    100.0%
+   random                   91.12     45.47     45.64     16.82     56.85   0.978    100.0%
+   virus_subcarrier         90.51     45.25     45.24     16.82     55.02   0.971    100.0%
+   ramp                     87.19     43.94     43.23     16.81     54.80   0.935    100.0%
+   luma                     84.59     43.20     41.37     16.78     52.88   0.907    100.0%
+
+Internal power fell by 6.3 mW from the fifth route, across which the clock trees were
+rebuilt; no breakdown by group was run on this netlist. The order of the
+candidates is unchanged.
+
 Open items
 ----------
 
-* The two leading candidates lie within 0.05% of each other on the final netlist, which
-  is within the error of a window of ten lines.
+* The two leading candidates lie within 0.05% of each other on the final netlists of the
+  fifth and seventh routes, which is within the error of a window of ten lines.
 * ``virus_luma_inverted`` and ``virus_preemph`` raise different units and were not
   tried together.
 * The macro power of 0.14 mW for eight macros read on most raster cycles is low and
