@@ -72,13 +72,20 @@ $(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(BACKEN
 	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl | tee $(BUILD)/logs/6_route.log
 
 # ECO on the routed database: clock taps levelled, then one repair session per mode on
-# extracted parasitics, then the chip is routed again
+# extracted parasitics, then the chip is routed again. The first round times the levelled taps and
+# its own new cells without wires, and on one build its route took 0.18 ns of hold from an input
+# path at the slow corner (vid_d[2], -0.091 ns at the final report), so a second round repairs on
+# the wires of the first route and routes once more.
 $(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/eco_clock_level.tcl flow/hold_eco.tcl flow/eco_route.tcl $(BACKEND) $(COMMON)
 	CORNERS=slow ECO_INPUT=6_route ECO_OUTPUT=6_eco_level $(OPENROAD) flow/eco_clock_level.tcl | tee $(BUILD)/logs/6_eco_level.log
 	ECO_STEP=func ECO_INPUT=6_eco_level ECO_OUTPUT=6_eco_func $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_func.log
 	ECO_STEP=shift ECO_INPUT=6_eco_func ECO_OUTPUT=6_eco_shift $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_shift.log
 	CORNERS=fast ECO_STEP=dac ECO_INPUT=6_eco_shift ECO_OUTPUT=6_eco_dac $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_dac.log
 	ECO_INPUT=6_eco_dac openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl | tee $(BUILD)/logs/6_eco_route.log
+	ECO_STEP=func ECO_INPUT=6_eco ECO_OUTPUT=6_eco_func_2 $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_func_2.log
+	ECO_STEP=shift ECO_INPUT=6_eco_func_2 ECO_OUTPUT=6_eco_shift_2 $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_shift_2.log
+	CORNERS=fast ECO_STEP=dac ECO_INPUT=6_eco_shift_2 ECO_OUTPUT=6_eco_dac_2 $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_dac_2.log
+	ECO_INPUT=6_eco_dac_2 openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl | tee $(BUILD)/logs/6_eco_route_2.log
 
 $(BUILD)/reports/route.png: $(BUILD)/6_eco.odb flow/picture.tcl
 	STAGE=6_eco IMAGE=route.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl | tee $(BUILD)/logs/6_picture.log
@@ -136,15 +143,15 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_io/ve
     own-clock-buffer-drop own-topmetal2 own-scan-shift own-reset own-ir-map own-modulator-carry
 
 # The chip is built first where it is missing or older than its inputs. The own checks of the closed
-# chip and the IR repair, which reads only the sign-off IR run, share the jobs that make is given.
+# chip and the IR repair with its sign-off run, which reads only the sign-off IR run, share the jobs
+# that make is given.
 # SIGNOFF_FLAGS = "--release" makes both sign-off runs release runs, in which nothing may be open.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run signoff/taikodrum.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k signoff-own ir-eco
-	$(MAKE) ir-eco-signoff
+	$(MAKE) -k signoff-own ir-eco-signoff
 	$(MAKE) -k ir-eco-own
 
 signoff-own: own-utilization own-clock-skew own-clock-slew own-current-density own-clock-buffer-drop \

@@ -36,7 +36,10 @@ if {[llength $unguided]} {
 # run about 830 um with no buffer, six of them side by side. One read 0.207 ns of slew at the slow
 # corner against the 0.20 ns limit. Clock wires longer than 650 um from their driver are routed at
 # twice the width and spacing.
-create_ndr -name clock_long_wire -spacing {Metal2:Metal5 *2} -width {Metal2:Metal5 *2}
+# A second round finds the rule in the database of the first.
+if {[$block findNonDefaultRule clock_long_wire] eq "NULL"} {
+    create_ndr -name clock_long_wire -spacing {Metal2:Metal5 *2} -width {Metal2:Metal5 *2}
+}
 set long_wire [expr {650 * [$block getDbUnitsPerMicron]}]
 set widened {}
 foreach net [$block getNets] {
