@@ -145,6 +145,13 @@ to = ["u_core.u_jtag_tap.*"]
 reason = "boundary-scan capture cells sample the pins on tck in SAMPLE and EXTEST, where IEEE 1149.1 asks for no coherent capture of live pins"
 
 [[crossing]]
+scheme = "other"
+from = ["u_core.*"]
+to = ["u_core.u_jtag_tap.bsr_shift"]
+modes = ["shift"]
+reason = "in shift the test muxes put the last register of each scan chain on dac_d[7:0], and the boundary-scan capture cells of those pins sample it on tck in SAMPLE and EXTEST, where IEEE 1149.1 asks for no coherent capture of live pins. Which register ends a chain follows the placement (flow/scan.tcl), so no register name is listed"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "chip reset, released through reset_sync in each domain"
