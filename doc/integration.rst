@@ -6,8 +6,8 @@ a 10-bit video DAC. It takes BT.1120 video and its pixel clock from the ISP, ret
 ``frame_sync`` so that the ISP can follow the output raster, and drives the DAC with a
 forwarded clock. The die is 3,030 um square with 68 pads, and the delivered GDS contains
 the pad ring, seal ring and fill. Figures in this chapter come from the final database of
-layout run seventh_route and the sign-off run on it, unless another source is named. That
-chip passed the sign-off command, and the README lists what is still open.
+layout run release_run (release 1.0) and the sign-off run on it, unless another run is
+named. The README lists what is still open.
 
 Pins
 ----
@@ -114,14 +114,14 @@ after the ``dac_clk`` edge at the pins.
 ====================================  =======  ==========
 Check at the pins (sign-off)          Corner   Worst slack
 ====================================  =======  ==========
-``dac_d`` setup, DAC setup 4.5 ns     slow     0.126 ns
-``dac_d`` hold, DAC hold 1.0 ns       fast     0.106 ns
+``dac_d`` setup, DAC setup 4.5 ns     slow     0.500 ns
+``dac_d`` hold, DAC hold 1.0 ns       fast     0.102 ns
 ====================================  =======  ==========
 
-The data therefore change between about 1.16 ns and 5.07 ns after the ``dac_clk`` edge at
+The data therefore change between about 1.10 ns and 4.70 ns after the ``dac_clk`` edge at
 the pins. Skew between the ``dac_clk`` and ``dac_d`` traces adds directly to these
 figures, so the traces must be routed to matched length. A ``dac_clk`` trace that is
-slower than a data trace by more than the 0.106 ns hold slack breaks hold at the DAC.
+slower than a data trace by more than the 0.102 ns hold slack breaks hold at the DAC.
 
 ISP timing at the pins
 ----------------------
@@ -132,8 +132,8 @@ The ISP must change ``vid_d`` between 1.0 ns and 6.0 ns after the rising edge of
 ====================================  =======  ==========
 Check at the pins (sign-off)          Corner   Worst slack
 ====================================  =======  ==========
-``vid_d`` setup, change by 6.0 ns     slow     5.748 ns
-``vid_d`` hold, change from 1.0 ns    slow     0.194 ns
+``vid_d`` setup, change by 6.0 ns     slow     5.432 ns
+``vid_d`` hold, change from 1.0 ns    slow     0.133 ns
 ====================================  =======  ==========
 
 ``frame_sync`` is high for the whole of output line 1 of each output frame. An ISP that
@@ -151,10 +151,11 @@ Sampling frame_sync and status
 ------------------------------
 
 ``frame_sync`` and ``status[1:0]`` are timed over two raster cycles, because the output
-pad alone takes about 3.6 ns of a 5.0 ns budget into 5 pF. On the final database with
-sign-off's parasitics (``scripts/timing_session.tcl``) these pins change between 2.21 ns
-(fast corner) and 6.90 ns (slow corner) after the rising edge of ``raster_clk`` at its
-pin. A receiver must follow these rules:
+pad alone takes about 3.6 ns of a 5.0 ns budget into 5 pF. On the final database of
+layout run seventh_route with sign-off's parasitics (``scripts/timing_session.tcl``) these
+pins change between 2.21 ns (fast corner) and 6.90 ns (slow corner) after the rising edge
+of ``raster_clk`` at its pin; this was not measured again on release_run, whose sign-off
+reads 7.77 ns of setup slack on these pins over the two cycles. A receiver must follow these rules:
 
 * A receiver clocked by ``raster_clk`` allows one raster cycle of uncertainty in where a
   change falls.
@@ -231,9 +232,11 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the database named by
-``VIEWS_DB`` (default ``build/flow/7_final.odb``), the GDS named by ``VIEWS_GDS`` and the
-sign-off parasitics in ``VIEWS_SPEF`` (default ``build/signoff/taikodrum/parasitics``).
-A repaired database is handed over by setting these three. Make compares the dates of
+``VIEWS_DB``, the GDS named by ``VIEWS_GDS`` and the sign-off parasitics in ``VIEWS_SPEF``.
+By default these are the IR repair's database and GDS (``build/ir_eco/7_final.odb`` and
+``.gds``) and the parasitics of its sign-off run
+(``build/signoff/taikodrum_ir_eco/parasitics``), which ``make signoff`` leaves behind.
+Another database is handed over by setting these three. Make compares the dates of
 these inputs but never rebuilds them, and a missing input stops the build. The views are
 built and never committed.
 

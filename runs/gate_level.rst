@@ -192,3 +192,25 @@ route's sign-off SPEF, the capture passed without delays and at both corners, an
 named each faulty macro alone without delays and passed with good macros at both corners,
 with the same lines as above. No annotated run reported an SDF error. ``make own-bad`` was
 not run again for this database.
+
+Release run
+-----------
+
+On the final database of run release_run (``build/flow/7_final.odb`` of the release
+checkout), with SDF from the parasitics of that run's first whole sign-off run, ``make
+signoff-own`` ran the capture without delays and with the slow and fast SDF, and BIST
+through the TAP without delays and at both corners:
+
+.. code-block:: text
+
+   scan_capture: PASS, 5 patterns, 3735 pixel and 16630 raster captures shifted out as the netlist's D inputs gave them, 545 and 5119 changed by the capture
+   scan_capture: PASS, ... 545 and 5131 changed by the capture      (slow SDF)
+   scan_capture: PASS, ... 545 and 5119 changed by the capture      (fast SDF)
+   mbist_netlist: PASS, done, no fail bit with good macros           (no delays, slow, fast)
+   mbist_netlist: PASS, done, fail bit of macro N alone with its model's cell stuck   (N = 0 to 7, no delays)
+
+No annotated run reported an SDF error.
+``make own-bad`` on the same checkout's databases failed each check on its bad input, the
+capture (8 mismatches) and the BIST run (fault in macro 3) among them. The same runs on
+the IR repair's database, where the repair changed no cell or net, are listed in
+runs/release_run.rst.

@@ -251,3 +251,25 @@ proof of the modulator mutant left an empty log, and the draw read 25 of 30. Whe
 ``signoff/pending`` held no mutant row, so the verdict was SIGNOFF FAIL; with the row now
 listed again (runs/mutants.rst) the same result reads SIGNOFF OPEN. The run was not
 repeated.
+
+Release run
+-----------
+
+On the final database of run release_run, ``make ir-eco`` in the release checkout
+(``IR_ECO_BUILD=build/ir_eco``, with the IR map of the main configuration's first whole
+run) found no hot spot and changed nothing (``ir_repair: changes 0``)::
+
+   VDD worst square 5.90 mV (0.492%) at 2110 1810 um, 0 over 18.67 mV
+   VSS worst square 4.79 mV (0.399%) at 1660 2040 um, 0 over 18.67 mV
+   wrote build/ir_eco/hot_spots.txt: 0 hot squares and cells, share 0.778 of each limit
+
+The edited database went straight to fill and the GDS. Its configuration's record was
+written by ``signoff run signoff/taikodrum_ir_eco.toml -D build=build/ir_eco -D
+start=build/flow/7_final.odb --record --only ...`` (the figure checks, parasitics and ir),
+and its whole run (the same command without ``--record`` and ``--only``) gave
+SIGNOFF PASS with 31 checks, frozen, record and the mutant bar among them. The project's own scripts on the repaired database (``make -k
+ir-eco-own``, with that record run's parasitics and IR) all passed, with the closed chip's
+figures: skew 0.203 ns (raster), 0.266 ns (pixel) and 1.091 ns (``scan_clk`` in
+``shift``) at the slow corner, IR 0.393% (VDD) and 0.319% (VSS), and the gate-level
+capture and BIST runs. The hand-off views
+were built from this database (``make views``) and their check passed.

@@ -110,6 +110,16 @@ and register of the modulator free, passes in about 1.5 s, and fails with a coun
 when asked to prove bits 3 to 0 (``CARRY_BITS=4``, part of ``make own-bad``). It proves the
 fact that the mutant's equivalence rests on, not the equivalence itself.
 
+On the release build the proof ended without a verdict in all three whole runs of the
+main configuration (the log stops at the bound of eight frames in the first and is empty
+in the second and third, the third beside only the DRC and LVS of another run; 25 of 30
+each time)
+and decided the mutant in 2.96 s in the ECO configuration's whole run (26 of 30).
+``patience = 3``, set in the configuration for that build, did not change the limit in the
+proof's command line. Over eleven runs of the mutant check on the frozen RTL the proof has
+ended without a verdict six times, and a release run of the main configuration, in which
+nothing may be open, fails whenever it does.
+
 Survivors
 ---------
 

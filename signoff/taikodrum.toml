@@ -1,9 +1,9 @@
 include = "signoff/taikodrum.limits.toml"
 design = "design.json"
 
-# Every tool's time-out three times over. The mutant check's equivalence proof of the modulator
-# partial_sum4 bit 2 mutant takes under 3 s alone, but ended undecided at the command's time-out in
-# three of seven earlier runs, each with other jobs on the machine.
+# Every tool's time-out three times over, for runs beside other jobs. The mutant check's
+# equivalence proof runs under a CPU limit fixed in its own command line, which this does not
+# raise (runs/mutants.rst).
 patience = 3
 
 # stage = "3_place" judges a placed database while the later stages are built, and build
