@@ -116,8 +116,8 @@ in the second and third, the third beside only the DRC and LVS of another run; 2
 each time)
 and decided the mutant in 2.96 s in the ECO configuration's whole run (26 of 30).
 ``patience = 3``, set in the configuration for that build, did not change the limit in the
-proof's command line. Over eleven runs of the mutant check on the frozen RTL the proof has
-ended without a verdict six times, and a release run of the main configuration, in which
+proof's command line. A CI trial at the release records' commit then decided it (26 of 30). Over twelve runs of
+the mutant check on the frozen RTL the proof has ended without a verdict six times, and a release run of the main configuration, in which
 nothing may be open, fails whenever it does.
 
 Survivors
