@@ -139,7 +139,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_io/ve
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: signoff signoff-own own-bad own-utilization own-clock-skew own-clock-slew own-current-density \
+.PHONY: signoff signoff-own output-change own-bad own-utilization own-clock-skew own-clock-slew own-current-density \
     own-clock-buffer-drop own-topmetal2 own-scan-shift own-reset own-ir-map own-modulator-carry
 
 # The chip is built first where it is missing or older than its inputs. The own checks of the closed
@@ -192,6 +192,15 @@ own-ir-map:
 own-topmetal2:
 	mkdir -p $(OWN)
 	DB=$(FINAL_DB) $(OWN_OPENROAD) scripts/topmetal2_spacing.tcl | tee $(OWN)/topmetal2_spacing.log
+
+# a report, not a check: the change window of frame_sync and status[1:0] after the raster_clk edge at its
+# pin, earliest at the fast corner and latest at the slow one, for doc/integration.rst
+output-change:
+	mkdir -p $(OWN)
+	for corner in fast_1p32V_m40C slow_1p08V_125C; do \
+	    CORNER=$$corner MODE=func DB=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	        $(OWN_OPENROAD) scripts/output_change.tcl | tee $(OWN)/output_change_$$corner.log || exit 1; \
+	done
 
 # stands in for the sign-off command's proof of the modulator mutant, which does not always end
 own-modulator-carry:

@@ -152,10 +152,21 @@ Sampling frame_sync and status
 
 ``frame_sync`` and ``status[1:0]`` are timed over two raster cycles, because the output
 pad alone takes about 3.6 ns of a 5.0 ns budget into 5 pF. On the final database of
-layout run seventh_route with sign-off's parasitics (``scripts/timing_session.tcl``) these
-pins change between 2.21 ns (fast corner) and 6.90 ns (slow corner) after the rising edge
-of ``raster_clk`` at its pin; this was not measured again on release_run, whose sign-off
-reads 7.77 ns of setup slack on these pins over the two cycles. A receiver must follow these rules:
+release_run, with the parasitics of its main sign-off run, ``make output-change``
+(``scripts/output_change.tcl``) reads the paths launched by ``raster_clk`` into these pins:
+they change between 2.24 ns (fast corner) and 6.93 ns (slow corner) after the rising edge
+of ``raster_clk`` at its pin. The latest change agrees with the 7.77 ns of setup slack that
+the same sign-off run reads on these pins over the two cycles.
+
+===============  ===============  ===============
+Pin              Earliest, fast   Latest, slow
+===============  ===============  ===============
+``frame_sync``   2.244 ns         6.749 ns
+``status[0]``    2.240 ns         6.737 ns
+``status[1]``    2.286 ns         6.928 ns
+===============  ===============  ===============
+
+A receiver must follow these rules:
 
 * A receiver clocked by ``raster_clk`` allows one raster cycle of uncertainty in where a
   change falls.
