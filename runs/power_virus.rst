@@ -168,11 +168,36 @@ Internal power fell by 6.3 mW from the fifth route, across which the clock trees
 rebuilt; no breakdown by group was run on this netlist. The order of the
 candidates is unchanged.
 
+Final netlist of the release run
+--------------------------------
+
+The comparison was run again on the final database of ``release_run`` with the typical SPEF
+of the main configuration's release sign-off run (``make -j 4 virus-compare
+DB=build/release/7_final.odb SPEF=<sign-off>/parasitics/typ_1p20V_25C.spef``, where
+``build/release`` holds the release build's flow folder; 37 minutes beside a layout build).
+``virus_luma_inverted`` stays the highest, 0.05% above ``virus_preemph``, and the sign-off
+power run on the same database read 92.92 mW. Every candidate annotated 150,366 pins:
+
+.. code-block:: text
+
+   candidate             total_mW intern_mW switch_mW   leak_uW   core_mW   ratio annotated
+   virus_luma_inverted      92.89     45.91     46.96     16.79     55.89   1.006    100.0%
+   virus_preemph            92.84     45.87     46.95     16.79     55.87   1.006    100.0%
+   virus                    92.32     45.73     46.57     16.79     55.71   1.000    100.0%
+   virus_chroma             91.54     45.56     45.96     16.78     56.15   0.992    100.0%
+   luma_chroma              91.24     45.30     45.92     16.77     55.25   0.988    100.0%
+   random                   90.40     45.09     45.30     16.79     56.13   0.979    100.0%
+   virus_subcarrier         89.62     44.81     44.79     16.79     54.13   0.971    100.0%
+   ramp                     86.45     43.54     42.88     16.79     54.06   0.936    100.0%
+   luma                     83.87     42.83     41.02     16.75     52.17   0.908    100.0%
+
+The order of the candidates is the seventh route's, and every total is 0.8 to 0.9 mW lower.
+
 Open items
 ----------
 
 * The two leading candidates lie within 0.05% of each other on the final netlists of the
-  fifth and seventh routes, which is within the error of a window of ten lines.
+  fifth and seventh routes and of the release run, which is within the error of a window of ten lines.
 * ``virus_luma_inverted`` and ``virus_preemph`` raise different units and were not
   tried together.
 * The macro power of 0.14 mW for eight macros read on most raster cycles is low and

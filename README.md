@@ -32,7 +32,7 @@ Figures are from run release_run: the main configuration's whole sign-off run (`
 | DRC and LVS | clean, no waiver | clean: LVS and DRC checks pass, no marker counted; the kit's Pad.fR markers inside the bond pads are not counted, and the extra-rule decks were not run |
 | Keep-out | nothing below TopMetal1 | empty in the final GDS (`scripts/check_keep_out.py`) |
 | 1080p25 line time | 3,520 raster cycles | 3,520 (`+test=workload`, RTL) |
-| Power virus | highest of the candidate patterns | `virus_luma_inverted`, 93.77 mW on the seventh route's netlist with extracted parasitics, 0.04% above the next (runs/power_virus.rst); not repeated on the release netlist |
+| Power virus | highest of the candidate patterns | `virus_luma_inverted`, 92.89 mW on the release run's netlist with its sign-off parasitics, 0.05% above the next (runs/power_virus.rst) |
 | Testbench | every run passes | 17 of 17 sign-off bench items pass, gate-level 24 of 24 |
 | Gate-level scan capture and BIST | every run passes | met: capture of all 4,073 chain registers in five patterns, and BIST through the TAP with good macros and a stuck cell in each macro in turn, without delays and with SDF at the slow and fast corners, on the closed and on the repaired database (runs/gate_level.rst) |
 | Coverage | 90% of lines and branches | passes (99.0% of lines, 95.2% of branches) |
@@ -48,7 +48,7 @@ The mutant bar of 26 rests on the sign-off command's equivalence proof of the `m
 
 The hot-spot IR repair is a scripted ECO on the routed database (`eco/`, `make ir-eco`) with its own sign-off configuration, `signoff/taikodrum_ir_eco.toml`, which freezes the ports, pins, outline and logic of the closed chip. The plan defines a hot spot as a 10 um square or a clock buffer whose drop at 1.25 times the virus power is above 7/9 of its limit. The release run's chip has none (worst squares 0.492% VDD and 0.399% VSS at 1.25x), so the ECO changed no cell or net (runs/ir_eco.rst). Its configuration's whole run on the release build gave SIGNOFF PASS (31 checks), and the own scripts pass on the repaired database.
 
-What was not run: the kit's extra-rule DRC decks (below), and the power-virus comparison on the release netlist. `make own-bad` on the release run's databases showed each own check failing on its bad input.
+What was not run: the kit's extra-rule DRC decks (below). `make own-bad` on the release run's databases showed each own check failing on its bad input.
 
 ## Tools
 
