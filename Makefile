@@ -72,10 +72,11 @@ $(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(BACKEN
 	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl | tee $(BUILD)/logs/6_route.log
 
 # ECO on the routed database: clock taps levelled, then one repair session per mode on
-# extracted parasitics, then the chip is routed again. The first round times the levelled taps and
-# its own new cells without wires, and on one build its route took 0.18 ns of hold from an input
-# path at the slow corner (vid_d[2], -0.091 ns at the final report), so a second round repairs on
-# the wires of the first route and routes once more.
+# extracted parasitics, then the chip is routed again. The first round times a net that its slew
+# repair splits on the wire from before the split: on the release build it resized the hold delay
+# cell of vid_d[4], which also drives the long branch to a scan chain's head, to a buffer, and the
+# route then took 0.36 ns of hold (-0.225 ns at the slow corner). So a second round repairs on the
+# wires of the first route and routes once more.
 $(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/eco_clock_level.tcl flow/hold_eco.tcl flow/eco_route.tcl $(BACKEND) $(COMMON)
 	CORNERS=slow ECO_INPUT=6_route ECO_OUTPUT=6_eco_level $(OPENROAD) flow/eco_clock_level.tcl | tee $(BUILD)/logs/6_eco_level.log
 	ECO_STEP=func ECO_INPUT=6_eco_level ECO_OUTPUT=6_eco_func $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_func.log

@@ -93,7 +93,7 @@ through four tap delay cells at 2.321 ns. The ECO's func session had read +0.085
 ``vid_clk`` hold at the slow corner before and after its repair. That session times the
 tap delay cells that the levelling step had just added, and its own new cells, on nets
 without wires, and the ECO routes only once, so nothing timed the chip between its route
-and the final report. Which change on this path took the 0.176 ns was not isolated.
+and the final report. The cause was isolated later on the release build (below).
 
 The post-route ECO now runs a second round: func, shift and the DAC pins again on the
 parasitics extracted from the first round's route, and a second route on the kept
@@ -112,6 +112,52 @@ Figure, flow's final report         first round      second round
 ==================================  ===============  ================
 
 The second round took 12 minutes on that build.
+
+Cause of the first round's hold loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the release build the first round's route again cost input hold: the second round's func
+session read ``vid_clk`` hold at the slow corner as -0.225 ns on
+``u_core.u_vid_rx.data_in[4]``, where the first round's func session had read +0.122 ns
+after its repair. The databases of each step of that build show the cause:
+
+* The pad net of each ``vid_d`` input feeds the functional register ``data_in[i]`` beside
+  the pad and, since ``vid_d[7:0]`` are also the scan inputs, the head of a scan chain.
+  The stitcher picks the head by band and column, not by distance to the pad: the head of
+  the chain on ``vid_d[4]``'s net, ``data_in[9]``, stands at y 1,742 um, 684 um north of
+  ``data_in[4]``. The tree stage's hold repair put its delay cell (``hold7496``,
+  ``sg13g2_dlygate4sd3_1``) before that fork, so the delay cell drove the long scan-in
+  branch too (0.122 pF). On the routed release build, seven of the eight ``vid_d[7:0]``
+  delay cells also drive a chain's scan-in: four straight to a head 550 to 690 um away,
+  three through a wire buffer that placement had put on the branch.
+* The first round's ``repair_design``, run for that slew, resized ``hold7496`` to
+  ``sg13g2_buf_2`` and put a wire buffer (``wire9963``) on the branch. The same happened to
+  ``hold7434`` on ``data_in[5]``. The earlier build's ``hold7512`` on ``data_in[2]``, a
+  ``sg13g2_buf_2`` named as a hold cell, fits the same pattern; that database was not kept.
+* The split net kept the parasitics extracted before the split, so the session timed the
+  buffer into 0.122 pF and read hold as met. Routed and extracted, the net is 0.021 pF:
+
+============================================  ==================  ==================
+``vid_d[4]`` to ``data_in[4]``, slow, hold    first round, as     after the first
+(``6_eco_func.odb``)                          repaired            route
+============================================  ==================  ==================
+load on ``hold7496/X``                        0.122 pF            0.021 pF
+``hold7496`` delay                            0.342 ns            0.147 ns
+slew at D                                     0.394 ns            0.082 ns
+library hold time                             0.362 ns            0.256 ns
+slack                                         +0.136 ns           -0.225 ns
+============================================  ==================  ==================
+
+Both rows were read with ``scripts/timing_session.tcl`` on the same database, the first
+with the parasitics that the first func session extracted and the second with those that
+the second round extracted after the first route. The data arrives 0.195 ns earlier and the
+hold time falls by only 0.106 ns.
+
+The second round repairs the miss, so the release build meets hold, but the causes stay in
+the flow: a hold delay cell that drives a chain's scan-in wire, and a repair session that
+times a net it has split on the wire from before the split. A buffer at each pad on the
+branch to the chain head, placed by the scan stage, would keep the delay cells on short
+nets. That change was not made, since it needs a new layout and sign-off.
 
 Chain ends into the boundary-scan cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
