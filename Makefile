@@ -6,8 +6,10 @@ BUILD ?= build/flow
 THREADS ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
-COMMON := flow/load.tcl flow/checks.tcl flow/rc.tcl $(SDC)
-OPENROAD := openroad -no_init -threads $(THREADS) -exit
+COMMON := flow/load.tcl flow/checks.tcl flow/rc.tcl flow/openroad.sh $(SDC)
+# each stage in a fixed environment with address randomization off, so that a build repeats exactly
+OPENROAD := flow/openroad.sh $(THREADS)
+ROUTE_OPENROAD = flow/openroad.sh $(ROUTE_THREADS)
 export BUILD
 
 .PHONY: synth floorplan pdn global place ci early check-floorplan clean-flow
@@ -68,8 +70,8 @@ $(BUILD)/6_global_route.odb: $(BUILD)/5_cts.odb flow/clock_level.tcl flow/global
 	$(OPENROAD) flow/clock_level.tcl | tee $(BUILD)/logs/6_clock_level.log
 	$(OPENROAD) flow/global_route.tcl | tee $(BUILD)/logs/6_global_route.log
 
-$(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(BACKEND) flow/checks.tcl
-	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl | tee $(BUILD)/logs/6_route.log
+$(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(BACKEND) flow/checks.tcl flow/openroad.sh
+	$(ROUTE_OPENROAD) flow/detail_route.tcl | tee $(BUILD)/logs/6_route.log
 
 # ECO on the routed database: clock taps levelled, then one repair session per mode on
 # extracted parasitics, then the chip is routed again. The first round times a net that its slew
@@ -82,11 +84,11 @@ $(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/eco_clock_level.tcl flow/hold_eco.
 	ECO_STEP=func ECO_INPUT=6_eco_level ECO_OUTPUT=6_eco_func $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_func.log
 	ECO_STEP=shift ECO_INPUT=6_eco_func ECO_OUTPUT=6_eco_shift $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_shift.log
 	CORNERS=fast ECO_STEP=dac ECO_INPUT=6_eco_shift ECO_OUTPUT=6_eco_dac $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_dac.log
-	ECO_INPUT=6_eco_dac openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl | tee $(BUILD)/logs/6_eco_route.log
+	ECO_INPUT=6_eco_dac $(ROUTE_OPENROAD) flow/eco_route.tcl | tee $(BUILD)/logs/6_eco_route.log
 	ECO_STEP=func ECO_INPUT=6_eco ECO_OUTPUT=6_eco_func_2 $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_func_2.log
 	ECO_STEP=shift ECO_INPUT=6_eco_func_2 ECO_OUTPUT=6_eco_shift_2 $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_shift_2.log
 	CORNERS=fast ECO_STEP=dac ECO_INPUT=6_eco_shift_2 ECO_OUTPUT=6_eco_dac_2 $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_dac_2.log
-	ECO_INPUT=6_eco_dac_2 openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl | tee $(BUILD)/logs/6_eco_route_2.log
+	ECO_INPUT=6_eco_dac_2 $(ROUTE_OPENROAD) flow/eco_route.tcl | tee $(BUILD)/logs/6_eco_route_2.log
 
 $(BUILD)/reports/route.png: $(BUILD)/6_eco.odb flow/picture.tcl
 	STAGE=6_eco IMAGE=route.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl | tee $(BUILD)/logs/6_picture.log
@@ -147,13 +149,17 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_io/ve
 # chip and the IR repair with its sign-off run, which reads only the sign-off IR run, share the jobs
 # that make is given.
 # SIGNOFF_FLAGS = "--release" makes both sign-off runs release runs, in which nothing may be open.
+# A failing step does not stop the later ones, so that one command judges everything; make signoff
+# then fails at the end.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
 signoff: layout
-	signoff run signoff/taikodrum.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k signoff-own ir-eco-signoff
-	$(MAKE) -k ir-eco-own
+	status=0; \
+	signoff run signoff/taikodrum.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k signoff-own ir-eco-signoff || status=1; \
+	$(MAKE) -k ir-eco-own || status=1; \
+	exit $$status
 
 signoff-own: own-utilization own-clock-skew own-clock-slew own-current-density own-clock-buffer-drop \
     own-topmetal2 own-scan-shift own-reset own-ir-map own-modulator-carry

@@ -206,7 +206,11 @@ chains enter on ``vid_d[7:0]`` and leave on ``dac_d[7:0]`` through test muxes in
 RTL, so scan needs no extra pads. The stitcher orders each band's registers by position
 and ends no chain on a synchronizer's first stage or on a register fixed beside a pad or
 a macro pin: the chain end also drives the wire to its scan-out mux by the DAC pads, up to
-about a millimetre, which a DAC output register's budget cannot carry.
+about a millimetre, which a DAC output register's budget cannot carry. At the other end,
+a buffer beside each ``vid_d[7:0]`` pad's input register drives the branch to its chain's
+head, which stands 0.5 to 1.3 mm away. The pad net then stays short, so that the hold
+delay cells of the input registers drive no long wire that a later slew repair could
+resize them for.
 
 Memory BIST runs March C- on all eight macros in parallel through the BIST ports of the
 macros, writing on port A and reading on port B, both on ``raster_clk``. One controller

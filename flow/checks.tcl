@@ -2,6 +2,17 @@ proc stop {message} {
     utl::error FLW 1 $message
 }
 
+# Database objects once each, in the order of their names. A plain lsort orders the handles by
+# their addresses, which differ between runs, and two clean builds then destroyed the tree's
+# emptied buffers in different orders and parted from the clock tree on.
+proc unique_by_name {objects} {
+    set named [dict create]
+    foreach object $objects {
+        dict set named [$object getName] $object
+    }
+    return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # fails on any warning while reading, which is how OpenSTA reports a name that matches nothing
 proc read_constraints {mode} {
     utl::teeStringBegin

@@ -599,7 +599,7 @@ foreach net [$block getNets] {
 # the net that the pin had before
 # A leaf drives register clock pins only. A tap or branch net that also drives a few registers
 # had taken a macro pin 1.7 ns early, or across 500 um of wire at 0.25 ns of slew.
-set original_nets [lsort -unique [lmap entry $macro_pins {lindex $entry 1}]]
+set original_nets [unique_by_name [lmap entry $macro_pins {lindex $entry 1}]]
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
@@ -675,7 +675,7 @@ set dac_registers {}
 foreach timing_path [find_timing_paths -from [get_clocks raster_clk] -to [get_ports dac_d*] -group_path_count 100 -endpoint_path_count 10] {
     lappend dac_registers [sta::sta_to_db_inst [get_cells -of_objects [get_property $timing_path startpoint]]]
 }
-set dac_registers [lsort -unique $dac_registers]
+set dac_registers [unique_by_name $dac_registers]
 if {[llength $dac_registers] != 20} {
     stop "expected 20 DAC registers, found [llength $dac_registers]"
 }
@@ -775,7 +775,7 @@ dict for {clock target} $targets {
 }
 
 # leaf buffers left without sinks
-foreach net [lsort -unique $emptied] {
+foreach net [unique_by_name $emptied] {
     if {[llength [$net getITerms]] > 1} continue
     set driver [[lindex [$net getITerms] 0] getInst]
     puts "removing [$driver getName], which drives nothing"

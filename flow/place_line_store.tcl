@@ -25,7 +25,7 @@ proc capture_registers {net} {
             }
         }
     }
-    return [lsort -unique $registers]
+    return [unique_by_name $registers]
 }
 
 # The register that drives the net, directly or through one gate. A register shared with other
@@ -119,7 +119,7 @@ foreach macro $macros {
     set east [expr {max($east, [[$macro getBBox] xMax])}]
 }
 set channel_registers [dict create]
-foreach register [lsort -unique $read_data_registers] {
+foreach register [unique_by_name $read_data_registers] {
     set output [[$register findITerm Q] getNet]
     if {$output eq "NULL"} continue
     foreach next [capture_registers $output] {
@@ -129,7 +129,7 @@ foreach register [lsort -unique $read_data_registers] {
 }
 set mouth_x [expr {$east + round(10 * [$block getDbUnitsPerMicron])}]
 dict for {register sources} $channel_registers {
-    set sources [lsort -unique $sources]
+    set sources [unique_by_name $sources]
     if {[llength $sources] != 4} {
         stop "[$register getName] takes read data from [llength $sources] macros, not the four of a channel"
     }

@@ -226,6 +226,59 @@ foreach chain $chains index {0 1 2 3 4 5 6 7} {
 }
 close $listing
 
+# The pad net of vid_d[i] also carries chain i's scan input, and the head is chosen by band, up to
+# 690 um from the pad on the release build. The tree stage's hold delay cell for the input register
+# beside the pad then drove that wire too, and the post-route ECO's slew repair resized one such
+# cell to a buffer on the long wire's parasitics, which cost 0.36 ns of hold once routed. A buffer
+# beside the pad's nearest load now takes the branch to the head, so the pad net stays short.
+set dbu [$block getDbUnitsPerMicron]
+foreach chain $chains index {0 1 2 3 4 5 6 7} {
+    set net [pad_net "vid_d\[$index\]" p2c]
+    set head [lindex $chain 0]
+    set pad ""
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isPad]} {
+            set pad [$iterm getInst]
+        }
+    }
+    if {$pad eq ""} {
+        stop "no pad on the net of vid_d\[$index\]"
+    }
+    set box [$pad getBBox]
+    set pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pad_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $pad || $inst eq $head || ![$iterm isInputSignal]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $x $y]
+        }
+    }
+    if {$nearest eq ""} {
+        stop "vid_d\[$index\] feeds nothing but its chain head"
+    }
+    lassign $nearest distance x y
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [sta::find_pin "[$head getName]/SCD"]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name scan_in_${index}_ -net_name scan_in_${index}_head_]
+    set buffer [get_full_name $buffer]
+    set driver ""
+    foreach iterm [[[$head findITerm SCD] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getName]
+        }
+    }
+    if {$driver ne $buffer} {
+        stop "chain $index head [$head getName] is driven by '$driver', not by its scan-in buffer"
+    }
+    lassign [$head getLocation] head_x head_y
+    puts [format "chain %d: scan-in buffer %s at (%.1f, %.1f) um, head %.0f um away" $index $buffer \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double(abs($head_x - $x) + abs($head_y - $y)) / $dbu}]]
+}
+
 # repair_design skips a net held by case analysis, so scan_en and test_mode are freed to get their
 # buffer trees. A tree of sg13g2_buf_1 had left 2.38 ns on scan_en against the 2.507 ns that
 # sign-off judges in shift, so the tree starts at sg13g2_buf_2 and keeps a margin.
