@@ -116,9 +116,13 @@ in the second and third, the third beside only the DRC and LVS of another run; 2
 each time)
 and decided the mutant in 2.96 s in the ECO configuration's whole run (26 of 30).
 ``patience = 3``, set in the configuration for that build, did not change the limit in the
-proof's command line. A CI trial at the release records' commit then decided it (26 of 30). Over twelve runs of
-the mutant check on the frozen RTL the proof has ended without a verdict six times, and a release run of the main configuration, in which
-nothing may be open, fails whenever it does.
+proof's command line. A CI trial at the release records' commit then decided it (26 of 30).
+A second clean build of the release flow (``clean_rebuild``, runs/repeatable_build.rst) ended
+at the bound of eight frames again in its whole ``--release`` run, 18 s after the proof
+started, and read 25 of 30. The whole run on the chip of ``repeatable_build`` decided it in
+2.78 s (``Networks are equivalent``) and read 26 of 30 and 18 of 20. Over fourteen runs of
+the mutant check on the frozen RTL the proof has ended without a verdict seven times, and a
+release run of the main configuration, in which nothing may be open, fails whenever it does.
 
 Survivors
 ---------

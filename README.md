@@ -2,13 +2,24 @@
 
 Taikodrum-VTX is an HD-TVI coax camera transmitter. It takes 16-bit BT.1120 video from a camera's ISP, holds eight lines in two-port SRAM, and re-times the picture onto a 99 MHz raster clock. Colour conversion, 3:8 interpolation, quadrature modulation with sync and burst, and pre-emphasis follow, and an external 10-bit video DAC receives two samples a cycle. It supports 720p25/30/50/60 and 1080p25, with memory BIST and an IEEE 1149.1 TAP. The chip is one flat IHP SG13G2 design (`taikodrum`) with pad ring, seal ring and fill.
 
-![Routed chip, release run](runs/layout.png)
+![Routed chip, run repeatable_build](runs/layout.png)
 
-The picture shows the routed chip of run release_run: the eight line-store macros in two columns, the datapath in the east region, the reserved north-east corner, and the 68-pad ring with the raster clock pad and its three outputs together in the middle of the north side.
+The picture shows the routed chip of run repeatable_build, which the flow of commit 2ac9de1 builds (release 1.0's chip, run release_run, is in runs/layout_release_run.png): the eight line-store macros in two columns, the datapath in the east region, the reserved north-east corner, and the 68-pad ring with the raster clock pad and its three outputs together in the middle of the north side.
 
 ## Release 1.0
 
 Release 1.0 is the chip that `make` built from a clean checkout at commit bc20634 (run release_run, runs/release_run.rst), judged at commits 08bf2e0 and 466e607, whose flow, RTL and constraints are those of bc20634: the first adds one crossing entry to the sign-off configuration and the second the new layout's record. The IR repair's configuration (`signoff/taikodrum_ir_eco.toml`) gave **SIGNOFF PASS** on the repaired database, 31 checks, frozen, lock, record and the mutant bar among them, and every own script passes on both the closed and the repaired database. The main configuration's release run (`signoff run signoff/taikodrum.toml --release`) passed 29 checks and failed only the mutant bar, 25 of 30 against 26, in all three of its whole runs on this build: the command's equivalence proof of one mutant did not end under the 20 s CPU limit fixed in its own command line. That item is listed in `signoff/pending` as a fault of the command (`tool:`), so the main configuration reads SIGNOFF OPEN on it without `--release`, and its release bar is **not met**. The chip is therefore **not signed off** by the main configuration; release 1.0 is made from this database with that item open, as stated below.
+
+## Since release 1.0
+
+The flow has changed since release 1.0, and `make` now builds another chip, run repeatable_build (runs/repeatable_build.rst), from the flow of commit 2ac9de1:
+
+- Every OpenROAD stage runs through `flow/openroad.sh`, with address randomization off and an environment of fixed content. A second clean build of the release flow (run clean_rebuild) had given another chip than the release run, from global placement on, and so failed the record check on the exact count of endpoints under an exception. Two builds of the new flow, from checkouts of different path lengths and in different environments, gave identical databases from the scan stage to the final one and a GDS identical apart from its dates.
+- A buffer beside each `vid_d[7:0]` input register drives the branch to its scan chain's head, so the input's hold delay cell no longer drives that wire. The post-route ECO's second round found no hold miss on this chip, where it had repaired -0.225 ns on the release build.
+
+The main configuration's whole run on this chip (`signoff run signoff/taikodrum.toml --record -j 12`, signoff 1.6d, 31 minutes) gave **SIGNOFF PASS** with 29 checks. The command's proof of the `modulator` mutant ended this time, in 2.78 s, and the draw read 26 of 30 and 18 of 20. Its figures: setup +0.462 ns (DAC output), hold +0.094 ns, 94.23 mW, static drop 0.43% (VDD) and 0.39% (VSS), cell area 774,339 um2, clock-pin slew 43 ps, DRC 0, LVS 25 of 25. The run wrote the main configuration's rows of `runs/signoff.csv`. The own scripts on this chip (`make -k signoff-own`) passed except one: utilization 54.4%, current density 52.2% of its limit (Metal1, VSS), drop at clock buffers 0.48% (VDD) and 0.45% (VSS), clock-path slew 0.168 ns, raster and pixel skew 0.232 and 0.229 ns, TopMetal2 spacing, the scan shift through all eight chains, the four-state reset and the carry proof pass, as do the gate-level scan capture (five patterns, without delays and with slow and fast SDF) and BIST through the TAP without delays, with good macros and with a stuck cell in each macro in turn, and with the slow and fast SDF with good macros; but **`scan_clk` skew in `shift` at the slow corner reads 1.316 ns against 1.2 ns** (`scripts/clock_skew.tcl`), from a register of the raster tree at 2.114 ns to a macro's clock pin at the end of the pixel tree, through the pixel clock mux, at 3.431 ns. The release chip read 1.091 ns. The pixel taps were levelled to 2.624 ns on this chip and to 2.422 ns on the release chip, and to 2.568 ns on the second build of the release flow, so the margin the release chip had was not designed in: nothing in the flow bounds the pixel tree's insertion against the raster tree's for `shift`. This is open, and the chip that `make` now builds is not signed off by the own scripts.
+
+What was not run on this chip: the ECO configuration's whole run, the own scripts on the repaired database, the views, the power-virus comparison, and any `--release` run. No third clean checkout of this flow was built; the two that were gave the same chip. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at the commit that holds this record is the run that would sign the chip off in one command. On this chip it would fail on the own `scan_clk` skew check, and the main configuration's release bar still fails whenever the command's mutant proof does not end.
 
 ## Targets and results
 
@@ -67,7 +78,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and its OpenROAD platform
 
 `make ci` is the test command, run by `.ci/run` at every landing: `signoff run --only lock,design,bench,coverage,mutants`, the modulator carry proof, the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`. It takes about 15 to 25 minutes.
 
-`make layout` builds the chip from RTL to a filled GDS in `build/flow`, one database a stage: on the release run 51 minutes to the final database on 4 threads (8 for detailed routing), and 22 more for the stream, seal ring and fill. The clock taps are levelled at the tree, again on the global route (`flow/clock_level.tcl`) and once more on the extracted routed chip (`flow/eco_clock_level.tcl`). After the route, a scripted ECO stage (`flow/eco_clock_level.tcl`, `flow/hold_eco.tcl`, `flow/eco_route.tcl`) repairs slew, setup and hold on extracted parasitics and routes the chip again on the kept guides, in two rounds, the second on the wires of the first. `make signoff` builds what is missing and runs the sign-off command (about 35 minutes at `-j 10` on this chip), then the project's own checks (`make signoff-own`, which also draws the IR map and runs the gate-level scan capture and BIST, about 45 minutes at `-j 3`) beside the IR repair and its configuration's sign-off run, and last the own checks on the repaired database. `SIGNOFF_JOBS` sets the sign-off command's jobs, and `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs, in which nothing may be open. `make own-bad` shows each own check failing on a bad input. `make virus-compare DB=...` compares the candidate power patterns on a netlist. `make output-change` reads when `frame_sync` and `status` change after the raster clock edge at the fast and slow corners, for the sampling rule in doc/integration.rst.
+`make layout` builds the chip from RTL to a filled GDS in `build/flow`, one database a stage: on the release run 51 minutes to the final database on 4 threads (8 for detailed routing), and 22 more for the stream, seal ring and fill. Each OpenROAD stage runs through `flow/openroad.sh`, with address randomization off and an environment of fixed content, because global placement's result had depended on where the heap lay; two builds of one tree from different checkouts and environments then gave identical databases and a GDS identical apart from its dates (runs/repeatable_build.rst). The figures repeat at the default thread counts (`THREADS=4`, `ROUTE_THREADS=8`); other counts were not compared. The clock taps are levelled at the tree, again on the global route (`flow/clock_level.tcl`) and once more on the extracted routed chip (`flow/eco_clock_level.tcl`). After the route, a scripted ECO stage (`flow/eco_clock_level.tcl`, `flow/hold_eco.tcl`, `flow/eco_route.tcl`) repairs slew, setup and hold on extracted parasitics and routes the chip again on the kept guides, in two rounds, the second on the wires of the first. `make signoff` builds what is missing and runs the sign-off command (about 35 minutes at `-j 10` on this chip), then the project's own checks (`make signoff-own`, which also draws the IR map and runs the gate-level scan capture and BIST, about 45 minutes at `-j 3`) beside the IR repair and its configuration's sign-off run, and last the own checks on the repaired database. A failing step does not stop the later ones, and `make signoff` then fails at the end. `SIGNOFF_JOBS` sets the sign-off command's jobs, and `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs, in which nothing may be open. `make own-bad` shows each own check failing on a bad input. `make virus-compare DB=...` compares the candidate power patterns on a netlist. `make output-change` reads when `frame_sync` and `status` change after the raster clock edge at the fast and slow corners, for the sampling rule in doc/integration.rst.
 
 `make ir-eco IR_ECO_INPUT=... IR_ECO_IR=...` runs the hot-spot repair on a routed database with the IR map of its sign-off run, and `make signoff` follows the main run with the ECO's sign-off and own checks.
 
