@@ -19,7 +19,7 @@ The flow has changed since release 1.0, and `make` now builds another chip, run 
 
 The main configuration's whole run on this chip (`signoff run signoff/taikodrum.toml --record -j 12`, signoff 1.6d, 31 minutes) gave **SIGNOFF PASS** with 29 checks. The command's proof of the `modulator` mutant ended this time, in 2.78 s, and the draw read 26 of 30 and 18 of 20. Its figures: setup +0.462 ns (DAC output), hold +0.094 ns, 94.23 mW, static drop 0.43% (VDD) and 0.39% (VSS), cell area 774,339 um2, clock-pin slew 43 ps, DRC 0, LVS 25 of 25. The run wrote the main configuration's rows of `runs/signoff.csv`. The own scripts on this chip (`make -k signoff-own`) passed except one: utilization 54.4%, current density 52.2% of its limit (Metal1, VSS), drop at clock buffers 0.48% (VDD) and 0.45% (VSS), clock-path slew 0.168 ns, raster and pixel skew 0.232 and 0.229 ns, TopMetal2 spacing, the scan shift through all eight chains, the four-state reset and the carry proof pass, as do the gate-level scan capture (five patterns, without delays and with slow and fast SDF) and BIST through the TAP without delays, with good macros and with a stuck cell in each macro in turn, and with the slow and fast SDF with good macros; but **`scan_clk` skew in `shift` at the slow corner reads 1.316 ns against 1.2 ns** (`scripts/clock_skew.tcl`), from a register of the raster tree at 2.114 ns to a macro's clock pin at the end of the pixel tree, through the pixel clock mux, at 3.431 ns. The release chip read 1.091 ns. The pixel taps were levelled to 2.624 ns on this chip and to 2.422 ns on the release chip, and to 2.568 ns on the second build of the release flow, so the margin the release chip had was not designed in: nothing in the flow bounds the pixel tree's insertion against the raster tree's for `shift`. This is open, and the chip that `make` now builds is not signed off by the own scripts.
 
-What was not run on this chip, or not finished: the ECO configuration's whole run (started on the IR repair, which found no hot spot, and not finished when these records were written; the `taikodrum_ir_eco` rows of `runs/signoff.csv` are therefore still the release chip's), the own scripts on the repaired database, the views, the power-virus comparison, and any `--release` run. No third clean checkout of this flow was built; the two that were gave the same chip. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at the commit that holds this record is the run that would sign the chip off in one command. On this chip it would fail on the own `scan_clk` skew check, and the main configuration's release bar still fails whenever the command's mutant proof does not end.
+The ECO configuration's whole run on this chip's IR repair (no hot spot), with `--record`, read SIGNOFF OPEN: 29 checks passed, frozen among them, and the mutant bar stayed open because the command's proof ended undecided (empty log); it wrote the `taikodrum_ir_eco` rows of `runs/signoff.csv`. What was not run on this chip: the own scripts on the repaired database, the views, the power-virus comparison, and any `--release` run. No third clean checkout of this flow was built; the two that were gave the same chip. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at the commit that holds this record is the run that would sign the chip off in one command. On this chip it would fail on the own `scan_clk` skew check, and the main configuration's release bar still fails whenever the command's mutant proof does not end.
 
 ## Targets and results
 
