@@ -397,7 +397,16 @@ builder:
   pushed on past it. Rows 2 and 3 and the blockage between them are 790 um across, so a
   trunk that crosses both in the column gap has one wire of about 800 um, and no route
   with a longer stretch where no buffer can stand is taken.
-* The test clock mux takes the raster root on a trunk of its own. The BIST clock gate
+* The test clock mux stands in a channel between macro rows, at the point from which the
+  farthest pixel sink is nearest, and takes a trunk from the pixel pad's root buffer and one
+  from the raster root. In ``shift`` the pixel registers are clocked from the raster pad
+  through the mux, so their arrival there is their ``func`` arrival plus the raster root's
+  path to the mux less the pixel root's. With the mux left beside the pixel pad, where
+  placement puts it, ``scan_clk`` ran from the raster root to the west side and back east
+  across the block, the pixel registers came 0.8 ns after their ``func`` arrival, and the
+  skew of ``scan_clk`` at the slow corner was 1.32 ns against its 1.2 ns on the build of
+  commit 2ac9de1. From the channel the two trunks into the mux are about equally long, and
+  no pixel tile is farther from the mux than the farthest one was from the pad. The BIST clock gate
   (``sg13g2_slgcp_1``) is moved beside the raster root and fed from it, and the gated
   registers get regions, tiles and taps below the gate like any root. The gate's enable
   then crosses about 2 mm, which it can afford, since it has most of a cycle.

@@ -102,17 +102,12 @@ proc pad_root {port name} {
 }
 set raster_root [pad_root raster_clk raster_root_buffer]
 set tck_root [pad_root tck tck_root_buffer]
-pad_root vid_clk video_root_buffer
+set video_root [pad_root vid_clk video_root_buffer]
 
-# The test clock mux drives the pixel tree through a root buffer beside it.
 set test_mux [$block findInst u_core.u_pixel_clock_mux.u_mux]
 if {$test_mux eq "NULL"} {
     stop "no test clock mux u_core.u_pixel_clock_mux.u_mux"
 }
-set pixel_net [[$test_mux findITerm X] getNet]
-set pixel_loads [lsearch -all -inline -not -exact [$pixel_net getITerms] [$test_mux findITerm X]]
-set pixel_root [add_clock_buffer pixel_root_buffer sg13g2_buf_16 $pixel_net [pin_centre [list [$test_mux findITerm X]]]]
-move_loads $pixel_loads $pixel_root
 
 # obstacles: macros with a margin stop both trunk wires and trunk buffers, while the hard
 # placement blockages stop buffers only, since the ones between the macros are routable
@@ -444,6 +439,51 @@ proc region_trunks {root name clock trunks} {
         puts [format "%-8s %-8s %5d sinks, %d tiles%s" $name $region [llength $iterms] [llength $parts] [expr {$region in $direct ? ", direct" : ""}]]
     }
 }
+
+# The test clock mux stands in a channel between macro rows, at the point from which the farthest
+# pixel sink is nearest, and takes the pixel pad's root and the raster root on a trunk each. It
+# drives the pixel tree through a root buffer beside it. Left by placement beside the pixel pad,
+# it made scan_clk run from the raster root to the west side and back east across the block to
+# the east region's pixel tiles: in shift the pixel registers then came 0.8 ns after their func
+# arrival, and scan_clk's skew was 1.32 ns against its 1.2 ns at the slow corner on the build of
+# 2ac9de1. From the channel the trunk from the pixel pad is about as long as the one from the
+# raster root, and the farthest pixel tile is no farther than it was from the pad.
+set pixel_net [[$test_mux findITerm X] getNet]
+set pixel_loads [lsearch -all -inline -not -exact [$pixel_net getITerms] [$test_mux findITerm X]]
+set pixel_points [lmap iterm $pixel_loads {lrange [$iterm getAvgXY] 1 2}]
+foreach entry $macro_pins {
+    lassign $entry iterm net
+    if {$net eq $pixel_net} {
+        set box [$iterm getBBox]
+        lappend pixel_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+lassign [[$block findInst raster_root_buffer] getLocation] root_x root_y
+set mux_point {}
+foreach y $channels {
+    for {set x [$core xMin]} {$x <= [$core xMax]} {incr x [expr {10 * $dbu}]} {
+        if {[blocked $x $y]} continue
+        set farthest 0
+        foreach point $pixel_points {
+            set farthest [expr {max($farthest, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+        }
+        set from_root [expr {abs($x - $root_x) + abs($y - $root_y)}]
+        if {$mux_point eq "" || $farthest < [lindex $mux_point 0] || ($farthest == [lindex $mux_point 0] && $from_root < [lindex $mux_point 1])} {
+            set mux_point [list $farthest $from_root $x $y]
+        }
+    }
+}
+if {$mux_point eq ""} {
+    stop "no free point in a channel for the test clock mux"
+}
+lassign $mux_point farthest from_root mux_x mux_y
+$test_mux setLocation [expr {$mux_x - [[$test_mux getMaster] getWidth] / 2}] $mux_y
+$test_mux setPlacementStatus PLACED
+puts [format "test clock mux at (%.0f %.0f) um, farthest pixel sink %.0f um away" [expr {$mux_x / $dbu}] [expr {$mux_y / $dbu}] [expr {$farthest / $dbu}]]
+set pixel_root [add_clock_buffer pixel_root_buffer sg13g2_buf_16 $pixel_net [pin_centre [list [$test_mux findITerm X]]]]
+move_loads $pixel_loads $pixel_root
+[$test_mux findITerm A0] disconnect
+[$test_mux findITerm A0] connect [clock_trunk $video_root [pin_centre [list [[$block findInst video_root_buffer] findITerm X]]] [pin_centre [list [$test_mux findITerm A0]]] video_test_mux]
 
 # The test clock mux takes the raster root on a trunk of its own, so that the pixel registers in
 # shift are not a whole leaf tree late. A clock gate is moved beside the root and fed from it.
