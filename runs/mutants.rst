@@ -120,9 +120,11 @@ proof's command line. A CI trial at the release records' commit then decided it 
 A second clean build of the release flow (``clean_rebuild``, runs/repeatable_build.rst) ended
 at the bound of eight frames again in its whole ``--release`` run, 18 s after the proof
 started, and read 25 of 30. The whole run on the chip of ``repeatable_build`` decided it in
-2.78 s (``Networks are equivalent``) and read 26 of 30 and 18 of 20. Over fourteen runs of
-the mutant check on the frozen RTL the proof has ended without a verdict seven times, and a
-release run of the main configuration, in which nothing may be open, fails whenever it does.
+2.78 s (``Networks are equivalent``) and read 26 of 30 and 18 of 20. The whole runs of both
+configurations on the chip of ``mux_in_channel`` (runs/mux_in_channel.rst) ended it without a
+verdict again, each with an empty log, and read 25 of 30. Over sixteen runs of the mutant
+check on the frozen RTL the proof has ended without a verdict nine times, and a release run
+of the main configuration, in which nothing may be open, fails whenever it does.
 
 Survivors
 ---------

@@ -2,9 +2,9 @@
 
 Taikodrum-VTX is an HD-TVI coax camera transmitter. It takes 16-bit BT.1120 video from a camera's ISP, holds eight lines in two-port SRAM, and re-times the picture onto a 99 MHz raster clock. Colour conversion, 3:8 interpolation, quadrature modulation with sync and burst, and pre-emphasis follow, and an external 10-bit video DAC receives two samples a cycle. It supports 720p25/30/50/60 and 1080p25, with memory BIST and an IEEE 1149.1 TAP. The chip is one flat IHP SG13G2 design (`taikodrum`) with pad ring, seal ring and fill.
 
-![Routed chip, run repeatable_build](runs/layout.png)
+![Routed chip, run mux_in_channel](runs/layout.png)
 
-The picture shows the routed chip of run repeatable_build, which the flow of commit 2ac9de1 builds (release 1.0's chip, run release_run, is in runs/layout_release_run.png): the eight line-store macros in two columns, the datapath in the east region, the reserved north-east corner, and the 68-pad ring with the raster clock pad and its three outputs together in the middle of the north side.
+The picture shows the routed chip of run mux_in_channel, which the flow of commit eff84e0 builds (release 1.0's chip, run release_run, is in runs/layout_release_run.png): the eight line-store macros in two columns, the datapath in the east region, the reserved north-east corner, and the 68-pad ring with the raster clock pad and its three outputs together in the middle of the north side.
 
 ## Release 1.0
 
@@ -12,14 +12,15 @@ Release 1.0 is the chip that `make` built from a clean checkout at commit bc2063
 
 ## Since release 1.0
 
-The flow has changed since release 1.0, and `make` now builds another chip, run repeatable_build (runs/repeatable_build.rst), from the flow of commit 2ac9de1:
+The flow has changed twice since release 1.0, and `make` now builds the chip of run mux_in_channel (runs/mux_in_channel.rst), from the flow of commit eff84e0:
 
-- Every OpenROAD stage runs through `flow/openroad.sh`, with address randomization off and an environment of fixed content. A second clean build of the release flow (run clean_rebuild) had given another chip than the release run, from global placement on, and so failed the record check on the exact count of endpoints under an exception. Two builds of the new flow, from checkouts of different path lengths and in different environments, gave identical databases from the scan stage to the final one and a GDS identical apart from its dates.
-- A buffer beside each `vid_d[7:0]` input register drives the branch to its scan chain's head, so the input's hold delay cell no longer drives that wire. The post-route ECO's second round found no hold miss on this chip, where it had repaired -0.225 ns on the release build.
+- Every OpenROAD stage runs through `flow/openroad.sh`, with address randomization off and an environment of fixed content (2ac9de1). A second clean build of the release flow had given another chip than the release run from global placement on, and so failed the record check on the exact count of endpoints under an exception. Two builds of that flow, from checkouts of different path lengths and in different environments, gave identical databases from the scan stage to the final one and a GDS identical apart from its dates (runs/repeatable_build.rst).
+- A buffer beside each `vid_d[7:0]` input register drives the branch to its scan chain's head (2ac9de1), so the input's hold delay cell no longer drives that wire, and the post-route ECO's second round finds no hold miss.
+- The pixel domain's test clock mux stands in the channel between macro rows 2 and 3, at the point from which the farthest pixel sink is nearest, with a trunk from each clock root (eff84e0). Placement had left it beside the pixel pad, so in `shift` `scan_clk` ran from the raster root to the west side and back east across the macro block, the pixel registers came 0.794 ns after their `func` arrival, and on the chip of 2ac9de1 (run repeatable_build) `scan_clk` skew in `shift` at the slow corner read 1.316 ns against 1.2 ns, the only own script that failed there. On run mux_in_channel the offset is 0.236 ns and that skew 0.740 ns.
 
-The main configuration's whole run on this chip (`signoff run signoff/taikodrum.toml --record -j 12`, signoff 1.6d, 31 minutes) gave **SIGNOFF PASS** with 29 checks. The command's proof of the `modulator` mutant ended this time, in 2.78 s, and the draw read 26 of 30 and 18 of 20. Its figures: setup +0.462 ns (DAC output), hold +0.094 ns, 94.23 mW, static drop 0.43% (VDD) and 0.39% (VSS), cell area 774,339 um2, clock-pin slew 43 ps, DRC 0, LVS 25 of 25. The run wrote the main configuration's rows of `runs/signoff.csv`. The own scripts on this chip (`make -k signoff-own`) passed except one: utilization 54.4%, current density 52.2% of its limit (Metal1, VSS), drop at clock buffers 0.48% (VDD) and 0.45% (VSS), clock-path slew 0.168 ns, raster and pixel skew 0.232 and 0.229 ns, TopMetal2 spacing, the scan shift through all eight chains, the four-state reset and the carry proof pass, as do the gate-level scan capture (five patterns, without delays and with slow and fast SDF) and BIST through the TAP without delays, with good macros and with a stuck cell in each macro in turn, and with the slow and fast SDF with good macros; but **`scan_clk` skew in `shift` at the slow corner reads 1.316 ns against 1.2 ns** (`scripts/clock_skew.tcl`), from a register of the raster tree at 2.114 ns to a macro's clock pin at the end of the pixel tree, through the pixel clock mux, at 3.431 ns. The release chip read 1.091 ns. The pixel taps were levelled to 2.624 ns on this chip and to 2.422 ns on the release chip, and to 2.568 ns on the second build of the release flow, so the margin the release chip had was not designed in: nothing in the flow bounds the pixel tree's insertion against the raster tree's for `shift`. This is open, and the chip that `make` now builds is not signed off by the own scripts.
+The main configuration's whole run on mux_in_channel (`signoff run signoff/taikodrum.toml --record -j 10`, signoff 1.6d, 42 minutes) read **SIGNOFF OPEN**: 28 checks passed and only the mutant bar stayed open, on its pending row, because the command's proof of the `modulator` mutant once more ended without a verdict (25 of 30 against 26). Its figures: setup +0.465 ns (DAC output), hold +0.077 ns (`shift`, fast corner), 93.83 mW, static drop 0.43% (VDD) and 0.39% (VSS), cell area 765,679 um2, clock-pin slew 49 ps, DRC 0, LVS 25 of 25. It wrote the main configuration's rows of `runs/signoff.csv`. The own scripts on this chip are listed in runs/mux_in_channel.rst.
 
-The ECO configuration's whole run on this chip's IR repair (no hot spot), with `--record`, read SIGNOFF OPEN: 29 checks passed, frozen among them, and the mutant bar stayed open because the command's proof ended undecided (empty log); it wrote the `taikodrum_ir_eco` rows of `runs/signoff.csv`. What was not run on this chip: the own scripts on the repaired database, the views, the power-virus comparison, and any `--release` run. No third clean checkout of this flow was built; the two that were gave the same chip. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at the commit that holds this record is the run that would sign the chip off in one command. On this chip it would fail on the own `scan_clk` skew check, and the main configuration's release bar still fails whenever the command's mutant proof does not end.
+The IR repair on this chip found no hot spot, and its configuration's whole run with `--record` read SIGNOFF OPEN with 29 checks passed, `frozen` among them, and the mutant bar open for the same reason; it wrote the `taikodrum_ir_eco` rows of `runs/signoff.csv`. Every own script passed on the closed chip: among them `scan_clk` skew in `shift` (0.740 ns against 1.2 ns), raster and pixel skew 0.236 and 0.230 ns, utilization 54.2%, clock-path slew 0.170 ns, current density 51.9% of its limit, drop at clock buffers 0.48% and 0.45%, the scan shift through all eight chains, the four-state reset, and the gate-level scan capture and BIST without delays and with the slow and fast SDF. The own scripts were not run on the repaired database of that clone, and the power-virus comparison and the views were not rerun on this chip.
 
 ## Targets and results
 
@@ -55,7 +56,7 @@ The RTL is frozen at commit 8e323c7; later RTL changes need a reason from a repo
 
 The chip was built by `make` from a clean checkout (runs/release_run.rst). Three earlier clean builds found three faults that rebuilds from older scan databases had hidden, each fixed in the flow: a fixed DAC register sized up past its row end, a scan chain ending on a DAC register whose extra wire took 0.45 ns from the `dac_d` budget, and 0.18 ns of input hold lost in the post-route ECO's single route, now followed by a second round. The clean build's chains ended elsewhere, so one crossing entry for the chain ends into the boundary-scan cells was added to the sign-off configuration (08bf2e0), and the figures of the new layout were recorded in `runs/signoff.csv` (466e607). The steps of `make signoff` were then run one by one in the same checkout, with the same targets; the table in runs/release_run.rst lists each run and its commit. The comment above `patience` in `signoff/taikodrum.toml` was corrected after the release runs; no setting changed.
 
-The mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, and no other survivor has an input that the specification allows to show it (runs/mutants.rst). The command decides it in about 3 s when its proof ends, but the proof runs under a CPU limit of 20 s fixed in its own command line, which `patience` does not raise, and in six of the twelve runs so far, all three of the main configuration's whole runs on the release build among them, it ended without a verdict and the draw read 25 of 30. This stays in `signoff/pending` as a fault of the command (`tool:`), so a run in which the proof does not end reads SIGNOFF OPEN, and `make own-modulator-carry` (`scripts/modulator_carry.tcl`, also run by `make ci`) stands in for the proof: with every input and register of the modulator free, it proves that the carry row of each lane's reduction is 0 in bits 2 to 0, which is what the mutant's equivalence rests on.
+The mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, and no other survivor has an input that the specification allows to show it (runs/mutants.rst). The command decides it in about 3 s when its proof ends, but the proof runs under a CPU limit of 20 s fixed in its own command line, which `patience` does not raise, and in nine of the sixteen runs so far, all three of the main configuration's whole runs on the release build and both whole runs on the chip of run mux_in_channel among them, it ended without a verdict and the draw read 25 of 30. This stays in `signoff/pending` as a fault of the command (`tool:`), so a run in which the proof does not end reads SIGNOFF OPEN, and `make own-modulator-carry` (`scripts/modulator_carry.tcl`, also run by `make ci`) stands in for the proof: with every input and register of the modulator free, it proves that the carry row of each lane's reduction is 0 in bits 2 to 0, which is what the mutant's equivalence rests on.
 
 The hot-spot IR repair is a scripted ECO on the routed database (`eco/`, `make ir-eco`) with its own sign-off configuration, `signoff/taikodrum_ir_eco.toml`, which freezes the ports, pins, outline and logic of the closed chip. The plan defines a hot spot as a 10 um square or a clock buffer whose drop at 1.25 times the virus power is above 7/9 of its limit. The release run's chip has none (worst squares 0.492% VDD and 0.399% VSS at 1.25x), so the ECO changed no cell or net (runs/ir_eco.rst). Its configuration's whole run on the release build gave SIGNOFF PASS (31 checks), and the own scripts pass on the repaired database.
 
