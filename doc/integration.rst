@@ -6,8 +6,8 @@ a 10-bit video DAC. It takes BT.1120 video and its pixel clock from the ISP, ret
 ``frame_sync`` so that the ISP can follow the output raster, and drives the DAC with a
 forwarded clock. The die is 3,030 um square with 68 pads, and the delivered GDS contains
 the pad ring, seal ring and fill. Figures in this chapter come from the final database of
-layout run release_run (release 1.0) and the sign-off run on it, unless another run is
-named. The README lists what is still open.
+layout run mux_clean_build, the chip that the flow of commit eff84e0 builds from a clean
+checkout, and the main configuration's sign-off run on it, unless another run is named. The README lists what is still open.
 
 Pins
 ----
@@ -49,7 +49,7 @@ Net        Pads  Nominal   Range timed
 =========  ====  ========  =====================
 
 Every pad of a net must be bonded and connected. The core supply pads stand on all four
-sides and the I/O supply pads on the north, east and south sides. Sign-off took 101.2 mW
+sides and the I/O supply pads on the north, east and south sides. Sign-off took 93.8 mW
 over the power-virus window at the typical corner, 37.0 mW of it in the pad cells with
 5 pF on every output. The power grid was sized for this load.
 
@@ -114,11 +114,11 @@ after the ``dac_clk`` edge at the pins.
 ====================================  =======  ==========
 Check at the pins (sign-off)          Corner   Worst slack
 ====================================  =======  ==========
-``dac_d`` setup, DAC setup 4.5 ns     slow     0.500 ns
+``dac_d`` setup, DAC setup 4.5 ns     slow     0.467 ns
 ``dac_d`` hold, DAC hold 1.0 ns       fast     0.102 ns
 ====================================  =======  ==========
 
-The data therefore change between about 1.10 ns and 4.70 ns after the ``dac_clk`` edge at
+The data therefore change between about 1.10 ns and 4.73 ns after the ``dac_clk`` edge at
 the pins. Skew between the ``dac_clk`` and ``dac_d`` traces adds directly to these
 figures, so the traces must be routed to matched length. A ``dac_clk`` trace that is
 slower than a data trace by more than the 0.102 ns hold slack breaks hold at the DAC.
@@ -132,8 +132,8 @@ The ISP must change ``vid_d`` between 1.0 ns and 6.0 ns after the rising edge of
 ====================================  =======  ==========
 Check at the pins (sign-off)          Corner   Worst slack
 ====================================  =======  ==========
-``vid_d`` setup, change by 6.0 ns     slow     5.432 ns
-``vid_d`` hold, change from 1.0 ns    slow     0.133 ns
+``vid_d`` setup, change by 6.0 ns     slow     5.539 ns
+``vid_d`` hold, change from 1.0 ns    slow     0.268 ns
 ====================================  =======  ==========
 
 ``frame_sync`` is high for the whole of output line 1 of each output frame. An ISP that
@@ -152,18 +152,18 @@ Sampling frame_sync and status
 
 ``frame_sync`` and ``status[1:0]`` are timed over two raster cycles, because the output
 pad alone takes about 3.6 ns of a 5.0 ns budget into 5 pF. On the final database of
-release_run, with the parasitics of its main sign-off run, ``make output-change``
+run mux_clean_build, with the parasitics of its main sign-off run, ``make output-change``
 (``scripts/output_change.tcl``) reads the paths launched by ``raster_clk`` into these pins:
-they change between 2.24 ns (fast corner) and 6.93 ns (slow corner) after the rising edge
-of ``raster_clk`` at its pin. The latest change agrees with the 7.77 ns of setup slack that
-the same sign-off run reads on these pins over the two cycles.
+they change between 2.23 ns (fast corner) and 6.99 ns (slow corner) after the rising edge
+of ``raster_clk`` at its pin. The latest change leaves 7.71 ns of the 14.7 ns that two
+raster cycles allow after the 5.0 ns output delay and the 0.3 ns setup uncertainty.
 
 ===============  ===============  ===============
 Pin              Earliest, fast   Latest, slow
 ===============  ===============  ===============
-``frame_sync``   2.244 ns         6.749 ns
-``status[0]``    2.240 ns         6.737 ns
-``status[1]``    2.286 ns         6.928 ns
+``frame_sync``   2.300 ns         6.992 ns
+``status[0]``    2.242 ns         6.755 ns
+``status[1]``    2.225 ns         6.720 ns
 ===============  ===============  ===============
 
 A receiver must follow these rules:
@@ -275,7 +275,8 @@ otherwise add its delay into every arc. On the fast corner that driver added 0.1
 ``dac_clk`` and ``dac_d`` are given as outputs timed from ``raster_clk``, since the
 generated clock on ``dac_clk`` would relate the port to itself. Output arcs are tables
 over 1 pF to 15 pF of load. The ``area`` that the tool writes into the model
-(6,128,366 um²) is not the die area.
+(6,129,303 um² in the views of run mux_in_channel, built from a final database without the
+ECO's second round) is not the die area.
 
 ``flow/views_check.tcl`` fails unless the LEF has the database's 54 ports and the die
 size, every model has exactly its 50 signal ports with their directions and the voltage

@@ -60,6 +60,19 @@ built with ``make layout`` from the scan stage of run ``repeatable_build``, whos
 databases up to ``4_scan.odb`` the flow repeats exactly. The tree stage to the ECO's
 database took 50 minutes, and the final database and the GDS 21 more.
 
+**The final database of this run is not the one that the flow builds.** The stages were
+run as two ``make`` commands: one for ``6_eco.odb``, and then ``make layout``. The second was
+started while the first was still in the ECO's second round, after the first round had
+written its ``6_eco.odb``, so the final stage of this run read the first round's database.
+The second round then wrote its own ``6_eco.odb``, which is identical to that of the clean
+build at commit a123793 (run ``mux_clean_build``, below). Against the chip that the flow
+builds, this run's final database lacks the second round's 16 slew buffers, one DAC hold
+delay cell, one antenna diode and 12 resized cells. The clock trees are the same, and the
+figures below are this run's; those of the chip that ``make`` builds are in the section
+Clean build. The records that this run wrote into ``runs/signoff.csv`` at commit a123793
+are of this run's chip, and the hold figure there (+0.077 ns) differs from the flow's
+chip's (+0.084 ns in the flow's report).
+
 Arrivals at the mux, slow corner, sign-off parasitics, no derate:
 
 ================================  ==============  ==============
@@ -169,10 +182,58 @@ SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` (58 minutes, beside the own scripts), en
 
 ``frozen`` passed, and the command's proof of the ``modulator`` mutant again ended without a
 verdict (empty log), so the draw read 25 of 30 here too. The run wrote the
-``taikodrum_ir_eco`` rows of ``runs/signoff.csv``, equal to the main configuration's. The own
-scripts were not run on the repaired database in this clone.
+``taikodrum_ir_eco`` rows of ``runs/signoff.csv``, equal to the main configuration's. ``make
+-j3 ir-eco-own GATESIM_JOBS=6`` then ran every own script on the repaired database, and
+each passed with the closed chip's figures (``scan_clk`` skew in ``shift`` 0.740 ns at the
+slow corner). ``make views`` built the hand-off views from the repaired database, and their
+check passed.
 
 Static drop at the sign-off power of run ``mux_in_channel`` (``make own-ir-map``, typical
 corner, 1x):
 
 .. image:: ir_map_mux_in_channel.png
+
+Clean build
+-----------
+
+Run ``mux_clean_build``: a fresh clone at commit a123793, built by ``make -j3 signoff
+SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release GATESIM_JOBS=11`` from synthesis. Its databases were
+compared by checksum with those of ``mux_in_channel``: ``1_synth.v`` to ``3_global.odb``
+identical, ``3_place.odb`` different (the one-cell difference of runs/repeatable_build.rst),
+and ``4_scan.odb`` to ``6_eco.odb`` identical, the second ECO round's included. Its final
+database differs from ``mux_in_channel``'s as stated above. Synthesis to the final database
+took 63 minutes and the GDS 23 more.
+
+Because the record at a123793 was that of ``mux_in_channel``'s final database, whose hold
+figure lies 8% from this chip's, the release runs could only fail the record check. The
+command was therefore stopped as its main release run began, and the steps of ``make
+signoff`` were run in this clone with ``--record`` in place of ``--release``, to record the
+chip that the flow builds:
+
+* ``signoff run signoff/taikodrum.toml --record -j 9`` (48 minutes, beside the IR run and
+  the IR repair) ended::
+
+      OPEN  mutants      1 of 2 items passed, 1662 s
+              fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+      PASS  drc          3 of 3 items passed, 2641 s
+      PASS  lvs          25 of 25 items passed, 2758 s
+      SIGNOFF OPEN taikodrum (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+  The command's proof of the ``modulator`` mutant ended at its bound of eight frames this
+  time (``Reached limit on the number of timeframes (8)``). The run wrote the main
+  configuration's rows of ``runs/signoff.csv``.
+
+=====================================  ================  ================
+Figure (main configuration's run)      mux_in_channel    mux_clean_build
+=====================================  ================  ================
+setup, slow corner (DAC output)        +0.465 ns         +0.467 ns
+hold (``shift``, fast corner)          +0.077 ns         +0.084 ns
+power                                  93.83 mW          93.84 mW
+static drop, VDD                       0.43%             0.43%
+cell area                              765,679 um2       765,851 um2
+wire length                            2,861,165 um      2,861,077 um
+endpoints under an exception           4,442             4,442
+clock-pin slew, typical                49 ps             49 ps
+DRC markers, LVS                       0, 25 of 25       0, 25 of 25
+mutants, all and control               25/30, 18/20      25/30, 18/20
+=====================================  ================  ================

@@ -193,11 +193,36 @@ power run on the same database read 92.92 mW. Every candidate annotated 150,366 
 
 The order of the candidates is the seventh route's, and every total is 0.8 to 0.9 mW lower.
 
+Final netlist of mux_in_channel
+-------------------------------
+
+The comparison was run again on the final database of ``mux_in_channel``
+(runs/mux_in_channel.rst), with the typical SPEF of its main sign-off run (``make -j3
+virus-compare DB=build/flow/7_final.odb
+SPEF=build/signoff/taikodrum/parasitics/typ_1p20V_25C.spef``). That database lacks the
+ECO's second round, 16 slew buffers, a hold delay cell and an antenna diode, against the
+chip that the flow builds. ``virus_luma_inverted`` stays the highest, 0.05% above
+``virus_preemph``, and the sign-off power run on the same database read 93.83 mW. Every
+candidate annotated 149,673 pin activities:
+
+.. code-block:: text
+
+   candidate             total_mW intern_mW switch_mW   leak_uW   core_mW   ratio annotated
+   virus_luma_inverted      93.80     46.41     47.37     16.71     56.80   1.006    100.0%
+   virus_preemph            93.75     46.38     47.36     16.71     56.79   1.005    100.0%
+   virus                    93.24     46.24     46.99     16.71     56.64   1.000    100.0%
+   virus_chroma             92.34     46.01     46.31     16.70     56.95   0.990    100.0%
+   luma_chroma              91.96     45.71     46.23     16.69     55.97   0.986    100.0%
+   random                   91.02     45.47     45.54     16.71     56.75   0.976    100.0%
+   virus_subcarrier         90.53     45.32     45.20     16.72     55.04   0.971    100.0%
+   ramp                     87.09     43.93     43.14     16.71     54.70   0.934    100.0%
+   luma                     84.54     43.22     41.31     16.67     52.84   0.907    100.0%
+
 Open items
 ----------
 
 * The two leading candidates lie within 0.05% of each other on the final netlists of the
-  fifth and seventh routes and of the release run, which is within the error of a window of ten lines.
+  fifth and seventh routes, of the release run and of ``mux_in_channel``, which is within the error of a window of ten lines.
 * ``virus_luma_inverted`` and ``virus_preemph`` raise different units and were not
   tried together.
 * The macro power of 0.14 mW for eight macros read on most raster cycles is low and
