@@ -59,7 +59,7 @@ eased.
        change.
      - assertions in each macro wrapper in every bench run, ``+test=mbist``, sign-off
        timing in ``mbist`` mode, and the gate-level BIST run through the TAP, all passing
-       in run release_run
+       in runs release_run and mux_clean_build
      - checked
    * - DR-5
      - Scan shift asserted the domain resets. The reset synchronizers are scanned, so
@@ -127,7 +127,7 @@ eased.
        ``TAPS`` = 6 was chosen at the first whole-chip synthesis, which gave 34,065
        logic cells against 28,568 at 4 taps.
      - synthesis statistics in runs/interp_taps.rst; 34,066 logic cells in the
-       sign-off run of release_run
+       sign-off runs of release_run and mux_clean_build
      - checked
    * - DR-12
      - A servo correction could remove ``frame_sync`` for a frame. A correction on any
@@ -144,7 +144,7 @@ eased.
      - Block y 200 to 2,082 um with rows snapped to the row grid. Utilization is taken
        over the core less the keep-out, by a project script.
      - CI floorplan check of macro boxes, ``check_placement``, and
-       ``scripts/check_floorplan.tcl`` on the final database (54.3% in run release_run)
+       ``scripts/check_floorplan.tcl`` on the final database (54.2% in run mux_clean_build)
      - checked
    * - SR-1
      - The raster side did not know where an input frame starts. After reset or a missed
@@ -164,8 +164,8 @@ eased.
        registers without asynchronous groups at both corners.
      - sign-off timing in ``shift`` mode, and the gate-level capture cycle
        (``scripts/scan_capture.sv``) across both former domains, passing on the final
-       netlist of run release_run without delays and with SDF at the slow and fast
-       corners
+       netlists of runs release_run and mux_clean_build without delays and with SDF at
+       the slow and fast corners
      - checked
    * - SR-3
      - Resetting the TAP from ``rst_n`` breaks IEEE 1149.1 board test. A system reset

@@ -121,9 +121,10 @@ A second clean build of the release flow (``clean_rebuild``, runs/repeatable_bui
 at the bound of eight frames again in its whole ``--release`` run, 18 s after the proof
 started, and read 25 of 30. The whole run on the chip of ``repeatable_build`` decided it in
 2.78 s (``Networks are equivalent``) and read 26 of 30 and 18 of 20. The whole runs of both
-configurations on the chip of ``mux_in_channel`` (runs/mux_in_channel.rst) ended it without a
-verdict again, each with an empty log, and read 25 of 30. Over sixteen runs of the mutant
-check on the frozen RTL the proof has ended without a verdict nine times, and a release run
+configurations on the chips of ``mux_in_channel`` and ``mux_clean_build``
+(runs/mux_in_channel.rst) ended it without a verdict again, three with an empty log and one
+at the bound of eight frames, and read 25 of 30. Over eighteen runs of the mutant check on
+the frozen RTL the proof has ended without a verdict eleven times, and a release run
 of the main configuration, in which nothing may be open, fails whenever it does.
 
 Survivors

@@ -237,3 +237,36 @@ clock-pin slew, typical                49 ps             49 ps
 DRC markers, LVS                       0, 25 of 25       0, 25 of 25
 mutants, all and control               25/30, 18/20      25/30, 18/20
 =====================================  ================  ================
+
+* The IR run of a ``signoff run --only ir`` on this chip found no hot spot, so the IR
+  repair's database went to fill unchanged, and its configuration's whole run (``make
+  ir-eco-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6``, 57 minutes beside the own scripts)
+  ended ``SIGNOFF OPEN taikodrum_ir_eco (not signed off): 29 passed; open: mutants``, with
+  ``frozen`` passed and the mutant proof's log empty. It wrote the ``taikodrum_ir_eco``
+  rows of ``runs/signoff.csv``.
+* ``make -k -j3 signoff-own GATESIM_JOBS=11`` passed every own script:
+
+=========================================  ================  ================  =========
+Own script                                 mux_in_channel    mux_clean_build   Limit
+=========================================  ================  ================  =========
+utilization (``check_floorplan.tcl``)      54.2%             54.2%             53% goal
+``scan_clk`` skew in ``shift``, slow       0.740 ns          0.737 ns          1.2 ns
+raster skew, slow                          0.236 ns          0.235 ns          0.3 ns
+pixel skew, slow                           0.230 ns          0.233 ns          0.404 ns
+raster insertion, slow, typical, fast      2.321, 1.497,     2.322, 1.498,     2.5 ns
+                                           1.028 ns          1.029 ns
+worst clock-path slew, slow                0.170 ns          0.170 ns          0.20 ns
+current density, worst                     51.9% (Metal1)    51.9% (Metal1)    70%
+drop at clock buffers, 1.25x, VDD and VSS  0.48%, 0.45%      0.48%, 0.45%      1.5%
+static drop, 1x (``ir_map.py``)            0.43%, 0.39%      0.43%, 0.39%      n/a
+=========================================  ================  ================  =========
+
+  TopMetal2 spacing, the scan shift through all eight chains, the four-state reset, the
+  modulator carry proof, the gate-level scan capture (without delays and with the slow and
+  fast SDF) and BIST through the TAP (without delays with good macros and with a stuck cell
+  in each macro in turn, and with the slow and fast SDF with good macros) passed.
+
+Static drop at the sign-off power of run ``mux_clean_build`` (``make own-ir-map``, typical
+corner, 1x):
+
+.. image:: ir_map_mux_clean_build.png

@@ -86,8 +86,8 @@ Run                                 Stage         WNS (ns)  TNS (ns)  Hold (ns) 
 `mux_clean_build`_                  clock tree    0.174     0.0       0.047      n/a       n/a  n/a    -0.293
 `mux_clean_build`_                  global route  0.213     0.0       0.070      0         n/a  n/a    -0.254
 `mux_clean_build`_                  route         0.108     0.0       n/a        0         0    n/a    -0.359
-`mux_clean_build`_                  ECO route     0.467     0.0       0.096      n/a       0    n/a     0.000
-`mux_clean_build`_                  GDS           0.467     0.0       0.096      n/a       0    n/a     n/a
+`mux_clean_build`_                  ECO route     0.467     0.0       0.096      n/a       0    54.2%   0.000
+`mux_clean_build`_                  GDS           0.467     0.0       0.096      n/a       0    54.2%   n/a
 ==================================  ============  ========  ========  =========  ========  ===  =====  ===========
 
 The DRC column counts router violations up to the route and the counted markers of the

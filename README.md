@@ -2,9 +2,9 @@
 
 Taikodrum-VTX is an HD-TVI coax camera transmitter. It takes 16-bit BT.1120 video from a camera's ISP, holds eight lines in two-port SRAM, and re-times the picture onto a 99 MHz raster clock. Colour conversion, 3:8 interpolation, quadrature modulation with sync and burst, and pre-emphasis follow, and an external 10-bit video DAC receives two samples a cycle. It supports 720p25/30/50/60 and 1080p25, with memory BIST and an IEEE 1149.1 TAP. The chip is one flat IHP SG13G2 design (`taikodrum`) with pad ring, seal ring and fill.
 
-![Routed chip, run mux_in_channel](runs/layout.png)
+![Routed chip, run mux_clean_build](runs/layout.png)
 
-The picture shows the routed chip of run mux_in_channel, which the flow of commit eff84e0 builds (release 1.0's chip, run release_run, is in runs/layout_release_run.png): the eight line-store macros in two columns, the datapath in the east region, the reserved north-east corner, and the 68-pad ring with the raster clock pad and its three outputs together in the middle of the north side.
+The picture shows the routed chip of run mux_clean_build, which the flow of commit eff84e0 builds from a clean checkout (release 1.0's chip, run release_run, is in runs/layout_release_run.png): the eight line-store macros in two columns, the datapath in the east region, the reserved north-east corner, and the 68-pad ring with the raster clock pad and its three outputs together in the middle of the north side.
 
 ## Release 1.0
 
@@ -20,11 +20,11 @@ The flow has changed twice since release 1.0, and `make` now builds the chip of 
 
 Run mux_in_channel was built from the scan database of run repeatable_build with two `make` commands, and the second was started while the first was still in the post-route ECO's second round, so its final stage read the first round's database: that chip lacks 16 slew buffers, one DAC hold delay cell, one antenna diode and 12 resized cells that the flow gives. Its figures, and the record it wrote at commit a123793, are of that chip (runs/mux_in_channel.rst). A clean clone at a123793 (run mux_clean_build) then built the chip that the flow builds: its databases from the scan stage to the ECO's are identical to mux_in_channel's, its final database differs as stated. Its hold figure lies 8% from the recorded one, so a release run there could only fail the record check; the one-command release run was stopped as its main run began, and the steps of `make signoff` were run in that clone with `--record`.
 
-The main configuration's whole run on mux_clean_build (`signoff run signoff/taikodrum.toml --record -j 9`, signoff 1.6d, 48 minutes) read **SIGNOFF OPEN**: 28 checks passed and only the mutant bar stayed open, on its pending row, because the command's proof of the `modulator` mutant ended at its bound of eight frames (25 of 30 against 26). Its figures: setup +0.467 ns (DAC output), hold +0.084 ns (`shift`, fast corner), 93.84 mW, static drop 0.43% (VDD), cell area 765,851 um2, clock-pin slew 49 ps, DRC 0, LVS 25 of 25. It wrote the main configuration's rows of `runs/signoff.csv`. The own scripts and the IR repair's configuration were still running on this chip when this was written: the `taikodrum_ir_eco` rows of `runs/signoff.csv` are still those of mux_in_channel's chip, so that configuration's record check would fail until they are rewritten.
+The main configuration's whole run on mux_clean_build (`signoff run signoff/taikodrum.toml --record -j 9`, signoff 1.6d, 48 minutes) read **SIGNOFF OPEN**: 28 checks passed and only the mutant bar stayed open, on its pending row, because the command's proof of the `modulator` mutant ended at its bound of eight frames (25 of 30 against 26). Its figures: setup +0.467 ns (DAC output), hold +0.084 ns (`shift`, fast corner), 93.84 mW, static drop 0.43% (VDD), cell area 765,851 um2, clock-pin slew 49 ps, DRC 0, LVS 25 of 25. It wrote the main configuration's rows of `runs/signoff.csv`. The IR repair found no hot spot on this chip, and its configuration's whole run with `--record` read SIGNOFF OPEN with 29 checks passed, `frozen` among them, and the mutant bar open for the same reason (the proof's log empty); it wrote the `taikodrum_ir_eco` rows of `runs/signoff.csv`. Every own script passed on this chip (`make -k -j3 signoff-own`): `scan_clk` skew in `shift` 0.737 ns against 1.2 ns, raster and pixel skew 0.235 and 0.233 ns, utilization 54.2%, clock-path slew 0.170 ns, current density 51.9% of its limit, drop at clock buffers 0.48% and 0.45%, the scan shift through all eight chains, the four-state reset, and the gate-level scan capture and BIST without delays and with the slow and fast SDF. The own scripts on its repaired database were still running when this was written; on mux_in_channel's repaired database they had all passed. Both configurations' records in `runs/signoff.csv` are now this chip's, and since the flow repeats from the scan stage on, a clean checkout of this commit should rebuild it; `make signoff SIGNOFF_FLAGS=--release` from such a checkout has not been run, and its main configuration's release bar still fails whenever the command's mutant proof does not end.
 
 ## Targets and results
 
-Sign-off figures are from run mux_clean_build, the chip that the flow of commit eff84e0 builds, in its main configuration's whole run (`signoff run signoff/taikodrum.toml --record -j 9`, signoff 1.6d, every mode and corner). The own scripts' figures (utilization, current density, drop at clock buffers, clock-path slew, skew and insertion, the gate-level runs) and the power-virus comparison are from run mux_in_channel, whose clock trees are the same but whose final database lacks the ECO's second round (runs/mux_in_channel.rst). Release 1.0's figures (run release_run) are in runs/release_run.rst.
+Figures are from run mux_clean_build, the chip that the flow of commit eff84e0 builds from a clean checkout: its main configuration's whole sign-off run (`signoff run signoff/taikodrum.toml --record -j 9`, signoff 1.6d, every mode and corner) and the project's own scripts on the same database with that run's parasitics and IR map. The power-virus comparison is from run mux_in_channel, whose final database lacks the ECO's second round (runs/mux_in_channel.rst). Release 1.0's figures (run release_run) are in runs/release_run.rst.
 
 | Target | Required | Measured |
 |---|---|---|
@@ -34,21 +34,21 @@ Sign-off figures are from run mux_clean_build, the chip that the flow of commit 
 | Utilization | 53% (core less the keep-out) | 54.2% on the final database (`scripts/check_floorplan.tcl`) |
 | Routing | no overflow, no violation | overflow 0, router violations 0; sign-off routing and antenna checks pass |
 | Electrical | Liberty and SDC limits | met: no slew, capacitance or fanout miss |
-| Static IR drop | at most 2% per rail at 1.25 times virus power (1.6% in sign-off at 1x) | 0.43% (VDD) at 1x in sign-off, 93.8 mW (0.39% VSS by `scripts/ir_map.py` on mux_in_channel) |
+| Static IR drop | at most 2% per rail at 1.25 times virus power (1.6% in sign-off at 1x) | 0.43% (VDD) and 0.39% (VSS) at 1x (sign-off's IR run, `scripts/ir_map.py`), 93.8 mW |
 | Supply current density | under 70% of the DC limit | at most 51.9% of that 70% (Metal1, VSS), at 1.25 times sign-off power |
 | Drop at clock buffers | at most 1.5% per rail at 1.25 times virus power | 0.48% (VDD), 0.45% (VSS) |
 | Clock-pin slew | 150 ps at the typical corner | met: 49 ps in sign-off |
 | Clock-path slew | 0.20 ns (SDC), every pin of every tree | met: worst 0.170 ns at the slow corner (`scripts/clock_slew.tcl`) |
-| Clock skew | 0.3 ns among registers of a clock, 3% of the period for `scan_clk` | met: raster 0.236 ns, pixel 0.230 ns, and `scan_clk` in `shift` 0.740 ns against 1.2 ns, at the slow corner (`scripts/clock_skew.tcl`, extracted) |
-| Clock insertion | under 2.5 ns (raster), every corner | met: 2.321 ns at the slow corner (1.497 ns typical, 1.028 ns fast) |
+| Clock skew | 0.3 ns among registers of a clock, 3% of the period for `scan_clk` | met: raster 0.235 ns, pixel 0.233 ns, and `scan_clk` in `shift` 0.737 ns against 1.2 ns, at the slow corner (`scripts/clock_skew.tcl`, extracted) |
+| Clock insertion | under 2.5 ns (raster), every corner | met: 2.322 ns at the slow corner (1.498 ns typical, 1.029 ns fast) |
 | DRC and LVS | clean, no waiver | clean: LVS and DRC checks pass, no marker counted; the kit's Pad.fR markers inside the bond pads are not counted, and the extra-rule decks were not run |
 | Keep-out | nothing below TopMetal1 | empty in the final GDS (`scripts/check_keep_out.py`) |
 | 1080p25 line time | 3,520 raster cycles | 3,520 (`+test=workload`, RTL) |
 | Power virus | highest of the candidate patterns | `virus_luma_inverted`, 93.80 mW on mux_in_channel's netlist with its sign-off parasitics, 0.05% above `virus_preemph` (runs/power_virus.rst) |
 | Testbench | every run passes | 17 of 17 sign-off bench items pass, gate-level 24 of 24 |
-| Gate-level scan capture and BIST | every run passes | met: capture of all 4,073 chain registers in five patterns, and BIST through the TAP with good macros and a stuck cell in each macro in turn, without delays and with SDF at the slow and fast corners, on the closed and on the repaired database (runs/gate_level.rst) |
+| Gate-level scan capture and BIST | every run passes | met: capture of all 4,073 chain registers in five patterns, and BIST through the TAP with good macros and a stuck cell in each macro in turn, without delays and with SDF at the slow and fast corners, on the closed database, and on mux_in_channel's repaired database (runs/gate_level.rst) |
 | Coverage | 90% of lines and branches | passes (99.0% of lines, 95.2% of branches) |
-| Mutants | 26 of 30 and 14 of 20 caught | not met in the main configuration's runs on mux_in_channel and mux_clean_build and the IR repair configuration's run on mux_in_channel: 25 of 30 and 18 of 20, because the command's proof of the equivalent `modulator` mutant did not end; 26 of 30 in the runs where it ends. Listed as a fault of the command; runs/mutants.rst gives each survivor |
+| Mutants | 26 of 30 and 14 of 20 caught | not met in either configuration's runs on mux_in_channel and mux_clean_build: 25 of 30 and 18 of 20, because the command's proof of the equivalent `modulator` mutant did not end; 26 of 30 in the runs where it ends. Listed as a fault of the command; runs/mutants.rst gives each survivor |
 
 ## Status
 
@@ -56,7 +56,7 @@ The RTL is frozen at commit 8e323c7; later RTL changes need a reason from a repo
 
 Release 1.0's chip was built by `make` from a clean checkout (runs/release_run.rst). Three earlier clean builds found three faults that rebuilds from older scan databases had hidden, each fixed in the flow: a fixed DAC register sized up past its row end, a scan chain ending on a DAC register whose extra wire took 0.45 ns from the `dac_d` budget, and 0.18 ns of input hold lost in the post-route ECO's single route, now followed by a second round. The clean build's chains ended elsewhere, so one crossing entry for the chain ends into the boundary-scan cells was added to the sign-off configuration (08bf2e0), and the figures of the new layout were recorded in `runs/signoff.csv` (466e607). The steps of `make signoff` were then run one by one in the same checkout, with the same targets; the table in runs/release_run.rst lists each run and its commit. The comment above `patience` in `signoff/taikodrum.toml` was corrected after the release runs; no setting changed.
 
-The mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, and no other survivor has an input that the specification allows to show it (runs/mutants.rst). The command decides it in about 3 s when its proof ends, but the proof runs under a CPU limit of 20 s fixed in its own command line, which `patience` does not raise, and in nine of the sixteen runs so far, all three of the main configuration's whole runs on the release build and both whole runs on the chip of run mux_in_channel among them, it ended without a verdict and the draw read 25 of 30. This stays in `signoff/pending` as a fault of the command (`tool:`), so a run in which the proof does not end reads SIGNOFF OPEN, and `make own-modulator-carry` (`scripts/modulator_carry.tcl`, also run by `make ci`) stands in for the proof: with every input and register of the modulator free, it proves that the carry row of each lane's reduction is 0 in bits 2 to 0, which is what the mutant's equivalence rests on.
+The mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, and no other survivor has an input that the specification allows to show it (runs/mutants.rst). The command decides it in about 3 s when its proof ends, but the proof runs under a CPU limit of 20 s fixed in its own command line, which `patience` does not raise, and in eleven of the eighteen runs so far, all three of the main configuration's whole runs on the release build and every whole run on the chips of runs mux_in_channel and mux_clean_build among them, it ended without a verdict and the draw read 25 of 30. This stays in `signoff/pending` as a fault of the command (`tool:`), so a run in which the proof does not end reads SIGNOFF OPEN, and `make own-modulator-carry` (`scripts/modulator_carry.tcl`, also run by `make ci`) stands in for the proof: with every input and register of the modulator free, it proves that the carry row of each lane's reduction is 0 in bits 2 to 0, which is what the mutant's equivalence rests on.
 
 The hot-spot IR repair is a scripted ECO on the routed database (`eco/`, `make ir-eco`) with its own sign-off configuration, `signoff/taikodrum_ir_eco.toml`, which freezes the ports, pins, outline and logic of the closed chip. The plan defines a hot spot as a 10 um square or a clock buffer whose drop at 1.25 times the virus power is above 7/9 of its limit. The release run's chip has none (worst squares 0.492% VDD and 0.399% VSS at 1.25x), so the ECO changed no cell or net (runs/ir_eco.rst). Its configuration's whole run on the release build gave SIGNOFF PASS (31 checks), and the own scripts pass on the repaired database.
 
