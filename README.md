@@ -12,11 +12,11 @@ Release 1.0 is the chip that `make` built from a clean checkout at commit bc2063
 
 ## Since release 1.0
 
-The flow has changed twice since release 1.0, and `make` now builds the chip of run mux_in_channel (runs/mux_in_channel.rst), from the flow of commit eff84e0:
+The flow has changed twice since release 1.0, and `make` now builds the chip of run mux_clean_build (runs/mux_in_channel.rst), from the flow of commit eff84e0:
 
 - Every OpenROAD stage runs through `flow/openroad.sh`, with address randomization off and an environment of fixed content (2ac9de1). A second clean build of the release flow had given another chip than the release run from global placement on, and so failed the record check on the exact count of endpoints under an exception. Two builds of that flow, from checkouts of different path lengths and in different environments, gave identical databases from the scan stage to the final one and a GDS identical apart from its dates (runs/repeatable_build.rst).
 - A buffer beside each `vid_d[7:0]` input register drives the branch to its scan chain's head (2ac9de1), so the input's hold delay cell no longer drives that wire, and the post-route ECO's second round finds no hold miss.
-- The pixel domain's test clock mux stands in the channel between macro rows 2 and 3, at the point from which the farthest pixel sink is nearest, with a trunk from each clock root (eff84e0). Placement had left it beside the pixel pad, so in `shift` `scan_clk` ran from the raster root to the west side and back east across the macro block, the pixel registers came 0.794 ns after their `func` arrival, and on the chip of 2ac9de1 (run repeatable_build) `scan_clk` skew in `shift` at the slow corner read 1.316 ns against 1.2 ns, the only own script that failed there. On run mux_in_channel the offset is 0.236 ns and that skew 0.740 ns.
+- The pixel domain's test clock mux stands in the channel between macro rows 2 and 3, at the point from which the farthest pixel sink is nearest, with a trunk from each clock root (eff84e0). Placement had left it beside the pixel pad, so in `shift` `scan_clk` ran from the raster root to the west side and back east across the macro block, the pixel registers came 0.794 ns after their `func` arrival, and on the chip of 2ac9de1 (run repeatable_build) `scan_clk` skew in `shift` at the slow corner read 1.316 ns against 1.2 ns, the only own script that failed there. On run mux_clean_build the offset is 0.236 ns and that skew 0.737 ns.
 
 Run mux_in_channel was built from the scan database of run repeatable_build with two `make` commands, and the second was started while the first was still in the post-route ECO's second round, so its final stage read the first round's database: that chip lacks 16 slew buffers, one DAC hold delay cell, one antenna diode and 12 resized cells that the flow gives. Its figures, and the record it wrote at commit a123793, are of that chip (runs/mux_in_channel.rst). A clean clone at a123793 (run mux_clean_build) then built the chip that the flow builds: its databases from the scan stage to the ECO's are identical to mux_in_channel's, its final database differs as stated. Its hold figure lies 8% from the recorded one, so a release run there could only fail the record check; the one-command release run was stopped as its main run began, and the steps of `make signoff` were run in that clone with `--record`.
 
