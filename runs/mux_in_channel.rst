@@ -266,6 +266,9 @@ static drop, 1x (``ir_map.py``)            0.43%, 0.39%      0.43%, 0.39%      n
   fast SDF) and BIST through the TAP (without delays with good macros and with a stuck cell
   in each macro in turn, and with the slow and fast SDF with good macros) passed.
 
+* ``make -j3 ir-eco-own GATESIM_JOBS=11`` then passed every own script on the repaired
+  database, the gate-level scan capture and BIST with and without SDF among them.
+
 Static drop at the sign-off power of run ``mux_clean_build`` (``make own-ir-map``, typical
 corner, 1x):
 

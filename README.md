@@ -20,7 +20,7 @@ The flow has changed twice since release 1.0, and `make` now builds the chip of 
 
 Run mux_in_channel was built from the scan database of run repeatable_build with two `make` commands, and the second was started while the first was still in the post-route ECO's second round, so its final stage read the first round's database: that chip lacks 16 slew buffers, one DAC hold delay cell, one antenna diode and 12 resized cells that the flow gives. Its figures, and the record it wrote at commit a123793, are of that chip (runs/mux_in_channel.rst). A clean clone at a123793 (run mux_clean_build) then built the chip that the flow builds: its databases from the scan stage to the ECO's are identical to mux_in_channel's, its final database differs as stated. Its hold figure lies 8% from the recorded one, so a release run there could only fail the record check; the one-command release run was stopped as its main run began, and the steps of `make signoff` were run in that clone with `--record`.
 
-The main configuration's whole run on mux_clean_build (`signoff run signoff/taikodrum.toml --record -j 9`, signoff 1.6d, 48 minutes) read **SIGNOFF OPEN**: 28 checks passed and only the mutant bar stayed open, on its pending row, because the command's proof of the `modulator` mutant ended at its bound of eight frames (25 of 30 against 26). Its figures: setup +0.467 ns (DAC output), hold +0.084 ns (`shift`, fast corner), 93.84 mW, static drop 0.43% (VDD), cell area 765,851 um2, clock-pin slew 49 ps, DRC 0, LVS 25 of 25. It wrote the main configuration's rows of `runs/signoff.csv`. The IR repair found no hot spot on this chip, and its configuration's whole run with `--record` read SIGNOFF OPEN with 29 checks passed, `frozen` among them, and the mutant bar open for the same reason (the proof's log empty); it wrote the `taikodrum_ir_eco` rows of `runs/signoff.csv`. Every own script passed on this chip (`make -k -j3 signoff-own`): `scan_clk` skew in `shift` 0.737 ns against 1.2 ns, raster and pixel skew 0.235 and 0.233 ns, utilization 54.2%, clock-path slew 0.170 ns, current density 51.9% of its limit, drop at clock buffers 0.48% and 0.45%, the scan shift through all eight chains, the four-state reset, and the gate-level scan capture and BIST without delays and with the slow and fast SDF. The own scripts on its repaired database were still running when this was written; on mux_in_channel's repaired database they had all passed. Both configurations' records in `runs/signoff.csv` are now this chip's, and since the flow repeats from the scan stage on, a clean checkout of this commit should rebuild it; `make signoff SIGNOFF_FLAGS=--release` from such a checkout has not been run, and its main configuration's release bar still fails whenever the command's mutant proof does not end.
+The main configuration's whole run on mux_clean_build (`signoff run signoff/taikodrum.toml --record -j 9`, signoff 1.6d, 48 minutes) read **SIGNOFF OPEN**: 28 checks passed and only the mutant bar stayed open, on its pending row, because the command's proof of the `modulator` mutant ended at its bound of eight frames (25 of 30 against 26). Its figures: setup +0.467 ns (DAC output), hold +0.084 ns (`shift`, fast corner), 93.84 mW, static drop 0.43% (VDD), cell area 765,851 um2, clock-pin slew 49 ps, DRC 0, LVS 25 of 25. It wrote the main configuration's rows of `runs/signoff.csv`. The IR repair found no hot spot on this chip, and its configuration's whole run with `--record` read SIGNOFF OPEN with 29 checks passed, `frozen` among them, and the mutant bar open for the same reason (the proof's log empty); it wrote the `taikodrum_ir_eco` rows of `runs/signoff.csv`. Every own script passed on this chip (`make -k -j3 signoff-own`): `scan_clk` skew in `shift` 0.737 ns against 1.2 ns, raster and pixel skew 0.235 and 0.233 ns, utilization 54.2%, clock-path slew 0.170 ns, current density 51.9% of its limit, drop at clock buffers 0.48% and 0.45%, the scan shift through all eight chains, the four-state reset, and the gate-level scan capture and BIST without delays and with the slow and fast SDF. Every own script passed on its repaired database as well (`make ir-eco-own`). Both configurations' records in `runs/signoff.csv` are now this chip's, and since the flow repeats from the scan stage on, a clean checkout of this commit should rebuild it; `make signoff SIGNOFF_FLAGS=--release` from such a checkout has not been run, and its main configuration's release bar still fails whenever the command's mutant proof does not end.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ Figures are from run mux_clean_build, the chip that the flow of commit eff84e0 b
 | 1080p25 line time | 3,520 raster cycles | 3,520 (`+test=workload`, RTL) |
 | Power virus | highest of the candidate patterns | `virus_luma_inverted`, 93.80 mW on mux_in_channel's netlist with its sign-off parasitics, 0.05% above `virus_preemph` (runs/power_virus.rst) |
 | Testbench | every run passes | 17 of 17 sign-off bench items pass, gate-level 24 of 24 |
-| Gate-level scan capture and BIST | every run passes | met: capture of all 4,073 chain registers in five patterns, and BIST through the TAP with good macros and a stuck cell in each macro in turn, without delays and with SDF at the slow and fast corners, on the closed database, and on mux_in_channel's repaired database (runs/gate_level.rst) |
+| Gate-level scan capture and BIST | every run passes | met: capture of all 4,073 chain registers in five patterns, and BIST through the TAP with good macros and a stuck cell in each macro in turn, without delays and with SDF at the slow and fast corners, on the closed and on the repaired database (runs/gate_level.rst) |
 | Coverage | 90% of lines and branches | passes (99.0% of lines, 95.2% of branches) |
 | Mutants | 26 of 30 and 14 of 20 caught | not met in either configuration's runs on mux_in_channel and mux_clean_build: 25 of 30 and 18 of 20, because the command's proof of the equivalent `modulator` mutant did not end; 26 of 30 in the runs where it ends. Listed as a fault of the command; runs/mutants.rst gives each survivor |
 
