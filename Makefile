@@ -2,6 +2,15 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# one make at a time on the build folder (flow/make_lock.sh); the makes that this one starts are its own
+MAKE_LOCK ?= on
+ifeq ($(MAKELEVEL)$(MAKE_LOCK),0on)
+MAKE_LOCK_HELD := $(shell flow/make_lock.sh build $$PPID)
+ifneq ($(MAKE_LOCK_HELD),)
+$(error $(MAKE_LOCK_HELD))
+endif
+endif
+
 BUILD ?= build/flow
 THREADS ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))

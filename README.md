@@ -79,7 +79,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and its OpenROAD platform
 
 `make ci` is the test command, run by `.ci/run` at every landing: `signoff run --only lock,design,bench,coverage,mutants`, the modulator carry proof, the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`. It takes about 15 to 25 minutes.
 
-`make layout` builds the chip from RTL to a filled GDS in `build/flow`, one database a stage: on the release run 51 minutes to the final database on 4 threads (8 for detailed routing), and 22 more for the stream, seal ring and fill. Each OpenROAD stage runs through `flow/openroad.sh`, with address randomization off and an environment of fixed content, because global placement's result had depended on where the heap lay; two builds of one tree from different checkouts and environments then gave identical databases and a GDS identical apart from its dates (runs/repeatable_build.rst). The figures repeat at the default thread counts (`THREADS=4`, `ROUTE_THREADS=8`); other counts were not compared. The clock taps are levelled at the tree, again on the global route (`flow/clock_level.tcl`) and once more on the extracted routed chip (`flow/eco_clock_level.tcl`). After the route, a scripted ECO stage (`flow/eco_clock_level.tcl`, `flow/hold_eco.tcl`, `flow/eco_route.tcl`) repairs slew, setup and hold on extracted parasitics and routes the chip again on the kept guides, in two rounds, the second on the wires of the first. `make signoff` builds what is missing and runs the sign-off command (about 35 minutes at `-j 10` on this chip), then the project's own checks (`make signoff-own`, which also draws the IR map and runs the gate-level scan capture and BIST, about 45 minutes at `-j 3`) beside the IR repair and its configuration's sign-off run, and last the own checks on the repaired database. A failing step does not stop the later ones, and `make signoff` then fails at the end. `SIGNOFF_JOBS` sets the sign-off command's jobs, and `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs, in which nothing may be open. `make own-bad` shows each own check failing on a bad input. `make virus-compare DB=...` compares the candidate power patterns on a netlist. `make output-change` reads when `frame_sync` and `status` change after the raster clock edge at the fast and slow corners, for the sampling rule in doc/integration.rst.
+`make layout` builds the chip from RTL to a filled GDS in `build/flow`, one database a stage: on the release run 51 minutes to the final database on 4 threads (8 for detailed routing), and 22 more for the stream, seal ring and fill. Each OpenROAD stage runs through `flow/openroad.sh`, with address randomization off and an environment of fixed content, because global placement's result had depended on where the heap lay; two builds of one tree from different checkouts and environments then gave identical databases and a GDS identical apart from its dates (runs/repeatable_build.rst). The figures repeat at the default thread counts (`THREADS=4`, `ROUTE_THREADS=8`); other counts were not compared. The clock taps are levelled at the tree, again on the global route (`flow/clock_level.tcl`) and once more on the extracted routed chip (`flow/eco_clock_level.tcl`). After the route, a scripted ECO stage (`flow/eco_clock_level.tcl`, `flow/hold_eco.tcl`, `flow/eco_route.tcl`) repairs slew, setup and hold on extracted parasitics and routes the chip again on the kept guides, in two rounds, the second on the wires of the first. `make signoff` builds what is missing and runs the sign-off command (about 35 minutes at `-j 10` on this chip), then the project's own checks (`make signoff-own`, which also draws the IR map and runs the gate-level scan capture and BIST, about 45 minutes at `-j 3`) beside the IR repair and its configuration's sign-off run, and last the own checks on the repaired database. A failing step does not stop the later ones, and `make signoff` then fails at the end. `SIGNOFF_JOBS` sets the sign-off command's jobs, and `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs, in which nothing may be open. `make own-bad` shows each own check failing on a bad input. A second top-level `make` in the same checkout stops at once while the first is still running (`flow/make_lock.sh`), because it would build from the first one's intermediate databases; `MAKE_LOCK=off` skips that check. `make virus-compare DB=...` compares the candidate power patterns on a netlist. `make output-change` reads when `frame_sync` and `status` change after the raster clock edge at the fast and slow corners, for the sampling rule in doc/integration.rst.
 
 `make ir-eco IR_ECO_INPUT=... IR_ECO_IR=...` runs the hot-spot repair on a routed database with the IR map of its sign-off run, and `make signoff` follows the main run with the ECO's sign-off and own checks.
 
