@@ -124,8 +124,22 @@ started, and read 25 of 30. The whole run on the chip of ``repeatable_build`` de
 configurations on the chips of ``mux_in_channel`` and ``mux_clean_build``
 (runs/mux_in_channel.rst) ended it without a verdict again, three with an empty log and one
 at the bound of eight frames, and read 25 of 30. Over eighteen runs of the mutant check on
-the frozen RTL the proof has ended without a verdict eleven times, and a release run
+the frozen RTL the proof had then ended without a verdict eleven times, and a release run
 of the main configuration, in which nothing may be open, fails whenever it does.
+
+Four more runs followed at commit ded7c71. A run of the mutant check alone
+(``signoff run signoff/taikodrum.toml --only mutants -j 4``, beside the layout of the
+next run) left the proof's log empty and read 25 of 30. In the one-command ``make signoff
+SIGNOFF_FLAGS=--release`` of run ``second_release_run`` (runs/second_release_run.rst), the
+main configuration's proof stopped after the bound of eight frames and read 25 of 30, and an
+hour later the ECO configuration's proof, with the same command line, went on to
+``Networks are equivalent`` (3.07 s in the proof's own count, 40 s of wall time after its
+command line was written) and read 26 of 30. The proof's own count covers only its last
+command, ``dprove``; the limit of 20 s of CPU counts the whole command line, the reading of
+the design and the ``&lcorr`` and ``&scorr`` passes over its sequential logic included, and
+was not raised by ``patience``. A second release run of the main configuration on the same
+build then left the proof's log empty again, with only its own jobs on the machine, and read
+25 of 30. Over twenty-two runs the proof has ended without a verdict fourteen times.
 
 Survivors
 ---------

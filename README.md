@@ -2,17 +2,21 @@
 
 Taikodrum-VTX is an HD-TVI coax camera transmitter. It takes 16-bit BT.1120 video from a camera's ISP, holds eight lines in two-port SRAM, and re-times the picture onto a 99 MHz raster clock. Colour conversion, 3:8 interpolation, quadrature modulation with sync and burst, and pre-emphasis follow, and an external 10-bit video DAC receives two samples a cycle. It supports 720p25/30/50/60 and 1080p25, with memory BIST and an IEEE 1149.1 TAP. The chip is one flat IHP SG13G2 design (`taikodrum`) with pad ring, seal ring and fill.
 
-![Routed chip, run mux_clean_build](runs/layout.png)
+![Routed chip, release 1.1](runs/layout.png)
 
-The picture shows the routed chip of run mux_clean_build, which the flow of commit eff84e0 builds from a clean checkout (release 1.0's chip, run release_run, is in runs/layout_release_run.png): the eight line-store macros in two columns, the datapath in the east region, the reserved north-east corner, and the 68-pad ring with the raster clock pad and its three outputs together in the middle of the north side.
+The picture shows the routed chip of release 1.1 (runs second_release_run and mux_clean_build, whose final databases are identical), which `make` builds from a clean checkout of commit ded7c71 (release 1.0's chip, run release_run, is in runs/layout_release_run.png): the eight line-store macros in two columns, the datapath in the east region, the reserved north-east corner, and the 68-pad ring with the raster clock pad and its three outputs together in the middle of the north side.
+
+## Release 1.1
+
+Release 1.1 is the chip that one command, `make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release GATESIM_JOBS=11`, built and judged from a clean checkout at commit ded7c71 (run second_release_run, runs/second_release_run.rst, 4 hours 3 minutes on this machine). Its final database is identical by checksum to that of run mux_clean_build. In that command the IR repair's configuration gave **SIGNOFF PASS** as a release run, with 31 checks, frozen, record and the mutant bar among them, and every own script passed on both the closed and the repaired database. The main configuration's release run passed 29 checks, record among them, and failed only the mutant bar, 25 of 30 against 26, because the command's proof of one equivalent mutant did not end under the 20 s CPU limit fixed in its own command line, so `make signoff` ended with an error. That item is listed in `signoff/pending` as a fault of the command (`tool:`). As with release 1.0, the chip is therefore **not signed off** by the main configuration, and release 1.1 is made from this database with that item open. A second release run of the main configuration on the same build, with little else on the machine, read the same result. Later commits add a guard against two makes on one build folder (bd14197), which changes no database, and this run's records.
 
 ## Release 1.0
 
 Release 1.0 is the chip that `make` built from a clean checkout at commit bc20634 (run release_run, runs/release_run.rst), judged at commits 08bf2e0 and 466e607, whose flow, RTL and constraints are those of bc20634: the first adds one crossing entry to the sign-off configuration and the second the new layout's record. The IR repair's configuration (`signoff/taikodrum_ir_eco.toml`) gave **SIGNOFF PASS** on the repaired database, 31 checks, frozen, lock, record and the mutant bar among them, and every own script passes on both the closed and the repaired database. The main configuration's release run (`signoff run signoff/taikodrum.toml --release`) passed 29 checks and failed only the mutant bar, 25 of 30 against 26, in all three of its whole runs on this build: the command's equivalence proof of one mutant did not end under the 20 s CPU limit fixed in its own command line. That item is listed in `signoff/pending` as a fault of the command (`tool:`), so the main configuration reads SIGNOFF OPEN on it without `--release`, and its release bar is **not met**. The chip is therefore **not signed off** by the main configuration; release 1.0 is made from this database with that item open, as stated below.
 
-## Since release 1.0
+## From release 1.0 to release 1.1
 
-The flow has changed twice since release 1.0, and `make` now builds the chip of run mux_clean_build (runs/mux_in_channel.rst), from the flow of commit eff84e0:
+The flow changed twice between the two releases, and `make` now builds the chip of release 1.1, first built as run mux_clean_build (runs/mux_in_channel.rst), from the flow of commit eff84e0:
 
 - Every OpenROAD stage runs through `flow/openroad.sh`, with address randomization off and an environment of fixed content (2ac9de1). A second clean build of the release flow had given another chip than the release run from global placement on, and so failed the record check on the exact count of endpoints under an exception. Two builds of that flow, from checkouts of different path lengths and in different environments, gave identical databases from the scan stage to the final one and a GDS identical apart from its dates (runs/repeatable_build.rst).
 - A buffer beside each `vid_d[7:0]` input register drives the branch to its scan chain's head (2ac9de1), so the input's hold delay cell no longer drives that wire, and the post-route ECO's second round finds no hold miss.
@@ -20,11 +24,11 @@ The flow has changed twice since release 1.0, and `make` now builds the chip of 
 
 Run mux_in_channel was built from the scan database of run repeatable_build with two `make` commands, and the second was started while the first was still in the post-route ECO's second round, so its final stage read the first round's database: that chip lacks 16 slew buffers, one DAC hold delay cell, one antenna diode and 12 resized cells that the flow gives. Its figures, and the record it wrote at commit a123793, are of that chip (runs/mux_in_channel.rst). A clean clone at a123793 (run mux_clean_build) then built the chip that the flow builds: its databases from the scan stage to the ECO's are identical to mux_in_channel's, its final database differs as stated. Its hold figure lies 8% from the recorded one, so a release run there could only fail the record check; the one-command release run was stopped as its main run began, and the steps of `make signoff` were run in that clone with `--record`.
 
-The main configuration's whole run on mux_clean_build (`signoff run signoff/taikodrum.toml --record -j 9`, signoff 1.6d, 48 minutes) read **SIGNOFF OPEN**: 28 checks passed and only the mutant bar stayed open, on its pending row, because the command's proof of the `modulator` mutant ended at its bound of eight frames (25 of 30 against 26). Its figures: setup +0.467 ns (DAC output), hold +0.084 ns (`shift`, fast corner), 93.84 mW, static drop 0.43% (VDD), cell area 765,851 um2, clock-pin slew 49 ps, DRC 0, LVS 25 of 25. It wrote the main configuration's rows of `runs/signoff.csv`. The IR repair found no hot spot on this chip, and its configuration's whole run with `--record` read SIGNOFF OPEN with 29 checks passed, `frozen` among them, and the mutant bar open for the same reason (the proof's log empty); it wrote the `taikodrum_ir_eco` rows of `runs/signoff.csv`. Every own script passed on this chip (`make -k -j3 signoff-own`): `scan_clk` skew in `shift` 0.737 ns against 1.2 ns, raster and pixel skew 0.235 and 0.233 ns, utilization 54.2%, clock-path slew 0.170 ns, current density 51.9% of its limit, drop at clock buffers 0.48% and 0.45%, the scan shift through all eight chains, the four-state reset, and the gate-level scan capture and BIST without delays and with the slow and fast SDF. Every own script passed on its repaired database as well (`make ir-eco-own`). Both configurations' records in `runs/signoff.csv` are now this chip's, and since the flow repeats from the scan stage on, a clean checkout of this commit should rebuild it; `make signoff SIGNOFF_FLAGS=--release` from such a checkout has not been run, and its main configuration's release bar still fails whenever the command's mutant proof does not end.
+The main configuration's whole run on mux_clean_build (`signoff run signoff/taikodrum.toml --record -j 9`, signoff 1.6d, 48 minutes) read **SIGNOFF OPEN**: 28 checks passed and only the mutant bar stayed open, on its pending row, because the command's proof of the `modulator` mutant ended at its bound of eight frames (25 of 30 against 26). Its figures: setup +0.467 ns (DAC output), hold +0.084 ns (`shift`, fast corner), 93.84 mW, static drop 0.43% (VDD), cell area 765,851 um2, clock-pin slew 49 ps, DRC 0, LVS 25 of 25. It wrote the main configuration's rows of `runs/signoff.csv`. The IR repair found no hot spot on this chip, and its configuration's whole run with `--record` read SIGNOFF OPEN with 29 checks passed, `frozen` among them, and the mutant bar open for the same reason (the proof's log empty); it wrote the `taikodrum_ir_eco` rows of `runs/signoff.csv`. Every own script passed on this chip (`make -k -j3 signoff-own`): `scan_clk` skew in `shift` 0.737 ns against 1.2 ns, raster and pixel skew 0.235 and 0.233 ns, utilization 54.2%, clock-path slew 0.170 ns, current density 51.9% of its limit, drop at clock buffers 0.48% and 0.45%, the scan shift through all eight chains, the four-state reset, and the gate-level scan capture and BIST without delays and with the slow and fast SDF. Every own script passed on its repaired database as well (`make ir-eco-own`). Both configurations' records in `runs/signoff.csv` are now this chip's, and since the flow repeats from the scan stage on, a clean checkout should rebuild it. Run second_release_run did so from a clean checkout at ded7c71 in one `make signoff SIGNOFF_FLAGS=--release` (release 1.1, above).
 
 ## Targets and results
 
-Figures are from run mux_clean_build, the chip that the flow of commit eff84e0 builds from a clean checkout: its main configuration's whole sign-off run (`signoff run signoff/taikodrum.toml --record -j 9`, signoff 1.6d, every mode and corner) and the project's own scripts on the same database with that run's parasitics and IR map. The power-virus comparison is from run mux_in_channel, whose final database lacks the ECO's second round (runs/mux_in_channel.rst). Release 1.0's figures (run release_run) are in runs/release_run.rst.
+Figures are from run second_release_run (release 1.1), the one-command `make signoff` from a clean checkout at ded7c71: its main configuration's release run (`signoff run signoff/taikodrum.toml -j 10 --release`, signoff 1.6d, every mode and corner) and the project's own scripts on the same database with that run's parasitics and IR map. Its final database is identical to that of run mux_clean_build, and every figure equals that run's. The power-virus comparison is from run mux_in_channel, whose final database lacks the ECO's second round (runs/mux_in_channel.rst). Release 1.0's figures (run release_run) are in runs/release_run.rst.
 
 | Target | Required | Measured |
 |---|---|---|
@@ -48,17 +52,17 @@ Figures are from run mux_clean_build, the chip that the flow of commit eff84e0 b
 | Testbench | every run passes | 17 of 17 sign-off bench items pass, gate-level 24 of 24 |
 | Gate-level scan capture and BIST | every run passes | met: capture of all 4,073 chain registers in five patterns, and BIST through the TAP with good macros and a stuck cell in each macro in turn, without delays and with SDF at the slow and fast corners, on the closed and on the repaired database (runs/gate_level.rst) |
 | Coverage | 90% of lines and branches | passes (99.0% of lines, 95.2% of branches) |
-| Mutants | 26 of 30 and 14 of 20 caught | not met in either configuration's runs on mux_in_channel and mux_clean_build: 25 of 30 and 18 of 20, because the command's proof of the equivalent `modulator` mutant did not end; 26 of 30 in the runs where it ends. Listed as a fault of the command; runs/mutants.rst gives each survivor |
+| Mutants | 26 of 30 and 14 of 20 caught | not met in the main configuration's release run of second_release_run: 25 of 30 and 18 of 20, because the command's proof of the equivalent `modulator` mutant did not end; met in the ECO configuration's release run of the same command (26 of 30 and 18 of 20), where it ended. Listed as a fault of the command; runs/mutants.rst gives each survivor |
 
 ## Status
 
-The RTL is frozen at commit 8e323c7; later RTL changes need a reason from a report, a review or a failing test. Measured on the final database of run mux_clean_build: standard cells 765,851 um2 and eight macros in a 2,319.36 by 2,317.14 um core and a 3,030 um square die (9,180,900 um2, under the 9,260,000 um2 that the locked limits allow). That is 54.2% of the core less the keep-out by `scripts/check_floorplan.tcl`.
+The RTL is frozen at commit 8e323c7; later RTL changes need a reason from a report, a review or a failing test. Measured on the final database of release 1.1 (runs second_release_run and mux_clean_build): standard cells 765,851 um2 and eight macros in a 2,319.36 by 2,317.14 um core and a 3,030 um square die (9,180,900 um2, under the 9,260,000 um2 that the locked limits allow). That is 54.2% of the core less the keep-out by `scripts/check_floorplan.tcl`.
 
 Release 1.0's chip was built by `make` from a clean checkout (runs/release_run.rst). Three earlier clean builds found three faults that rebuilds from older scan databases had hidden, each fixed in the flow: a fixed DAC register sized up past its row end, a scan chain ending on a DAC register whose extra wire took 0.45 ns from the `dac_d` budget, and 0.18 ns of input hold lost in the post-route ECO's single route, now followed by a second round. The clean build's chains ended elsewhere, so one crossing entry for the chain ends into the boundary-scan cells was added to the sign-off configuration (08bf2e0), and the figures of the new layout were recorded in `runs/signoff.csv` (466e607). The steps of `make signoff` were then run one by one in the same checkout, with the same targets; the table in runs/release_run.rst lists each run and its commit. The comment above `patience` in `signoff/taikodrum.toml` was corrected after the release runs; no setting changed.
 
-The mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, and no other survivor has an input that the specification allows to show it (runs/mutants.rst). The command decides it in about 3 s when its proof ends, but the proof runs under a CPU limit of 20 s fixed in its own command line, which `patience` does not raise, and in eleven of the eighteen runs so far, all three of the main configuration's whole runs on the release build and every whole run on the chips of runs mux_in_channel and mux_clean_build among them, it ended without a verdict and the draw read 25 of 30. This stays in `signoff/pending` as a fault of the command (`tool:`), so a run in which the proof does not end reads SIGNOFF OPEN, and `make own-modulator-carry` (`scripts/modulator_carry.tcl`, also run by `make ci`) stands in for the proof: with every input and register of the modulator free, it proves that the carry row of each lane's reduction is 0 in bits 2 to 0, which is what the mutant's equivalence rests on.
+The mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, and no other survivor has an input that the specification allows to show it (runs/mutants.rst). The command decides it in about 3 s when its proof ends, but the proof runs under a CPU limit of 20 s fixed in its own command line, which `patience` does not raise, and in fourteen of the twenty-two runs so far, all three of the main configuration's whole runs on the release build, every whole run on the chips of runs mux_in_channel and mux_clean_build and both of the main configuration's release runs on the build of second_release_run among them, it ended without a verdict and the draw read 25 of 30. This stays in `signoff/pending` as a fault of the command (`tool:`), so a run in which the proof does not end reads SIGNOFF OPEN, and `make own-modulator-carry` (`scripts/modulator_carry.tcl`, also run by `make ci`) stands in for the proof: with every input and register of the modulator free, it proves that the carry row of each lane's reduction is 0 in bits 2 to 0, which is what the mutant's equivalence rests on.
 
-The hot-spot IR repair is a scripted ECO on the routed database (`eco/`, `make ir-eco`) with its own sign-off configuration, `signoff/taikodrum_ir_eco.toml`, which freezes the ports, pins, outline and logic of the closed chip. The plan defines a hot spot as a 10 um square or a clock buffer whose drop at 1.25 times the virus power is above 7/9 of its limit. The release run's chip has none (worst squares 0.492% VDD and 0.399% VSS at 1.25x), so the ECO changed no cell or net (runs/ir_eco.rst). Its configuration's whole run on the release build gave SIGNOFF PASS (31 checks), and the own scripts pass on the repaired database.
+The hot-spot IR repair is a scripted ECO on the routed database (`eco/`, `make ir-eco`) with its own sign-off configuration, `signoff/taikodrum_ir_eco.toml`, which freezes the ports, pins, outline and logic of the closed chip. The plan defines a hot spot as a 10 um square or a clock buffer whose drop at 1.25 times the virus power is above 7/9 of its limit. The release run's chip has none (worst squares 0.492% VDD and 0.399% VSS at 1.25x), so the ECO changed no cell or net (runs/ir_eco.rst). Its configuration's whole run on the release build gave SIGNOFF PASS (31 checks), and the own scripts pass on the repaired database. Release 1.1's chip has no hot spot either (worst squares 0.537% VDD and 0.493% VSS at 1.25x), and its configuration's release run in run second_release_run gave SIGNOFF PASS (31 checks).
 
 What was not run: the kit's extra-rule DRC decks (below). `make own-bad` on the release run's databases showed each own check failing on its bad input.
 
