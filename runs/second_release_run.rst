@@ -121,6 +121,9 @@ utilization (``check_floorplan.tcl``)      54.2%
 DRC markers, LVS                           0, 25 of 25
 =========================================  ================
 
+After ``make signoff``, ``make views`` in the same checkout built every hand-off view from
+the repaired database and its check ended ``views pass``.
+
 The gate-level scan capture passed without delays and with the slow and fast SDF (five
 patterns, 3,735 pixel and 16,630 raster captures), and the BIST run through the TAP passed
 with good macros and named each macro in turn whose model held a stuck cell. The layout and

@@ -87,7 +87,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and its OpenROAD platform
 
 `make ir-eco IR_ECO_INPUT=... IR_ECO_IR=...` runs the hot-spot repair on a routed database with the IR map of its sign-off run, and `make signoff` follows the main run with the ECO's sign-off and own checks.
 
-`make views` writes the hand-off views into `build/views` (GDS, the chip's abstract LEF, Liberty at the slow, typical and fast corners, the netlists, SPEF for each corner and SDC for each mode) from `VIEWS_DB` (by default the IR repair's database, with the parasitics of its sign-off run), and checks them; on the release build they were built and their check passed; `make views-bad` shows that check failing. `make pin-list` regenerates `doc/pin_list.rst` from the database.
+`make views` writes the hand-off views into `build/views` (GDS, the chip's abstract LEF, Liberty at the slow, typical and fast corners, the netlists, SPEF for each corner and SDC for each mode) from `VIEWS_DB` (by default the IR repair's database, with the parasitics of its sign-off run), and checks them; on the builds of release 1.0 and release 1.1 they were built and their check passed; `make views-bad` shows that check failing. `make pin-list` regenerates `doc/pin_list.rst` from the database.
 
 The kit's extra-rule DRC decks are left out of sign-off (`[decks] extra_rules = false`): they run on one thread each and had not ended after 2.5 hours on this die.
 
