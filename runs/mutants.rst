@@ -127,7 +127,7 @@ at the bound of eight frames, and read 25 of 30. Over eighteen runs of the mutan
 the frozen RTL the proof had then ended without a verdict eleven times, and a release run
 of the main configuration, in which nothing may be open, fails whenever it does.
 
-Four more runs followed at commit ded7c71. A run of the mutant check alone
+Four more runs followed at commit ded7c71, and one at d4d4a7b. A run of the mutant check alone
 (``signoff run signoff/taikodrum.toml --only mutants -j 4``, beside the layout of the
 next run) left the proof's log empty and read 25 of 30. In the one-command ``make signoff
 SIGNOFF_FLAGS=--release`` of run ``second_release_run`` (runs/second_release_run.rst), the
@@ -139,7 +139,16 @@ command, ``dprove``; the limit of 20 s of CPU counts the whole command line, the
 the design and the ``&lcorr`` and ``&scorr`` passes over its sequential logic included, and
 was not raised by ``patience``. A second release run of the main configuration on the same
 build then left the proof's log empty again, with only its own jobs on the machine, and read
-25 of 30. Over twenty-two runs the proof has ended without a verdict fourteen times.
+25 of 30. A CI trial of ``.ci/run`` on a clean clone at d4d4a7b, whose RTL and bench are
+the same, stopped at the bound of eight frames and read 25 of 30.
+
+The proof's inputs were compared across the build of ``second_release_run``: the design
+that the command writes for its proofs (``proofs/proof.blif``) is the same byte for byte in
+the main configuration's first release run (undecided) and the ECO configuration's
+(decided), and the reference AIG (``proofs/proof.aig``) differs between them only in the
+date that ABC writes into its comment. The command deletes each mutant's own design
+(``proof11.blif``) after the proof, so that file was not compared. Over twenty-three runs
+the proof has ended without a verdict fifteen times.
 
 Survivors
 ---------

@@ -60,7 +60,7 @@ The RTL is frozen at commit 8e323c7; later RTL changes need a reason from a repo
 
 Release 1.0's chip was built by `make` from a clean checkout (runs/release_run.rst). Three earlier clean builds found three faults that rebuilds from older scan databases had hidden, each fixed in the flow: a fixed DAC register sized up past its row end, a scan chain ending on a DAC register whose extra wire took 0.45 ns from the `dac_d` budget, and 0.18 ns of input hold lost in the post-route ECO's single route, now followed by a second round. The clean build's chains ended elsewhere, so one crossing entry for the chain ends into the boundary-scan cells was added to the sign-off configuration (08bf2e0), and the figures of the new layout were recorded in `runs/signoff.csv` (466e607). The steps of `make signoff` were then run one by one in the same checkout, with the same targets; the table in runs/release_run.rst lists each run and its commit. The comment above `patience` in `signoff/taikodrum.toml` was corrected after the release runs; no setting changed.
 
-The mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, and no other survivor has an input that the specification allows to show it (runs/mutants.rst). The command decides it in about 3 s when its proof ends, but the proof runs under a CPU limit of 20 s fixed in its own command line, which `patience` does not raise, and in fourteen of the twenty-two runs so far, all three of the main configuration's whole runs on the release build, every whole run on the chips of runs mux_in_channel and mux_clean_build and both of the main configuration's release runs on the build of second_release_run among them, it ended without a verdict and the draw read 25 of 30. This stays in `signoff/pending` as a fault of the command (`tool:`), so a run in which the proof does not end reads SIGNOFF OPEN, and `make own-modulator-carry` (`scripts/modulator_carry.tcl`, also run by `make ci`) stands in for the proof: with every input and register of the modulator free, it proves that the carry row of each lane's reduction is 0 in bits 2 to 0, which is what the mutant's equivalence rests on.
+The mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, and no other survivor has an input that the specification allows to show it (runs/mutants.rst). The command decides it in about 3 s when its proof ends, but the proof runs under a CPU limit of 20 s fixed in its own command line, which `patience` does not raise, and in fifteen of the twenty-three runs so far, all three of the main configuration's whole runs on the release build, every whole run on the chips of runs mux_in_channel and mux_clean_build and both of the main configuration's release runs on the build of second_release_run among them, it ended without a verdict and the draw read 25 of 30. This stays in `signoff/pending` as a fault of the command (`tool:`), so a run in which the proof does not end reads SIGNOFF OPEN, and `make own-modulator-carry` (`scripts/modulator_carry.tcl`, also run by `make ci`) stands in for the proof: with every input and register of the modulator free, it proves that the carry row of each lane's reduction is 0 in bits 2 to 0, which is what the mutant's equivalence rests on.
 
 The hot-spot IR repair is a scripted ECO on the routed database (`eco/`, `make ir-eco`) with its own sign-off configuration, `signoff/taikodrum_ir_eco.toml`, which freezes the ports, pins, outline and logic of the closed chip. The plan defines a hot spot as a 10 um square or a clock buffer whose drop at 1.25 times the virus power is above 7/9 of its limit. The release run's chip has none (worst squares 0.492% VDD and 0.399% VSS at 1.25x), so the ECO changed no cell or net (runs/ir_eco.rst). Its configuration's whole run on the release build gave SIGNOFF PASS (31 checks), and the own scripts pass on the repaired database. Release 1.1's chip has no hot spot either (worst squares 0.537% VDD and 0.493% VSS at 1.25x), and its configuration's release run in run second_release_run gave SIGNOFF PASS (31 checks).
 
