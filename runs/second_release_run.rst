@@ -122,7 +122,10 @@ DRC markers, LVS                           0, 25 of 25
 =========================================  ================
 
 After ``make signoff``, ``make views`` in the same checkout built every hand-off view from
-the repaired database and its check ended ``views pass``.
+the repaired database and its check ended ``views pass``, and ``make -k own-bad`` ended
+without error: each own check, the gate-level scan capture and BIST, utilization, clock
+skew and slew, current density, drop at clock buffers, TopMetal2 spacing, scan shift,
+four-state reset and the modulator carry proof, failed on its bad input.
 
 The gate-level scan capture passed without delays and with the slow and fast SDF (five
 patterns, 3,735 pixel and 16,630 raster captures), and the BIST run through the TAP passed
