@@ -218,11 +218,38 @@ candidate annotated 149,673 pin activities:
    ramp                     87.09     43.93     43.14     16.71     54.70   0.934    100.0%
    luma                     84.54     43.22     41.31     16.67     52.84   0.907    100.0%
 
+Final netlist of release 1.1
+----------------------------
+
+The comparison was run again on the final database of ``second_release_run``
+(runs/second_release_run.rst), the chip of release 1.1, with the typical SPEF of its main
+configuration's release sign-off run (``make -j 4 virus-compare DB=build/flow/7_final.odb
+SPEF=build/signoff/taikodrum/parasitics/typ_1p20V_25C.spef`` in the clone of that run, 35
+minutes beside a layout build). The IR repair changed nothing on this chip, so this is
+also the repaired database's netlist. ``virus_luma_inverted`` stays the highest, 0.04%
+above ``virus_preemph``, and the sign-off power run on the same database read 93.84 mW.
+Every candidate annotated 149,708 pin activities:
+
+.. code-block:: text
+
+   candidate             total_mW intern_mW switch_mW   leak_uW   core_mW   ratio annotated
+   virus_luma_inverted      93.80     46.42     47.37     16.72     56.81   1.006    100.0%
+   virus_preemph            93.76     46.38     47.36     16.71     56.79   1.005    100.0%
+   virus                    93.25     46.25     46.99     16.71     56.64   1.000    100.0%
+   virus_chroma             92.34     46.01     46.31     16.71     56.95   0.990    100.0%
+   luma_chroma              91.96     45.71     46.23     16.69     55.98   0.986    100.0%
+   random                   91.03     45.47     45.54     16.71     56.76   0.976    100.0%
+   virus_subcarrier         90.54     45.32     45.20     16.72     55.05   0.971    100.0%
+   ramp                     87.09     43.94     43.14     16.71     54.70   0.934    100.0%
+   luma                     84.55     43.22     41.31     16.68     52.84   0.907    100.0%
+
+The order is that of ``mux_in_channel``, and no total moves by more than 0.01 mW.
+
 Open items
 ----------
 
 * The two leading candidates lie within 0.05% of each other on the final netlists of the
-  fifth and seventh routes, of the release run and of ``mux_in_channel``, which is within the error of a window of ten lines.
+  fifth and seventh routes, of the release run, of ``mux_in_channel`` and of release 1.1, which is within the error of a window of ten lines.
 * ``virus_luma_inverted`` and ``virus_preemph`` raise different units and were not
   tried together.
 * The macro power of 0.14 mW for eight macros read on most raster cycles is low and

@@ -132,3 +132,9 @@ patterns, 3,735 pixel and 16,630 raster captures), and the BIST run through the 
 with good macros and named each macro in turn whose model held a stuck cell. The layout and
 IR pictures of ``mux_clean_build`` (runs/layout.png, runs/ir_map_mux_clean_build.png) are
 of this chip.
+
+On the same build, ``make -j 4 virus-compare DB=build/flow/7_final.odb
+SPEF=build/signoff/taikodrum/parasitics/typ_1p20V_25C.spef`` compared the nine power
+candidates on the final netlist with the main release run's typical parasitics (35
+minutes): ``virus_luma_inverted`` stays the highest at 93.80 mW, 0.04% above
+``virus_preemph`` (runs/power_virus.rst).

@@ -28,7 +28,7 @@ The main configuration's whole run on mux_clean_build (`signoff run signoff/taik
 
 ## Targets and results
 
-Figures are from run second_release_run (release 1.1), the one-command `make signoff` from a clean checkout at ded7c71: its main configuration's release run (`signoff run signoff/taikodrum.toml -j 10 --release`, signoff 1.6d, every mode and corner) and the project's own scripts on the same database with that run's parasitics and IR map. Its final database is identical to that of run mux_clean_build, and every figure equals that run's. The power-virus comparison is from run mux_in_channel, whose final database lacks the ECO's second round (runs/mux_in_channel.rst). Release 1.0's figures (run release_run) are in runs/release_run.rst.
+Figures are from run second_release_run (release 1.1), the one-command `make signoff` from a clean checkout at ded7c71: its main configuration's release run (`signoff run signoff/taikodrum.toml -j 10 --release`, signoff 1.6d, every mode and corner) and the project's own scripts on the same database with that run's parasitics and IR map. Its final database is identical to that of run mux_clean_build, and every figure equals that run's. Release 1.0's figures (run release_run) are in runs/release_run.rst.
 
 | Target | Required | Measured |
 |---|---|---|
@@ -48,7 +48,7 @@ Figures are from run second_release_run (release 1.1), the one-command `make sig
 | DRC and LVS | clean, no waiver | clean: LVS and DRC checks pass, no marker counted; the kit's Pad.fR markers inside the bond pads are not counted, and the extra-rule decks were not run |
 | Keep-out | nothing below TopMetal1 | empty in the final GDS (`scripts/check_keep_out.py`) |
 | 1080p25 line time | 3,520 raster cycles | 3,520 (`+test=workload`, RTL) |
-| Power virus | highest of the candidate patterns | `virus_luma_inverted`, 93.80 mW on mux_in_channel's netlist with its sign-off parasitics, 0.05% above `virus_preemph` (runs/power_virus.rst) |
+| Power virus | highest of the candidate patterns | `virus_luma_inverted`, 93.80 mW on release 1.1's final netlist with its sign-off parasitics, 0.04% above `virus_preemph` (runs/power_virus.rst) |
 | Testbench | every run passes | 17 of 17 sign-off bench items pass, gate-level 24 of 24 |
 | Gate-level scan capture and BIST | every run passes | met: capture of all 4,073 chain registers in five patterns, and BIST through the TAP with good macros and a stuck cell in each macro in turn, without delays and with SDF at the slow and fast corners, on the closed and on the repaired database (runs/gate_level.rst) |
 | Coverage | 90% of lines and branches | passes (99.0% of lines, 95.2% of branches) |
