@@ -148,7 +148,15 @@ the main configuration's first release run (undecided) and the ECO configuration
 (decided), and the reference AIG (``proofs/proof.aig``) differs between them only in the
 date that ABC writes into its comment. The command deletes each mutant's own design
 (``proof11.blif``) after the proof, so that file was not compared. Over twenty-three runs
-the proof has ended without a verdict fifteen times.
+the proof had then ended without a verdict fifteen times.
+
+In run ``third_release_run`` (runs/third_release_run.rst), ``make -j3 signoff
+SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release GATESIM_JOBS=11`` from a clean clone at 73acb42,
+whose RTL and bench are again the same, the proof ended with ``Networks are equivalent``
+in both configurations' release runs (2.37 s and 3.15 s in its own count, 19 s and 25 s of
+wall time), each draw read 26 of 30 and 18 of 20, and both configurations gave SIGNOFF
+PASS. Over twenty-five runs the proof has ended without a verdict fifteen times, so the
+rows in ``signoff/pending`` stay, although nothing failed under them in that run.
 
 Survivors
 ---------

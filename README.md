@@ -2,9 +2,15 @@
 
 Taikodrum-VTX is an HD-TVI coax camera transmitter. It takes 16-bit BT.1120 video from a camera's ISP, holds eight lines in two-port SRAM, and re-times the picture onto a 99 MHz raster clock. Colour conversion, 3:8 interpolation, quadrature modulation with sync and burst, and pre-emphasis follow, and an external 10-bit video DAC receives two samples a cycle. It supports 720p25/30/50/60 and 1080p25, with memory BIST and an IEEE 1149.1 TAP. The chip is one flat IHP SG13G2 design (`taikodrum`) with pad ring, seal ring and fill.
 
-![Routed chip, release 1.1](runs/layout.png)
+![Routed chip, releases 1.1 and 1.2](runs/layout.png)
 
-The picture shows the routed chip of release 1.1 (runs second_release_run and mux_clean_build, whose final databases are identical), which `make` builds from a clean checkout of commit ded7c71 (release 1.0's chip, run release_run, is in runs/layout_release_run.png): the eight line-store macros in two columns, the datapath in the east region, the reserved north-east corner, and the 68-pad ring with the raster clock pad and its three outputs together in the middle of the north side.
+The picture shows the routed chip of releases 1.1 and 1.2 (runs third_release_run, second_release_run and mux_clean_build, whose final databases are identical), which `make` builds from a clean checkout of commit 73acb42 or ded7c71 (release 1.0's chip, run release_run, is in runs/layout_release_run.png): the eight line-store macros in two columns, the datapath in the east region, the reserved north-east corner, and the 68-pad ring with the raster clock pad and its three outputs together in the middle of the north side.
+
+## Release 1.2
+
+Release 1.2 is the chip that one command, `make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release GATESIM_JOBS=11`, built and judged from a clean checkout at commit **73acb42** (run third_release_run, runs/third_release_run.rst, 2 hours 55 minutes on this machine). Every database from synthesis to the final one is identical by checksum to release 1.1's, so this is release 1.1's chip. In that one command **both configurations gave SIGNOFF PASS as release runs**: the main configuration with 30 checks passed, record and the mutant bar (26 of 30, 18 of 20) among them, and the IR repair's configuration with 31, frozen among them; the IR repair found no hot spot and changed nothing; every own script passed on the closed and on the repaired database, and `make` ended with exit status 0. The chip is **signed off** by this run.
+
+The two `tool:` rows in `signoff/pending` stay. The command's proof of one equivalent mutant ended in both of this run's configurations, but it has ended without a verdict in fifteen of twenty-five runs of the mutant check on the same RTL and bench, and a run in which it does not end reads 25 of 30 and fails a release run (runs/mutants.rst). Nothing in the project made it end this time.
 
 ## Release 1.1
 
@@ -28,7 +34,7 @@ The main configuration's whole run on mux_clean_build (`signoff run signoff/taik
 
 ## Targets and results
 
-Figures are from run second_release_run (release 1.1), the one-command `make signoff` from a clean checkout at ded7c71: its main configuration's release run (`signoff run signoff/taikodrum.toml -j 10 --release`, signoff 1.6d, every mode and corner) and the project's own scripts on the same database with that run's parasitics and IR map. Its final database is identical to that of run mux_clean_build, and every figure equals that run's. Release 1.0's figures (run release_run) are in runs/release_run.rst.
+Figures are from run third_release_run (release 1.2), the one-command `make signoff` from a clean checkout at 73acb42: its main configuration's release run (`signoff run signoff/taikodrum.toml -j 10 --release`, signoff 1.6d, every mode and corner, SIGNOFF PASS) and the project's own scripts on the same database with that run's parasitics and IR map. Its final database is identical to those of runs second_release_run (release 1.1) and mux_clean_build, and every figure equals theirs. Release 1.0's figures (run release_run) are in runs/release_run.rst.
 
 | Target | Required | Measured |
 |---|---|---|
@@ -52,15 +58,15 @@ Figures are from run second_release_run (release 1.1), the one-command `make sig
 | Testbench | every run passes | 17 of 17 sign-off bench items pass, gate-level 24 of 24 |
 | Gate-level scan capture and BIST | every run passes | met: capture of all 4,073 chain registers in five patterns, and BIST through the TAP with good macros and a stuck cell in each macro in turn, without delays and with SDF at the slow and fast corners, on the closed and on the repaired database (runs/gate_level.rst) |
 | Coverage | 90% of lines and branches | passes (99.0% of lines, 95.2% of branches) |
-| Mutants | 26 of 30 and 14 of 20 caught | not met in the main configuration's release run of second_release_run: 25 of 30 and 18 of 20, because the command's proof of the equivalent `modulator` mutant did not end; met in the ECO configuration's release run of the same command (26 of 30 and 18 of 20), where it ended. Listed as a fault of the command; runs/mutants.rst gives each survivor |
+| Mutants | 26 of 30 and 14 of 20 caught | met in both configurations' release runs of third_release_run: 26 of 30 and 18 of 20. The count rests on the command's proof of the equivalent `modulator` mutant, which ended there but has not ended in fifteen of twenty-five runs (then 25 of 30); listed as a fault of the command; runs/mutants.rst gives each survivor |
 
 ## Status
 
-The RTL is frozen at commit 8e323c7; later RTL changes need a reason from a report, a review or a failing test. Measured on the final database of release 1.1 (runs second_release_run and mux_clean_build): standard cells 765,851 um2 and eight macros in a 2,319.36 by 2,317.14 um core and a 3,030 um square die (9,180,900 um2, under the 9,260,000 um2 that the locked limits allow). That is 54.2% of the core less the keep-out by `scripts/check_floorplan.tcl`.
+The RTL is frozen at commit 8e323c7; later RTL changes need a reason from a report, a review or a failing test. Measured on the final database of releases 1.1 and 1.2 (runs third_release_run, second_release_run and mux_clean_build): standard cells 765,851 um2 and eight macros in a 2,319.36 by 2,317.14 um core and a 3,030 um square die (9,180,900 um2, under the 9,260,000 um2 that the locked limits allow). That is 54.2% of the core less the keep-out by `scripts/check_floorplan.tcl`.
 
 Release 1.0's chip was built by `make` from a clean checkout (runs/release_run.rst). Three earlier clean builds found three faults that rebuilds from older scan databases had hidden, each fixed in the flow: a fixed DAC register sized up past its row end, a scan chain ending on a DAC register whose extra wire took 0.45 ns from the `dac_d` budget, and 0.18 ns of input hold lost in the post-route ECO's single route, now followed by a second round. The clean build's chains ended elsewhere, so one crossing entry for the chain ends into the boundary-scan cells was added to the sign-off configuration (08bf2e0), and the figures of the new layout were recorded in `runs/signoff.csv` (466e607). The steps of `make signoff` were then run one by one in the same checkout, with the same targets; the table in runs/release_run.rst lists each run and its commit. The comment above `patience` in `signoff/taikodrum.toml` was corrected after the release runs; no setting changed.
 
-The mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, and no other survivor has an input that the specification allows to show it (runs/mutants.rst). The command decides it in about 3 s when its proof ends, but the proof runs under a CPU limit of 20 s fixed in its own command line, which `patience` does not raise, and in fifteen of the twenty-three runs so far, all three of the main configuration's whole runs on the release build, every whole run on the chips of runs mux_in_channel and mux_clean_build and both of the main configuration's release runs on the build of second_release_run among them, it ended without a verdict and the draw read 25 of 30. This stays in `signoff/pending` as a fault of the command (`tool:`), so a run in which the proof does not end reads SIGNOFF OPEN, and `make own-modulator-carry` (`scripts/modulator_carry.tcl`, also run by `make ci`) stands in for the proof: with every input and register of the modulator free, it proves that the carry row of each lane's reduction is 0 in bits 2 to 0, which is what the mutant's equivalence rests on.
+The mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, and no other survivor has an input that the specification allows to show it (runs/mutants.rst). The command decides it in about 3 s when its proof ends, but the proof runs under a CPU limit of 20 s fixed in its own command line, which `patience` does not raise, and in fifteen of the twenty-five runs so far, all three of the main configuration's whole runs on the release build, every whole run on the chips of runs mux_in_channel and mux_clean_build and both of the main configuration's release runs on the build of second_release_run among them, it ended without a verdict and the draw read 25 of 30. In both release runs of third_release_run it ended, and the chip signed off there. This stays in `signoff/pending` as a fault of the command (`tool:`), so a run in which the proof does not end reads SIGNOFF OPEN, and `make own-modulator-carry` (`scripts/modulator_carry.tcl`, also run by `make ci`) stands in for the proof: with every input and register of the modulator free, it proves that the carry row of each lane's reduction is 0 in bits 2 to 0, which is what the mutant's equivalence rests on.
 
 The hot-spot IR repair is a scripted ECO on the routed database (`eco/`, `make ir-eco`) with its own sign-off configuration, `signoff/taikodrum_ir_eco.toml`, which freezes the ports, pins, outline and logic of the closed chip. The plan defines a hot spot as a 10 um square or a clock buffer whose drop at 1.25 times the virus power is above 7/9 of its limit. The release run's chip has none (worst squares 0.492% VDD and 0.399% VSS at 1.25x), so the ECO changed no cell or net (runs/ir_eco.rst). Its configuration's whole run on the release build gave SIGNOFF PASS (31 checks), and the own scripts pass on the repaired database. Release 1.1's chip has no hot spot either (worst squares 0.537% VDD and 0.493% VSS at 1.25x), and its configuration's release run in run second_release_run gave SIGNOFF PASS (31 checks).
 
