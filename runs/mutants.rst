@@ -155,8 +155,10 @@ SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release GATESIM_JOBS=11`` from a clean clone at 
 whose RTL and bench are again the same, the proof ended with ``Networks are equivalent``
 in both configurations' release runs (2.37 s and 3.15 s in its own count, 19 s and 25 s of
 wall time), each draw read 26 of 30 and 18 of 20, and both configurations gave SIGNOFF
-PASS. Over twenty-five runs the proof has ended without a verdict fifteen times, so the
-rows in ``signoff/pending`` stay, although nothing failed under them in that run.
+PASS. A CI trial of ``.ci/run`` on a clean clone at f725ad3 (13 minutes) then decided it
+too (2.68 s, 26 of 30). Over twenty-six runs the proof has ended without a verdict fifteen
+times, so the rows in ``signoff/pending`` stay, although nothing failed under them in these
+runs.
 
 Survivors
 ---------

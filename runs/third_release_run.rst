@@ -114,3 +114,9 @@ the scan shift passed through all eight chains, the four-state reset found no un
 control output in 800 raster cycles, and on both chips the BIST through the TAP passed
 with good macros without delays and with the slow and fast SDF, and without delays named
 each macro in turn whose model held a stuck cell.
+
+After ``make signoff``, ``make views`` in the same checkout built every hand-off view from
+the repaired database and its check ended ``views pass``, and ``make pin-list`` wrote a
+``doc/pin_list.rst`` equal to the committed one (68 pads: north 8, east 27, south 12,
+west 21). A CI trial of ``.ci/run`` on a clean clone of the commit that recorded this run
+passed in 13 minutes, with the mutant proof decided again (runs/mutants.rst).

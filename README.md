@@ -10,7 +10,7 @@ The picture shows the routed chip of releases 1.1 and 1.2 (runs third_release_ru
 
 Release 1.2 is the chip that one command, `make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release GATESIM_JOBS=11`, built and judged from a clean checkout at commit **73acb42** (run third_release_run, runs/third_release_run.rst, 2 hours 55 minutes on this machine). Every database from synthesis to the final one is identical by checksum to release 1.1's, so this is release 1.1's chip. In that one command **both configurations gave SIGNOFF PASS as release runs**: the main configuration with 30 checks passed, record and the mutant bar (26 of 30, 18 of 20) among them, and the IR repair's configuration with 31, frozen among them; the IR repair found no hot spot and changed nothing; every own script passed on the closed and on the repaired database, and `make` ended with exit status 0. The chip is **signed off** by this run.
 
-The two `tool:` rows in `signoff/pending` stay. The command's proof of one equivalent mutant ended in both of this run's configurations, but it has ended without a verdict in fifteen of twenty-five runs of the mutant check on the same RTL and bench, and a run in which it does not end reads 25 of 30 and fails a release run (runs/mutants.rst). Nothing in the project made it end this time.
+The two `tool:` rows in `signoff/pending` stay. The command's proof of one equivalent mutant ended in both of this run's configurations, but it has ended without a verdict in fifteen of twenty-six runs of the mutant check on the same RTL and bench, and a run in which it does not end reads 25 of 30 and fails a release run (runs/mutants.rst). Nothing in the project made it end this time.
 
 ## Release 1.1
 
@@ -58,7 +58,7 @@ Figures are from run third_release_run (release 1.2), the one-command `make sign
 | Testbench | every run passes | 17 of 17 sign-off bench items pass, gate-level 24 of 24 |
 | Gate-level scan capture and BIST | every run passes | met: capture of all 4,073 chain registers in five patterns, and BIST through the TAP with good macros and a stuck cell in each macro in turn, without delays and with SDF at the slow and fast corners, on the closed and on the repaired database (runs/gate_level.rst) |
 | Coverage | 90% of lines and branches | passes (99.0% of lines, 95.2% of branches) |
-| Mutants | 26 of 30 and 14 of 20 caught | met in both configurations' release runs of third_release_run: 26 of 30 and 18 of 20. The count rests on the command's proof of the equivalent `modulator` mutant, which ended there but has not ended in fifteen of twenty-five runs (then 25 of 30); listed as a fault of the command; runs/mutants.rst gives each survivor |
+| Mutants | 26 of 30 and 14 of 20 caught | met in both configurations' release runs of third_release_run: 26 of 30 and 18 of 20. The count rests on the command's proof of the equivalent `modulator` mutant, which ended there but has not ended in fifteen of twenty-six runs (then 25 of 30); listed as a fault of the command; runs/mutants.rst gives each survivor |
 
 ## Status
 
@@ -66,7 +66,7 @@ The RTL is frozen at commit 8e323c7; later RTL changes need a reason from a repo
 
 Release 1.0's chip was built by `make` from a clean checkout (runs/release_run.rst). Three earlier clean builds found three faults that rebuilds from older scan databases had hidden, each fixed in the flow: a fixed DAC register sized up past its row end, a scan chain ending on a DAC register whose extra wire took 0.45 ns from the `dac_d` budget, and 0.18 ns of input hold lost in the post-route ECO's single route, now followed by a second round. The clean build's chains ended elsewhere, so one crossing entry for the chain ends into the boundary-scan cells was added to the sign-off configuration (08bf2e0), and the figures of the new layout were recorded in `runs/signoff.csv` (466e607). The steps of `make signoff` were then run one by one in the same checkout, with the same targets; the table in runs/release_run.rst lists each run and its commit. The comment above `patience` in `signoff/taikodrum.toml` was corrected after the release runs; no setting changed.
 
-The mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, and no other survivor has an input that the specification allows to show it (runs/mutants.rst). The command decides it in about 3 s when its proof ends, but the proof runs under a CPU limit of 20 s fixed in its own command line, which `patience` does not raise, and in fifteen of the twenty-five runs so far, all three of the main configuration's whole runs on the release build, every whole run on the chips of runs mux_in_channel and mux_clean_build and both of the main configuration's release runs on the build of second_release_run among them, it ended without a verdict and the draw read 25 of 30. In both release runs of third_release_run it ended, and the chip signed off there. This stays in `signoff/pending` as a fault of the command (`tool:`), so a run in which the proof does not end reads SIGNOFF OPEN, and `make own-modulator-carry` (`scripts/modulator_carry.tcl`, also run by `make ci`) stands in for the proof: with every input and register of the modulator free, it proves that the carry row of each lane's reduction is 0 in bits 2 to 0, which is what the mutant's equivalence rests on.
+The mutant bar of 26 rests on the sign-off command's equivalence proof of the `modulator` `partial_sum4` bit 2 mutant, and no other survivor has an input that the specification allows to show it (runs/mutants.rst). The command decides it in about 3 s when its proof ends, but the proof runs under a CPU limit of 20 s fixed in its own command line, which `patience` does not raise, and in fifteen of the twenty-six runs so far, all three of the main configuration's whole runs on the release build, every whole run on the chips of runs mux_in_channel and mux_clean_build and both of the main configuration's release runs on the build of second_release_run among them, it ended without a verdict and the draw read 25 of 30. In both release runs of third_release_run it ended, and the chip signed off there. This stays in `signoff/pending` as a fault of the command (`tool:`), so a run in which the proof does not end reads SIGNOFF OPEN, and `make own-modulator-carry` (`scripts/modulator_carry.tcl`, also run by `make ci`) stands in for the proof: with every input and register of the modulator free, it proves that the carry row of each lane's reduction is 0 in bits 2 to 0, which is what the mutant's equivalence rests on.
 
 The hot-spot IR repair is a scripted ECO on the routed database (`eco/`, `make ir-eco`) with its own sign-off configuration, `signoff/taikodrum_ir_eco.toml`, which freezes the ports, pins, outline and logic of the closed chip. The plan defines a hot spot as a 10 um square or a clock buffer whose drop at 1.25 times the virus power is above 7/9 of its limit. The release run's chip has none (worst squares 0.492% VDD and 0.399% VSS at 1.25x), so the ECO changed no cell or net (runs/ir_eco.rst). Its configuration's whole run on the release build gave SIGNOFF PASS (31 checks), and the own scripts pass on the repaired database. Release 1.1's chip has no hot spot either (worst squares 0.537% VDD and 0.493% VSS at 1.25x), and its configuration's release run in run second_release_run gave SIGNOFF PASS (31 checks).
 
@@ -93,7 +93,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and its OpenROAD platform
 
 `make ir-eco IR_ECO_INPUT=... IR_ECO_IR=...` runs the hot-spot repair on a routed database with the IR map of its sign-off run, and `make signoff` follows the main run with the ECO's sign-off and own checks.
 
-`make views` writes the hand-off views into `build/views` (GDS, the chip's abstract LEF, Liberty at the slow, typical and fast corners, the netlists, SPEF for each corner and SDC for each mode) from `VIEWS_DB` (by default the IR repair's database, with the parasitics of its sign-off run), and checks them; on the builds of release 1.0 and release 1.1 they were built and their check passed; `make views-bad` shows that check failing. `make pin-list` regenerates `doc/pin_list.rst` from the database.
+`make views` writes the hand-off views into `build/views` (GDS, the chip's abstract LEF, Liberty at the slow, typical and fast corners, the netlists, SPEF for each corner and SDC for each mode) from `VIEWS_DB` (by default the IR repair's database, with the parasitics of its sign-off run), and checks them; on the builds of releases 1.0, 1.1 and 1.2 they were built and their check passed; `make views-bad` shows that check failing. `make pin-list` regenerates `doc/pin_list.rst` from the database.
 
 The kit's extra-rule DRC decks are left out of sign-off (`[decks] extra_rules = false`): they run on one thread each and had not ended after 2.5 hours on this die.
 
