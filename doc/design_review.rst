@@ -59,7 +59,7 @@ eased.
        change.
      - assertions in each macro wrapper in every bench run, ``+test=mbist``, sign-off
        timing in ``mbist`` mode, and the gate-level BIST run through the TAP, all passing
-       in runs release_run and mux_clean_build
+       in runs release_run, mux_clean_build and third_release_run
      - checked
    * - DR-5
      - Scan shift asserted the domain resets. The reset synchronizers are scanned, so
@@ -127,7 +127,7 @@ eased.
        ``TAPS`` = 6 was chosen at the first whole-chip synthesis, which gave 34,065
        logic cells against 28,568 at 4 taps.
      - synthesis statistics in runs/interp_taps.rst; 34,066 logic cells in the
-       sign-off runs of release_run and mux_clean_build
+       sign-off runs of release_run, mux_clean_build and third_release_run
      - checked
    * - DR-12
      - A servo correction could remove ``frame_sync`` for a frame. A correction on any
@@ -164,8 +164,8 @@ eased.
        registers without asynchronous groups at both corners.
      - sign-off timing in ``shift`` mode, and the gate-level capture cycle
        (``scripts/scan_capture.sv``) across both former domains, passing on the final
-       netlists of runs release_run and mux_clean_build without delays and with SDF at
-       the slow and fast corners
+       netlists of runs release_run, mux_clean_build and third_release_run without
+       delays and with SDF at the slow and fast corners
      - checked
    * - SR-3
      - Resetting the TAP from ``rst_n`` breaks IEEE 1149.1 board test. A system reset

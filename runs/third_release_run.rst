@@ -120,3 +120,8 @@ the repaired database and its check ended ``views pass``, and ``make pin-list`` 
 ``doc/pin_list.rst`` equal to the committed one (68 pads: north 8, east 27, south 12,
 west 21). A CI trial of ``.ci/run`` on a clean clone of the commit that recorded this run
 passed in 13 minutes, with the mutant proof decided again (runs/mutants.rst).
+
+``make -k own-bad`` on the same build (7 minutes) ended without error: each own check, the
+gate-level scan capture and BIST, utilization, clock skew and slew, current density, drop
+at clock buffers, TopMetal2 spacing, scan shift, four-state reset and the modulator carry
+proof, failed on its bad input.

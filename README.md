@@ -70,7 +70,7 @@ The mutant bar of 26 rests on the sign-off command's equivalence proof of the `m
 
 The hot-spot IR repair is a scripted ECO on the routed database (`eco/`, `make ir-eco`) with its own sign-off configuration, `signoff/taikodrum_ir_eco.toml`, which freezes the ports, pins, outline and logic of the closed chip. The plan defines a hot spot as a 10 um square or a clock buffer whose drop at 1.25 times the virus power is above 7/9 of its limit. The release run's chip has none (worst squares 0.492% VDD and 0.399% VSS at 1.25x), so the ECO changed no cell or net (runs/ir_eco.rst). Its configuration's whole run on the release build gave SIGNOFF PASS (31 checks), and the own scripts pass on the repaired database. Release 1.1's chip has no hot spot either (worst squares 0.537% VDD and 0.493% VSS at 1.25x), and its configuration's release run in run second_release_run gave SIGNOFF PASS (31 checks).
 
-What was not run: the kit's extra-rule DRC decks (below). `make own-bad` on the databases of release 1.0 and of release 1.1 showed each own check failing on its bad input.
+What was not run: the kit's extra-rule DRC decks (below). `make own-bad` on the databases of releases 1.0, 1.1 and 1.2 showed each own check failing on its bad input.
 
 ## Tools
 
