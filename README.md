@@ -8,7 +8,7 @@ The picture shows the routed chip of releases 1.1 and 1.2 (runs third_release_ru
 
 ## Release 1.2
 
-Release 1.2 is the chip that one command, `make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release GATESIM_JOBS=11`, built and judged from a clean checkout at commit **73acb42** (run third_release_run, runs/third_release_run.rst, 2 hours 55 minutes on this machine). Every database from synthesis to the final one is identical by checksum to release 1.1's, so this is release 1.1's chip. In that one command **both configurations gave SIGNOFF PASS as release runs**: the main configuration with 30 checks passed, record and the mutant bar (26 of 30, 18 of 20) among them, and the IR repair's configuration with 31, frozen among them; the IR repair found no hot spot and changed nothing; every own script passed on the closed and on the repaired database, and `make` ended with exit status 0. The chip is **signed off** by this run.
+Release 1.2 is the chip that one command, `make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release GATESIM_JOBS=11`, built and judged from a clean checkout at commit **73acb42** (run third_release_run, runs/third_release_run.rst, 2 hours 55 minutes on this machine). Every database from synthesis to the final one is identical by checksum to release 1.1's, so this is release 1.1's chip. In that one command **both configurations gave SIGNOFF PASS as release runs**: the main configuration with 30 checks passed, record and the mutant bar (26 of 30, 18 of 20) among them, and the IR repair's configuration with 31, frozen among them; the IR repair found no hot spot and changed nothing; every own script passed on the closed and on the repaired database, and `make` ended with exit status 0. The chip is **signed off** by this run. The commits after 73acb42 add records only (this README, runs/, the run names in doc/design_review.rst and the counts in the reasons of `signoff/pending`), and change no RTL, flow, constraint or configuration.
 
 The two `tool:` rows in `signoff/pending` stay. The command's proof of one equivalent mutant ended in both of this run's configurations, but it has ended without a verdict in fifteen of twenty-six runs of the mutant check on the same RTL and bench, and a run in which it does not end reads 25 of 30 and fails a release run (runs/mutants.rst). Nothing in the project made it end this time.
 
