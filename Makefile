@@ -2,7 +2,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-# one make at a time on the build folder (flow/make_lock.sh); the makes that this one starts are its own
+# build folder lock
 MAKE_LOCK ?= on
 ifeq ($(MAKELEVEL)$(MAKE_LOCK),0on)
 MAKE_LOCK_HELD := $(shell flow/make_lock.sh build $$PPID)
@@ -11,16 +11,18 @@ $(error $(MAKE_LOCK_HELD))
 endif
 endif
 
+# flow settings
 BUILD ?= build/flow
 THREADS ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/load.tcl flow/checks.tcl flow/rc.tcl flow/openroad.sh $(SDC)
-# each stage in a fixed environment with address randomization off, so that a build repeats exactly
+# repeatable OpenROAD stages
 OPENROAD := flow/openroad.sh $(THREADS)
 ROUTE_OPENROAD = flow/openroad.sh $(ROUTE_THREADS)
 export BUILD
 
+# synthesis and placement
 .PHONY: synth floorplan pdn global place ci early check-floorplan clean-flow
 
 synth: $(BUILD)/1_synth.v
@@ -52,6 +54,7 @@ $(BUILD)/reports/place.png: $(BUILD)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl | tee $(BUILD)/logs/3_picture.log
 	test -s $@
 
+# scan, clock tree and route
 .PHONY: scan cts route final gds layout
 
 scan: $(BUILD)/4_scan.odb
@@ -61,6 +64,7 @@ final: $(BUILD)/7_final.odb
 gds: $(BUILD)/7_final.gds
 layout: gds $(BUILD)/reports/route.png
 
+# back-end settings
 ROUTE_THREADS ?= 8
 BACKEND := flow/load_corners.tcl flow/procs.tcl
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
@@ -82,12 +86,9 @@ $(BUILD)/6_global_route.odb: $(BUILD)/5_cts.odb flow/clock_level.tcl flow/global
 $(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(BACKEND) flow/checks.tcl flow/openroad.sh
 	$(ROUTE_OPENROAD) flow/detail_route.tcl | tee $(BUILD)/logs/6_route.log
 
-# ECO on the routed database: clock taps levelled, then one repair session per mode on
-# extracted parasitics, then the chip is routed again. The first round times a net that its slew
-# repair splits on the wire from before the split: on the release build it resized the hold delay
-# cell of vid_d[4], which also drives the long branch to a scan chain's head, to a buffer, and the
-# route then took 0.36 ns of hold (-0.225 ns at the slow corner). So a second round repairs on the
-# wires of the first route and routes once more.
+# The post-route ECO runs twice, because the first round times nets that its repair splits on
+# their old wires, and the reroute can then cost hold slack. The second round repairs on the
+# wires of the first route.
 $(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/eco_clock_level.tcl flow/hold_eco.tcl flow/eco_route.tcl $(BACKEND) $(COMMON)
 	CORNERS=slow ECO_INPUT=6_route ECO_OUTPUT=6_eco_level $(OPENROAD) flow/eco_clock_level.tcl | tee $(BUILD)/logs/6_eco_level.log
 	ECO_STEP=func ECO_INPUT=6_eco_level ECO_OUTPUT=6_eco_func $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_func.log
@@ -103,12 +104,18 @@ $(BUILD)/reports/route.png: $(BUILD)/6_eco.odb flow/picture.tcl
 	STAGE=6_eco IMAGE=route.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl | tee $(BUILD)/logs/6_picture.log
 	test -s $@
 
+# small picture for the README
+.PHONY: layout-picture
+layout-picture: $(BUILD)/reports/route.png scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< runs/layout.png 600
+
 $(BUILD)/7_final.odb: $(BUILD)/6_eco.odb flow/final.tcl flow/report.tcl $(BACKEND) $(COMMON)
 	$(OPENROAD) flow/final.tcl | tee $(BUILD)/logs/7_final.log
 	for mode in func shift mbist; do for corner in slow fast; do \
 	    MODE=$$mode CORNERS=$$corner $(OPENROAD) flow/report.tcl | tee $(BUILD)/logs/7_report_$${mode}_$$corner.log; \
 	done; done
 
+# stream, seal ring, kit fill
 $(BUILD)/7_metal_fill.gds: $(BUILD)/7_final.odb flow/stream.py
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/7_final.def $(BUILD)/7_keep_out.txt $(BUILD)/7_stream.gds | tee $(BUILD)/logs/7_gds.log
 	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/sealring.py \
@@ -123,6 +130,7 @@ $(BUILD)/7_final.gds: $(BUILD)/7_metal_fill.gds flow/fill.py scripts/check_keep_
 	$(PYTHON_EXE) scripts/check_keep_out.py $(BUILD)/7_filled.gds $(BUILD)/7_keep_out.txt | tee -a $(BUILD)/logs/7_fill.log
 	mv $(BUILD)/7_filled.gds $@
 
+# checks and CI
 check-floorplan: $(BUILD)/3_global.odb
 	DB=$< openroad -no_init -exit scripts/check_floorplan.tcl | tee $(BUILD)/logs/check_floorplan.log
 
@@ -139,6 +147,7 @@ ci:
 clean-flow:
 	rm -rf $(BUILD)
 
+# own sign-off checks
 OWN := build/ownchecks
 SIGNOFF_OUT := build/signoff/taikodrum
 FINAL_DB ?= $(BUILD)/7_final.odb
@@ -154,12 +163,9 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_io/ve
 .PHONY: signoff signoff-own output-change own-bad own-utilization own-clock-skew own-clock-slew own-current-density \
     own-clock-buffer-drop own-topmetal2 own-scan-shift own-reset own-ir-map own-modulator-carry
 
-# The chip is built first where it is missing or older than its inputs. The own checks of the closed
-# chip and the IR repair with its sign-off run, which reads only the sign-off IR run, share the jobs
-# that make is given.
-# SIGNOFF_FLAGS = "--release" makes both sign-off runs release runs, in which nothing may be open.
-# A failing step does not stop the later ones, so that one command judges everything; make signoff
-# then fails at the end.
+# The chip is built first where it is missing or older than its inputs. SIGNOFF_FLAGS="--release"
+# makes both sign-off runs release runs, in which nothing may be open. A failing step does not stop
+# the later ones, so make signoff judges everything and fails at the end.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
@@ -200,7 +206,7 @@ own-clock-buffer-drop:
 	CORNER=typ_1p20V_25C MODE=func DB=$(FINAL_DB) IR=$(SIGNOFF_OUT)/ir HISTOGRAM=$(OWN)/clock_buffer_histogram.txt \
 	    $(OWN_OPENROAD) scripts/clock_buffer_drop.tcl | tee $(OWN)/clock_buffer_drop.log
 
-# the static drop of the sign-off IR run as a picture (typical corner, 1.2 V)
+# sign-off IR drop map
 own-ir-map:
 	mkdir -p $(OWN)
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir 1.2 $(OWN)/ir_map.png | tee $(OWN)/ir_map.log
@@ -209,8 +215,7 @@ own-topmetal2:
 	mkdir -p $(OWN)
 	DB=$(FINAL_DB) $(OWN_OPENROAD) scripts/topmetal2_spacing.tcl | tee $(OWN)/topmetal2_spacing.log
 
-# a report, not a check: the change window of frame_sync and status[1:0] after the raster_clk edge at its
-# pin, earliest at the fast corner and latest at the slow one, for doc/integration.rst
+# output change report
 output-change:
 	mkdir -p $(OWN)
 	for corner in fast_1p32V_m40C slow_1p08V_125C; do \
@@ -218,7 +223,7 @@ output-change:
 	        $(OWN_OPENROAD) scripts/output_change.tcl | tee $(OWN)/output_change_$$corner.log || exit 1; \
 	done
 
-# stands in for the sign-off command's proof of the modulator mutant, which does not always end
+# modulator mutant stand-in
 own-modulator-carry:
 	mkdir -p $(OWN)
 	yosys -c scripts/modulator_carry.tcl | tee $(OWN)/modulator_carry.log
@@ -242,7 +247,7 @@ own-reset: scripts/reset_fourstate.sv $(OWN)/sim/final.v $(OWN)/sim/models.v
 	iverilog -g2012 -s reset_fourstate -o $(OWN)/sim/reset_fourstate.vvp $^ $(UDP)
 	vvp -n $(OWN)/sim/reset_fourstate.vvp | tee $(OWN)/reset_fourstate.log
 
-# each check on a bad input, which must fail, with the simulations on the stitched netlist
+# own checks on bad inputs
 BAD_SIM_DB ?= $(BUILD)/4_scan.odb
 
 own-bad: $(OWN)/sim/models.v $(BAD_SIM_DB)
@@ -264,7 +269,7 @@ own-bad: $(OWN)/sim/models.v $(BAD_SIM_DB)
 	! vvp -n $(OWN)/bad/reset_fourstate.vvp +rst_cycles=0 +trst_ns=0 | tee $(OWN)/bad/reset_fourstate.log
 	! CARRY_BITS=4 yosys -c scripts/modulator_carry.tcl | tee $(OWN)/bad/modulator_carry.log
 
-# power of each candidate pattern on a netlist, over ten active lines of gate-level simulation
+# power virus comparison
 DB ?= $(FINAL_DB)
 SPEF ?=
 POWER := build/power/$(subst /,_,$(basename $(DB)))
@@ -292,12 +297,14 @@ $(POWER)/pads.v: $(KIT)/sg13g2_io/verilog/sg13g2_io.v
 	sed -e '/^\s*specify/,/^\s*endspecify/d' -e '/^module sg13g2_IOPadIn /,/^endmodule/s/inout pad;/input pad;/' \
 	    -e '/^module sg13g2_IOPad\(Tri\)*Out/,/^endmodule/s/inout pad;/output pad;/' $< > $@
 
+# power bench
 $(POWER)/obj/power_tb: $(POWER)/cells.v $(POWER)/pads.v $(POWER)/netlist.v tb/taikodrum_tb_pkg.sv tests/power/power_tb.sv
 	verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DFUNCTIONAL -j 4 --output-split 20000 --Mdir $(@D) -o $(@F) \
 	    --top-module power_tb $(POWER)/cells.v $(UDP) $(POWER)/pads.v $(POWER_SRAM) $(POWER)/netlist.v \
 	    tb/taikodrum_tb_pkg.sv tests/power/power_tb.sv > $(POWER)/build.log
 
+# activity per candidate
 $(POWER)/activity/%.saif: $(POWER)/obj/power_tb tests/power/saif_window.awk
 	mkdir -p $(@D)
 	$< +candidate=$* +saif=$(@D)/$*.raw.saif > $(@D)/$*.log
@@ -305,7 +312,7 @@ $(POWER)/activity/%.saif: $(POWER)/obj/power_tb tests/power/saif_window.awk
 	awk -v start_ps=$$(awk '/^SAIF start_ps/ {print $$3}' $(@D)/$*.log) -f tests/power/saif_window.awk $(@D)/$*.raw.saif > $@
 	rm $(@D)/$*.raw.saif
 
-# hand-off views, scan and BIST on the final netlist, and the IR repair
+# IR repair, views, gate level
 include eco.mk
 include views.mk
 include gatesim.mk

@@ -1,5 +1,4 @@
-# IR hot-spot repair on a routed, filled database, in a build folder of its own. The input database
-# and the sign-off IR run that maps it are variables, so that the repair follows a rebuilt layout.
+# IR repair build folder
 IR_ECO_BUILD ?= build/ir_eco
 IR_ECO_INPUT ?= $(BUILD)/7_final.odb
 IR_ECO_IR ?= $(SIGNOFF_OUT)/ir
@@ -10,6 +9,7 @@ IR_ECO_OWN := $(IR_ECO_BUILD)/own
 
 ir-eco: $(IR_ECO_BUILD)/7_final.gds $(IR_ECO_BUILD)/1_synth.v
 
+# hot spot list
 $(IR_ECO_BUILD)/hot_spots.txt: $(IR_ECO_IR)/VDD.voltage.csv $(IR_ECO_IR)/VSS.voltage.csv eco/hot_spots.py
 	mkdir -p $(IR_ECO_BUILD)/logs
 	python3 eco/hot_spots.py $(IR_ECO_IR) $@ | tee $(IR_ECO_BUILD)/logs/hot_spots.log
@@ -18,10 +18,9 @@ $(IR_ECO_BUILD)/hot_spots.txt: $(IR_ECO_IR)/VDD.voltage.csv $(IR_ECO_IR)/VSS.vol
 # its GDS step calls the flow's make on that folder, which includes this file again.
 ifneq ($(abspath $(BUILD)),$(abspath $(IR_ECO_BUILD)))
 
-# Straps, stacks and moved clock buffers first, then the post-route stage's own timing repair and
-# route, twice. The first round times the moved buffers' nets on their old wires, and on the
-# exercise below its route left one setup path at -0.077 ns, so the second round repairs on the
-# wires of the first route. Where nothing was found the edited database goes straight to fill.
+# Straps, stacks and moved clock buffers come first, then the post-route repair and route twice,
+# because the first round times the moved buffers' nets on their old wires. With no change the
+# edited database goes straight to fill.
 $(IR_ECO_BUILD)/6_eco.odb: $(IR_ECO_INPUT) $(IR_ECO_BUILD)/hot_spots.txt eco/ir_repair.tcl flow/hold_eco.tcl flow/eco_route.tcl $(BACKEND) $(COMMON)
 	mkdir -p $(IR_ECO_BUILD)/logs
 	BUILD=$(IR_ECO_BUILD) IR_ECO_INPUT=$(IR_ECO_INPUT) IR_ECO_OUTPUT=$(IR_ECO_BUILD)/6_ir_edit.odb HOT_SPOTS=$(IR_ECO_BUILD)/hot_spots.txt \
@@ -40,28 +39,28 @@ $(IR_ECO_BUILD)/6_eco.odb: $(IR_ECO_INPUT) $(IR_ECO_BUILD)/hot_spots.txt eco/ir_
 	    done; \
 	fi
 
-# fill, reports for every mode and corner, and the GDS, by the flow's own recipes
+# fill and GDS
 $(IR_ECO_BUILD)/7_final.gds: $(IR_ECO_BUILD)/6_eco.odb
 	$(MAKE) -f Makefile BUILD=$(IR_ECO_BUILD) THREADS=$(THREADS) -o $< $@
 
-# sign-off reads the synthesized netlist beside the database
+# netlist for sign-off
 $(IR_ECO_BUILD)/1_synth.v: $(dir $(IR_ECO_INPUT))1_synth.v
 	mkdir -p $(@D)
 	cp $< $@
 
 endif
 
+# sign-off of the repaired chip
 ir-eco-signoff: ir-eco
 	signoff run signoff/taikodrum_ir_eco.toml -D build=$(IR_ECO_BUILD) -D start=$(IR_ECO_INPUT) --out $(IR_ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# the project's own checks on the repaired database, the IR map among them
+# own checks after repair
 ir-eco-own:
 	$(MAKE) -f Makefile -k FINAL_DB=$(IR_ECO_BUILD)/7_final.odb SIGNOFF_OUT=$(IR_ECO_SIGNOFF) OWN=$(IR_ECO_OWN) \
 	    SCAN_CHAINS=$(dir $(IR_ECO_INPUT))scan_chains.txt signoff-own
 
-# The fourth route has no hot spot, so the repair path is exercised on a copy of the map whose VSS
-# drop is 2.7 times the measured one. That puts the row above the north-east macro over the square
-# threshold and about 20 clock buffers over theirs. The run must find them and change the layout.
+# The repair path is exercised on a copy of the map with the VSS drop scaled by 2.7, which puts
+# squares and clock buffers over their thresholds. The run must find them and change the layout.
 IR_ECO_EXERCISE := $(IR_ECO_BUILD)/exercise
 
 $(IR_ECO_EXERCISE)/ir/VSS.voltage.csv: $(IR_ECO_IR)/VSS.voltage.csv

@@ -1,4 +1,4 @@
-# gate-level scan capture and memory BIST on the final netlist, with and without SDF
+# gate-level settings
 GATESIM := $(OWN)/gatesim
 SDF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 GATESIM_JOBS ?= 3
@@ -42,10 +42,12 @@ $(GATESIM)/fault_pkg.sv: tb/taikodrum_tb_pkg.sv
 	awk 'BEGIN {print "package taikodrum_tb_pkg;"} /^ *(int|bit) fault_/ {print} END {print "endpackage"}' $< > $@
 	test $$(grep -c fault_ $@) -eq 4
 
+# plain names for Icarus
 $(GATESIM)/final.v: $(OWN)/sim/final.v scripts/plain_names.py
 	mkdir -p $(@D)
 	python3 scripts/plain_names.py verilog $< $@
 
+# scan probes
 $(GATESIM)/scan_flops.txt: $(FINAL_DB) $(SCAN_CHAINS) scripts/scan_probes.tcl scripts/plain_names.py
 	mkdir -p $(GATESIM)/probes
 	DB=$(FINAL_DB) CHAINS=$(SCAN_CHAINS) PROBES=$(GATESIM)/scan_probes.escaped.svh FLOPS=$@.new \
@@ -53,6 +55,7 @@ $(GATESIM)/scan_flops.txt: $(FINAL_DB) $(SCAN_CHAINS) scripts/scan_probes.tcl sc
 	python3 scripts/plain_names.py verilog $(GATESIM)/scan_probes.escaped.svh $(GATESIM)/probes/scan_probes.svh
 	mv $@.new $@
 
+# SDF per corner
 $(GATESIM)/%.sdf: $(FINAL_DB) $(SIGNOFF_OUT)/parasitics/%.spef $(GATESIM)/final.v scripts/write_sdf.tcl \
     scripts/timing_session.tcl scripts/icarus_sdf.py scripts/plain_names.py
 	mkdir -p $(@D)
@@ -60,10 +63,11 @@ $(GATESIM)/%.sdf: $(FINAL_DB) $(SIGNOFF_OUT)/parasitics/%.spef $(GATESIM)/final.
 	    $(OWN_OPENROAD) scripts/write_sdf.tcl | tee $(GATESIM)/write_sdf_$*.log
 	python3 -B scripts/icarus_sdf.py $(GATESIM)/$*.written.sdf $(GATESIM)/final.v $@ | tee -a $(GATESIM)/write_sdf_$*.log
 
-# benches, once without delays and once for each SDF corner
+# benches, zero delay and SDF
 GATESIM_SOURCES = $(GATESIM)/fault_pkg.sv $(1) $(GATESIM)/final.v $(2) tb/sram_fault_model.sv $(GATESIM)/sram_core.v $(UDP)
 GATESIM_MODELS := $(GATESIM)/fault_pkg.sv $(GATESIM)/final.v tb/sram_fault_model.sv $(GATESIM)/sram_core.v
 
+# scan capture benches
 $(GATESIM)/scan_capture_zero.vvp: scripts/scan_capture.sv $(GATESIM)/scan_flops.txt $(GATESIM)/cells.v $(GATESIM_MODELS)
 	iverilog -g2012 -DMACRO_READ_NS=$(MACRO_READ_NS_zero) -I $(GATESIM)/probes -s scan_capture -o $@ \
 	    $(call GATESIM_SOURCES,scripts/scan_capture.sv,$(GATESIM)/cells.v)
@@ -73,6 +77,7 @@ $(GATESIM)/scan_capture_%.vvp: scripts/scan_capture.sv $(GATESIM)/scan_flops.txt
 	    $(call GATESIM_SOURCES,scripts/scan_capture.sv,$(GATESIM)/cells_timed.v) 2>&1 | grep -v 'Timing checks are not supported' || true
 	test -s $@
 
+# BIST benches
 $(GATESIM)/mbist_netlist_zero.vvp: scripts/mbist_netlist.sv $(GATESIM)/cells.v $(GATESIM_MODELS)
 	iverilog -g2012 -DMACRO_READ_NS=$(MACRO_READ_NS_zero) -s mbist_netlist -o $@ \
 	    $(call GATESIM_SOURCES,scripts/mbist_netlist.sv,$(GATESIM)/cells.v)
@@ -82,10 +87,11 @@ $(GATESIM)/mbist_netlist_%.vvp: scripts/mbist_netlist.sv $(GATESIM)/cells_timed.
 	    $(call GATESIM_SOURCES,scripts/mbist_netlist.sv,$(GATESIM)/cells_timed.v) 2>&1 | grep -v 'Timing checks are not supported' || true
 	test -s $@
 
-# An SDF run passes only when Icarus reported no line of the SDF that it could not annotate.
+# SDF annotation must be clean
 SDF_ERRORS := 'SDF ERROR\|SDF WARNING\|^Error\|^ERROR'
 SDF_CLEAN = if grep -a -n $(SDF_ERRORS) $(1); then exit 1; fi
 
+# scan capture runs
 own-scan-capture: $(GATESIM)/scan_capture_zero.vvp $(SDF_CORNERS:%=$(GATESIM)/scan_capture_%.vvp) $(SDF_CORNERS:%=$(GATESIM)/%.sdf)
 	vvp -n $(GATESIM)/scan_capture_zero.vvp +flops=$(GATESIM)/scan_flops.txt | tee $(OWN)/scan_capture.log
 	grep -q '^scan_capture: PASS' $(OWN)/scan_capture.log
@@ -96,9 +102,10 @@ own-scan-capture: $(GATESIM)/scan_capture_zero.vvp $(SDF_CORNERS:%=$(GATESIM)/sc
 	    $(call SDF_CLEAN,$(OWN)/scan_capture_$$corner.log); \
 	done
 
-# good macros and a stuck cell in each macro in turn without delays, good macros at each SDF corner
+# BIST corner and fault runs
 MBIST_RUNS := zero:-1 zero:0 zero:1 zero:2 zero:3 zero:4 zero:5 zero:6 zero:7 $(SDF_CORNERS:%=%:-1)
 
+# parallel BIST runs
 own-mbist-netlist: $(GATESIM)/mbist_netlist_zero.vvp $(SDF_CORNERS:%=$(GATESIM)/mbist_netlist_%.vvp) \
     $(SDF_CORNERS:%=$(GATESIM)/%.sdf)
 	mkdir -p $(OWN)/mbist_netlist

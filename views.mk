@@ -3,7 +3,7 @@ $(error views.mk needs BUILD, so it is included after BUILD is set)
 endif
 
 VIEWS ?= build/views
-# from the database that the IR repair closed, with the parasitics of its sign-off run
+# IR-repaired database and parasitics
 VIEWS_DB ?= $(IR_ECO_BUILD)/7_final.odb
 VIEWS_GDS ?= $(IR_ECO_BUILD)/7_final.gds
 VIEWS_SPEF ?= $(IR_ECO_SIGNOFF)/parasitics
@@ -18,6 +18,7 @@ VIEWS_INPUT_DB := $(abspath $(VIEWS_DB))
 VIEWS_INPUT_GDS := $(abspath $(VIEWS_GDS))
 VIEWS_INPUT_SPEF := $(abspath $(VIEWS_SPEF))
 
+# hand-off view files
 VIEW_FILES := $(VIEWS)/taikodrum.gds $(VIEWS)/taikodrum.lef $(VIEWS)/taikodrum.v $(VIEWS)/taikodrum_power.v \
     $(VIEW_CORNERS:%=$(VIEWS)/taikodrum_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/taikodrum_%.spef) \
     $(VIEW_MODES:%=$(VIEWS)/taikodrum_%.sdc)
@@ -56,6 +57,7 @@ $(VIEWS)/check.log: $(VIEW_FILES) flow/views_check.tcl
 	    $(VIEWS_OPENROAD) flow/views_check.tcl | tee $(VIEWS)/logs/check.log
 	cp $(VIEWS)/logs/check.log $@
 
+# pin list document
 pin-list:
 	DB=$(VIEWS_DB) RUN=$(LAYOUT_RUN) PIN_LIST=doc/pin_list.rst $(VIEWS_OPENROAD) scripts/pin_list.tcl
 

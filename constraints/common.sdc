@@ -9,16 +9,15 @@ set_timing_derate -late -net_delay 1.05
 # electrical limits
 set_max_fanout 8 [current_design]
 
-# Clock-path slew, built to at the slow corner. The register and macro clock pins then stay under
-# 0.15 ns at the typical corner (0.10 ns on the placement estimate), and trunk wires of up to 800 um
-# across the macro rows fit under it.
+# Clock-path slew is built to at the slow corner, which keeps the register and macro clock pins
+# under 0.15 ns at the typical corner and admits trunk wires of up to 800 um across the macro rows.
 set_max_transition -clock_path 0.200 [all_clocks]
 
-# board
+# board load and drive
 set_load 5.0 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
-# jtag
+# JTAG port timing
 set_input_delay -clock tck -max 80.0 [get_ports {tdi tms}]
 set_input_delay -clock tck -min 20.0 [get_ports {tdi tms}]
 set_output_delay -clock tck -clock_fall -max 70.0 [get_ports tdo]

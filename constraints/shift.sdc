@@ -13,7 +13,7 @@ set_case_analysis 1 [get_ports rst_n]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# tester
+# tester timing
 set_input_delay -clock scan_clk -max 10.0 [get_ports {vid_d* scan_en}]
 set_input_delay -clock scan_clk -min 10.0 [get_ports {vid_d* scan_en}]
 set_output_delay -clock scan_clk -max 10.0 [get_ports {dac_d* frame_sync status*}]

@@ -1,11 +1,13 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work started, by
-engineers who had no part in it. The DR cases come from that review and the SR cases
-from a second review of the corrected architecture. Each case was shown with a concrete
-failing example, and the architecture was changed for each. No requirement was
-eased.
+The plan was reviewed against the requirements before design work started, with only the
+requirements and the plan at hand. Concrete cases were worked through it step by step:
+area and pin counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. A fault was kept only where a
+failing case could be shown, and the plan was corrected for each case in the table. The
+DR cases come from that review and the SR cases from a second review of the corrected
+plan. No requirement was eased.
 
 .. list-table::
    :header-rows: 1

@@ -424,7 +424,7 @@ builder:
   route stage levels them again on its own estimate: while every tap near the latest of its
   clock has a delay buffer in front of it, the last one of each comes out, and then a tap
   more than 0.08 ns early gets another. The TAP clock is not levelled, since its skew
-  allowance is 3 ns.
+  limit is ten times the raster clock's.
 
 ============================  ==============================  ==============================
 Part of the tree              Cell                            Longest clock wire per buffer
@@ -492,12 +492,37 @@ ns after its clock edge, so the data must change between 1.0 ns and 10.0 - 4.5 -
 5.2 ns after the ``dac_clk`` edge at the pins. Hold is met by delay cells on the data
 side, which the 5.5 ns setup room affords.
 
-Apart from the offset registers, the registers of each clock must arrive within 0.3 ns
-of each other (3% of the raster period) at every corner, and the insertion delay from
-the clock pin must stay under 2.5 ns (a quarter of the period), so that hold repair pays
-for no skew and the port budgets keep their meaning. The project's clock script
-(``scripts/clock_skew.tcl``) measures both from the register clock-pin arrivals on the
-final layout.
+The skew of a clock is the spread of its arrivals at the register and macro clock pins,
+and its insertion delay is the latest of them after the edge at the clock pin. Both must
+stay within the limits below at every corner. ``scripts/clock_skew.tcl`` measures them on
+the final layout in ``func`` and ``shift`` with sign-off's parasitics and the derates off,
+and fails on a clock that reaches registers and has no limit here.
+
+==============  ==========  ===============
+Clock           Skew        Insertion delay
+==============  ==========  ===============
+``raster_clk``  0.300 ns    2.500 ns
+``vid_clk``     0.300 ns    3.367 ns
+``scan_clk``    1.200 ns    10.000 ns
+``tck``         3.000 ns    25.000 ns
+==============  ==========  ===============
+
+The raster skew limit is 3% of the raster period, equal to the setup uncertainty, so that
+hold repair pays for no skew. The pixel clock is held to the same 0.3 ns and not to 3% of
+its own period (0.404 ns). Its crossings into the raster domain are timed without clock
+latency and need no skew limit, but every pixel register path must keep the margin that
+the raster paths keep. Each insertion limit is a quarter of the clock's period (2.5 ns for
+the raster clock), so that the port budgets, which refer to the clock pins, keep their
+meaning.
+
+``scan_clk`` keeps 3% of its own 40 ns period. In ``shift`` the pixel registers are
+clocked through the test clock mux, which adds the raster root's path to the mux to
+their arrival, so the two former domains cannot be levelled against each other to
+0.3 ns. Shift runs at a quarter of the raster rate, and the tree stage repairs hold in
+``shift`` (``flow/shift_hold.tcl``), so this skew costs only delay cells. The TAP clock
+also keeps 3% of its period, because its tree runs round the ring to the boundary-scan
+cells and is not levelled, and its 100 ns period leaves ample room. ``dac_clk`` reaches
+no register and is judged through the ``dac_d`` budgets.
 
 Power grid
 ----------

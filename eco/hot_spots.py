@@ -24,6 +24,7 @@ SQUARE_LIMIT_MV = SHARE * 0.02 * SUPPLY_V * 1000.0
 CELL_LIMIT_MV = SHARE * 0.015 * SUPPLY_V * 1000.0
 
 
+# pin drops of a net
 def read_net(folder, net):
     names, points = [], []
     path = f"{folder}/{net}.voltage.csv"
@@ -54,7 +55,7 @@ def main():
     columns = int(max(x.max() for _, x, _, _ in nets.values()) / SQUARE_UM) + 1
     rows = int(max(y.max() for _, _, y, _ in nets.values()) / SQUARE_UM) + 1
 
-    # worst drop of each square, per net and over both
+    # worst drop per square
     squares = {}
     for net, (_, x, y, drop) in nets.items():
         worst = np.full((rows, columns), -1.0)
@@ -63,6 +64,7 @@ def main():
     both = np.maximum(squares["VDD"], squares["VSS"])
     both = np.where((squares["VDD"] >= 0) & (squares["VSS"] >= 0), both, np.inf)
 
+# hot squares
     lines = []
     for net, worst in squares.items():
         row, column = np.nonzero(worst > SQUARE_LIMIT_MV)
@@ -72,7 +74,7 @@ def main():
         print(f"{net} worst square {worst.max():.2f} mV ({100 * worst.max() / (SUPPLY_V * 1000):.3f}%) at "
               f"{peak[1] * SQUARE_UM:.0f} {peak[0] * SQUARE_UM:.0f} um, {len(row)} over {SQUARE_LIMIT_MV:.2f} mV")
 
-    # hot cells, each with the quietest square within reach on both rails
+    # hot cells and their targets
     reach = int(REACH_UM / SQUARE_UM)
     for net, (names, x, y, drop) in nets.items():
         worst_cell = {}
@@ -89,6 +91,7 @@ def main():
                          f"{(target_c + 0.5) * SQUARE_UM:.1f} {(target_r + 0.5) * SQUARE_UM:.1f} {window[best]:.3f}")
         print(f"{net} {len(worst_cell)} cells over {CELL_LIMIT_MV:.2f} mV")
 
+    # hot spot list out
     with open(output, "w") as out:
         out.write("\n".join(lines) + ("\n" if lines else ""))
     print(f"wrote {output}: {len(lines)} hot squares and cells, share {SHARE:.3f} of each limit")

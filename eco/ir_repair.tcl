@@ -1,6 +1,7 @@
 source flow/load_corners.tcl
 source flow/procs.tcl
 
+# design and constraints
 read_db $::env(IR_ECO_INPUT)
 set ::clock_tree_built 1
 read_constraints func
@@ -12,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports
 file mkdir $reports
 
-# fill goes back in after the route
+# fill cells out
 set fillers 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 puts "removed $fillers fill cells"
 
-# hot squares and cells from eco/hot_spots.py
+# hot spot list
 set squares {}
 set hot_cells {}
 set handle [open $::env(HOT_SPOTS)]
@@ -44,7 +45,7 @@ proc overlaps {box x1 y1 x2 y2} {
     expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
 }
 
-# rails, straps and stack centres of each net
+# supply grid of each net
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set grid($net_name,rails) {}
@@ -81,8 +82,7 @@ foreach net_name {VDD VSS} {
     }
 }
 
-# A stack is copied from one that pdngen made at a strap crossing of the same net: its vias from
-# Metal1 to TopMetal1 and the Metal5 patch that it needs for minimum area.
+# stack template from pdngen
 proc stack_template {net_name} {
     global block grid
     lassign $grid($net_name,template) center_x center_y
@@ -107,6 +107,7 @@ proc stack_template {net_name} {
     return $template
 }
 
+# stack templates
 foreach net_name {VDD VSS} {
     dict set templates $net_name [stack_template $net_name]
     set vias [llength [lsearch -all -index 0 [dict get $templates $net_name] via]]
@@ -115,6 +116,7 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# new supply wires
 set swires {}
 proc eco_swire {net_name} {
     global block swires
@@ -124,6 +126,7 @@ proc eco_swire {net_name} {
     dict get $swires $net_name
 }
 
+# add a stack
 proc add_stack {net_name x y} {
     global templates grid
     set swire [eco_swire $net_name]
@@ -142,6 +145,7 @@ proc add_stack {net_name x y} {
     }
 }
 
+# stack in a box
 proc has_stack {net_name x1 y1 x2 y2} {
     global grid
     foreach center $grid($net_name,stacks) {
@@ -153,8 +157,7 @@ proc has_stack {net_name x1 y1 x2 y2} {
     return 0
 }
 
-# Nothing may go below TopMetal1 in the keep-out or over a macro, and every new shape keeps its
-# layer's spacing to the other net's supply shapes, which are filed by layer and 20 um tile.
+# blocked areas
 set blocked {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -169,6 +172,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# tile filing
 set tile [um 20]
 proc file_shape {net_name layer x1 y1 x2 y2} {
     global filed tile
@@ -179,7 +183,7 @@ proc file_shape {net_name layer x1 y1 x2 y2} {
     }
 }
 
-# the layer shapes of a via placed at x y
+# via shapes at a point
 proc via_shapes {via x y} {
     set shapes {}
     foreach part [$via getBoxes] {
@@ -189,6 +193,7 @@ proc via_shapes {via x y} {
     return $shapes
 }
 
+# supply shapes by tile
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
@@ -205,6 +210,7 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# spacing and keep-out check
 proc shapes_free {net_name shapes} {
     global blocked filed tile tech
     set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
@@ -238,6 +244,7 @@ proc shapes_free {net_name shapes} {
     return 1
 }
 
+# stack shapes at a point
 proc stack_shapes {net_name x y} {
     global templates
     set shapes {}
@@ -289,6 +296,7 @@ foreach square $squares {
     }
 }
 
+# new straps for unfed squares
 foreach square $squares {
     lassign $square net_name square_x square_y drop
     set x1 [um $square_x]
@@ -313,7 +321,7 @@ foreach square $squares {
         }
     }
 
-    # new strap, shifted sideways until it clears the other TopMetal1 shapes
+    # strap shifted until clear
     set half [um 2.0]
     set center_y [expr {($y1 + $y2) / 2}]
     set placed 0
@@ -364,7 +372,7 @@ foreach square $squares {
     }
 }
 
-# every cell of the clock trees but the registers, macros and pads
+# clock tree drivers
 set clock_cells {}
 foreach clock [all_clocks] {
     foreach net [sta::find_clk_nets $clock] {
@@ -395,6 +403,7 @@ foreach entry $hot_cells {
     $inst setLocation [expr {[um $target_x] - [$master getWidth] / 2}] [expr {[um $target_y] - [$master getHeight] / 2}]
     dict set moved $name [list $net_name $x $y $drop $target_drop]
 }
+# legalize moved buffers
 if {[dict size $moved]} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -417,6 +426,7 @@ dict for {name entry} $moved {
 }
 global_route -end_incremental -congestion_report_file $reports/ir_repair_congestion.rpt
 
+# summary and save
 global_connect
 check_supplies
 set changes [expr {$stacks_added + $straps_added + [dict size $moved]}]

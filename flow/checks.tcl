@@ -2,9 +2,7 @@ proc stop {message} {
     utl::error FLW 1 $message
 }
 
-# Database objects once each, in the order of their names. A plain lsort orders the handles by
-# their addresses, which differ between runs, and two clean builds then destroyed the tree's
-# emptied buffers in different orders and parted from the clock tree on.
+# unique objects sorted by name, because handles sort by address and addresses differ between runs
 proc unique_by_name {objects} {
     set named [dict create]
     foreach object $objects {
@@ -42,6 +40,7 @@ proc check_endpoints {} {
     }
 }
 
+# macro placement rules
 proc check_macros {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]

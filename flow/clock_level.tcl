@@ -1,6 +1,7 @@
 source flow/load_corners.tcl
 source flow/procs.tcl
 
+# design and constraints
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
 read_constraints func
@@ -12,16 +13,14 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# a global route to judge the clock wires by, which the next stage routes afresh
+# trial global route
 global_route_layers
 global_route -congestion_report_file $reports/congestion_tree.rpt -verbose
 
 estimate_parasitics -global_routing
 write_slack_table $reports/clock_level_slack.txt
 
-# Taps again on the global route: the tree stage levels them on placement estimates, which put
-# some taps 0.3 ns late once the trunks had routes. Delay cells that are no longer needed come
-# out, and a tap more than 0.08 ns early gets another.
+# taps on the global route
 set taps [clock_taps]
 report_clock_taps $taps $reports/global_route_taps_before.txt
 global_route -start_incremental

@@ -1,6 +1,7 @@
 source flow/load_corners.tcl
 source flow/procs.tcl
 
+# design and constraints
 read_db $build/4_scan.odb
 read_constraints func
 check_endpoints
@@ -12,19 +13,16 @@ set dbu [$block getDbUnitsPerMicron]
 
 set displacement {400 450}
 
-# Trunk buffers are placed at most this far apart along their route, so that no clock wire
-# driven by one buffer is longer.
+# trunk and tile sizes
 set trunk_wire [expr {round(600 * $dbu)}]
 set trunk_stub [expr {round(20 * $dbu)}]
-# Only the crossing of macro rows 2 and 3 in the column gap may be longer.
+# Rows 2 and 3 with the blockage between them are 790 um across, so a trunk that crosses them in
+# the column gap may run one wire of that length.
 set trunk_crossing [expr {round(850 * $dbu)}]
-# Regions are cut into tiles no wider or taller than this, each with a tap of its own.
 set tile_size [expr {round(600 * $dbu)}]
 
-# macro clock pins off the tree
-# The tree builder gives the macros a tree of their own, four buffers deep against sixteen for the
-# registers, and their clock pins ran about 1 ns early. They are taken off before the tree is
-# built and hung on register leaves of their own clock afterwards.
+# The macros are taken off before the tree is built and hung on register leaves afterwards,
+# because the tree builder gives them a shallow tree of their own that runs early.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -38,7 +36,7 @@ puts "macro clock pins taken off the tree: [llength $macro_pins]"
 
 repair_clock_inverters
 
-# centre of a list of pins
+# mean pin position
 proc pin_centre {iterms} {
     set x 0
     set y 0
@@ -50,7 +48,7 @@ proc pin_centre {iterms} {
     return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-# a clock buffer at a point, driven from the input net, driving a new net
+# clock buffer at a point
 proc add_clock_buffer {name master input point} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -65,6 +63,7 @@ proc add_clock_buffer {name master input point} {
     return $net
 }
 
+# loads onto a net
 proc move_loads {iterms net} {
     foreach iterm $iterms {
         $iterm disconnect
@@ -72,7 +71,7 @@ proc move_loads {iterms net} {
     }
 }
 
-# input net of the buffer or inverter that drives a tree net, or NULL above the tree
+# parent net in the tree
 proc clock_parent {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
@@ -82,9 +81,7 @@ proc clock_parent {net} {
     return NULL
 }
 
-# root buffers beside the pads
-# Each clock pad drives one root buffer a few micrometres away, because the input pad falls in
-# about 0.16 ns at the slow corner even into that one load.
+# root buffer beside each pad
 proc pad_root {port name} {
     set pad_net [pad_net $port p2c]
     set pad_pin {}
@@ -104,13 +101,13 @@ set raster_root [pad_root raster_clk raster_root_buffer]
 set tck_root [pad_root tck tck_root_buffer]
 set video_root [pad_root vid_clk video_root_buffer]
 
+# test clock mux
 set test_mux [$block findInst u_core.u_pixel_clock_mux.u_mux]
 if {$test_mux eq "NULL"} {
     stop "no test clock mux u_core.u_pixel_clock_mux.u_mux"
 }
 
-# obstacles: macros with a margin stop both trunk wires and trunk buffers, while the hard
-# placement blockages stop buffers only, since the ones between the macros are routable
+# wire and buffer obstacles
 set wire_obstacles {}
 set margin [expr {2 * $dbu}]
 set block_box {}
@@ -138,7 +135,7 @@ foreach blockage [$block getBlockages] {
 }
 set core [$block getCoreArea]
 
-# middle of each gap between macro rows, and of each gap between macro columns
+# gap centres between macros
 proc gap_centres {spans} {
     set centres {}
     set spans [lsort -integer -unique -index 0 $spans]
@@ -151,13 +148,12 @@ proc gap_centres {spans} {
 }
 set column_gaps [gap_centres $macro_columns]
 
-# A vertical trunk wire over a macro was routed round the macro block (2.4 mm for 0.83 mm, with
-# 0.67 ns of slew at the slow corner), because the macros' own Metal4 pins and the Metal5 straps
-# over them leave it no vertical track. Trunks cross the macro rows in the gap between the
-# columns, or beside the block, where a 0.83 mm wire routed straight.
+# Trunks cross the macro rows only in the column gap or beside the block, because the macro pins
+# and the Metal5 straps over a macro leave a vertical wire no track there.
 lassign $block_box x0 y0 x1 y1
 set corridors [concat $column_gaps [list [expr {$x0 - 30 * $dbu}] [expr {$x1 + 30 * $dbu}]]]
 
+# blocked point test
 proc blocked {x y} {
     global obstacles core
     if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
@@ -172,7 +168,7 @@ proc blocked {x y} {
     return 0
 }
 
-# channels where trunk buffers can stand
+# channels for trunk buffers
 lassign $block_box x0 y0 x1 y1
 set channels [lmap y [gap_centres $macro_rows] {
     if {[blocked [expr {$x0 + 10 * $dbu}] $y]} continue
@@ -180,7 +176,7 @@ set channels [lmap y [gap_centres $macro_rows] {
 }]
 puts "trunk corridors at x [lmap x $corridors {expr {$x / $dbu}}] um, channels at y [lmap y $channels {expr {$y / $dbu}}] um"
 
-# point at distance s along a path of corner points
+# point along a path
 proc path_point {path s} {
     foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
         lassign $a ax ay
@@ -197,6 +193,7 @@ proc path_point {path s} {
     return [lindex $path end]
 }
 
+# path length
 proc path_length {path} {
     set total 0
     foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
@@ -205,7 +202,7 @@ proc path_length {path} {
     return $total
 }
 
-# length of a path of straight segments that runs over a wire obstacle
+# length over wire obstacles
 proc blocked_length {path} {
     global wire_obstacles
     set total 0
@@ -224,7 +221,7 @@ proc blocked_length {path} {
     return $total
 }
 
-# longest stretch of a path where no buffer can stand
+# longest run without buffer sites
 proc longest_blocked_run {path} {
     global dbu
     set step [expr {10 * $dbu}]
@@ -241,14 +238,9 @@ proc longest_blocked_run {path} {
     return $longest
 }
 
-# A trunk runs from the driving net's buffer to a point along the shortest route of up to five
-# straight segments, whose vertical run lies on the start, the end, a column gap or beside the
-# block, and whose horizontal runs lie on the start, the end or a channel. A micrometre over a
-# macro counts as 20. The first buffer stands beside the driver, so that a root or hub that feeds
-# several trunks drives short stubs only. The others go at most trunk_wire apart, pulled back
-# along the route out of any macro or blockage, or else pushed on past it. Rows 2 and 3 with the
-# blockage between them are 790 um across, so a trunk that crosses them in the column gap has
-# one wire of about 800 um.
+# A trunk takes the cheapest route of up to five segments along corridors and channels, where a
+# micrometre over a macro costs 20. Its first buffer stands beside the driver, so that a hub
+# feeding several trunks drives short stubs only.
 proc clock_trunk {input from to name} {
     global trunk_wire trunk_stub trunk_crossing dbu
     global channels corridors
@@ -302,9 +294,7 @@ proc clock_trunk {input from to name} {
     return [add_clock_buffer ${name}_tap sg13g2_buf_16 $net $to]
 }
 
-# floorplan region of a point: the west strip, the east region, the bands above and below the
-# macro block, or the gap between macro rows that it lies in (channel A, the rows 2 and 3 gap,
-# channel B)
+# floorplan region of a point
 proc region_of {x y} {
     global block_box macro_rows
     lassign $block_box x0 y0 x1 y1
@@ -329,8 +319,7 @@ proc region_of {x y} {
     return block_$below
 }
 
-# Groups of at most size items and at most diameter across, by position: the longer side is cut so
-# that each half holds a whole number of groups, down to single groups.
+# groups by position
 proc item_extent {items} {
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
@@ -350,9 +339,7 @@ proc position_groups {items size {diameter 0}} {
         [position_groups [lrange $sorted $first end] $size $diameter]]
 }
 
-# Tiles of at most tile_size each way and 448 sinks, which a tree of eight branches a level reaches
-# in two levels below the tap. Sinks are cut by position until every tile fits; where that would
-# give more tiles than the driver may feed, they are cut into that many tiles of equal count.
+# tiles up to 448 sinks
 proc tiles {iterms limit} {
     global tile_size
     set items [lmap iterm $iterms {
@@ -366,13 +353,8 @@ proc tiles {iterms limit} {
     return [lmap group $groups {lmap item $group {lindex $item 2}}]
 }
 
-# raster, pixel, TAP and gated trees
-# Each root drives one trunk to a hub in each region, and each hub one trunk to the centre of each
-# tile. The hub stands at the point of its tiles' spread nearest the root, so that no path turns
-# back: at the centre of the sinks it had sent the east region's northern tiles 0.9 mm south and
-# back. While the root has fanout to spare (trunks, the number it may
-# drive), the regions farthest from it drop their hub and take a trunk to each tile from the root,
-# which saves the first and last buffer of a trunk on their paths.
+# A hub stands at the point of its tiles' spread nearest the root, so that no path turns back.
+# While the root has fanout to spare, the farthest regions skip the hub to save two buffers.
 set tap_nets {}
 set tap_clock {}
 set hub_inputs {}
@@ -440,14 +422,8 @@ proc region_trunks {root name clock trunks} {
     }
 }
 
-# The test clock mux stands in a channel between macro rows, at the point from which the farthest
-# pixel sink is nearest, and takes the pixel pad's root and the raster root on a trunk each. It
-# drives the pixel tree through a root buffer beside it. Left by placement beside the pixel pad,
-# it made scan_clk run from the raster root to the west side and back east across the block to
-# the east region's pixel tiles: in shift the pixel registers then came 0.8 ns after their func
-# arrival, and scan_clk's skew was 1.32 ns against its 1.2 ns at the slow corner on the build of
-# 2ac9de1. From the channel the trunk from the pixel pad is about as long as the one from the
-# raster root, and the farthest pixel tile is no farther than it was from the pad.
+# The test clock mux is placed in a channel at the point nearest the farthest pixel sink. Left
+# beside the pixel pad, it sent scan_clk across the block and back, past its skew limit in shift.
 set pixel_net [[$test_mux findITerm X] getNet]
 set pixel_loads [lsearch -all -inline -not -exact [$pixel_net getITerms] [$test_mux findITerm X]]
 set pixel_points [lmap iterm $pixel_loads {lrange [$iterm getAvgXY] 1 2}]
@@ -485,11 +461,8 @@ move_loads $pixel_loads $pixel_root
 [$test_mux findITerm A0] disconnect
 [$test_mux findITerm A0] connect [clock_trunk $video_root [pin_centre [list [[$block findInst video_root_buffer] findITerm X]]] [pin_centre [list [$test_mux findITerm A0]]] video_test_mux]
 
-# The test clock mux takes the raster root on a trunk of its own, so that the pixel registers in
-# shift are not a whole leaf tree late. A clock gate is moved beside the root and fed from it.
-# Where placement left it, by its enable logic in channel A, its trunk ran 2 mm there and its
-# block_6 registers 1 mm back, and every raster tap was levelled to that branch with 0.54 ns of
-# delay cells. The enable has most of a cycle to spare.
+# Clock gates are moved beside the raster root, because at their enable logic they stretch one
+# raster branch and every other tap is levelled to it. The enable has most of a cycle to spare.
 set gates [lmap gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {sta::sta_to_db_inst $gate}]
 lassign [[$block findInst raster_root_buffer] getLocation] root_x root_y
 foreach gate $gates {
@@ -501,10 +474,7 @@ foreach gate $gates {
     [$gate findITerm CLK] disconnect
 }
 
-# The east region holds two thirds of the raster registers and most of the pixel ones, and lies
-# farthest from the raster pad and from the test clock mux. Each clock has a second root buffer
-# beside the first, on the same net, which drives a trunk to each east tile, and for the raster
-# clock the DAC branch too.
+# east root buffers
 proc east_root {root name} {
     set first [[$root getFirstOutput] getInst]
     set east [add_clock_buffer $name sg13g2_buf_16 [[$first findITerm A] getNet] [pin_centre [list [$first findITerm A]]]]
@@ -522,17 +492,18 @@ region_trunks $raster_east_root raster raster_clk 7
 set pixel_east_root [east_root $pixel_root pixel_east_root_buffer]
 region_trunks $pixel_east_root pixel vid_clk 8
 
+# remaining regions
 region_trunks $raster_root raster raster_clk 6
 region_trunks $pixel_root pixel vid_clk 8
 region_trunks $tck_root tck tck 8
 
+# test mux and gate clocks
 set raster_from [pin_centre [list [[$block findInst raster_root_buffer] findITerm X]]]
 [$test_mux findITerm A1] connect [clock_trunk $raster_root $raster_from [pin_centre [list [$test_mux findITerm A1]]] raster_test_mux]
 foreach gate $gates {
     [$gate findITerm CLK] connect $raster_root
 }
-# A gate drives one buffer beside it, since sg13g2_slgcp_1 gave 0.26 ns of slew at the slow corner
-# into the stubs of two trunks, and the buffer a trunk to each gated tile.
+# one buffer below each gate
 set index 0
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -542,19 +513,15 @@ foreach gate $gates {
     region_trunks $gated_root gated_$index raster_clk 8
     incr index
 }
+# root fanout check
 foreach root [list $raster_root $raster_east_root $pixel_root $pixel_east_root $tck_root] {
     if {[llength [$root getITerms]] > 9} {
         stop "[$root getName] drives [expr {[llength [$root getITerms]] - 1}] trunks, more than the fanout limit of 8"
     }
 }
 
-# leaf trees below the taps
-# The tree builder grew binary trees five or six buffers deep below each tap (0.79 ns at the slow
-# corner in the largest east tile). Each tap instead gets a tree with eight branches a level: its
-# sinks are cut by position into leaf groups of at most 7 within 250 um, which leaves room for a
-# macro clock pin, and the leaf buffers into groups of at most 8 within 400 um, until the tap drives
-# 8 or fewer. Every sink of a tap is then the same number of buffers down. A tap with 7 sinks or
-# fewer drives them itself unless they spread over more than 400 um.
+# Leaf trees are built here rather than by the tree builder, so that every sink of a tap is the
+# same number of buffers down. A leaf takes at most 7 sinks to leave room for a macro clock pin.
 set leaf_diameter [expr {250 * $dbu}]
 set branch_diameter [expr {400 * $dbu}]
 set tree_buffers 0
@@ -591,9 +558,7 @@ foreach tap $tap_nets {
 }
 puts "leaf tree buffers: $tree_buffers"
 
-# clock nets over the fanout limit
-# A clock net left over the limit has its loads split by position into groups of at most 8, each
-# behind a buffer at its centre.
+# clock nets over fanout
 set split_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -635,10 +600,7 @@ foreach net [$block getNets] {
     puts "[$net getName]: [llength $loads] loads split behind $index buffers"
 }
 
-# macro clock pins onto the nearest register leaf that drives fewer than 8 pins and descends from
-# the net that the pin had before
-# A leaf drives register clock pins only. A tap or branch net that also drives a few registers
-# had taken a macro pin 1.7 ns early, or across 500 um of wire at 0.25 ns of slew.
+# macro pins on register leaves
 set original_nets [unique_by_name [lmap entry $macro_pins {lindex $entry 1}]]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -681,9 +643,7 @@ foreach entry $macro_pins {
 }
 puts "macro clock pins hung on register leaves: [llength $macro_pins]"
 
-# A write clock pin of the east macro column has no pixel leaf within 700 um, and the wire alone
-# gave it 0.26 ns of slew at the typical corner. A pin over 300 um from its leaf gets a buffer half
-# way along.
+# relays for far macro pins
 set relayed 0
 foreach entry $macro_pins {
     set iterm [lindex $entry 0]
@@ -701,11 +661,8 @@ foreach entry $macro_pins {
 }
 puts "macro clock pins relayed: $relayed"
 
-# DAC registers and dac_clk on one branch
-# With the forwarding buffer on one leaf and the DAC registers on eleven others, the 5% derates of
-# the separate branches cost about 0.3 ns of DAC hold at the fast corner and as much setup at the
-# slow corner. The registers and the forwarding buffer move below one trunk from the east region's
-# root, levelled as one tap, so that no delay buffer stands between the groups.
+# The DAC registers and the dac_clk forwarding buffer share one trunk, levelled as one tap,
+# because the derates of separate branches cost dac_d both setup and hold.
 foreach iterm [[pad_net dac_clk c2p] getITerms] {
     if {[$iterm isOutputSignal]} {
         set forward_buffer [$iterm getInst]
@@ -720,9 +677,11 @@ if {[llength $dac_registers] != 20} {
     stop "expected 20 DAC registers, found [llength $dac_registers]"
 }
 
+# DAC branch anchor
 set forward_point [pin_centre [list [$forward_buffer findITerm A]]]
 set anchor [dict get $hub_inputs raster [region_of {*}$forward_point]]
 
+# DAC sinks by height
 set sinks [lmap inst $dac_registers {$inst findITerm CLK}]
 lappend sinks [$forward_buffer findITerm A]
 set sinks [lmap entry [lsort -integer -index 0 [lmap iterm $sinks {
@@ -732,8 +691,7 @@ foreach iterm $sinks {
     lappend emptied [$iterm getNet]
 }
 
-# The registers stand beside their pads along the whole east edge, so the branch carries its own
-# trunks to groups of five neighbouring sinks.
+# trunks to groups of five
 set trunk_point [pin_centre $sinks]
 set trunk [clock_trunk $anchor [pin_centre [list [$anchor getFirstOutput]]] $trunk_point dac_clock]
 set groups [expr {([llength $sinks] + 4) / 5}]
@@ -747,13 +705,11 @@ for {set index 0} {$index < $groups} {incr index} {
 dict set tap_clock $trunk raster_clk
 puts "DAC branch from [$anchor getName]: 20 registers and the dac_clk buffer in $groups groups"
 
-# taps level with the latest of their clock
-# The trunks differ in length by up to about 2 mm, so each early tap gets delay buffers in front
-# of it until it is within 0.07 ns of the latest tap of the same clock.
-# The TAP clock is left as built, since its skew allowance is 3 ns.
+# tap levelling
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tap_pins {}
+# tck is left as built, since its skew allowance is 3 ns
 foreach clock {raster_clk vid_clk} {
     set pins [all_registers -clock [get_clocks $clock] -clock_pins]
     foreach entry $macro_pins {
@@ -773,8 +729,7 @@ foreach clock {raster_clk vid_clk} {
         }
     }
 }
-# Each tap is judged by the middle of its earliest and latest register. The target is the latest
-# tap as built, so that a tap pushed past it does not raise it.
+# the target stays the latest tap as built, so that a tap pushed past it does not raise it
 proc tap_means {tap_pins} {
     set means {}
     dict for {tap pins} $tap_pins {
@@ -783,6 +738,7 @@ proc tap_means {tap_pins} {
     }
     return $means
 }
+# targets per clock
 set targets {}
 dict for {tap mean} [tap_means $tap_pins] {
     set clock [dict get $tap_clock $tap]
@@ -791,6 +747,7 @@ dict for {tap mean} [tap_means $tap_pins] {
         dict set targets $clock $mean
     }
 }
+# delay rounds
 for {set round 1} {$round <= 24} {incr round} {
     set added 0
     dict for {tap mean} [tap_means $tap_pins] {
@@ -823,9 +780,10 @@ foreach net [unique_by_name $emptied] {
     odb::dbNet_destroy $net
 }
 
+# legalize the tree
 detailed_placement -max_displacement $displacement
 
-# constraints again with the tree in place
+# constraints with the tree
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
@@ -835,13 +793,13 @@ file mkdir $reports
 report_clock_skew > $reports/cts_skew.rpt
 write_slack_table $reports/cts_before_repair.txt
 
-# The clock gate's enable now crosses 2 mm to the root, so long nets are buffered first.
+# buffer long nets
 repair_design -slew_margin 20 -cap_margin 20
 
-# setup, then hold at both corners with margin
-# With both corners loaded dac_clk takes the slow pad delay at the fast corner, so the DAC hold
-# is left to a session with the fast corner alone.
+# setup and hold repair
 repair_timing -setup -repair_tns 20 -max_passes 20
+# dac_d hold is left to a fast-corner session, because with both corners loaded dac_clk
+# takes the slow pad delay
 set_false_path -hold -to [get_ports dac_d*]
 macro_hold_uncertainty 0.5
 repair_timing -hold -hold_margin 0.05
@@ -849,12 +807,14 @@ detailed_placement -max_displacement $displacement
 check_placement -verbose
 estimate_parasitics -placement
 
+# check and save
 check_macros
 global_connect
 check_supplies
 check_endpoints
 write_db $build/5_1_cts.odb
 
+# tree reports
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/cts_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/cts_hold.rpt
 report_clock_skew > $reports/cts_skew_after.rpt

@@ -1,28 +1,29 @@
 source flow/load.tcl
 
+# design and constraints
 read_db $build/3_global.odb
 read_constraints func
 check_endpoints
 source flow/rc.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 
-# Repair buffers start at sg13g2_buf_2, because chains of sg13g2_buf_1 on long nets cost 0.6 to 1.2 ns a stage.
+# no sg13g2_buf_1 repair buffers
 set_dont_use [get_lib_cells sg13g2_buf_1]
 
-# flow-only electrical limits at half of the Liberty limits, as at global placement
+# flow-only electrical limits
 set_max_transition 1.25 [current_design]
 set_max_capacitance 0.15 [current_design]
 
 set displacement {400 450}
 detailed_placement -max_displacement $displacement
 
-# repair once more on legal positions, where long nets to the macro pins show their real slew
+# repair again on legal positions
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 global_connect
 detailed_placement -max_displacement $displacement
 
-# setup repair at the slow corner, 0.3 ns beyond zero for the tree and the routed wires, then legalize
+# setup repair with margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 60
 global_connect
@@ -33,7 +34,7 @@ check_macros
 check_supplies
 write_db $build/3_place.odb
 
-# placed timing at the slow corner
+# placed timing, slow corner
 estimate_parasitics -placement
 set reports $build/reports
 file mkdir $reports
@@ -41,6 +42,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 
+# slack summary
 set summary [open $reports/place_slack.txt w]
 puts $summary [format "%-12s %10s %10s %10s %10s %10s" clock setup_wns setup_tns endpoints failing hold_wns]
 foreach clock [lsort [lmap clock [get_clocks *] {get_name $clock}]] {

@@ -1,9 +1,7 @@
 source flow/load_corners.tcl
 source flow/procs.tcl
 
-# Taps levelled once more on the routed clock wires, extracted as sign-off extracts them, before
-# the timing repair of the ECO. The global route's estimate left some taps up to 0.1 ns off once
-# the wires were drawn.
+# design and constraints
 read_db $build/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 read_constraints func
@@ -14,10 +12,12 @@ set reports $build/reports
 file mkdir $reports
 set name $::env(ECO_OUTPUT)
 
+# slow-corner parasitics
 extract_corner_spef slow $build/${name}_slow.spef
 read_spef -corner slow $build/${name}_slow.spef
 write_slack_table $reports/${name}_before.txt
 
+# the global route's estimate leaves some taps off once wires are drawn, so they are levelled again
 set taps [clock_taps]
 report_clock_taps $taps $reports/${name}_taps_before.txt
 global_route_layers

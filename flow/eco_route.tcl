@@ -1,12 +1,7 @@
 source flow/load_corners.tcl
 source flow/procs.tcl
 
-# The chip is routed again after the ECO. An incremental detailed route on wires read back from
-# disk stops on nets into the macro and pad pins (DRT-1010, non-orthogonal wire), touched or not,
-# so every signal and clock wire is removed. The guides stay: each net that the repair sessions
-# left alone keeps the guide of the routing stage, and the detailed router follows it again. A
-# global route afresh had moved clock nets, one of them from 941 to 2,064 um, and so moved hold
-# slack by up to 0.3 ns.
+# design and constraints
 read_db $build/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 read_constraints func
@@ -15,6 +10,9 @@ source flow/rc.tcl
 set block [ord::get_db_block]
 set reports $build/reports
 
+# Every signal and clock wire is removed, since a detailed route on wires read back from disk
+# stops on nets into macro and pad pins (DRT-1010). The guides stay, so untouched nets take
+# their old path.
 set opened 0
 set unguided {}
 foreach net [$block getNets] {
@@ -32,11 +30,8 @@ if {[llength $unguided]} {
     stop "[llength $unguided] connected nets without a guide, first [lrange $unguided 0 4]"
 }
 
-# The gap between the macro columns is blocked for cells, so trunks that cross rows 2 and 3 there
-# run about 830 um with no buffer, six of them side by side. One read 0.207 ns of slew at the slow
-# corner against the 0.20 ns limit. Clock wires longer than 650 um from their driver are routed at
-# twice the width and spacing.
-# A second round finds the rule in the database of the first.
+# Clock wires over 650 um from their driver go at twice the width and spacing, because the trunks
+# across the blocked column gap run about 830 um without a buffer.
 if {[$block findNonDefaultRule clock_long_wire] eq "NULL"} {
     create_ndr -name clock_long_wire -spacing {Metal2:Metal5 *2} -width {Metal2:Metal5 *2}
 }
@@ -56,6 +51,7 @@ foreach net [$block getNets] {
 }
 puts "clock nets at twice the width: [llength $widened] ([join $widened {, }])"
 
+# detailed route
 detailed_route_rounds $reports eco_
 global_connect
 check_supplies

@@ -18,6 +18,7 @@ def box(x1, y1, x2, y2):
     return db.DBox(x1, y1, x2, y2).to_itype(dbu)
 
 
+# merged shapes of a layer
 def shapes(layer, datatype, area=None):
     index = layout.layer(layer, datatype)
     if area is None:
@@ -28,6 +29,7 @@ def shapes(layer, datatype, area=None):
     return region
 
 
+# keep-out box
 with open(keep_out_file) as handle:
     x1, y1, x2, y2 = (float(value) for value in handle.read().split())
 keep_out = db.Region(box(x1, y1, x2, y2))
@@ -52,10 +54,9 @@ macro_outlines.merge()
 inside = shapes(39, 0).holes().sized(-micron(2.0))
 front_free = inside - outlines.sized(micron(1.1)) - keep_out.sized(micron(1.1))
 
-# Activ and GatPoly tiles
-# Each tile holds an Activ bar with a GatPoly bar above it, both across the full tile
-# width, so that a row of tiles draws two long bars. Bars stay within the 5 um width limit
-# of AFil.a and GFil.a, and the leftover cells keep 0.42 um from the bar ends.
+# Each tile holds an Activ bar with a GatPoly bar above it, both across the full tile width, so
+# that a row of tiles draws two long bars within the 5 um limit of AFil.a and GFil.a. The
+# leftover cells keep 0.42 um from the bar ends.
 activ_fill = layout.layer(1, 22)
 gatpoly_fill = layout.layer(5, 22)
 tile = layout.create_cell("ACTIV_GATPOLY_FILL")
@@ -69,11 +70,9 @@ top.fill_region(front_free, tile.cell_index(), box(0, 0, 5.0, 10.0), db.Point(0,
                 remaining, db.Vector(), None, front_free.bbox())
 top.fill_region(remaining, activ_only.cell_index(), box(0, 0, 5.0, 5.0), db.Point(0, 0))
 
-# Metal1 to Metal4 where the kit's fill left the coverage low
-# The kit's squares need 1.84 um of clear space on a fixed grid, which the routed logic
-# rarely leaves. In each 200 um square below 32%, 1 um squares are added wherever they fit,
-# 0.42 um from every wire and fill shape. Macros and pads keep only their own metal. Metal4 joined
-# when two 800 um windows over the east region fell under the deck's 25% (M4Fil.h).
+# The kit's metal fill needs 1.84 um of clear space on a fixed grid, which routed logic rarely
+# leaves, so 1 um squares go wherever they fit in each 200 um square under 32% coverage. Macros
+# and pads keep only their own metal.
 metal_free = inside - macro_outlines - keep_out
 square_box = box(0, 0, 1.42, 1.42)
 square_step = micron(1.42)
@@ -102,6 +101,7 @@ for name, layer in metals.items():
             filled += 1
     print(f"{name} fine fill in {filled} squares of 200 um")
 
+# front-end density
 chip_area = top.dbbox().area()
 for name, layer in (("Activ", 1), ("GatPoly", 5)):
     region = shapes(layer, 0) + shapes(layer, 22)

@@ -1,6 +1,7 @@
 source flow/load_corners.tcl
 source flow/procs.tcl
 
+# design and constraints
 read_db $build/6_eco.odb
 set ::clock_tree_built 1
 read_constraints func
@@ -41,13 +42,14 @@ check_placement -verbose
 check_macros
 check_supplies
 
+# final database and views
 write_db $build/7_final.odb
 write_def $build/7_final.def
 write_verilog $build/7_final.v
 write_verilog -include_pwr_gnd $build/7_final_power.v
 write_sdc $build/7_final.sdc
 
-# keep-out box for the stream and its check, from the Metal1 routing obstruction
+# keep-out box for the stream
 set dbu [$block getDbUnitsPerMicron]
 set keep_out {}
 foreach obstruction [$block getObstructions] {

@@ -1,5 +1,6 @@
 source flow/load.tcl
 
+# netlist and constraints
 read_verilog $build/1_synth.v
 link_design taikodrum
 read_constraints func
@@ -23,7 +24,7 @@ make_fake_io_site -name IOLibCSite -width $io_depth -height $io_depth
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
     -offset [expr {$seal_ring + $bond_pad}]
 
-# pads in slot order, west and east from south to north, north and south from west to east
+# pad slots from the south-west
 set sides {
     IO_WEST  {vid_d[0] vid_d[1] vid_d[2] vid_d[3] VDD VSS vid_d[4] vid_d[5] vid_d[6] vid_d[7] vid_clk
               vid_d[8] vid_d[9] vid_d[10] vid_d[11] VSS VDD vid_d[12] vid_d[13] vid_d[14] vid_d[15]}
@@ -34,6 +35,7 @@ set sides {
     IO_SOUTH {VDD IOVDD rst_n test_mode scan_en tck tms tdi tdo trst_n IOVSS VSS}
 }
 
+# signal pads by port
 set block [ord::get_db_block]
 set signal_pads [dict create]
 foreach bterm [$block getBTerms] {
@@ -44,6 +46,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# supply pads by kind
 set supply_pads [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss)$} [[$inst getMaster] getName] -> kind]} {
@@ -54,10 +57,11 @@ dict for {kind pads} $supply_pads {
     dict set supply_pads $kind [lsort -dictionary $pads]
 }
 
-# raster clock pad and its outputs on adjacent sites, 100 um apart
+# raster clock pad group
 set clock_group {raster_clk frame_sync status[0] status[1]}
 set group_pitch 100.0
 
+# pad placement
 set pad_width 80.0
 set ring_offset [expr {$seal_ring + $bond_pad + $io_depth}]
 set row_length [expr {$die - 2 * $ring_offset}]
@@ -96,6 +100,7 @@ dict for {kind pads} $supply_pads {
     }
 }
 
+# corners and I/O fill
 place_corners sg13g2_Corner
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
     place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
@@ -109,6 +114,7 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 connect_by_abutment
 
+# signal bond pads
 set signal_cells [concat [get_cells -filter "ref_name == sg13g2_IOPadIn" *] [get_cells -filter "ref_name =~ sg13g2_IOPad*Out*" *]]
 place_bondpad -bond bondpad_70x70 $signal_cells -offset [list 5.0 [expr {-$bond_pad}]]
 remove_io_rows
@@ -199,7 +205,7 @@ foreach inst [$block getInsts] {
     $pin setPlacementStatus FIRM
 }
 
-# macros, banks 0 to 3 around channel A and 4 to 7 around channel B
+# line-store macros
 set columns {200.0 905.49}
 set rows {200.0 745.4 1150.7 1696.1}
 set orients {MX R0 MX R0}
@@ -209,6 +215,7 @@ set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
 
+# macro instances
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram} {
@@ -220,6 +227,7 @@ if {[llength $macros] != 8} {
     stop "expected 8 line-store macros, found [llength $macros]"
 }
 
+# macro placement
 foreach name $macros index {0 1 2 3 4 5 6 7} {
     set row [expr {$index / 2}]
     set column [expr {$index % 2}]
@@ -228,9 +236,8 @@ foreach name $macros index {0 1 2 3 4 5 6 7} {
     place_macro -macro_name $name -location [list $x $y] -orientation [lindex $orients $row]
 }
 
-# The 20 um gaps between the macro columns and between the back-to-back rows are walled in on
-# Metal1 and Metal3, so a cell placed there has no way out for its nets. Every gap narrower
-# than 40 um between two macros is blocked before global placement.
+# The 20 um gaps between macro columns and between back-to-back rows are walled in on Metal1 and
+# Metal3, so every gap under 40 um between two macros is blocked for placement.
 set widest_gap [expr {40 * $dbu}]
 set macro_boxes [lmap name $macros {[$block findInst $name] getBBox}]
 set gaps {}
@@ -251,7 +258,7 @@ foreach first $macro_boxes {
     }
 }
 
-# the square where a column gap crosses the gap between back-to-back rows
+# squares where gaps cross
 foreach lower $gaps {
     foreach upper $gaps {
         lassign $lower x1 y1 x2 y2
@@ -268,7 +275,7 @@ foreach gap $gaps {
     odb::dbBlockage_create $block {*}$gap
 }
 
-# keep-out for the process monitor and fuse bank
+# process monitor keep-out
 set keep_out 250.0
 set keep_x [expr {double([$core xMax]) / $dbu - $keep_out}]
 set keep_y [expr {double([$core yMax]) / $dbu - $keep_out}]
@@ -278,9 +285,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}[lmap value $keep_box {expr {round($value * $dbu)}}]
 }
 
-# rows stop at the macro halo and at the keep-out
+# macro halos and keep-out
 cut_rows -halo_width_x 4.8 -halo_width_y 3.78
 
+# rows short of the keep-out
 set keep_x_dbu [expr {round($keep_x * $dbu)}]
 set keep_y_dbu [expr {round($keep_y * $dbu)}]
 foreach row [$block getRows] {

@@ -1,20 +1,19 @@
 source flow/load.tcl
 source flow/pad_cells.tcl
 
+# design and constraints
 read_db $build/2_pdn.odb
 read_constraints func
 check_endpoints
 source flow/rc.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 
-# Repair buffers start at sg13g2_buf_2, because chains of sg13g2_buf_1 on long nets cost 0.6 to 1.2 ns a stage.
+# repair buffers start at sg13g2_buf_2, because chains of sg13g2_buf_1 on long nets are slow
 set_dont_use [get_lib_cells sg13g2_buf_1]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# flow-only electrical limits
-# Repair works to half of the Liberty limits (2.507 ns, 0.3 pF), because the placement estimate
-# sees no detour. A line-store net across the macro block read 195 fF here, 344 fF at global route
-# and 441 fF in sign-off. Sign-off keeps the Liberty limits.
+# Repair works to half the Liberty limits here, because the placement estimate sees no detour.
+# Sign-off keeps the Liberty limits.
 set_max_transition 1.25 [current_design]
 set_max_capacitance 0.15 [current_design]
 
@@ -25,6 +24,7 @@ foreach clock [all_clocks] {
         lappend clock_ports [get_full_name $source]
     }
 }
+# pads by port
 set block [ord::get_db_block]
 set pads [dict create]
 set clock_nets {}
@@ -35,6 +35,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# clock pad nets
 foreach port $clock_ports {
     set p2c [[dict get $pads $port] findITerm p2c]
     if {$p2c ne "NULL"} {
@@ -42,7 +43,7 @@ foreach port $clock_ports {
     }
 }
 
-# Output registers, boundary-scan muxes and the clock-forwarding buffer are fixed beside their pads.
+# output chains beside pads
 set raster_net [[[dict get $pads raster_clk] findITerm p2c] getNet]
 dict for {port pad} $pads {
     if {[$pad findITerm c2p] eq "NULL"} continue
@@ -58,7 +59,7 @@ dict for {port pad} $pads {
     }
     if {![llength $chain]} continue
 
-    # a weak gate into the pad adds about 1 ns to the pad delay at 5 pF
+    # strong driver into each pad
     set driver [lindex $chain 0]
     switch -glob [[$driver getMaster] getName] {
         sg13g2_mux2_1 { $driver swapMaster [[ord::get_db] findMaster sg13g2_mux2_2] }
@@ -71,11 +72,10 @@ dict for {port pad} $pads {
     }
     place_chain $pad $chain
 
-    # The net into the pad is left to the cell beside the pad, so that no later repair buffers it.
+    # pad nets left untouched
     [[$pad findITerm c2p] getNet] setDoNotTouch 1
 
-    # The pad register drives only its own mux, and its other loads go behind a buffer. The
-    # clock-to-output of frame_sync_q grew from 0.31 to 0.57 ns with the raster logic on its Q.
+    # the pad register drives only its own mux, so that other loads do not slow its clock to output
     foreach name $registers {
         set output [[$block findInst $name] findITerm Q]
         set others {}
@@ -99,7 +99,7 @@ dict for {port pad} $pads {
     puts "$port: [join [lmap inst $chain {$inst getName}] { <- }]"
 }
 
-# input registers beside their pads, and a buffer beside every other input pad
+# input registers beside pads
 dict for {port pad} $pads {
     if {$port in $clock_ports || [$pad findITerm p2c] eq "NULL" || [$pad findITerm c2p] ne "NULL"} continue
     set registers [input_registers $pad]
@@ -114,6 +114,7 @@ dict for {port pad} $pads {
 
 source flow/place_line_store.tcl
 
+# global placement
 global_placement -density 0.62 -pad_left 1 -pad_right 1
 
 # The line-store registers are fixed for global placement only. Repair upsizes some of them in
@@ -122,16 +123,15 @@ foreach inst $line_store_registers {
     $inst setPlacementStatus PLACED
 }
 
-# tie cells beside their loads, then electrical repair on placed wires
+# tie cells and electrical repair
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 global_connect
 
-# Legalize here so that the floorplan check and the early sign-off see no cell over the keep-out edge.
-# Repair puts wire buffers over the macro block, whose middle lies about 400 um from the nearest free
-# row now that the gaps are blocked, so the legalizer may move a cell that far.
+# Cells are legalized here, so that the floorplan check sees none over the keep-out edge. Repair
+# buffers over the macro block can lie 400 um from a free row, hence the displacement.
 set displacement {400 450}
 detailed_placement -max_displacement $displacement
 

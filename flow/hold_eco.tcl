@@ -1,11 +1,7 @@
 source flow/load_corners.tcl
 source flow/procs.tcl
 
-# Timing repair on the routed database, one session per mode, each on parasitics extracted from
-# the wires as they stand, as sign-off extracts them (flow/procs.tcl, extract_corner_spef). Each
-# repair runs inside an incremental global route, so that the new and changed nets get guides of
-# their own and every other net keeps its guide for flow/eco_route.tcl. ECO_STEP is func or
-# shift (both corners), or dac (the fast corner alone).
+# step and mode
 set step $::env(ECO_STEP)
 set mode [expr {$step eq "dac" ? "func" : $step}]
 read_db $build/$::env(ECO_INPUT).odb
@@ -19,8 +15,7 @@ set reports $build/reports
 file mkdir $reports
 set name $::env(ECO_OUTPUT)
 
-# Nets of the cells that an earlier session added have no wires and so no parasitics; only
-# unconnected outputs may stay without them.
+# extracted parasitics per corner
 foreach corner $corners {
     extract_corner_spef $corner $build/${name}_$corner.spef
 }
@@ -29,36 +24,29 @@ foreach corner $corners {
 }
 write_slack_table $reports/${name}_before.txt
 
+# Repair runs inside an incremental global route, so that only new and changed nets get new guides
+# and every other net keeps its own for the reroute.
 global_route_layers
 global_route -start_incremental
-# With both corners loaded dac_clk takes the slow pad delay at the fast corner, so the DAC pins
-# are repaired in a session of the fast corner alone. The margin covers the change of every
-# route when the chip is routed again.
+# fast-corner DAC session
 if {$step eq "dac"} {
     report_checks -path_delay min -to [get_ports dac_d*] -group_path_count 20 -format end > $reports/${name}_dac_before.rpt
-    # One round left dac_d at -0.09 ns after the route had taken 0.4 ns of hold, so up to four run.
+    # up to four delay rounds
     add_dac_delay_cells 0.1 4 dac_eco 0
-    # Hold is judged again with the fast corner alone, which reads a raster path 0.08 ns worse than
-    # the two-corner sessions do.
+    # fast-corner hold repair
     set_dont_touch [get_cells {dac_hold_* dac_eco_*}]
     repair_timing -hold -hold_margin 0.05
     unset_dont_touch [get_cells {dac_hold_* dac_eco_*}]
 } else {
     if {$mode eq "func"} {
-        # Slew and capacitance first: routes across the macro block left register outputs at up
-        # to 456 fF against the 300 fF limit at the slow corner. Data nets are held to 0.75 ns
-        # here, well under the library's limit, because an interpolator path that the route
-        # after this session moved by 0.19 ns ran through three gates of drive 1 at 0.86 to
-        # 1.09 ns of slew, whose delay follows every change of their wires.
+        # Data-net slew is held to 0.75 ns, well under the library limit, because the delay of weak
+        # gates at slow edges follows every change of their wires in the reroute.
         set_max_transition 0.75 [current_design]
         repair_design -slew_margin 10 -cap_margin 10
-        # Setup next, at the slow corner's extracted parasitics. The outputs frame_sync and
-        # status miss by the pad's own delay, which no repair inside the chip can mend, and with
-        # both corners loaded dac_clk reads -4.4 ns of setup at dac_d from the mixed pad delays,
-        # so the repair leaves those ports out and keeps the DAC delay cells as they are.
+        # Setup repair leaves out frame_sync and status, whose miss is the pad's own delay, and
+        # dac_d, whose two-corner reading mixes the pad delays of both corners.
         set_false_path -setup -to [get_ports {frame_sync status* dac_d*}]
-        # The route after this session takes every signal wire up again, which on the sixth route
-        # cost a repaired interpolator path 0.10 ns (+0.050 to -0.054 ns), hence the margin.
+        # the 0.15 ns margin covers the change when every signal wire is routed again
         set_dont_touch [get_cells {dac_hold_* dac_eco_*}]
         repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20
         # the database keeps the flag, and the DAC session adds cells in front of these
@@ -67,6 +55,7 @@ if {$step eq "dac"} {
     }
     repair_timing -hold -hold_margin 0.05
 }
+# legalize and save
 detailed_placement -max_displacement {400 450}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt

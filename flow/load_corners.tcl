@@ -3,13 +3,14 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build $::env(BUILD)
 set sram RM_IHPSG13_2P_1024x32_c2_bm_bist
 
+# cell abstracts
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
 read_lef $platform/lef/bondpad_70x70.lef
 read_lef $kit/sg13g2_sram/lef/$sram.lef
 
-# slow for setup and fast for hold once the tree is built, or one of them alone
+# corner libraries
 set libraries {
     slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
     fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}

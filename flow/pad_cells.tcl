@@ -2,6 +2,7 @@ proc clock_pin {inst} {
     return [$inst findITerm CLK]
 }
 
+# driver of a net
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -11,6 +12,7 @@ proc net_driver {net} {
     return NULL
 }
 
+# input loads of a net
 proc signal_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -21,6 +23,7 @@ proc signal_loads {net} {
     return $loads
 }
 
+# net on a pad pin
 proc pad_net {pad_name pin} {
     set pad [[ord::get_db_block] findInst $pad_name]
     if {$pad eq "NULL"} {
@@ -29,8 +32,7 @@ proc pad_net {pad_name pin} {
     return [[$pad findITerm $pin] getNet]
 }
 
-# Walk back from an output pad through logic that serves only this pad and its boundary-scan
-# capture, up to the first register. Registers count only where their clock comes straight from a clock pad.
+# output chain of a pad
 proc output_chain {pad clock_nets} {
     set chain {}
     set pins [list [$pad findITerm c2p]]
@@ -60,6 +62,7 @@ proc output_chain {pad clock_nets} {
     return $chain
 }
 
+# input registers of a pad
 proc input_registers {pad} {
     set registers {}
     foreach load [signal_loads [[$pad findITerm p2c] getNet]] {
@@ -70,7 +73,7 @@ proc input_registers {pad} {
     return $registers
 }
 
-# point on the core edge facing the pad's core pin
+# core edge facing the pad
 proc pad_target {pad} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -87,7 +90,7 @@ proc pad_target {pad} {
     return [list [$core xMax] $y]
 }
 
-# Widest master of a cell's drive family (sg13g2_sdfrbpq_1 and _2, for example).
+# widest drive of a family
 proc family_width {master} {
     set width [$master getWidth]
     if {![regsub {_[0-9]+$} [$master getName] {} family]} {
@@ -103,10 +106,8 @@ proc family_width {master} {
     return $width
 }
 
-# Fix an instance on the free legal site nearest to x y, and return its centre. The span kept is
-# as wide as the widest drive of its family: a later repair may size the fixed cell up, and the
-# legalizer moves no fixed cell back into its row. A clean build had put a DAC register flush with
-# a row end, and the scan stage's repair_design then pushed it 0.48 um past it (DPL-0004).
+# The span kept is as wide as the widest drive of the family, because a later repair may size the
+# fixed cell up and the legalizer moves no fixed cell back into its row.
 proc place_near {inst x y} {
     global taken
     set width [family_width [$inst getMaster]]
@@ -155,6 +156,7 @@ proc place_near {inst x y} {
     return [list [expr {$origin_x + $width / 2}] [expr {$origin_y + [[$inst getMaster] getHeight] / 2}]]
 }
 
+# chain toward the core
 proc place_chain {pad cells} {
     set point [pad_target $pad]
     foreach inst $cells {

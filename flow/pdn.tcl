@@ -1,5 +1,6 @@
 source flow/load.tcl
 
+# design and constraints
 read_db $build/2_floorplan.odb
 read_constraints func
 check_endpoints

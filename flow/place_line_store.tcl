@@ -4,7 +4,7 @@ proc is_register {inst} {
     expr {[clock_pin $inst] ne "NULL" && ![[$inst getMaster] isBlock]}
 }
 
-# registers whose D input is on the net, directly or behind one gate (the hold mux of an enable)
+# capture registers of a net
 proc capture_registers {net} {
     set registers {}
     foreach load [signal_loads $net] {
@@ -28,8 +28,7 @@ proc capture_registers {net} {
     return [unique_by_name $registers]
 }
 
-# The register that drives the net, directly or through one gate. A register shared with other
-# macros (the BIST quiet flag) does not count.
+# launch register of a net
 proc launch_register {net} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
@@ -43,6 +42,7 @@ proc launch_register {net} {
         if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
         set source [net_driver [$input getNet]]
         if {$source eq "NULL" || ![is_register [$source getInst]]} continue
+        # a register that feeds other macros too (the BIST quiet flag) does not count
         if {[llength [signal_loads [$input getNet]]] <= 3} {
             return [$source getInst]
         }
@@ -55,11 +55,9 @@ proc pin_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# read port registers beside their macro pins
 # Read data is registered within a few microns of B_DOUT, because the macro's clock to output
-# leaves about 1.6 ns for wire, setup, derate and uncertainty, and the pin drives at most 64 fF.
-# The address and enable registers sit at their pins as well, so the long wires of the read
-# side are all on register outputs in the channel, where repair can buffer them.
+# leaves little time for wire. The address and enable registers sit at their pins too, so that
+# the long read-side wires are register outputs in the channel, where repair can buffer them.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram} {
@@ -110,10 +108,8 @@ foreach macro $macros {
     puts "[$macro getName]: $placed port registers at y [expr {double($edge) / [$block getDbUnitsPerMicron]}]"
 }
 
-# channel registers at the east mouth of their channel
-# Each takes one bit from the four macros around a channel. Placed at the east end of the channel,
-# their outputs reach the bank select in the east region over rows that can hold repair buffers,
-# and never cross the macro block.
+# Channel registers stand at the east mouth of their channel, so that their outputs reach the
+# bank select over rows that can hold repair buffers and never cross the macro block.
 set east 0
 foreach macro $macros {
     set east [expr {max($east, [[$macro getBBox] xMax])}]

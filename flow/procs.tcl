@@ -1,3 +1,4 @@
+# pad-side net of a port
 proc pad_net {port pin} {
     set block [ord::get_db_block]
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -8,6 +9,7 @@ proc pad_net {port pin} {
     stop "no pad on $port"
 }
 
+# slack table per clock
 proc write_slack_table {path} {
     set table [open $path w]
     puts $table [format "%-12s %-6s %10s %12s %8s %10s %12s %8s" clock corner setup_wns setup_tns failing hold_wns hold_tns failing]
@@ -43,9 +45,8 @@ proc write_slack_table {path} {
     puts [read [open $path]]
 }
 
-# Diodes from antenna repair are legalized within the placer's default reach, and one beside the
-# blocked macro gaps found no site there (DPL-0036). Such a diode is legalized again with the
-# flow's wider reach, and every cell must then be legal.
+# A diode that antenna repair cannot legalize within the default reach (DPL-0036) is legalized
+# again with the flow's wider reach.
 proc repair_antennas_legal {iterations} {
     if {[catch {repair_antennas sg13g2_antennanp -iterations $iterations -ratio_margin 30} message]} {
         if {![string match *DPL-0036* $message]} {
@@ -57,10 +58,7 @@ proc repair_antennas_legal {iterations} {
     check_placement -verbose
 }
 
-# Delay cells go between each DAC register and its boundary-scan mux, one round at a time, until
-# every dac_d pin has the margin. They cost about 2.5 times their delay in setup at the slow corner,
-# so the smaller cells take the last step and overshoot stays small. On extracted wires the rounds
-# keep the extraction, and the new short nets go without parasitics.
+# DAC hold delay cells
 proc add_dac_delay_cells {margin rounds prefix {estimate 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -101,11 +99,9 @@ proc add_dac_delay_cells {margin rounds prefix {estimate 1}} {
     puts "DAC hold: $delay_cells delay cells"
 }
 
-# Extra hold uncertainty at the macros' clock pins, for the hold repairs before routing only.
-# On the routed second route the macros' clock pins arrived up to 0.75 ns after the registers that
-# write them, against about 0.3 ns on the estimates, and 19 write-data paths missed hold by up to
-# 0.39 ns at the slow corner. A post-route repair does not route (DRT-1010), so the margin is taken
-# here. The sign-off constraints keep the specification's uncertainty.
+# Extra hold uncertainty at the macro clock pins is used before routing only, because the routed
+# macro clocks arrive later than the estimates show and a post-route repair cannot route
+# (DRT-1010). Sign-off keeps the specified uncertainty.
 proc macro_hold_uncertainty {uncertainty} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -123,7 +119,7 @@ proc macro_hold_uncertainty {uncertainty} {
     puts "hold uncertainty $uncertainty ns at [llength $pins] macro clock pins"
 }
 
-# Global routing on Metal2 to Metal5. Metal2 carries most pin access, so it is reserved the most.
+# Metal2 carries most pin access, so it is reserved the most
 proc global_route_layers {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     set_global_routing_layer_adjustment Metal2 0.65
@@ -132,11 +128,8 @@ proc global_route_layers {} {
     set_global_routing_layer_adjustment Metal5 0.15
 }
 
-# Detailed routing with Metal1 open for pin access (the guides stay on Metal2 to Metal5), then up
-# to three rounds of diodes and rerouting for the antennas left. Reports take the prefix.
-# One access point is asked for each pin. With the default of three, a pin that covers a single
-# on-track point, such as sg13g2_nand2_1/A, also gets points at its centre 5 nm off the track, and a
-# route that jogged onto one left a Metal2 notch of 0.205 um (M2.b, 0.21 um).
+# One access point is asked for each pin, because the default adds points a few nm off the track,
+# and a route that jogs onto one leaves a Metal2 notch below the M2.b spacing.
 proc detailed_route_rounds {reports prefix} {
     set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
     set route_options [list -output_drc $reports/${prefix}route_drc.rpt -droute_end_iter 64 -min_access_points 1 -verbose 1]
@@ -149,9 +142,7 @@ proc detailed_route_rounds {reports prefix} {
     check_placement -verbose
 }
 
-# Parasitics of the wires as they stand for one corner, written to a SPEF: the LEF's cut
-# resistances, which flow/rc.tcl writes into the database, and the rules' capacitance scaled as
-# sign-off scales it for its max and min RC (1.12 at the slow corner, 0.88 at the fast one).
+# SPEF of one corner
 proc extract_corner_spef {corner path} {
     source flow/rc.tcl
     if {![info exists ::rcx_corner_defined]} {
@@ -165,9 +156,7 @@ proc extract_corner_spef {corner path} {
     puts "parasitics of the $corner corner in $path, capacitance times $factor"
 }
 
-# registers and macro clock pins of raster_clk and vid_clk grouped by the tap buffer above them
-# (a raster, pixel or gated buffer named *_tap, or the DAC branch's tap, whose own leaf taps stay
-# together), as a dict of tap, clock and pins
+# clock pins grouped by tap
 proc clock_taps {} {
     set taps {}
     foreach clock {raster_clk vid_clk} {
@@ -202,7 +191,7 @@ proc clock_taps {} {
     return $taps
 }
 
-# middle, earliest and latest arrival below each tap
+# arrival spread below each tap
 proc clock_tap_arrivals {taps} {
     set means {}
     dict for {tap entry} $taps {
@@ -214,10 +203,8 @@ proc clock_tap_arrivals {taps} {
     return $means
 }
 
-# A sg13g2_buf_4 delay cell (about 0.11 ns at the slow corner) goes in front of each tap that is
-# more than tolerance ahead of the latest tap of its clock, until none is. A sg13g2_buf_1 into the
-# tap buffer's input took about 0.2 ns, so there is no finer step. The cells are placed on the tap
-# and left to the next legalization.
+# sg13g2_buf_4 (about 0.11 ns at the slow corner) is the finest step, since a smaller buffer into
+# the tap input is slower. The cells are placed on the tap and left to the next legalization.
 proc level_clock_taps {taps tolerance prefix estimate_command} {
     set block [ord::get_db_block]
     set targets {}
@@ -258,6 +245,7 @@ proc level_clock_taps {taps tolerance prefix estimate_command} {
     puts "delay cells added: $added in [expr {$round - 1}] rounds"
 }
 
+# tap report
 proc report_clock_taps {taps path} {
     set report [open $path w]
     puts $report [format "%-44s %-10s %6s %8s %8s %8s" tap clock sinks earliest middle latest]
@@ -268,9 +256,8 @@ proc report_clock_taps {taps path} {
     close $report
 }
 
-# The taps were levelled at the tree on placement estimates, which put some too late. While every
-# tap within 0.05 ns of the latest of its clock has a delay cell in front of it, the last delay cell
-# of each comes out.
+# Taps levelled on placement estimates can end up late. While every tap near the latest of its
+# clock has a delay cell, the last cell of each comes out.
 proc trim_clock_taps {taps estimate_command} {
     set block [ord::get_db_block]
     set removed 0

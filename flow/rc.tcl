@@ -1,10 +1,6 @@
-# Wire and via RC as sign-off extracts the routed chip, in kohm and pF per um. The platform's
-# setRC.tcl is not used, because its cut resistances are a tenth of the technology LEF's and so
-# every estimate before extraction read better than sign-off.
-
-# The body runs as a lambda, so that its names stay out of the sourcing script's variables.
+# local scope
 apply {{} {
-    # cut resistances from the technology LEF
+    # cut resistances from the technology LEF, since the platform's setRC.tcl has a tenth of them
     set tech_lef [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
     set cut_ohms [dict create]
     set layer ""
@@ -24,16 +20,13 @@ apply {{} {
         }
     }
 
-    # OpenRCX reads cut resistance from the database, where set_layer_rc -corner does not write it
-    # and earlier runs left the platform's values.
+    # OpenRCX reads cut resistance from the database, which set_layer_rc -corner does not write
     dict for {cut ohms} $cut_ohms {
         [[ord::get_db_tech] findLayer $cut] setResistance $ohms
     }
 
-    # Wire values were fitted net by net to sign-off's slow-corner SPEF of run third_route (5,279
-    # nets of 100 um or more for capacitance, 8,727 of 50 um or more for resistance). Capacitance
-    # includes coupling and sign-off's 1.12 of the slow corner, so the fast corner takes 0.88/1.12 of it.
-    # Resistance is nominal at every corner, as in sign-off.
+    # Layer values are fitted to sign-off's slow-corner extraction, coupling and its 1.12 included,
+    # so the fast corner takes 0.88/1.12 of the capacitance. Resistance is nominal at every corner.
     set slow_layer_rc {
         Metal1 {6.91e-4 1.26e-4}
         Metal2 {4.37e-4 1.42e-4}
@@ -42,13 +35,14 @@ apply {{} {
         Metal5 {4.42e-4 2.25e-4}
     }
 
-    # The placement estimate sees neither vias nor detours, so its figures are sign-off's R and C of
-    # the nets routed over 200 um, per um of their Steiner trees (2,066 signal and 191 clock nets).
+    # The placement estimate sees neither vias nor detours, so its values are sign-off's R and C of
+    # the nets routed over 200 um, per um of their Steiner trees.
     set slow_wire_rc {
         signal {1.32e-3 2.09e-4}
         clock  {1.23e-3 2.02e-4}
     }
 
+    # per-corner values
     set capacitance_scale {slow 1.0 fast 0.7857}
     set rc_corners [expr {[info exists ::corners] ? $::corners : {slow}}]
     foreach corner $rc_corners {

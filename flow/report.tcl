@@ -1,6 +1,7 @@
 source flow/load_corners.tcl
 source flow/procs.tcl
 
+# design and constraints
 read_db $build/7_final.odb
 set ::clock_tree_built 1
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
@@ -9,14 +10,13 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 set corner [lindex $corners 0]
 
-# one corner a session, so that dac_clk takes its own pad delay
-# extract_parasitics alone leaves the timer without parasitics, so they go through a SPEF.
+# one corner a session
 set name ${mode}_$corner
+# parasitics go through a SPEF, since extract_parasitics alone leaves the timer without them
 extract_corner_spef $corner $build/7_final_$name.spef
 read_spef $build/7_final_$name.spef
 
-# Only ports with the pad pins on the board side, and outputs that drive nothing, such as the
-# tree's dummy loads and the unused macro port A outputs, may stay without parasitics.
+# unannotated drivers check
 utl::teeStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
@@ -33,6 +33,7 @@ if {[llength $missing]} {
     stop "[llength $missing] drivers without parasitics, first [lrange $missing 0 4]"
 }
 
+# final reports
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/final_setup_$name.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/final_hold_$name.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical_$name.rpt

@@ -1,11 +1,13 @@
 source flow/load.tcl
 source flow/procs.tcl
 
+# design and constraints
 read_db $build/3_place.odb
 read_constraints func
 source flow/rc.tcl
 set block [ord::get_db_block]
 
+# pin reconnect
 proc reconnect {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] ne "NULL"} {
@@ -14,6 +16,7 @@ proc reconnect {inst pin net} {
     $iterm connect $net
 }
 
+# swap to a plain master
 proc make_plain {cell plain} {
     set inst [sta::sta_to_db_inst $cell]
     set name [$inst getName]
@@ -42,7 +45,7 @@ proc make_plain {cell plain} {
     return $name
 }
 
-# TAP registers go back to plain flops
+# plain flops for the TAP
 set tap_flops {}
 foreach cell [all_registers -clock tck -cells] {
     set master [get_property $cell ref_name]
@@ -51,7 +54,7 @@ foreach cell [all_registers -clock tck -cells] {
 }
 puts "TAP flops made plain: [llength $tap_flops]"
 
-# scanned registers, every one on the raster or the pixel clock
+# raster and pixel scan flops
 set flops {}
 foreach cell [all_registers -clock {raster_clk vid_clk} -cells] {
     set inst [sta::sta_to_db_inst $cell]
@@ -61,17 +64,19 @@ foreach cell [all_registers -clock {raster_clk vid_clk} -cells] {
     }
     lappend flops $inst
 }
+# no falling-edge registers
 set falling [all_registers -fall_clock {raster_clk vid_clk} -cells]
 if {[llength $falling]} {
     stop "falling-edge registers would need a lockup latch: [get_full_name [lindex $falling 0]]"
 }
+# stray scan flops
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [lsearch -exact $flops $inst] < 0} {
         stop "scan flop [$inst getName] is on no scanned clock"
     }
 }
 
-# eight bands from south to north, each walked in columns from west to east
+# chains by band and column
 set chain_count 8
 set column_width [expr {50 * [$block getDbUnitsPerMicron]}]
 set by_height [lsort -integer -index 1 [lmap inst $flops {
@@ -94,9 +99,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
 
     # A synchronizer's first stage must feed nothing but its second, so it never ends a chain. Nor
-    # does a register fixed beside a pad or a macro pin: the chain end drives the wire to its scan-out
-    # mux by the DAC pads, and on a clean build that wire (1.15 mm, 0.25 pF) on dac_data[15] had
-    # taken the dac_d[15] output 0.45 ns past its budget after the tree.
+    # does a fixed register, because the chain end drives a long wire to its scan-out mux.
     set last [expr {[llength $ordered] - 1}]
     set position $last
     while {$position > 0 && ([string match *.stage1* [[lindex $ordered $position] getName]]
@@ -110,12 +113,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains $ordered
 }
 
+# cell function at given inputs
 proc evaluate {function values} {
     set expression [string map {* & + |} $function]
     regsub -all {[A-Za-z_][A-Za-z0-9_]*} $expression {[dict get $values &]} expression
     return [expr [subst $expression]]
 }
 
+# output pin and function
 proc output_function {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -139,8 +144,7 @@ for {set index 0} {$index < [llength $test_mode_nets]} {incr index} {
 }
 
 # The RTL ties scan_out low, so synthesis folded each test mux into a gate of test_mode and the
-# DAC register. That gate with test_mode at 0 is a buffer or an inverter of the register, and
-# a mux of register and chain end, inverted where needed, takes its place.
+# DAC register. A mux of register and chain end, inverted where needed, takes its place.
 set test_muxes {}
 foreach index {0 1 2 3 4 5 6 7} {
     set register_net [$block findNet "u_core.dac_data\\\[$index\\\]"]
@@ -178,6 +182,7 @@ foreach chain $chains index {0 1 2 3 4 5 6 7} {
         }
     }
 
+    # test mux gate truth check
     lassign [lindex $test_muxes $index] register_net gate data_pin mode_pin mode_net
     lassign [output_function $gate] output function
     set values {}
@@ -200,6 +205,7 @@ foreach chain $chains index {0 1 2 3 4 5 6 7} {
     set location [$gate getLocation]
     odb::dbInst_destroy $gate
 
+    # scan-out mux
     set mux [sta::sta_to_db_inst [make_instance "scan_out_mux_$index" sg13g2_mux2_1]]
     $mux setLocation {*}$location
     $mux setPlacementStatus PLACED
@@ -218,6 +224,7 @@ foreach chain $chains index {0 1 2 3 4 5 6 7} {
         [$inverter findITerm Y] connect $output_net
     }
 
+    # chain listing
     puts $listing "chain $index vid_d\[$index\] dac_d\[$index\] [llength $chain]"
     foreach inst $chain {
         puts $listing [string map {\\ {}} [$inst getName]]
@@ -226,11 +233,8 @@ foreach chain $chains index {0 1 2 3 4 5 6 7} {
 }
 close $listing
 
-# The pad net of vid_d[i] also carries chain i's scan input, and the head is chosen by band, up to
-# 690 um from the pad on the release build. The tree stage's hold delay cell for the input register
-# beside the pad then drove that wire too, and the post-route ECO's slew repair resized one such
-# cell to a buffer on the long wire's parasitics, which cost 0.36 ns of hold once routed. A buffer
-# beside the pad's nearest load now takes the branch to the head, so the pad net stays short.
+# A buffer beside the pad's nearest load drives the branch to the chain head, so that the pad net
+# stays short and no hold delay cell of the input register drives the long wire.
 set dbu [$block getDbUnitsPerMicron]
 foreach chain $chains index {0 1 2 3 4 5 6 7} {
     set net [pad_net "vid_d\[$index\]" p2c]
@@ -280,8 +284,8 @@ foreach chain $chains index {0 1 2 3 4 5 6 7} {
 }
 
 # repair_design skips a net held by case analysis, so scan_en and test_mode are freed to get their
-# buffer trees. A tree of sg13g2_buf_1 had left 2.38 ns on scan_en against the 2.507 ns that
-# sign-off judges in shift, so the tree starts at sg13g2_buf_2 and keeps a margin.
+# buffer trees. The trees start at sg13g2_buf_2 with a wide slew margin, since sign-off judges
+# scan_en's slew in shift.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use [get_lib_cells sg13g2_buf_1]
 global_connect

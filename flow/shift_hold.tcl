@@ -1,6 +1,7 @@
 source flow/load_corners.tcl
 source flow/procs.tcl
 
+# design and constraints
 read_db $build/5_1_cts.odb
 set ::clock_tree_built 1
 read_constraints shift
@@ -12,8 +13,7 @@ estimate_parasitics -placement
 set reports $build/reports
 write_slack_table $reports/shift_before_repair.txt
 
-# hold in shift at both corners
-# scan_en is left free in this mode, so the chain links into the scan inputs are timed and repaired here.
+# shift hold, both corners
 macro_hold_uncertainty 0.5
 repair_timing -hold -hold_margin 0.05
 detailed_placement -max_displacement {400 450}
@@ -21,6 +21,7 @@ check_placement -verbose
 estimate_parasitics -placement
 write_slack_table $reports/shift_after_repair.txt
 
+# check and save
 global_connect
 check_supplies
 check_endpoints

@@ -9,6 +9,7 @@ kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 sram = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 design_def, keep_out_file, output = sys.argv[1:4]
 
+# abstracts and layouts
 lef_files = [
     f"{platform}/lef/sg13g2_tech.lef",
     f"{platform}/lef/sg13g2_stdcell.lef",
@@ -37,13 +38,14 @@ layout = db.Layout()
 layout.read(design_def, options)
 top = layout.top_cell()
 
-# cells from the LEF abstracts give way to the kit's layouts
+# kit layouts replace the abstracts
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 for path in gds_files:
     layout.read(path)
 
+# cells without layout
 missing = []
 for index in top.called_cells():
     cell = layout.cell(index)
@@ -54,7 +56,7 @@ missing = [name for name in missing if not re.match(r"RM_IHPSG13_\dP_BITKIT_", n
 if missing:
     sys.exit(f"cells without layout: {' '.join(sorted(set(missing))[:20])}")
 
-# no-fill markers over the keep-out on every fill layer below TopMetal1
+# no-fill markers over the keep-out
 with open(keep_out_file) as handle:
     x1, y1, x2, y2 = (float(value) for value in handle.read().split())
 keep_out = db.DBox(x1, y1, x2, y2)
@@ -62,6 +64,7 @@ no_fill_layers = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3":
 for name, number in no_fill_layers.items():
     top.shapes(layout.layer(number, 23)).insert(keep_out)
 
+# top cell copy
 result = db.Layout()
 result.dbu = layout.dbu
 copy = result.create_cell(top.name)

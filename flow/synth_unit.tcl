@@ -4,6 +4,7 @@ set top $::env(UNIT_TOP)
 set out $::env(UNIT_OUT)
 set liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# parameters from UNIT_PARAMS
 set parameters {}
 foreach setting [split [expr {[info exists ::env(UNIT_PARAMS)] ? $::env(UNIT_PARAMS) : ""}]] {
   if {$setting ne ""} {
@@ -11,6 +12,7 @@ foreach setting [split [expr {[info exists ::env(UNIT_PARAMS)] ? $::env(UNIT_PAR
   }
 }
 
+# synthesis and mapping
 read_slang --top $top {*}$parameters -y rtl --libext .sv rtl/taikodrum_tables_pkg.sv rtl/$top.sv
 synth -flatten -top $top
 dfflibmap -liberty $liberty

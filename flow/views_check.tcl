@@ -1,3 +1,4 @@
+# database and views
 if {![file readable $::env(DB)]} {
     error "no database $::env(DB)"
 }
@@ -15,6 +16,7 @@ proc fail {message} {
     incr failures
 }
 
+# view file reader
 proc read_lines {path} {
     if {![file readable $path] || [file size $path] == 0} {
         fail "$path is missing or empty"
@@ -40,7 +42,7 @@ foreach bterm [$block getBTerms] {
 set ports [lsort [concat [dict keys $signals] $supplies]]
 puts "database: [dict size $signals] signal ports, supplies [lsort $supplies]"
 
-# abstract
+# LEF abstract
 set lef_pins {}
 set width ""
 set height ""
@@ -144,7 +146,7 @@ foreach pin {dac_d[0] frame_sync} {
     }
 }
 
-# netlists
+# Verilog netlists
 foreach {name expected} [list taikodrum.v [lsort [dict keys $signals]] taikodrum_power.v $ports] {
     set declared {}
     set instances 0
@@ -192,7 +194,7 @@ if {![file exists $gds] || [file size $gds] == 0} {
     puts [format "%-34s %12d bytes" [file tail $gds] [file size $gds]]
 }
 
-# read back by the tools' own readers, where a warning counts as a failure
+# read back by the tools
 set before $failures
 foreach view [concat [lmap corner $corners {list liberty taikodrum_$corner.lib}] {{lef taikodrum.lef}}] {
     lassign $view kind name
@@ -213,6 +215,7 @@ if {$failures == $before} {
     puts "timing models and abstract read back"
 }
 
+# overall verdict
 if {$failures} {
     error "$failures view checks failed"
 }

@@ -1,21 +1,20 @@
-# The model would count the board driver of every input into its arcs, the clock pad's too, so the
-# mode's set_driving_cell is skipped here and the pins see an ideal edge.
+# set_driving_cell is skipped, since the model would count each input's board driver into its arcs
 proc set_driving_cell {args} {}
 
 source scripts/timing_session.tcl
 
-# dac_clk is a generated clock on its own output port, and the model then relates that port's arcs
-# to the port itself, which Liberty readers drop (STA-1212). Without it the port takes its arcs from
-# raster_clk, as dac_d does.
+# dac_clk's generated clock is deleted, because the model would relate its port's arcs to the port
+# itself, which Liberty readers drop (STA-1212)
 delete_generated_clock [get_clocks dac_clk]
 
+# timing model
 set output $::env(VIEWS)/taikodrum_$corner.lib
 write_timing_model -library_name taikodrum_$corner -cell_name taikodrum $output
 if {![file exists $output] || [file size $output] == 0} {
     error "no timing model written to $output"
 }
 
-# The model lists the supply ports as plain inputs without arcs, so they are taken out.
+# supply pins removed
 set supplies {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {

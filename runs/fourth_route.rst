@@ -20,18 +20,18 @@ corner (5,279 nets for capacitance, 8,727 for resistance), and the fast corner t
 0.88/1.12 of the capacitance. The placement estimate's wire values are sign-off's R and C
 of the nets routed over 200 um, per um of their Steiner trees.
 
-================  =============  =============  =============  =============
-Layer             R before       R now          C before       C now
-                  (ohm/um)       (ohm/um)       (fF/um)        (fF/um)
-================  =============  =============  =============  =============
-Metal1            8.55           0.69           0              0.126
-Metal2            2.54           0.437          0.169          0.142
-Metal3            1.54           0.445          0.183          0.149
-Metal4            0.63           0.438          0.166          0.175
-Metal5            0.68           0.442          0.086          0.225
-placement, signal 2.07           1.32           0.173          0.209
-placement, clock  2.49           1.23           0.145          0.202
-================  =============  =============  =============  =============
+==================  =============  =============  =============  =============
+Layer               R before       R now          C before       C now
+                    (ohm/um)       (ohm/um)       (fF/um)        (fF/um)
+==================  =============  =============  =============  =============
+Metal1              8.55           0.69           0              0.126
+Metal2              2.54           0.437          0.169          0.142
+Metal3              1.54           0.445          0.183          0.149
+Metal4              0.63           0.438          0.166          0.175
+Metal5              0.68           0.442          0.086          0.225
+placement, signal   2.07           1.32           0.173          0.209
+placement, clock    2.49           1.23           0.145          0.202
+==================  =============  =============  =============  =============
 
 On the third route's final database the worst register endpoint read +0.243 ns at
 global route with the old values and +0.237 ns with the new ones, against +0.236 ns in
@@ -69,14 +69,14 @@ route repair to half the Liberty limits (1.25 ns and 0.15 pF), and scan stitchin
 ``scan_en`` and ``test_mode`` from ``sg13g2_buf_2`` up. Trial runs on the committed tree
 gave:
 
-=======================================  ==============  ==============
-Global-route estimate, slow corner       third route     now
-=======================================  ==============  ==============
-``channel_word`` Q slew and load         2.34 ns, 373 fF 0.38 ns, 114 fF
-``B_DOUT`` load (limit 64 fF)            63 fF           15 fF
-line store pins over a sign-off limit    8               0
-worst ``SCE`` slew (placement, shift)    1.86 ns         0.90 ns
-=======================================  ==============  ==============
+=======================================  ================  ==============
+Global-route estimate, slow corner       third route       now
+=======================================  ================  ==============
+``channel_word`` Q slew and load         2.34 ns, 373 fF   0.38 ns, 114 fF
+``B_DOUT`` load (limit 64 fF)            63 fF             15 fF
+line store pins over a sign-off limit    8                 0
+worst ``SCE`` slew (placement, shift)    1.86 ns           0.90 ns
+=======================================  ================  ==============
 
 Clock trees
 -----------
@@ -121,11 +121,12 @@ macro clock pins   3.472 to 3.801 (0.329)    2.590 to 2.780 (0.190)
 whole clock        3.154 to 3.970 (0.815)    2.390 to 2.780 (0.391)
 =================  ========================  ========================
 
-Every region but the channels now lies within 0.22 ns, and the pixel clock meets its
-0.404 ns. The raster clock does not: the taps were levelled on the placement estimate,
-and the trunks that reach channel A, the south band and the macro row between the
-channels cross macro rows 2 and 3 in one 820 um wire, which the router takes around the
-macros. Those regions arrive up to 0.5 ns after the east region, and the six trunk
+Every region but the channels now lies within 0.22 ns. The pixel clock met the 0.404 ns
+that the skew script then applied to it, though not its present limit of 0.3 ns. The
+raster clock does not. Its taps were levelled on the placement estimate, and the trunks
+that reach channel A, the south band and the macro row between the channels cross macro
+rows 2 and 3 in one 820 um wire, which the router takes around the macros. Those regions
+arrive up to 0.5 ns after the east region, and the six trunk
 inputs at the end of such wires read up to 0.670 ns of slew at the slow corner against
 the 0.20 ns clock-path limit. The estimate had them at 0.190 ns. Channel A and the south
 band also hold early registers from the east region's levelled taps, which widens their
@@ -172,7 +173,7 @@ Results
 -------
 
 The whole chip was built with ``make layout`` in ``build/flow`` at commit d7710e6, with
-the ECO of commit 5ff6dc8 run by hand on the routed database, because the first
+the ECO of commit 5ff6dc8 run outside make on the routed database, because the first
 ECO pass of this run left ``dac_d`` at -0.092 ns. Worst slack per stage, in ns, raster
 clock unless stated:
 
@@ -252,7 +253,7 @@ Not run or still open
 * Power rose from 89.4 to 101.3 mW with the new trees, the hold buffers and the line
   store buffering. The virus comparison was not run again on this netlist, so the
   choice of ``virus_luma_inverted`` rests on the third route's netlist.
-* The DAC ECO of this run was run by hand with the committed script on the routed
+* The DAC ECO of this run was run outside make with the committed script on the routed
   database; ``make layout`` runs the same steps.
 * The trial route of the M2.b cause was not put through the kit's DRC; the fourth route
   was, and has no marker.

@@ -252,8 +252,8 @@ proof of the modulator mutant left an empty log, and the draw read 25 of 30. Whe
 listed again (runs/mutants.rst) the same result reads SIGNOFF OPEN. The run was not
 repeated.
 
-Release run
------------
+Release run (release 1.0)
+-------------------------
 
 On the final database of run release_run, ``make ir-eco`` in the release checkout
 (``IR_ECO_BUILD=build/ir_eco``, with the IR map of the main configuration's first whole
@@ -273,3 +273,48 @@ figures: skew 0.203 ns (raster), 0.266 ns (pixel) and 1.091 ns (``scan_clk`` in
 ``shift``) at the slow corner, IR 0.393% (VDD) and 0.319% (VSS), and the gate-level
 capture and BIST runs. The hand-off views
 were built from this database (``make views``) and their check passed.
+
+Release 1.2
+-----------
+
+In run ``third_release_run`` (commit 73acb42), ``make signoff`` ran the repair on the final
+database with the IR map of the main configuration's release run. The finder marks a
+10 um square above 7/9 of the 2% limit (18.67 mV) and a cell supply pin above 7/9 of the
+1.5% clock-buffer limit (14.00 mV), both at 1.25 times the virus power. It marked no hot
+spot, so the edit session changed nothing and the edited database went straight to fill::
+
+   VDD worst square 6.44 mV (0.537%) at 1550 1890 um, 0 over 18.67 mV
+   VSS worst square 5.92 mV (0.493%) at 1600 940 um, 0 over 18.67 mV
+   VDD 0 cells over 14.00 mV
+   VSS 0 cells over 14.00 mV
+   ir_repair: stacks added 0, straps added 0, clock buffers moved 0
+   ir_repair: changes 0
+
+The ECO configuration's release run gave SIGNOFF PASS with 31 checks, and its ``frozen``
+check counted 0 cells added, moved, removed or resized and 0 nets rerouted. The maps before
+and after the repair were drawn by ``scripts/ir_map.py`` from the IR runs of the two
+configurations (typical corner, 1x the virus power). The two maps are equal, byte for
+byte, because the finder marked no hot spot and the repair changed nothing. The finder,
+run again on the IR run after the repair, printed the same four lines. Release 1.1 (run
+``second_release_run``) has the same final database and the same figures.
+
+==============================================  ======================  ======================
+Figure, release 1.2                             Before (closed chip)    After the repair
+==============================================  ======================  ======================
+hot squares and hot cells                       0, 0                    0, 0
+worst square at 1.25x, VDD                      6.44 mV (0.537%)        6.44 mV (0.537%)
+worst square at 1.25x, VSS                      5.92 mV (0.493%)        5.92 mV (0.493%)
+sign-off IR at 1x, VDD and VSS                  0.429%, 0.394%          0.429%, 0.394%
+worst clock buffer at 1.25x, VDD and VSS        0.476%, 0.448%          0.476%, 0.448%
+current density, share of the 70% limit         51.9% (Metal1, VSS)     51.9% (Metal1, VSS)
+setup slack, worst (DAC output, slow)           +0.467 ns               +0.467 ns
+hold slack, worst (``shift``, fast)             +0.084 ns               +0.084 ns
+==============================================  ======================  ======================
+
+Map before the repair (``runs/ir_map_release_before_repair.png``):
+
+.. image:: ir_map_release_before_repair.png
+
+Map after the repair (``runs/ir_map_release_after_repair.png``):
+
+.. image:: ir_map_release_after_repair.png

@@ -19,13 +19,13 @@ pixel tree's trunks then carried it about 2.5 mm back east across the macro bloc
 region, where most pixel registers stand. Arrivals at the slow corner, with sign-off's
 parasitics and no derate:
 
-================================  ==============  ==============
-Pin                               ``func``        ``shift``
-================================  ==============  ==============
-mux ``A0`` (from the pixel pad)   0.535 ns        n/a
-mux ``A1`` (from the raster root) 1.333 ns        1.333 ns
-mux ``X``                         0.773 ns        1.567 ns
-================================  ==============  ==============
+==================================  ==============  ==============
+Pin                                 ``func``        ``shift``
+==================================  ==============  ==============
+mux ``A0`` (from the pixel pad)     0.535 ns        n/a
+mux ``A1`` (from the raster root)   1.333 ns        1.333 ns
+mux ``X``                           0.773 ns        1.567 ns
+==================================  ==============  ==============
 
 Every pixel register thus came 0.794 ns later in ``shift`` than in ``func``. The latest
 sink, the write clock pin of the bank 1 macro, came at 3.431 ns against 2.114 ns for the
@@ -75,13 +75,13 @@ chip's (+0.084 ns in the flow's report).
 
 Arrivals at the mux, slow corner, sign-off parasitics, no derate:
 
-================================  ==============  ==============
-Pin                               ``func``        ``shift``
-================================  ==============  ==============
-mux ``A0`` (from the pixel pad)   0.883 ns        n/a
-mux ``A1`` (from the raster root) 1.120 ns        1.120 ns
-mux ``X``                         1.115 ns        1.351 ns
-================================  ==============  ==============
+==================================  ==============  ==============
+Pin                                 ``func``        ``shift``
+==================================  ==============  ==============
+mux ``A0`` (from the pixel pad)     0.883 ns        n/a
+mux ``A1`` (from the raster root)   1.120 ns        1.120 ns
+mux ``X``                           1.115 ns        1.351 ns
+==================================  ==============  ==============
 
 ``scripts/clock_skew.tcl`` with sign-off's parasitics (``make own-clock-skew``):
 
@@ -93,7 +93,7 @@ Figure                                 repeatable_build  mux_in_channel    Limit
 ``scan_clk`` skew in ``shift``, typ.   0.855 ns          0.482 ns          1.2 ns
 ``scan_clk`` skew in ``shift``, fast   n/a               0.335 ns          1.2 ns
 raster skew, slow                      0.232 ns          0.236 ns          0.3 ns
-pixel skew, slow                       0.229 ns          0.230 ns          0.404 ns
+pixel skew, slow                       0.229 ns          0.230 ns          0.3 ns
 raster insertion, slow                 2.346 ns          2.321 ns          2.5 ns
 pixel insertion, slow                  n/a               2.589 ns          3.367 ns
 =====================================  ================  ================  =========
@@ -252,7 +252,7 @@ Own script                                 mux_in_channel    mux_clean_build   L
 utilization (``check_floorplan.tcl``)      54.2%             54.2%             53% goal
 ``scan_clk`` skew in ``shift``, slow       0.740 ns          0.737 ns          1.2 ns
 raster skew, slow                          0.236 ns          0.235 ns          0.3 ns
-pixel skew, slow                           0.230 ns          0.233 ns          0.404 ns
+pixel skew, slow                           0.230 ns          0.233 ns          0.3 ns
 raster insertion, slow, typical, fast      2.321, 1.497,     2.322, 1.498,     2.5 ns
                                            1.028 ns          1.029 ns
 worst clock-path slew, slow                0.170 ns          0.170 ns          0.20 ns

@@ -111,6 +111,9 @@ The worst path between registers runs from ``u_core.u_csc.control[66]`` through 
 cells of the matrix row into ``partial_sum4[44]``, with 0.630 ns of slack. The
 floorplan check passes on every item after global and after detailed placement, and the
 early sign-off run on the placed database passes lock, exceptions, constrained and sdc.
+The placed chip of this run:
+
+.. image:: placement_closure.png
 
 Open and unchecked
 ------------------

@@ -97,7 +97,7 @@ and the final report. The cause was isolated later on the release build (below).
 
 The post-route ECO now runs a second round: func, shift and the DAC pins again on the
 parasitics extracted from the first round's route, and a second route on the kept
-guides. Run by hand on that build's ``6_eco.odb``, the second round's func session read
+guides. Run alone on that build's ``6_eco.odb``, the second round's func session read
 the miss (-0.091 ns), repaired two hold endpoints and eleven slew nets, and its final
 reports read:
 
@@ -233,7 +233,7 @@ was not traced). A
 release run compares the record and cannot write it, so the record was written by runs of
 the figure checks alone and committed (466e607), and the main configuration's release run
 was made again. ``make signoff`` runs these steps in one command, but after the first
-failure they were started by hand, with the same targets and variables, so that the own
+failure they were started one at a time, with the same targets and variables, so that the own
 scripts and the IR repair did not wait for the sign-off runs.
 
 In all three whole runs of the main configuration every check passed but the mutant bar,
@@ -263,7 +263,7 @@ setup, slow corner                         +0.126 ns (DAC)   +0.500 ns (DAC)
 hold                                       +0.106 ns         +0.067 ns
 raster insertion, slow (limit 2.5 ns)      2.306 ns          2.332 ns
 raster skew, slow (limit 0.3 ns)           0.234 ns          0.203 ns
-pixel skew, slow (limit 0.404 ns)          0.290 ns          0.266 ns
+pixel skew, slow (limit 0.3 ns)            0.290 ns          0.266 ns
 ``scan_clk`` skew in shift, slow (1.2 ns)  1.187 ns          1.091 ns
 worst clock-path slew, slow (0.20 ns)      0.168 ns          0.168 ns
 clock-pin slew, typical (0.15 ns)          0.050 ns          0.048 ns

@@ -173,7 +173,7 @@ Own script                                 release_run       repeatable_build  L
 =========================================  ================  ================  =========
 utilization (``check_floorplan.tcl``)      54.3%             54.4%             53% goal
 raster skew, slow                          0.203 ns          0.232 ns          0.3 ns
-pixel skew, slow                           0.266 ns          0.229 ns          0.404 ns
+pixel skew, slow                           0.266 ns          0.229 ns          0.3 ns
 ``scan_clk`` skew in ``shift``, slow       1.091 ns          **1.316 ns**      1.2 ns
 ``scan_clk`` skew in ``shift``, typical    n/a               0.855 ns          1.2 ns
 raster insertion, slow                     2.332 ns          2.346 ns          2.5 ns

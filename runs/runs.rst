@@ -200,3 +200,34 @@ signoff/taikodrum_ir_eco.toml -D build=build/ir_eco -D start=build/flow/7_final.
 mutant bar open on the command's undecided proof (empty log). The rows of ``release_run``
 were written by ``--only`` runs of the figure checks of both configurations. The sign-off check ``record`` compares later
 runs' main figures with it.
+
+Up to release 1.2, ``scripts/clock_skew.tcl`` held each clock to 3% of its
+own period, so the log lines quoted in the run records give 0.404 ns as the pixel clock's
+skew limit. The script now applies the limits that doc/plan.rst states for each clock,
+0.3 ns for the pixel clock. The only recorded pixel skew between the two limits is the
+0.391 ns of ``fourth_route``, which failed on the raster skew as well.
+
+Figures behind flow settings
+----------------------------
+
+These figures from earlier builds explain settings whose scripts state only the action.
+
+=====================================  ==========================================================
+Setting                                Figure behind it
+=====================================  ==========================================================
+Line-store nets repaired to half the   a net across the macro block read 195 fF at placement,
+Liberty limits (``global_place.tcl``)  344 fF at global route and 441 fF in sign-off
+``scan_en`` tree of stronger buffers   a tree of ``sg13g2_buf_1`` left 2.38 ns in ``shift``
+(``scan.tcl``)                         against the 2.507 ns that sign-off judges
+Capacitance repair of register         register outputs reached up to 456 fF against the 300 fF
+outputs (``hold_eco.tcl``)             limit after routes across the macro block
+DAC hold delay cells sized at the      a DAC delay cell takes about 2.3 times its fast-corner
+fast corner (``fast_hold.tcl``)        delay at the slow corner
+Clock pin slew in the SDC              clock pins read 0.10 ns of slew on the placement estimate
+(``common.sdc``)
+Trunk stubs and pad roots              ``sg13g2_slgcp_1`` gave 0.26 ns of slew into two trunk
+(``clock_tree.tcl``)                   stubs, and a clock input pad falls in about 0.16 ns into
+                                       one load
+Trunks kept off the macros             a vertical trunk over a macro routed 2.4 mm for 0.83 mm
+(``clock_tree.tcl``)                   and took 0.67 ns
+=====================================  ==========================================================

@@ -111,7 +111,7 @@ wire length                                2,861,077 um
 endpoints under an exception               4,442
 ``scan_clk`` skew in ``shift``, slow       0.737 ns (limit 1.2 ns)
 raster skew, slow                          0.235 ns (limit 0.3 ns)
-pixel skew, slow                           0.233 ns (limit 0.404 ns)
+pixel skew, slow                           0.233 ns (limit 0.3 ns)
 raster insertion, slow, typical, fast      2.322, 1.498, 1.029 ns (limit 2.5 ns)
 worst clock-path slew, slow                0.170 ns (limit 0.20 ns)
 static drop, 1x, VDD and VSS               0.429%, 0.394%

@@ -64,7 +64,7 @@ hold                                       +0.084 ns         +0.106 ns
 raster insertion, slow (limit 2.5 ns)      2.304 ns          2.306 ns
 pixel insertion, slow (limit 3.367 ns)     2.566 ns          2.444 ns
 raster skew, slow (limit 0.3 ns)           0.227 ns          0.234 ns
-pixel skew, slow (limit 0.404 ns)          0.252 ns          0.290 ns
+pixel skew, slow (limit 0.3 ns)            0.252 ns          0.290 ns
 ``scan_clk`` skew in shift, slow (1.2 ns)  1.216 ns          1.187 ns
 worst clock-path slew, slow (0.20 ns)      0.168 ns          0.168 ns
 clock-pin slew, typical (0.15 ns)          0.051 ns          0.050 ns

@@ -144,7 +144,7 @@ hold                                       +0.101 ns         +0.084 ns
 raster insertion, slow (limit 2.5 ns)      3.164 ns          2.304 ns
 raster insertion, typical and fast         2.031, 1.395 ns   1.482, 1.016 ns
 raster skew, slow (limit 0.3 ns)           0.228 ns          0.227 ns
-pixel skew, slow (limit 0.404 ns)          0.254 ns          0.252 ns
+pixel skew, slow (limit 0.3 ns)            0.254 ns          0.252 ns
 ``scan_clk`` skew in shift, slow (1.2 ns)  not recorded      1.216 ns
 worst clock-path slew, slow (0.20 ns)      0.189 ns          0.168 ns
 clock-pin slew, typical (0.15 ns)          met               0.051 ns

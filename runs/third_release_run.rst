@@ -99,7 +99,7 @@ wire length                                2,861,077 um
 endpoints under an exception               4,442
 ``scan_clk`` skew in ``shift``, slow       0.737 ns (limit 1.2 ns)
 raster skew, slow                          0.235 ns (limit 0.3 ns)
-pixel skew, slow                           0.233 ns (limit 0.404 ns)
+pixel skew, slow                           0.233 ns (limit 0.3 ns)
 raster insertion, slow                     2.322 ns (limit 2.5 ns)
 worst clock-path slew, slow                0.170 ns (limit 0.20 ns)
 drop at clock buffers, 1.25x, VDD and VSS  0.476%, 0.448% (limit 1.5%)
@@ -125,3 +125,28 @@ passed in 13 minutes, with the mutant proof decided again (runs/mutants.rst).
 gate-level scan capture and BIST, utilization, clock skew and slew, current density, drop
 at clock buffers, TopMetal2 spacing, scan shift, four-state reset and the modulator carry
 proof, failed on its bad input.
+
+Skew limits
+-----------
+
+In this run ``scripts/clock_skew.tcl`` judged the pixel clock against 3% of its own period
+(0.404 ns). The script now applies the limits that doc/plan.rst states for each clock
+(0.3 ns for the raster and pixel clocks, 1.2 ns for ``scan_clk``, 3.0 ns for ``tck``).
+The changed script was run on this run's final database and on its repaired database,
+each with the parasitics of its own sign-off run (``make own-clock-skew`` with ``BUILD``,
+``FINAL_DB`` and ``SIGNOFF_OUT`` set to them, output in a separate folder). Both passed in
+``func`` and ``shift`` at all three corners with the figures above::
+
+    clock        sinks    min ns    max ns   skew ns     limit    insert  latest sink
+    raster_clk    3350     2.088     2.322     0.235     0.300     2.500  u_core.u_preemph.dac_data[3]$_DFF_PN0_/CLK
+    vid_clk        755     2.356     2.588     0.233     0.300     3.367  u_core.u_line_store.g_bank[3].u_sram.u_macro/A_CLK
+    tck            157     0.937     2.613     1.676     3.000    25.000  u_core.u_jtag_tap.bsr_update[38]$_DFFE_NN0P_/CLK
+    clock_skew: PASS, 3 clocks in mode func at slow_1p08V_125C
+    scan_clk      4105     2.088     2.825     0.737     1.200    10.000  u_core.u_line_store.g_bank[3].u_sram.u_macro/A_CLK
+    clock_skew: PASS, 2 clocks in mode shift at slow_1p08V_125C
+
+On this build's placed database, which has no clock tree, the bad-input step of ``make
+own-bad`` failed as it must (``clock_skew: FAIL, 4 misses in mode func at
+slow_1p08V_125C``). With the pixel clock renamed in a scratch copy of the ``func``
+constraints, the script failed on the clock that has no limit (``pixel_clock ... no limit
+for this clock``). The rest of ``make own-bad`` was not run again.

@@ -268,9 +268,10 @@ Script                   Result    Figure
 =======================  ========  ===================================================================
 utilization              pass      53.6% of the core less the keep-out (target 53%)
 clock skew               fail      raster 1.090, 0.705, 0.521 ns and pixel 0.815, 0.560, 0.438 ns at
-                                   the slow, typical and fast corners (limit 0.3 and 0.404 ns);
-                                   insertion 4.16 and 3.97 ns at the slow corner (2.5 and 3.37);
-                                   shift passes (scan_clk 1.090 ns against 1.2)
+                                   the slow, typical and fast corners (limit 0.3 ns, and 0.404 ns
+                                   for the pixel clock in the script of that time); insertion 4.16
+                                   and 3.97 ns at the slow corner (2.5 and 3.37); shift passes
+                                   (scan_clk 1.090 ns against 1.2)
 clock slew               N/A       no SDC sets ``set_max_transition -clock_path``
 current density          pass      at most 54.4% of the 70% limit (Metal1, VSS), at 1.25 times power
 drop at clock buffers    pass      0.547% (VDD), 0.961% (VSS) of 1,329 buffers at 1.25 times power
@@ -285,7 +286,7 @@ now walks each wire path by path. ``make signoff-own`` also writes the IR map be
 (``scripts/ir_map.py``, 10 um squares, worst pin of each square, typical corner, 1x
 power).
 
-.. image:: ir_map.png
+.. image:: ir_map_third_route.png
 
 Power virus
 -----------

@@ -1,3 +1,4 @@
+# abstracts and database
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $platform/lef/sg13g2_tech.lef
@@ -26,16 +27,18 @@ proc overlaps {box x1 y1 x2 y2} {
     expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}
 }
 
+# core area
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / $dbu}]
 set core_y [expr {[$core yMin] / $dbu}]
 set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
 
-# keep-out, north-east corner of the core
+# north-east keep-out
 set keep_size 250.0
 set keep [list [expr {[$core xMax] - round($keep_size * $dbu)}] [expr {[$core yMax] - round($keep_size * $dbu)}] [$core xMax] [$core yMax]]
 set top_level [[$tech findLayer TopMetal1] getRoutingLevel]
 
+# objects in the keep-out
 set inside {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isPad] || [[$inst getMaster] getType] eq "COVER"} continue
@@ -68,7 +71,7 @@ foreach net [$block getNets] {
     }
 }
 
-# routed wires, walked path by path because a wire's bounding box comes back as an optional
+# routed wires path by path, since a wire's bounding box comes back as an optional
 set top_signal [$tech findLayer Metal5]
 set high {}
 set paths [odb::dbWirePathItr]
@@ -105,6 +108,7 @@ foreach net [$block getNets] {
         }
     }
 }
+# keep-out blockages
 set blocked 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -129,7 +133,7 @@ if {[llength $inside]} {
     pass "keep-out empty below TopMetal1 and blocked on Metal1 to Metal5"
 }
 
-# utilization over the core less the keep-out
+# utilization outside the keep-out
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -258,7 +262,7 @@ if {[llength $misplaced]} {
     pass "8 macros on the region table, rows 1 and 3 FS, rows 2 and 4 N"
 }
 
-# gaps narrower than 40 um between macros, blocked and empty
+# narrow macro gaps
 set macro_boxes [lmap inst $macros {$inst getBBox}]
 set gaps {}
 foreach first $macro_boxes {
@@ -309,7 +313,7 @@ if {![llength $gaps]} {
     pass "[llength $gaps] gaps between macros blocked and empty"
 }
 
-# signal routing layers, wires and port terminals
+# signal layers and terminals
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach pin [$bterm getBPins] {
@@ -329,6 +333,7 @@ if {$max_level != [$top_signal getRoutingLevel]} {
     pass "signals on Metal1 to Metal5"
 }
 
+# overall verdict
 if {$failures} {
     puts "check_floorplan: $failures failed"
     exit 1

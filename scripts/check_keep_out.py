@@ -2,8 +2,8 @@ import sys
 
 import klayout.db as db
 
-# TopMetal1, TopVia2 and TopMetal2 may cross the keep-out, the outlines of the die (prBoundary)
-# and of the seal ring (EdgeSeal boundary) cover it, and the no-fill markers must
+# TopMetal1, TopVia2, TopMetal2, the die outline (prBoundary), the seal ring boundary and the
+# no-fill markers may lie in the keep-out
 allowed_layers = {126, 133, 134, 189}
 allowed_shapes = {(39, 4)}
 marker_datatype = 23
@@ -17,6 +17,7 @@ layout.read(gds)
 top = layout.top_cell()
 keep_out = db.Region(db.DBox(x1, y1, x2, y2).to_itype(layout.dbu))
 
+# shapes per layer
 found = 0
 for index in layout.layer_indexes():
     info = layout.get_info(index)

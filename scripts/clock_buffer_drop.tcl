@@ -1,3 +1,4 @@
+# input checks
 foreach net {VDD VSS} {
     if {![file readable $::env(IR)/$net.voltage.csv]} {
         puts "clock_buffer_drop: FAIL, no $::env(IR)/$net.voltage.csv"
@@ -6,12 +7,12 @@ foreach net {VDD VSS} {
 }
 source [file join [file dirname [info script]] timing_session.tcl]
 
-# Sign-off solves at the typical supply and the virus power itself, and the target holds at 1.25 times that power.
+# sign-off solves at the typical supply and virus power, and the target holds at 1.25 times it
 set supply 1.20
 set scale 1.25
 set limit_pct 1.5
 
-# every cell of the clock trees but the registers and pads
+# clock tree drivers
 set buffers {}
 foreach clock [all_clocks] {
     foreach net [sta::find_clk_nets $clock] {
@@ -28,6 +29,7 @@ if {![dict size $buffers]} {
     exit 1
 }
 
+# worst drop per rail
 set misses 0
 set missing {}
 set histogram {}
@@ -86,7 +88,7 @@ foreach net {VDD VSS} {
     puts [format "%s worst %.3f%% (%.1f mV) at %s %s, %d of %d clock buffers" $net [lindex $worst 0] [expr {10.0 * $supply * [lindex $worst 0]}] [lindex $worst 1] [lindex $worst 2] [dict size $found] [dict size $buffers]]
 }
 
-# histogram of drop at 1.25 times the sign-off power
+# drop histogram
 set table [list [format "%-14s %6s %6s" "drop %" VDD VSS]]
 set lower 0
 for {set index 0} {$index <= [llength $bins]} {incr index} {
@@ -109,6 +111,7 @@ if {[info exists ::env(HISTOGRAM)]} {
     close $out
 }
 
+# overall verdict
 if {$misses || [llength $missing]} {
     puts "clock_buffer_drop: FAIL, $misses clock buffer rails over $limit_pct%, [llength $missing] with no voltage"
     exit 1

@@ -1,10 +1,16 @@
 source [file join [file dirname [info script]] timing_session.tcl]
 
-# Skew is held to the clock's 3% setup uncertainty and insertion delay to a quarter of its period.
-set skew_share 0.03
-set insertion_share 0.25
+# skew and insertion limits (ns)
+# the pixel clock keeps the raster clock's 0.3 ns rather than 3% of its own period, because every
+# pixel register path needs the same hold margin
+set limits {
+    raster_clk {0.300 2.500}
+    vid_clk    {0.300 3.367}
+    scan_clk   {1.200 10.000}
+    tck        {3.000 25.000}
+}
 
-# Derates are removed so that every arrival is the same nominal edge.
+# derates off, so that every arrival is the same nominal edge
 unset_timing_derate
 
 set misses 0
@@ -27,7 +33,7 @@ foreach clock [all_clocks] {
         continue
     }
 
-    # A clock pin behind an inverter rises on the source's falling edge, and its falling arrival then comes first.
+    # a clock pin behind an inverter rises on the source's falling edge, and its falling arrival then comes first
     set earliest inf
     set latest -inf
     foreach pin $sinks {
@@ -46,8 +52,12 @@ foreach clock [all_clocks] {
         }
     }
     set skew [expr {$latest - $earliest}]
-    set skew_limit [expr {$skew_share * $period}]
-    set insertion_limit [expr {$insertion_share * $period}]
+    if {![dict exists $limits $name]} {
+        puts [format "%-11s %6d %9.3f %9.3f %9.3f  no limit for this clock" $name [llength $sinks] $earliest $latest $skew]
+        incr misses
+        continue
+    }
+    lassign [dict get $limits $name] skew_limit insertion_limit
     set verdict ""
     if {$skew > $skew_limit} {
         append verdict " SKEW"

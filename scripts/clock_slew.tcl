@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] timing_session.tcl]
 
+# clock tree pins
 set pins {}
 foreach clock [all_clocks] {
     lappend pins {*}[clock_tree_pins $clock]
@@ -10,7 +11,7 @@ if {![llength $pins]} {
     exit 1
 }
 
-# worst slew and misses per clock
+# worst slew per clock
 set worst {}
 set misses 0
 foreach pin $pins {
@@ -31,6 +32,7 @@ foreach pin $pins {
     }
 }
 
+# summary table
 puts [format "%-11s %6s %10s %10s  %s" clock pins "worst ns" "limit ns" "worst pin"]
 dict for {clock entry} $worst {
     set limit none
@@ -40,6 +42,7 @@ dict for {clock entry} $worst {
     puts [format "%-11s %6d %10.3f %10s  %s" $clock [dict get $counts $clock] [lindex $entry 1] $limit [lindex $entry 0]]
 }
 
+# overall verdict
 if {![dict size $clock_path_limits]} {
     puts "clock_slew: N/A, $sdc sets no clock-path slew limit in mode $mode"
     exit 0

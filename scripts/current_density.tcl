@@ -2,10 +2,11 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set folder $::env(IR)
 set nets {VDD VSS}
 
-# Sign-off takes the virus power itself, and the target holds at 1.25 times that power.
+# sign-off takes the virus power, and the target holds at 1.25 times it
 set scale 1.25
 set share 0.70
 
+# input checks
 foreach net $nets {
     if {![file readable $folder/$net.current.csv]} {
         puts "current_density: FAIL, no $folder/$net.current.csv"
@@ -18,7 +19,7 @@ if {![file readable $::env(DB)]} {
 }
 read_db $::env(DB)
 
-# DC limits of the technology LEF, mA per um of width or per cut
+# LEF DC current limits
 set limits {}
 set lef [open $platform/lef/sg13g2_tech.lef]
 while {[gets $lef line] >= 0} {
@@ -29,11 +30,13 @@ while {[gets $lef line] >= 0} {
 }
 close $lef
 
+# database units and tile
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set tile [expr {round(20.0 * $dbu)}]
 
+# orientation transform
 proc transform {orient origin x y} {
     lassign $origin origin_x origin_y
     switch $orient {
@@ -49,7 +52,7 @@ proc transform {orient origin x y} {
     list [expr {[lindex $point 0] + $origin_x}] [expr {[lindex $point 1] + $origin_y}]
 }
 
-# Shapes are filed by layer and 20 um tile under the net's kind of shape: drawn wire, via metal or macro and pad pin.
+# shape index by tile
 proc file_shape {net kind layer x1 y1 x2 y2 {cuts 0}} {
     global shapes tile
     set shape [list $x1 $y1 $x2 $y2 $cuts $layer]
@@ -60,6 +63,7 @@ proc file_shape {net kind layer x1 y1 x2 y2 {cuts 0}} {
     }
 }
 
+# supply shapes of a net
 proc file_net {name} {
     global block
     set net [$block findNet $name]
@@ -105,7 +109,7 @@ proc file_net {name} {
     }
 }
 
-# every filed shape of one kind that holds the point
+# filed shapes at a point
 proc shapes_at {net kind layer x y} {
     global shapes tile
     set key "$net $kind $layer [expr {$x / $tile}] [expr {$y / $tile}]"
@@ -122,7 +126,7 @@ proc shapes_at {net kind layer x y} {
     return $found
 }
 
-# widest shape across a segment's direction at one end, from drawn wires first
+# segment width at one end
 proc width_at {net layer x y direction} {
     foreach kind {wire via pin} {
         set widest 0
@@ -169,12 +173,13 @@ proc nearest_via {net layer0 layer1 x y} {
     return $best
 }
 
+# file both nets
 set shapes {}
 foreach net $nets {
     file_net $net
 }
 
-# segments and vias against the limit
+# segments and vias
 set worst {}
 set misses 0
 set segments 0
@@ -201,7 +206,7 @@ foreach net $nets {
         set x1 [expr {round($x1 * $dbu)}]
         set y1 [expr {round($y1 * $dbu)}]
 
-        # a via's current is summed over its cuts before it is judged
+        # via current summed over cuts
         if {$layer0 ne $layer1} {
             set shape [nearest_via $net $layer0 $layer1 [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
             if {$shape eq ""} {
@@ -240,6 +245,7 @@ foreach net $nets {
     }
     close $csv
 
+    # vias against the limit
     dict for {shape current} $vias {
         lassign $shape x1 y1 x2 y2 cuts pair
         set cut [[[$tech findLayer [lindex [split $pair -] 0]] getUpperLayer] getName]
@@ -258,6 +264,7 @@ if {!$segments} {
     exit 1
 }
 
+# worst per layer
 puts [format "%-10s %10s %10s %7s  %s" layer worst limit used "where (mA per um or per cut, at $scale times the sign-off power)"]
 foreach layer [lsort [dict keys $worst]] {
     lassign [dict get $worst $layer] ratio density limit where

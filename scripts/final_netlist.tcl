@@ -3,7 +3,7 @@ if {![file readable $::env(DB)]} {
 }
 read_db $::env(DB)
 
-# bond pads, fill and decap carry no logic and have no simulation model
+# physical-only cells
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

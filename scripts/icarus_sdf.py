@@ -5,7 +5,7 @@ import sys
 from plain_names import SDF_ESCAPED, plain
 
 
-# instance and input pin of every connection that repeats a net already on another pin of the cell
+# inputs sharing a net
 def shared_pins(netlist):
     with open(netlist) as handle:
         text = handle.read()
@@ -20,11 +20,10 @@ def shared_pins(netlist):
     return shared
 
 
-# Only the IOPATH delays of standard cells and pads are kept. Icarus cannot parse the macros'
-# bus-bit ports or the COND expressions (the unconditioned entry of each arc stays), the wire
-# delays cost it about a quarter of an hour a run, and it checks no timing. The tri-state pad's
-# model has no enable path, and Icarus finds no path from an input that shares its net with
-# another input of the cell.
+# Only the IOPATH delays of standard cells and pads are kept, because Icarus cannot parse the
+# macros' bus-bit ports or the COND expressions, the wire delays slow it greatly and it checks no
+# timing. Pad enable paths and paths from an input that shares its net with another input of the
+# cell go too, since Icarus finds no such path in the models.
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: icarus_sdf.py INPUT NETLIST OUTPUT")
@@ -33,6 +32,7 @@ def main():
         lines = handle.read().split("\n")
     shared = shared_pins(netlist)
 
+    # cell blocks of the SDF
     starts = [index for index, line in enumerate(lines) if line == " (CELL"]
     if not starts:
         sys.exit(f"icarus_sdf: no CELL in {source}")
@@ -71,6 +71,7 @@ def main():
             index += 1
         counts["cells"] += 1
 
+    # trimmed SDF out
     with open(target, "w") as handle:
         handle.write("\n".join(header + kept + [")"]) + "\n")
     print(f"icarus_sdf: {counts['cells']} cells kept; left out {counts['macros']} macros, "

@@ -19,7 +19,7 @@ import numpy as np
 
 HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
 
-# 3x5 glyphs, rows top to bottom, three bits a row
+# 3x5 glyphs
 GLYPHS = {
     "0": ["111", "101", "101", "101", "111"], "1": ["010", "110", "010", "010", "111"],
     "2": ["111", "001", "111", "100", "111"], "3": ["111", "001", "111", "001", "111"],
@@ -34,6 +34,7 @@ GLYPHS = {
 }
 
 
+# pin voltages of a net
 def read_pins(path):
     points = []
     with open(path) as csv:
@@ -62,6 +63,7 @@ def colour(fraction):
     return (stops[low] * (1 - weight) + stops[low + 1] * weight).astype(np.uint8)
 
 
+# glyph text
 def text(image, x, y, string, scale=3):
     for character in string:
         glyph = GLYPHS[character]
@@ -73,6 +75,7 @@ def text(image, x, y, string, scale=3):
         x += 4 * scale
 
 
+# PNG writer
 def write_png(path, image):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
@@ -98,6 +101,7 @@ def main():
         pins = read_pins(f"{folder}/{net}.voltage.csv")
         drop = supply - pins[:, 2] if net == "VDD" else pins[:, 2]
         nets[net] = (pins[:, 0], pins[:, 1], 100.0 * drop / supply)
+    # common grid and scale
     x_max = max(values[0].max() for values in nets.values())
     y_max = max(values[1].max() for values in nets.values())
     columns, rows = int(x_max / bin_um) + 1, int(y_max / bin_um) + 1
@@ -105,11 +109,13 @@ def main():
     if scale_max <= 0:
         sys.exit("ir_map: no drop on either net")
 
+    # image layout
     margin, label_height, bar_width = 10, 30, 60
     panel_width = columns
     width = 2 * panel_width + 3 * margin + bar_width + 40
     height = rows + 2 * margin + label_height
     image = np.full((height, width, 3), 255, np.uint8)
+    # one panel per net
     for index, (net, (x, y, pct)) in enumerate(nets.items()):
         worst = np.full((rows, columns), -1.0)
         np.maximum.at(worst, ((y / bin_um).astype(int), (x / bin_um).astype(int)), pct)
@@ -117,6 +123,7 @@ def main():
         left = margin + index * (panel_width + margin)
         image[margin:margin + rows, left:left + panel_width] = panel[::-1]
         text(image, left, margin + rows + 8, f"{net} max {pct.max():.2f}%")
+    # colour bar
     bar_left = 2 * panel_width + 3 * margin
     ramp = colour(np.linspace(1.0, 0.0, rows))[:, None, :]
     image[margin:margin + rows, bar_left:bar_left + 20] = ramp

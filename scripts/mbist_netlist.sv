@@ -49,6 +49,7 @@ module mbist_netlist;
 
     real raster_half = SHIFT_NS / 2;
 
+    // free-running clocks
     always #(raster_half) raster_clk = ~raster_clk;
     always #(VID_NS / 2) vid_clk = ~vid_clk;
     always #(TCK_NS / 2) tck = ~tck;
@@ -63,7 +64,7 @@ module mbist_netlist;
         errors++;
     endtask
 
-    // tms and tdi change after the falling edge of tck, and tdo is read at the rising edge
+    // falling-edge drive, rising-edge sample
     task automatic tap_step(input logic mode, input logic data, output logic out);
         @(negedge tck);
         #(0.05 * TCK_NS);
@@ -134,7 +135,7 @@ module mbist_netlist;
             $display("mbist_netlist: delays from %s", sdf);
         end
 
-        // fault in one macro, the same cells as the mbist run of the testbench
+        // injected macro fault
         if (!$value$plusargs("fault_bank=%d", fault_bank)) begin
             fault_bank = -1;
         end
@@ -169,7 +170,7 @@ module mbist_netlist;
         rst_n = 1'b0;
         raster_half = RASTER_NS / 2;
 
-        // both resets at their minimum lengths and more
+        // release both resets
         #(20 * RASTER_NS);
         trst_n = 1'b1;
         rst_n = 1'b1;
@@ -182,12 +183,14 @@ module mbist_netlist;
         tap_data(1, 16'd0, captured);
         tap_data(1, 16'd1, captured);
         $display("%0.0f ns: BIST requested", $realtime);
+        // wait for done
         while ($realtime < request_ns + (DONE_LAST + 20) * RASTER_NS) begin
             tap_idle(1);
         end
         read_status($sformatf("%0d raster cycles after the request", $rtoi(($realtime - request_ns) / RASTER_NS)), 1'b1,
                     expected_fails);
 
+        // final verdict
         if (errors != 0) begin
             $fatal(1, "mbist_netlist: FAIL, %0d errors, fault in macro %0d", errors, fault_bank);
         end
@@ -199,6 +202,7 @@ module mbist_netlist;
         $finish;
     end
 
+    // simulation watchdog
     initial begin
         #(2.0e6);
         $fatal(1, "mbist_netlist: FAIL, watchdog at %0.0f ns", $realtime);

@@ -1,10 +1,6 @@
-# Change window of the slow outputs frame_sync and status[1:0]: the earliest and the latest
-# time after the rising edge of raster_clk at its pin at which each pin can change, read from
-# the paths launched by raster_clk. doc/integration.rst, section Sampling frame_sync and
-# status, quotes the earliest at the fast corner and the latest at the slow corner.
-# Run once a corner: DB, SPEF, CORNER and MODE (func) as for timing_session.tcl.
 source [file join [file dirname [info script]] timing_session.tcl]
 
+# slow output change window
 set ports {frame_sync status[0] status[1]}
 set launch [get_clocks raster_clk]
 set found 0

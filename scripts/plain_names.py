@@ -20,12 +20,13 @@ def main():
     with open(source) as handle:
         text = handle.read()
 
+    # escaped names
     if kind == "verilog":
         names = {match.group(1) for match in VERILOG_ESCAPED.finditer(text)}
     else:
         names = {re.sub(r"\\(.)", r"\1", match.group(0)) for match in SDF_ESCAPED.finditer(text)}
 
-    # two escaped names, or an escaped and a plain one, must never meet in one new name
+    # name collision check
     taken = set(PLAIN_WORD.findall(VERILOG_ESCAPED.sub(" ", text))) if kind == "verilog" else set()
     seen = {}
     for name in sorted(names):
@@ -34,6 +35,7 @@ def main():
             sys.exit(f"plain_names: {name} and {seen.get(new, new)} would both become {new}")
         seen[new] = name
 
+    # names rewritten
     if kind == "verilog":
         text = VERILOG_ESCAPED.sub(lambda match: plain(match.group(1)), text)
     else:

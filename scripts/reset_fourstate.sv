@@ -40,6 +40,7 @@ module reset_fourstate;
         .scan_en(scan_en)
     );
 
+    // free-running clocks
     always #(RASTER_NS / 2) raster_clk = ~raster_clk;
     always #(VID_NS / 2) vid_clk = ~vid_clk;
     always #(TCK_NS / 2) tck = ~tck;
@@ -49,7 +50,7 @@ module reset_fourstate;
     int rst_cycles;
     real trst_ns;
 
-    // both resets from the same instant, each at the minimum length of the Interface specification, section Resets
+    // both resets at once, each at its minimum length (Interface specification, section Resets)
     initial begin
         if (!$value$plusargs("cycles=%d", cycles)) begin
             cycles = 800;

@@ -41,7 +41,7 @@ module scan_capture;
         .scan_en(scan_en)
     );
 
-    // shift and capture clock, 25 MHz
+    // 25 MHz shift clock
     always #20 raster_clk = ~raster_clk;
 
     logic functional_d [CHAINS][MAX_LENGTH];
@@ -71,7 +71,7 @@ module scan_capture;
         errors++;
     endtask
 
-    // register table of scripts/scan_probes.tcl: chain, position, domain, name
+    // register table of scan probes
     task automatic read_flops();
         string path;
         string domain;
@@ -116,7 +116,7 @@ module scan_capture;
         return {address[10:0], 21'h0F0F0F} ^ {8{4'(macro)}};
     endfunction
 
-    // zeros, ones, a checkerboard and random patterns
+    // load patterns
     function automatic logic pattern_bit(input int pattern, input int chain, input int position);
         case (pattern)
             0: return 1'b0;
@@ -157,7 +157,7 @@ module scan_capture;
         end
     endtask
 
-    // every register must hold the bit that the shift put at its place in the chain list
+    // loaded bits against the list
     task automatic check_load(input int pattern);
         sample_flops();
         for (int chain = 0; chain < CHAINS; chain++) begin
@@ -177,7 +177,7 @@ module scan_capture;
         int raster_changes;
         int held;
 
-        // one raster_clk edge with scan_en low, the functional inputs sampled just before it
+        // one capture edge
         scan_en = 1'b0;
         vid_d = 16'($random(seed));
         #19;
@@ -206,6 +206,7 @@ module scan_capture;
         scan_en = 1'b1;
         vid_d = '0;
 
+        // compare after capture
         pixel_count = 0;
         raster_count = 0;
         pixel_changes = 0;
@@ -241,6 +242,7 @@ module scan_capture;
 
     initial begin
         string sdf;
+        // optional SDF annotation
         if ($value$plusargs("sdf=%s", sdf)) begin
             $sdf_annotate(sdf, dut);
             $display("scan_capture: delays from %s", sdf);
@@ -259,13 +261,13 @@ module scan_capture;
         changed_pixel = 0;
         changed_raster = 0;
 
-        // test-mode reset, TAP held in reset
+        // test-mode reset
         fill_macros();
         repeat (3) @(negedge raster_clk);
         rst_n = 1;
         @(negedge raster_clk);
 
-        // each load unloads the last capture, and the last capture is unloaded with zeros
+        // load, capture, unload loop
         for (int pattern = 0; pattern <= PATTERNS; pattern++) begin
             shift(pattern < PATTERNS ? pattern : 0, pattern > 0);
             if (pattern == PATTERNS) begin
@@ -283,6 +285,7 @@ module scan_capture;
             capture(pattern);
         end
 
+        // final verdict
         if (errors != 0) begin
             $fatal(1, "scan_capture: FAIL, %0d mismatches (%0d unknown), %0d pixel and %0d raster captures in %0d patterns",
                    errors, unknown, compared_pixel, compared_raster, PATTERNS);

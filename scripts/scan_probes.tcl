@@ -1,16 +1,18 @@
+# libraries and design
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 
+# design and constraints
 if {![file readable $::env(DB)]} {
     error "no database $::env(DB)"
 }
 read_db $::env(DB)
 read_sdc constraints/func.sdc
 
-# functional clock domain of a register, from the clocks that reach its clock pin
+# register clock domain
 proc domain_of {name} {
     set clocks {}
     set pin [sta::find_pin "$name/CLK"]
@@ -26,6 +28,7 @@ proc domain_of {name} {
     }
 }
 
+# probe and register tables
 set block [ord::get_db_block]
 set chains [open $::env(CHAINS)]
 set probes [open $::env(PROBES) w]
@@ -63,7 +66,7 @@ while {[gets $chains line] >= 0} {
 }
 puts $probes "endtask"
 
-# line-store macros, through the core of their simulation model
+# macro fill via model core
 puts $probes "task automatic fill_macros();"
 set macros {}
 foreach inst [$block getInsts] {
@@ -82,6 +85,7 @@ foreach macro $macros {
 }
 puts $probes "endtask"
 
+# clock probe task
 puts $probes "task automatic sample_clocks();"
 puts $probes [join $clocks \n]
 puts $probes "endtask"

@@ -56,7 +56,7 @@ module scan_shift;
     string input_pin;
     string output_pin;
 
-    // chain listing of the back end
+    // back-end chain listing
     task automatic read_chains();
         if (!$value$plusargs("chains=%s", path)) begin
             $fatal(1, "scan_shift: FAIL, no +chains=FILE");
@@ -95,7 +95,7 @@ module scan_shift;
     initial begin
         read_chains();
 
-        // clear every chain through the test-mode reset, then read each output's polarity
+        // reset chains, read polarity
         repeat (3) @(negedge raster_clk);
         rst_n = 1;
         @(negedge raster_clk);
@@ -125,6 +125,7 @@ module scan_shift;
             @(negedge raster_clk);
         end
 
+        // summary and verdict
         for (int index = 0; index < CHAINS; index++) begin
             if (polarity[index]) begin
                 $display("chain %0d: %0d registers, vid_d[%0d] to dac_d[%0d], inverted at the pin", index, lengths[index], index, index);

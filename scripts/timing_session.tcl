@@ -3,6 +3,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(CORNER)
 set mode $::env(MODE)
 
+# corner libraries
 set libraries {
     slow_1p08V_125C {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C}
     typ_1p20V_25C   {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C}
@@ -16,17 +17,18 @@ read_liberty $platform/lib/$cells.lib
 read_liberty $kit/sg13g2_io/lib/$pads.lib
 read_liberty $kit/sg13g2_sram/lib/$sram.lib
 
+# design database
 if {![file readable $::env(DB)]} {
     error "no database $::env(DB)"
 }
 read_db $::env(DB)
 
-# mode constraints, or a stand-in given as SDC
+# mode constraints or stand-in
 set sdc constraints/$mode.sdc
 if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
     set sdc $::env(SDC)
 }
-# The timer keeps no readable copy of a clock-path slew limit, so the SDC's own calls are recorded on the way in.
+# the timer keeps no readable clock-path slew limit, so the SDC's calls are recorded on the way in
 set clock_path_limits {}
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {
@@ -41,7 +43,7 @@ proc set_max_transition {args} {
 }
 read_sdc $sdc
 
-# parasitics from sign-off where given, else the placement estimate
+# sign-off parasitics or estimate
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     if {![file readable $::env(SPEF)]} {
         error "no parasitics $::env(SPEF)"
@@ -66,6 +68,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 set_propagated_clock [all_clocks]
 puts "design $::env(DB), mode $mode ($sdc), corner $corner, parasitics $parasitics"
 
+# clock tree pins
 proc clock_tree_pins {clock} {
     set pins {}
     foreach net [sta::find_clk_nets $clock] {

@@ -2,6 +2,7 @@ if {![file readable $::env(DB)]} {
     puts "topmetal2_spacing: FAIL, no database $::env(DB)"
     exit 1
 }
+# DEF or database input
 if {[file extension $::env(DB)] eq ".def"} {
     read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
     read_def $::env(DB)
@@ -18,7 +19,7 @@ set wide [expr {round(5.0 * $dbu)}]
 set spacing [expr {round(5.0 * $dbu)}]
 set run [expr {round(50.0 * $dbu)}]
 
-# drawn lines of every net, and the bond pads
+# TopMetal2 lines and bond pads
 set shapes {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -30,7 +31,7 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        # a routed wire is read path by path
+        # routed wire path by path
         set paths [odb::dbWirePathItr]
         set path [odb::dbWirePath]
         set path_shape [odb::dbWirePathShape]
@@ -93,6 +94,7 @@ for {set i 0} {$i < [llength $shapes]} {incr i} {
     }
 }
 
+# summary and verdict
 puts "TopMetal2 shapes [llength $shapes], wider than 5 um $wide_count"
 if {$closest ne "inf"} {
     puts [format "closest side by side over 50 um: %.2f um, %s" [expr {$closest / $dbu}] $closest_pair]
