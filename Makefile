@@ -288,21 +288,56 @@ $(POWER)/netlist.v: $(DB) scripts/final_netlist.tcl
 	DB=$< NETLIST=$@ $(OWN_OPENROAD) scripts/final_netlist.tcl
 
 # Verilator has no use for the kit's specify blocks, and it rejects a pad declared inout on an input port.
-$(POWER)/cells.v: $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# The kit's flip-flops, latches and clock gates are dropped for tests/power/sequential_cells.v.
+$(POWER)/cells.v: $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v tests/power/sequential_cells.v tests/power/drop_cells.awk
 	mkdir -p $(@D)
-	sed -e '/^\s*specify/,/^\s*endspecify/d' -e 's/delayed_//g' $< > $@
+	sed -e '/^\s*specify/,/^\s*endspecify/d' -e 's/delayed_//g' $< \
+	    | awk -f tests/power/drop_cells.awk tests/power/sequential_cells.v - > $@
 
 $(POWER)/pads.v: $(KIT)/sg13g2_io/verilog/sg13g2_io.v
 	mkdir -p $(@D)
 	sed -e '/^\s*specify/,/^\s*endspecify/d' -e '/^module sg13g2_IOPadIn /,/^endmodule/s/inout pad;/input pad;/' \
 	    -e '/^module sg13g2_IOPad\(Tri\)*Out/,/^endmodule/s/inout pad;/output pad;/' $< > $@
 
+# cell models
+$(POWER)/cell_check.pass: $(POWER)/cells.v tests/power/sequential_cells.v tests/power/cell_check.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	    -DFUNCTIONAL --Mdir $(POWER)/cell_check -o cell_check --top-module cell_check $(POWER)/cells.v \
+	    tests/power/sequential_cells.v $(UDP) tests/power/cell_check.sv > $(POWER)/cell_check.build.log
+	$(POWER)/cell_check/cell_check > $(POWER)/cell_check.log 2>&1
+	grep -q '^CELL CHECK PASS' $(POWER)/cell_check.log
+	touch $@
+
+# the cell checks on bad inputs, each of which must fail
+POWER_BAD := build/power/bad
+
+.PHONY: power-bad
+
+power-bad:
+	mkdir -p $(POWER_BAD)
+	sed -e '/^\s*specify/,/^\s*endspecify/d' -e 's/delayed_//g' $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v > $(POWER_BAD)/kit_cells.v
+	! sed 's/^module sg13g2_dlhq_1 /module sg13g2_dlhq_9 /' $(POWER_BAD)/kit_cells.v \
+	    | awk -f tests/power/drop_cells.awk tests/power/sequential_cells.v - > /dev/null 2> $(POWER_BAD)/drop_cells.log
+	cat $(POWER_BAD)/drop_cells.log
+	grep -q 'sg13g2_dlhq_9 keeps a sequential primitive' $(POWER_BAD)/drop_cells.log
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	    -DFUNCTIONAL --Mdir $(POWER_BAD)/cell_check -o cell_check --top-module cell_check $(POWER_BAD)/kit_cells.v \
+	    $(UDP) tests/power/cell_check.sv > $(POWER_BAD)/cell_check.build.log
+	$(POWER_BAD)/cell_check/cell_check +verilator+error+limit+100 > $(POWER_BAD)/cell_check.log 2>&1
+	grep -v '^-' $(POWER_BAD)/cell_check.log
+	grep -q '^CELL CHECK FAIL' $(POWER_BAD)/cell_check.log
+	grep -q 'left its reset value' $(POWER_BAD)/cell_check.log
+	grep -q 'shift register' $(POWER_BAD)/cell_check.log
+
+own-bad: power-bad
+
 # power bench
-$(POWER)/obj/power_tb: $(POWER)/cells.v $(POWER)/pads.v $(POWER)/netlist.v tb/taikodrum_tb_pkg.sv tests/power/power_tb.sv
+$(POWER)/obj/power_tb: $(POWER)/cell_check.pass $(POWER)/cells.v tests/power/sequential_cells.v $(POWER)/pads.v $(POWER)/netlist.v \
+    tb/taikodrum_tb_pkg.sv tests/power/power_tb.sv
 	verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DFUNCTIONAL -j 4 --output-split 20000 --Mdir $(@D) -o $(@F) \
-	    --top-module power_tb $(POWER)/cells.v $(UDP) $(POWER)/pads.v $(POWER_SRAM) $(POWER)/netlist.v \
-	    tb/taikodrum_tb_pkg.sv tests/power/power_tb.sv > $(POWER)/build.log
+	    --top-module power_tb $(POWER)/cells.v tests/power/sequential_cells.v $(UDP) $(POWER)/pads.v $(POWER_SRAM) \
+	    $(POWER)/netlist.v tb/taikodrum_tb_pkg.sv tests/power/power_tb.sv > $(POWER)/build.log
 
 # activity per candidate
 $(POWER)/activity/%.saif: $(POWER)/obj/power_tb tests/power/saif_window.awk

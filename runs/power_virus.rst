@@ -18,7 +18,10 @@ Item                          Setting
 ============================  ==============================================================
 Netlist                       ``build/place2/3_place.odb`` written by ``write_verilog``,
                               pads and 4,230 scan flip-flops included, no clock tree
-Cell models                   the kit's standard-cell and pad Verilog, specify blocks removed
+Cell models                   the kit's standard-cell and pad Verilog, specify blocks removed,
+                              with its flip-flops, latches and clock gates replaced by
+                              ``tests/power/sequential_cells.v`` (checked by
+                              ``tests/power/cell_check.sv``)
 SRAM model                    the kit's behavioural ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
 Simulator                     Verilator 5.046, zero delay, SAIF from ``$dumpvars``
 Window                        sync edge of active line 1 to the sync edge after line 10 at
@@ -256,3 +259,38 @@ Open items
   has not been checked against the macro's Liberty.
 * The sign-off power window is the bench's own (input lines 0 to 9), one line earlier
   than this window.
+
+Sequential cell models
+----------------------
+
+On the first clock-gated netlist (the tree database of the gated RTL, placement estimate)
+the ``ramp`` candidate never saw an active line, and ``virus_luma_inverted`` read 74.2 mW
+with 30.6 mW in the pads against 37.0 mW on the release. Decoding the configuration
+registers from its SAIF showed every register that no packet writes at 0 instead of its
+reset value. Verilator 5.046 turns the kit's sequential primitives (``ihp_dff_r``,
+``ihp_latch``) into blocking assignments in an order of its own choosing, so a flip-flop
+can see a value made on the same edge. Each gate is open in reset, so every gated register
+is clocked on the edge on which the synchronized reset rises, and those registers loaded
+their D input instead of keeping the reset value. On the ungated netlist each held
+register fed its own Q back and the scan mux stood in front of every flip-flop, which hid
+the ordering. The result also changed with unrelated edits to the bench.
+
+The harness now drops the kit's sequential cells (``tests/power/drop_cells.awk``, which
+fails on a missing one or on a cell left with a sequential primitive) for models written
+with nonblocking assignments (``tests/power/sequential_cells.v``). A short self-checking
+bench (``tests/power/cell_check.sv``: a shift register, a reset release through a gate and
+a capture through a gate) must pass before the power bench is built. ``make power-bad``
+runs both checks on bad inputs and requires them to fail (``sg13g2_dlhq_9 keeps a
+sequential primitive`` and ``CELL CHECK FAIL, 21 errors`` with the kit's models).
+
+====================================================  ===============  ===============
+Netlist and candidate                                 before (mW)      after (mW)
+====================================================  ===============  ===============
+gated RTL, tree database, ``ramp``                    no active line   79.07
+gated RTL, tree database, ``virus_luma_inverted``     74.2             85.61
+release 1.2 tree database, ``virus_luma_inverted``    96.11            96.11
+====================================================  ===============  ===============
+
+On the release netlist every net common to both activity files has the same T0, T1 and
+TC, so the earlier comparisons stand. The other seven candidates were not run again on the
+gated netlist.
