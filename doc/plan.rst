@@ -409,7 +409,8 @@ builder:
   no pixel tile is farther from the mux than the farthest one was from the pad. The BIST clock gate
   (``sg13g2_slgcp_1``) is moved beside the raster root and fed from it, and the gated
   registers get regions, tiles and taps below the gate like any root. The gate's enable
-  then crosses about 2 mm, which it can afford, since it has most of a cycle.
+  then crosses about 2 mm, which it can afford, since it has most of a cycle. The gates of
+  held registers are placed and fed as Clock gating describes.
 * The 32 macro clock pins are taken off before the tree is built and hung on the
   nearest leaf of their own clock that drives fewer than 8 pins, so that they are timed
   with the registers beside them.
@@ -433,7 +434,7 @@ root, trunk, hub, tap         ``sg13g2_buf_16``               600 um (20 um for 
                                                               first buffer, 850 um across
                                                               rows 2 and 3)
 branches below a tap          ``sg13g2_buf_16``               8 loads within 400 um
-leaf                          ``sg13g2_buf_16``               7 sinks within 250 um
+leaf                          ``sg13g2_buf_8``                7 sinks within 250 um
 gate root                     ``sg13g2_buf_8``                a few micrometres
 delay in front of a tap       ``sg13g2_buf_4``                a few micrometres
 ============================  ==============================  ==============================
@@ -523,6 +524,292 @@ their arrival, so the two former domains cannot be levelled against each other t
 also keeps 3% of its period, because its tree runs round the ring to the boundary-scan
 cells and is not levelled, and its 100 ns period leaves ample room. ``dac_clk`` reaches
 no register and is judged through the ``dac_d`` budgets.
+
+Clock gating
+------------
+
+Registers that hold their value for most cycles are clocked through the ``clock_gate``
+wrapper (``sg13g2_slgcp_1``) in place of a hold multiplexer. The functional enable drives
+GATE and ``scan_en`` drives SCE, so every gated register still shifts and captures in
+scan. Each enable is also asserted while its module's reset is asserted, because a reset
+held from power-up gives the registers no reset event in simulation, only clock edges.
+This changes no duty in operation.
+
+During global placement every gated register hangs on the input clock of its gate, because
+a gated clock net of a dozen registers pulls the bits of a bank together, away from their
+logic. The registers then go back behind their gates, and each bank gate moves to the centre
+of its registers before the placement repair, which then buffers the enable on its way
+there.
+
+The clock-tree script builds the tiles with each gate as a sink, so that a gate falls in the
+tile around it. The gate then takes its clock from the input of its tile's tap, in parallel
+with the tap buffer, and drives a ``sg13g2_buf_8`` root (``gated_bank_N_tap``), below which
+leaves are built and levelled as for any other tap (Clock structure). A gate more than
+150 um from its tap buffer gets a ``sg13g2_buf_16`` relay half way, because the last wire of
+a trunk cannot also drive long branches to the gates. A gate and its relay follow every
+delay buffer put in front of their tap, so that the gate stays one tap buffer ahead of its
+tile. A tile that holds only gates keeps its trunk for them and loses its tap buffer. Each
+configuration register has a gate of its own, so that no gated branch is deeper than a
+tile. The BIST engine keeps its own gate, fed from the raster root.
+
+On the first complete layout with this structure the gated branches came out later than
+the placement estimate said, the levelling delayed every other tap to them, and the
+insertion delay and skew of both clocks passed their limits (runs/clock_gating.rst). The
+gates must therefore be fed early enough that their branches arrive ahead of the plain
+taps, so that the levelling cells stand behind the gates.
+
+============  ================  =====  =====  ==========  ======  ===================================
+module        bank              width  gates  gate width  clock   enable
+============  ================  =====  =====  ==========  ======  ===================================
+u_cfg_regs    shadow[k]           253     21     3 to 16  pixel   packet_write && packet_address == k
+u_cfg_regs    committed[k]        253     21     3 to 16  pixel   commit
+u_cfg_regs    working[k]          253     21     3 to 16  raster  apply
+u_line_store  macro_word[i]       256      8          32  raster  read_valid[i]
+u_vid_rx      pixel_even           16      1          16  pixel   even_load
+u_vid_rx      wr_addr, wr_data     42      1          42  pixel   pair_load
+============  ================  =====  =====  ==========  ======  ===================================
+
+The widths are the flip-flops that synthesis keeps in the netlist of release 1.2.
+``committed_error``, ``cfg_error``, ``request`` and ``acknowledge`` stay on the
+free-running clocks. The 23 held registers of the TAP keep their multiplexers, because
+``tck`` is stopped in functional operation and a gate there would save nothing. The
+read addresses of the line store and the interpolator history keep their multiplexers too
+(Duties and savings).
+
+Energies
+~~~~~~~~
+
+The energies are taken from the typical Liberty of the kit (1.20 V, 25 °C) at the
+clock-pin slew of the release in sign-off, 0.05 ns. A flip-flop clock pin costs the
+passive rise and fall energy with D and Q held, plus its pin capacitance switched at
+1.2 V. Every buffer includes its own input pin and drives 25 fF of wire besides its loads.
+A gated branch is split as the clock-tree script splits a tap, so its root drives up to 7
+registers or 8 leaves, and a branch of more than 56 registers needs a level of
+``sg13g2_buf_16`` between root and leaves.
+
+=========================================================================  =======  ============
+item                                                                       Liberty  sign-off run
+=========================================================================  =======  ============
+sg13g2_sdfrbpq_1 clock pin, D and Q held                                      25.8          45.3
+sg13g2_slgcp_1 clock pin, GATE low                                            22.1
+sg13g2_slgcp_1 clock pin, GATE high, GCLK into sg13g2_buf_8                   48.9
+sg13g2_slgcp_1 enable pin, each transition                                    21.0
+sg13g2_buf_16 leaf, 7 clock pins and 25 fF                                   235.1
+sg13g2_buf_8 leaf, 7 clock pins and 25 fF                                    151.7
+sg13g2_buf_4 leaf, 7 clock pins and 25 fF                                    108.3
+branch of 6 registers, sg13g2_buf_8 root driving them                        147.4
+branch of 11 registers, sg13g2_buf_8 root and 2 leaves                       437.0
+branch of 16 registers, sg13g2_buf_8 root and 3 leaves                       592.7
+branch of 32 registers, sg13g2_buf_8 root and 5 leaves                       930.3
+branch of 42 registers, sg13g2_buf_8 root and 6 leaves                      1107.7
+branch of 66 registers, sg13g2_buf_8 root, 2 branch buffers and 10 leaves   2207.7
+=========================================================================  =======  ============
+
+The sign-off power run of third_release_run charges a held flip-flop nearly twice the
+passive energy. The difference is close to the clock-to-Q internal power of the cell
+(about 21 fJ at this slew), so the run appears to count it on every edge although Q does
+not change. The goal is judged by that run, so the predictions take the flip-flop energy
+from the banks that it shows held throughout the virus.
+
+Break-even
+~~~~~~~~~~
+
+A bank of n flip-flops whose enable has duty d saves n (1 - d) E_ff on the clock pins, and
+n E_leaf / 7 because its registers leave the ``sg13g2_buf_8`` leaves of their tile. It
+costs the gate clock pin, (1 - d) E_low + d E_high, the enable pin at 2 d (1 - d)
+transitions a cycle as for a random enable, and its branch at duty d. The smallest width
+that pays is:
+
+====  ==============================  ==================
+duty  Liberty flip-flop               sign-off flip-flop
+====  ==============================  ==================
+0.00                               1                   1
+0.05                               1                   1
+0.35                               3                   2
+0.75  6, except 8 to 13 and 15 to 17   5, except 8 to 11
+====  ==============================  ==================
+
+At a duty of 0.75 a branch of 8 registers or a few more needs a root and two leaves, which
+cost more than the registers save.
+
+Duties and savings
+~~~~~~~~~~~~~~~~~~
+
+The duty of a bank is the probability that its hold multiplexer in the release netlist, or
+the AND-OR structure that synthesis made of it, selects the load input. Under the virus it
+is read from the activity of the sign-off power run of third_release_run. Under the
+workload it is read from the ``ramp`` activity of the power-virus comparison on the final
+netlist of release 1.1, which differs from release 1.2 only in the bond pads
+(runs/power_virus.rst). That candidate is the stimulus of the bench's ``+test=workload``
+run, 1080p25 with the ramp pattern and the reset configuration, over input active lines 1
+to 10, and no configuration packet falls in its window. The pixel-domain and line-store
+duties differ between the two columns only because the windows are one line apart.
+
+The saving of a gate is (1 - d) times the internal power of its flip-flops in the sign-off
+run, plus their share of the leaves that drive them, less the gate, its enable and its
+branch at the duty and enable toggle rate of the bank. Every sink of a leaf takes an equal
+share of the leaf's power in the run, reduced by the Liberty difference between a
+``sg13g2_buf_16`` and a ``sg13g2_buf_8`` leaf at that load. Q-net switching is left out,
+because its loads remain. The workload column applies the workload duties to the instance
+power of the virus, since the workload run has no instance power.
+
+============  ================  ==============  ==============  =================  ====================
+module        bank              duty virus      duty workload   saving virus (uW)  saving workload (uW)
+============  ================  ==============  ==============  =================  ====================
+u_cfg_regs    shadow[k]                  0.000           0.000             1155.0                1155.0
+u_cfg_regs    committed[k]               0.000           0.000             1152.8                1152.8
+u_cfg_regs    working[k]                 0.000           0.000             1521.3                1521.3
+u_line_store  macro_word[i]     0.027 to 0.055  0.027 to 0.055             1443.3                1443.6
+u_vid_rx      pixel_even                 0.352           0.316               39.3                  43.0
+u_vid_rx      wr_addr, wr_data           0.352           0.316              113.2                 121.1
+============  ================  ==============  ==============  =================  ====================
+
+The banks that keep their multiplexers are priced in the same way, the read addresses
+with a gate for each bank and the interpolator history (``history[c][i]``, three channels
+of six 11-bit entries) with a gate for each channel and with a gate for each entry:
+
+============  =============  =====  ==========  ==============  ==============  =================  ====================  ============================
+module        bank           gates  gate width  duty virus      duty workload   saving virus (uW)  saving workload (uW)  reason
+============  =============  =====  ==========  ==============  ==============  =================  ====================  ============================
+u_line_store  read_addr[i]       8          10  0.027 to 0.055  0.027 to 0.055              376.9                 377.0  enable too late for the gate
+u_interp      history[c]         3          66           0.750           0.750              101.5                 101.5  branch deeper than a tile
+u_interp      history[c][i]     18          11           0.750           0.750              -70.7                 -70.7  costs more than it saves
+============  =============  =====  ==========  ==============  ==============  =================  ====================  ============================
+
+The enable of a read address bank, ``read_strobe && bank_select[i]``, is a long decode
+from the configuration registers and the read sequencer, and it cannot give up the clock
+advance of a gate. On a global-route trial of the gated chip the clock gating check at
+``u_core.u_line_store.g_bank[0].u_address_gate`` failed by 0.849 ns at the slow corner,
+with the clock of the gate 0.81 ns ahead of the launching register.
+
+A gate for each channel drives 66 registers, whose branch needs a level of buffers between
+root and leaves. At the slow corner it arrives 0.110 ns after the deepest tile and
+0.288 ns after a tile of a tap and a leaf (Enable timing), against the 0.07 ns to which
+taps are levelled and the 0.300 ns skew limit of the raster clock. A gate for each entry
+is as shallow as a tile, but at a duty of 0.75 an entry saves a quarter of its clock-pin
+power while its gate, root and two leaves run three cycles in four.
+
+Leaf buffers
+~~~~~~~~~~~~
+
+The leaves of every tree are ``sg13g2_buf_8``, below gates and taps alike, and the taps
+and upper levels stay ``sg13g2_buf_16``. A leaf drives at most 7 flip-flops, or 7 and one
+macro clock pin, and most of the energy of a ``sg13g2_buf_16`` leaf is its own internal
+power. The saving is the Liberty difference between the two cells at the load of each leaf
+of the release (its sink pins and 25 fF), at the leaf's clock rate in the sign-off run.
+For those leaves the Liberty energies come out 6% above their power in the run. At the
+slow corner the smaller leaf stays far below the 0.20 ns clock-path limit:
+
+=============  =====  ==========
+leaf           delay  transition
+=============  =====  ==========
+sg13g2_buf_16  0.132       0.042
+sg13g2_buf_8   0.146       0.058
+=============  =====  ==========
+
+Predicted power
+~~~~~~~~~~~~~~~
+
+Gating is counted on ``sg13g2_buf_8`` leaves and the leaf saving on the release's leaves,
+so their sum does not depend on the order. The pads take 37.0 mW of the sign-off power and
+are not affected. The workload column starts from the ``ramp`` candidate on release 1.1.
+
+====================================================  =====  ========
+item                                                  virus  workload
+====================================================  =====  ========
+gates                                                    73
+gated flip-flops                                       1073
+flip-flop clock pins saved (mW)                        3.99      4.00
+shares of buf_8 leaves saved (mW)                      1.65      1.65
+gates, enables and gated branches added (mW)           0.21      0.21
+saving of gating (mW)                                  5.42      5.44
+saving of gating on the release's buf_16 leaves (mW)   6.51      6.52
+hold multiplexers removed, not counted (mW)            0.03
+Q-net switching of the gated flip-flops, kept (mW)     0.00
+====================================================  =====  ========
+
+=================================================  =====
+item                                               value
+=================================================  =====
+leaf buffers in the release                          622
+their power in the sign-off run (mW)               10.37
+their power from the Liberty energies (mW)         11.00
+saving of sg13g2_buf_8 leaves (mW)                  4.37
+of which on the leaves of ungated clock pins (mW)   3.25
+=================================================  =====
+
+=====================================  =====  ========  =======================
+design                                 virus  workload  goal 84 under the virus
+=====================================  =====  ========  =======================
+release                                93.84     87.09
+with buf_8 leaves                      89.46     82.72  misses 84
+with gating                            87.33     80.57  misses 84
+with buf_8 leaves and gating           84.04     77.28  misses 84
+the same, leaf sizing scaled by 0.942  84.23     77.47  misses 84
+=====================================  =====  ========  =======================
+
+Gating alone is predicted to miss the goal of at most 84 mW under the virus by about
+3.3 mW, and the ``sg13g2_buf_8`` leaves alone by about 5.5 mW. Together they are predicted
+0.04 mW above it, or 0.23 mW with the leaf saving scaled to the leaf power of the run.
+Both misses are smaller than the error of the prediction, so only sign-off on the rebuilt
+chip shows whether the goal is met. The removed multiplexers, the upper levels that the
+tiles no longer need, the delay buffers in front of shallow branches and the logic that
+joins each enable with reset are not counted.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The clock of a gate is taken at the input of its tile's tap, so it runs ahead of the
+registers of its clock by the tap buffer and the levels below it. The enable is launched
+at the levelled arrival and must reach GATE before the next rising edge at the gate, so it
+has one period less that advance, the setup of GATE and the setup uncertainty. The figures
+use the slow Liberty (1.08 V, 125 °C) with 0.08 ns of clock slew at the gate and 0.10 ns
+of enable slew. In a tile a tap or branch buffer drives 8 inputs and 50 fF, and a leaf 8
+clock pins and 25 fF, while a gated branch is loaded as under Energies. The last column
+also takes the 5% derate on the branches of the gate and of the launching register below
+their common point, each as long as the advance. Delay buffers in front of a tap add to
+the advance, which the whole insertion delay in run third_release_run bounds.
+
+==========  ====================  ======  =======  =====  ===========  ======  ===========
+clock       advance of            period  advance  setup  uncertainty  budget  with derate
+==========  ====================  ======  =======  =====  ===========  ======  ===========
+raster_clk  tap, branch and leaf  10.000    0.469  0.202        0.300   9.029        8.982
+raster_clk  tap and leaf          10.000    0.291  0.202        0.300   9.207        9.178
+raster_clk  whole insertion       10.000    2.322  0.202        0.300   7.176        6.944
+vid_clk     tap, branch and leaf  13.468    0.469  0.202        0.404  12.393       12.346
+vid_clk     tap and leaf          13.468    0.291  0.202        0.404  12.571       12.542
+vid_clk     whole insertion       13.468    2.588  0.202        0.404  10.274       10.015
+==========  ====================  ======  =======  =====  ===========  ======  ===========
+
+Every enable therefore has at least 6.9 ns in the raster domain and 10.0 ns in the pixel
+domain. The advance adds to the hold margin of the enable.
+
+A gated branch must also arrive with the registers of its tile. Branches of 11 to 42
+registers arrive within 0.03 ns of a tile with a tap, a branch level and a leaf. A branch
+of up to 7 registers arrives about 0.15 ns early and gets delay buffers like any early
+tap. Against a tile with a tap and a leaf only, the branches of 11 to 42 registers are up
+to 0.19 ns late and can set the levelling target for the whole clock.
+
+============================  =======  ============================
+registers                     arrival  against tap, branch and leaf
+============================  =======  ============================
+tile, tap, branch and leaf      0.469
+tile, tap and leaf              0.291
+gated branch of 6 registers     0.314                        -0.155
+gated branch of 11 registers    0.442                        -0.027
+gated branch of 16 registers    0.450                        -0.019
+gated branch of 32 registers    0.468                        -0.001
+gated branch of 42 registers    0.476                        +0.007
+gated branch of 66 registers    0.579                        +0.110
+============================  =======  ============================
+
+The tables of this section are generated by ``scripts/gate_power.py`` from the Liberty
+files of the kit, ``constraints/func.sdc`` and ``constraints/common.sdc``, and the
+synthesized netlist, final netlist, activity, instance power and clock skew report of the
+release build, with the workload SAIF. With ``--gates`` it also lists every gate::
+
+   python3 scripts/gate_power.py --release <build of third_release_run> \
+       --workload <ramp.saif of the release 1.1 comparison> --workload-total 87.09
 
 Power grid
 ----------

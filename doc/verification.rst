@@ -172,7 +172,7 @@ every macro filled with known words, each pattern is treated as follows:
 #. ``scan_en`` falls and ``vid_d`` takes a random value. The D pin of every register is
    read 1 ns before the next rising edge of ``raster_clk``, which captures.
 #. The expected value is that D, except where the register's clock pin stayed low
-   through the capture, as behind the BIST engine's clock gate while its enable is off.
+   through the capture, as behind a clock gate whose enable is off.
    Such a register must keep its loaded bit.
 #. Every register's Q must equal the expected value, and the next shift must bring it out
    on ``dac_d[7:0]`` in chain order.

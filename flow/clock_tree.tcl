@@ -461,18 +461,39 @@ move_loads $pixel_loads $pixel_root
 [$test_mux findITerm A0] disconnect
 [$test_mux findITerm A0] connect [clock_trunk $video_root [pin_centre [list [[$block findInst video_root_buffer] findITerm X]]] [pin_centre [list [$test_mux findITerm A0]]] video_test_mux]
 
-# Clock gates are moved beside the raster root, because at their enable logic they stretch one
+# The engine gate is moved beside the raster root, because at its enable logic it stretches one
 # raster branch and every other tap is levelled to it. The enable has most of a cycle to spare.
 set gates [lmap gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {sta::sta_to_db_inst $gate}]
+set engine_gates [lmap gate $gates {expr {[string match *u_mbist.* [$gate getName]] ? $gate : [continue]}}]
+set bank_gates [lmap gate $gates {expr {[string match *u_mbist.* [$gate getName]] ? [continue] : $gate}}]
 lassign [[$block findInst raster_root_buffer] getLocation] root_x root_y
-foreach gate $gates {
+foreach gate $engine_gates {
     $gate setLocation [expr {$root_x + round(10 * $dbu)}] $root_y
     $gate setPlacementStatus PLACED
 }
 [$test_mux findITerm A1] disconnect
-foreach gate $gates {
+foreach gate $engine_gates {
     [$gate findITerm CLK] disconnect
 }
+
+# Each gate of a held bank stands at the centre of its registers, where it joins the tiles as a
+# sink. It is hung beside the tap of its tile once the tiles are built.
+set bank_gate_clock {}
+foreach gate $bank_gates {
+    set clock_net [[$gate findITerm CLK] getNet]
+    if {$clock_net eq $raster_root} {
+        dict set bank_gate_clock $gate raster_clk
+    } elseif {$clock_net eq $pixel_root} {
+        dict set bank_gate_clock $gate vid_clk
+    } else {
+        stop "[$gate getName] is clocked by [$clock_net getName], neither raster nor pixel root"
+    }
+    set registers [lsearch -all -inline -not -exact [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]]
+    lassign [pin_centre $registers] x y
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+    $gate setPlacementStatus PLACED
+}
+puts "bank clock gates: [llength $bank_gates], raster [llength [lsearch -all [dict values $bank_gate_clock] raster_clk]], pixel [llength [lsearch -all [dict values $bank_gate_clock] vid_clk]]"
 
 # east root buffers
 proc east_root {root name} {
@@ -500,12 +521,57 @@ region_trunks $tck_root tck tck 8
 # test mux and gate clocks
 set raster_from [pin_centre [list [[$block findInst raster_root_buffer] findITerm X]]]
 [$test_mux findITerm A1] connect [clock_trunk $raster_root $raster_from [pin_centre [list [$test_mux findITerm A1]]] raster_test_mux]
-foreach gate $gates {
+foreach gate $engine_gates {
     [$gate findITerm CLK] connect $raster_root
 }
+
+# A bank gate takes its clock from the input of its tile's tap, in parallel with the tap buffer,
+# so that it runs one stage ahead of the tile's registers. Its branch is a tap of its own.
+set bank_index 0
+set gate_reach [expr {150 * $dbu}]
+foreach gate $bank_gates {
+    set clock [dict get $bank_gate_clock $gate]
+    set tap [[$gate findITerm CLK] getNet]
+    if {$tap ni $tap_nets} {
+        stop "[$gate getName] is on [$tap getName], which is no tap"
+    }
+    set tap_buffer [[$tap getFirstOutput] getInst]
+    [$gate findITerm CLK] disconnect
+    set tap_input [[$tap_buffer findITerm A] getNet]
+    lassign [pin_centre [list [$gate findITerm CLK]]] gate_x gate_y
+    lassign [pin_centre [list [$tap_buffer findITerm A]]] tap_x tap_y
+    # A gate far from its tap gets a relay half way, because the trunk's last wire cannot also
+    # drive long branches to the gates.
+    if {abs($gate_x - $tap_x) + abs($gate_y - $tap_y) > $gate_reach} {
+        set tap_input [add_clock_buffer gate_relay_$bank_index sg13g2_buf_16 $tap_input \
+            [list [expr {($gate_x + $tap_x) / 2}] [expr {($gate_y + $tap_y) / 2}]]]
+    }
+    [$gate findITerm CLK] connect $tap_input
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set registers [lsearch -all -inline -not -exact [$gated_net getITerms] [$gate findITerm GCLK]]
+    set root [add_clock_buffer gated_bank_${bank_index}_tap sg13g2_buf_8 $gated_net [pin_centre [list [$gate findITerm GCLK]]]]
+    move_loads $registers $root
+    lappend tap_nets $root
+    dict set tap_clock $root $clock
+    puts [format "gate %-44s %-9s %4d registers, beside %s, %.0f um away" [$gate getName] $clock \
+        [llength $registers] [$tap_buffer getName] [expr {(abs($gate_x - $tap_x) + abs($gate_y - $tap_y)) / $dbu}]]
+    incr bank_index
+}
+
+# a tile of gates alone keeps its trunk for them and loses its tap buffer
+foreach tap $tap_nets {
+    if {[llength [$tap getITerms]] > 1} continue
+    set tap_buffer [[$tap getFirstOutput] getInst]
+    puts "removing [$tap_buffer getName], which drives only gates through its input"
+    set tap_nets [lsearch -all -inline -not -exact $tap_nets $tap]
+    dict unset tap_clock $tap
+    odb::dbInst_destroy $tap_buffer
+    odb::dbNet_destroy $tap
+}
+
 # one buffer below each gate
 set index 0
-foreach gate $gates {
+foreach gate $engine_gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set gated_loads [lsearch -all -inline -not -exact [$gated_net getITerms] [$gate findITerm GCLK]]
     set gated_root [add_clock_buffer gated_root_$index sg13g2_buf_8 $gated_net [pin_centre [list [$gate findITerm GCLK]]]]
@@ -536,11 +602,14 @@ proc leaf_tree {tap} {
     set size 7
     set diameter $leaf_diameter
     set level 0
+    # Leaves are sg13g2_buf_8, since seven clock pins need no more drive and a buf_16 leaf's own
+    # switching is most of the tree's power.
+    set master sg13g2_buf_8
     while {[llength $items] > $size || ($level == 0 && [lindex [item_extent $items] 0] > $branch_diameter)} {
         set next {}
         foreach group [position_groups $items $size $diameter] {
             set point [pin_centre [lmap item $group {lindex $item 2}]]
-            set net [add_clock_buffer clock_tree_[incr tree_buffers] sg13g2_buf_16 $tap $point]
+            set net [add_clock_buffer clock_tree_[incr tree_buffers] $master $tap $point]
             move_loads [lmap item $group {lindex $item 2}] $net
             set input [[[$net getFirstOutput] getInst] findITerm A]
             lappend next [list {*}$point $input]
@@ -548,6 +617,7 @@ proc leaf_tree {tap} {
         set items $next
         set size 8
         set diameter $branch_diameter
+        set master sg13g2_buf_16
         incr level
     }
     return $level
@@ -729,6 +799,22 @@ foreach clock {raster_clk vid_clk} {
         }
     }
 }
+# Bank gates beside a tap follow its delay cells, so that each gate stays one tap buffer ahead
+# of its tile's registers and its enable keeps the budget of the plan.
+proc tap_input_loads {tap_buffer} {
+    set input [$tap_buffer findITerm A]
+    set pins [list [sta::find_pin "[$tap_buffer getName]/A"]]
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal] || $iterm eq $input} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" && ![string match gate_relay_* [$inst getName]]} {
+            return [lrange $pins 0 0]
+        }
+        lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    return $pins
+}
+
 # the target stays the latest tap as built, so that a tap pushed past it does not raise it
 proc tap_means {tap_pins} {
     set means {}
@@ -758,7 +844,7 @@ for {set round 1} {$round <= 24} {incr round} {
             }
         }
         set name [$tap_buffer getName]_delay_$round
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin "[$tap_buffer getName]/A"]] \
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [tap_input_loads $tap_buffer] \
             -location [lmap value [$tap_buffer getLocation] {expr {double($value) / $dbu}}] \
             -buffer_name $name -net_name ${name}_out
         [[$tap_buffer findITerm A] getNet] setSigType CLOCK

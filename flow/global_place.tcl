@@ -114,8 +114,48 @@ dict for {port pad} $pads {
 
 source flow/place_line_store.tcl
 
+# Registers behind a clock gate are hung on the gate's own clock for global placement, because a
+# gated clock net of a dozen registers pulls a bank's bits together, away from their logic.
+set gated_registers {}
+foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
+    set gate [sta::sta_to_db_inst $gate]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set clock_net [[$gate findITerm CLK] getNet]
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $clock_net
+        lappend gated_registers [list $iterm $gated_net]
+    }
+}
+
 # global placement
 global_placement -density 0.62 -pad_left 1 -pad_right 1
+
+foreach entry $gated_registers {
+    lassign $entry iterm gated_net
+    $iterm disconnect
+    $iterm connect $gated_net
+}
+puts "registers back behind their clock gates: [llength $gated_registers]"
+
+# Each bank gate then moves to the centre of its registers, where the clock tree hangs it, so
+# that the repair below buffers its enable on the way there. The engine gate goes to the root.
+foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
+    set gate [sta::sta_to_db_inst $gate]
+    if {[string match *u_mbist.* [$gate getName]]} continue
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        incr count
+    }
+    $gate setLocation [expr {$x / $count - [[$gate getMaster] getWidth] / 2}] [expr {$y / $count}]
+}
 
 # The line-store registers are fixed for global placement only. Repair upsizes some of them in
 # place, and the legalizer must then be free to move them out of the overlap.

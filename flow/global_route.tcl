@@ -28,15 +28,16 @@ write_slack_table $reports/global_route_slack.txt
 set taps [clock_taps]
 report_clock_taps $taps $reports/global_route_taps_levelled.txt
 
-# electrical and hold repair
-global_route -start_incremental
+# Electrical and hold repair run on the trial route, and the chip is then routed afresh, so that
+# the detailed router takes its guides from the repaired nets.
 repair_design -slew_margin 20 -cap_margin 20
 # no dac_d hold repair here
 set_false_path -hold -to [get_ports dac_d*]
 macro_hold_uncertainty 0.5
 repair_timing -hold -hold_margin 0.05
+
 detailed_placement -max_displacement {400 450}
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 write_slack_table $reports/global_route_repaired.txt
 report_clock_taps $taps $reports/global_route_taps.txt

@@ -4,6 +4,7 @@ module cfg_regs (
   input  logic [7:0]   rx_byte,
   input  logic         rx_byte_valid,
   input  logic         rx_commit,
+  input  logic         scan_en,
 
   input  logic         clk,
   input  logic         rst_n,
@@ -117,30 +118,73 @@ module cfg_regs (
 
   assign commit = rx_commit && request == acknowledge_sync;
 
-  // a packet that ends in the commit cycle is written after the copy
+  // The gates stay open in reset, because a reset that is held from power-up gives the
+  // registers no reset event in simulation, only clock edges.
+
+  // one clock gate a shadow register
+  for (genvar k = 0; k < REGISTERS; k++) begin : g_shadow
+    logic        write_clk;
+    logic [15:0] value;
+
+    clock_gate u_write_gate (
+      .clk        (vid_clk),
+      .enable     ((packet_write && packet_address[4:0] == 5'(k)) || !vid_rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge vid_rst_n) begin
+      if (!vid_rst_n) begin
+        value <= reset_value(k);
+      end else begin
+        value <= packet_data;
+      end
+    end
+
+    assign shadow[k] = value;
+  end
+
+  // handshake flops stay on the free clocks, so that each crossing starts at a plain flop
   always_ff @(posedge vid_clk or negedge vid_rst_n) begin
     if (!vid_rst_n) begin
-      for (int i = 0; i < REGISTERS; i++) begin
-        shadow[i]    <= reset_value(i);
-        committed[i] <= reset_value(i);
-      end
-      shadow_error    <= 1'b0;
-      committed_error <= 1'b0;
-      request         <= 1'b0;
+      shadow_error <= 1'b0;
+      request      <= 1'b0;
     end else begin
-      if (packet_write) begin
-        shadow[packet_address[4:0]] <= packet_data;
-      end
-
       shadow_error <= (shadow_error && !commit) || packet_bad;
+      request      <= request ^ commit;
+    end
+  end
 
-      if (commit) begin
-        for (int i = 0; i < REGISTERS; i++) begin
-          committed[i] <= shadow[i];
-        end
-        committed_error <= shadow_error;
-        request         <= !request;
+  // A packet that ends in the commit cycle is written after the copy, since the shadow and
+  // committed sets load on the same edge. Each register has a gate of its own, so that every
+  // gated branch stays as shallow as a tile's.
+  for (genvar k = 0; k < REGISTERS; k++) begin : g_committed
+    logic        commit_clk;
+    logic [15:0] value;
+
+    clock_gate u_commit_gate (
+      .clk        (vid_clk),
+      .enable     (commit || !vid_rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (commit_clk)
+    );
+
+    always_ff @(posedge commit_clk or negedge vid_rst_n) begin
+      if (!vid_rst_n) begin
+        value <= reset_value(k);
+      end else begin
+        value <= shadow[k];
       end
+    end
+
+    assign committed[k] = value;
+  end
+
+  always_ff @(posedge vid_clk or negedge vid_rst_n) begin
+    if (!vid_rst_n) begin
+      committed_error <= 1'b0;
+    end else if (commit) begin
+      committed_error <= shadow_error;
     end
   end
 
@@ -165,17 +209,34 @@ module cfg_regs (
 
   assign apply = frame_apply && request_sync != acknowledge;
 
+  // the working set loads from the synchronized request only
+  for (genvar k = 0; k < REGISTERS; k++) begin : g_working
+    logic        apply_clk;
+    logic [15:0] value;
+
+    clock_gate u_apply_gate (
+      .clk        (clk),
+      .enable     (apply || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (apply_clk)
+    );
+
+    always_ff @(posedge apply_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= reset_value(k);
+      end else begin
+        value <= committed[k];
+      end
+    end
+
+    assign working[k] = value;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < REGISTERS; i++) begin
-        working[i] <= reset_value(i);
-      end
       cfg_error   <= 1'b0;
       acknowledge <= 1'b0;
     end else if (apply) begin
-      for (int i = 0; i < REGISTERS; i++) begin
-        working[i] <= committed[i];
-      end
       cfg_error   <= committed_error;
       acknowledge <= request_sync;
     end

@@ -1,6 +1,7 @@
 module line_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         vid_clk,
 
   input  logic [7:0]   wr_enable,
@@ -203,21 +204,35 @@ module line_store (
   logic [31:0] macro_word [8];
 
   for (genvar i = 0; i < 8; i++) begin : g_bank
+    logic word_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         read_enable[i] <= 1'b0;
         read_addr[i]   <= 10'd0;
         read_valid[i]  <= 1'b0;
-        macro_word[i]  <= 32'd0;
       end else begin
         read_enable[i] <= read_strobe && bank_select[i];
         if (read_strobe && bank_select[i]) begin
           read_addr[i] <= read_address;
         end
         read_valid[i] <= read_enable[i] && !bist_quiet;
-        if (read_valid[i]) begin
-          macro_word[i] <= read_data[i];
-        end
+      end
+    end
+
+    // open in reset, since a reset held from power-up gives no reset event in simulation
+    clock_gate u_word_gate (
+      .clk        (clk),
+      .enable     (read_valid[i] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        macro_word[i] <= 32'd0;
+      end else begin
+        macro_word[i] <= read_data[i];
       end
     end
 

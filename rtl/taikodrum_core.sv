@@ -133,6 +133,7 @@ module taikodrum_core #(
   vid_rx u_vid_rx (
     .vid_clk         (pixel_clk),
     .rst_n           (pixel_rst_n),
+    .scan_en         (scan_en),
     .vid_d           (vid_d),
     .wr_enable       (wr_enable),
     .wr_addr         (wr_addr),
@@ -152,6 +153,7 @@ module taikodrum_core #(
     .rx_byte      (rx_byte),
     .rx_byte_valid(rx_byte_valid),
     .rx_commit    (rx_commit),
+    .scan_en      (scan_en),
     .clk          (raster_clk),
     .rst_n        (raster_rst_n),
     .frame_apply  (frame_apply),
@@ -172,6 +174,7 @@ module taikodrum_core #(
   line_store u_line_store (
     .clk                (raster_clk),
     .rst_n              (raster_rst_n),
+    .scan_en            (scan_en),
     .vid_clk            (pixel_clk),
     .wr_enable          (wr_enable),
     .wr_addr            (wr_addr),

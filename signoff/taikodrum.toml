@@ -177,3 +177,9 @@ reason = "the BIST quiet window closes the pixel-side write port while the BIST 
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "tied on the board, changed only between test sessions"
+
+# Clock gating of the held registers (doc/plan.rst, Clock gating): 10% below the 93.84 mW of
+# release 1.2 under the power virus.
+[[goal]]
+figure = "power_mw"
+max = 84
