@@ -200,3 +200,29 @@ and ``read_enable`` stuck at 1 into ``read_valid``    port B's output when no vi
 
 What was not run: the mutants were not repeated on the netlists, and the other survivors
 were not searched by a formal tool.
+
+Clock-gated RTL
+---------------
+
+The clock-gated RTL of the first gating attempt (runs/clock_gating.rst) draws a new set.
+In the CI trial of its commit the draw over all modules read 24 of 30, below the bar of
+26, and the control draw 17 of 20. Besides four survivors that earlier draws also had
+(``preemph`` ``value3`` and ``csc`` ``step_q`` never reset, ``read_valid[4]`` and
+``read_enable[0]`` stuck at 1), two new ones survive in ``cfg_regs``:
+
+====================================================  =============================================
+Mutant                                                Why the bench cannot see it
+====================================================  =============================================
+``g_committed[3].value`` never reset                  the working set loads only on a commit's
+                                                      request, and that commit has already loaded
+                                                      the committed set from the shadow set, so the
+                                                      committed set's reset value never reaches an
+                                                      output
+``g_committed[20].value`` bit 11 stuck at 0           not detected by the locked bench; whether the
+                                                      specification allows a phase word that would
+                                                      show it was not examined
+====================================================  =============================================
+
+The control draw's new survivor holds the enable of a line-store word gate at 1 (the reset
+term of ``g_bank[7].u_word_gate`` stuck), which only stops the gating and changes no
+output. The bench is locked, so these stay in and are listed in ``signoff/pending``.
