@@ -535,9 +535,11 @@ scan. Each enable is also asserted while its module's reset is asserted, because
 held from power-up gives the registers no reset event in simulation, only clock edges.
 This changes no duty in operation.
 
-During global placement every gated register hangs on the input clock of its gate, because
-a gated clock net of a dozen registers pulls the bits of a bank together, away from their
-logic. The registers then go back behind their gates, and each bank gate moves to the centre
+During global placement the gated registers of the line store and the receiver hang on the
+input clock of their gate, because a gated clock net of a dozen registers pulls the bits of a
+bank together, away from their logic. The configuration registers stay on their gates, so
+that each configuration bank, whose fields feed logic all over the die, stays together and
+its branch short. The registers then go back behind their gates, and each bank gate moves to the centre
 of its registers before the placement repair, which then buffers the enable on its way
 there.
 

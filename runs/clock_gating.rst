@@ -64,6 +64,38 @@ A trial that fed each late gate one buffer higher up the tree, at the tree stage
 each levelling, made the pixel taps later still (levelled to 4.20 ns at the tree) and was
 dropped.
 
+A last trial, built after the layout below in the same way, kept the configuration
+registers on their gates during global placement, so that each configuration bank stays
+together beside its gate, and hung only the line-store and receiver registers on the
+input clock. The pixel taps then stayed close to the plain ones, while the raster side was
+set by the line-store word gates:
+
+==============================  ================  ================  ================
+Levelled to (raster / pixel)    clock tree        global route      routed chip
+==============================  ================  ================  ================
+layout below                    2.369 / 3.291 ns  2.846 / 3.657 ns  3.397 / 4.076 ns
+configuration banks together    2.471 / 3.001 ns  2.872 / 3.155 ns  3.473 / 3.232 ns
+==============================  ================  ================  ================
+
+Its slack was +1.026 ns at placement, +0.760 ns at the tree and +0.587 ns at global route
+after repair. At global route the four latest raster taps were the word gates of line-store
+banks 4 to 7, 0.5 to 0.7 ns after the latest plain tap. On its final database timing met (+0.493 ns
+in the flow's report), and ``scripts/clock_skew.tcl`` read:
+
+.. code-block:: text
+
+   clock        sinks    min ns    max ns   skew ns     limit    insert  latest sink
+   raster_clk    3350     3.186     4.127     0.942     0.300     2.500  u_core.u_line_store.macro_word[230]$_DFF_PN0_/CLK SKEW INSERTION
+   vid_clk        755     2.810     3.466     0.655     0.300     3.367  u_core.u_cfg_regs.g_shadow[7].value[1]$_DFF_PN0_/CLK SKEW INSERTION
+
+The pixel clock came much closer (skew 0.655 ns against 2.527 ns), and the line-store word
+gates, whose registers stand at fixed sites along the macros' pin edges, now set both the
+raster skew and the insertion delay. Its final netlist drew 85.21 mW under the virus and
+78.66 mW under the workload in the same comparison as below (sequential 16.9, combinational
+17.6, clock 13.5, pad 37.0 mW under the virus), 10.2% and 10.7% below release 1.2, or about
+84.3 mW scaled to sign-off. It had 298 delay cells from the routed chip's levelling against
+378. ``flow/global_place.tcl`` keeps this change.
+
 Power at the tree stage
 -----------------------
 
