@@ -413,7 +413,11 @@ builder:
   held registers are placed and fed as Clock gating describes.
 * The 32 macro clock pins are taken off before the tree is built and hung on the
   nearest leaf of their own clock that drives fewer than 8 pins, so that they are timed
-  with the registers beside them.
+  with the registers beside them. Pins with no such leaf within 300 um get a tap of their
+  own from their clock's root (``pixel_macros_tap``), levelled like any other: once the
+  receiver's write registers went behind their gate, the write clocks of four macros had
+  no plain pixel leaf near them, and hung on far leaves through relays they arrived up to
+  0.5 ns after the rest of those leaves' tap.
 * The DAC registers stand beside their pads along the whole east edge. They and the
   ``dac_clk`` forwarding buffer hang below one trunk from the east root, whose tap drives
   trunks to groups of five neighbouring sinks. That tap is levelled as one, so that no
@@ -535,30 +539,39 @@ scan. Each enable is also asserted while its module's reset is asserted, because
 held from power-up gives the registers no reset event in simulation, only clock edges.
 This changes no duty in operation.
 
-During global placement the gated registers of the line store and the receiver hang on the
-input clock of their gate, because a gated clock net of a dozen registers pulls the bits of a
-bank together, away from their logic. The configuration registers stay on their gates, so
-that each configuration bank, whose fields feed logic all over the die, stays together and
-its branch short. The registers then go back behind their gates, and each bank gate moves to the centre
-of its registers before the placement repair, which then buffers the enable on its way
-there.
+During global placement the gated registers of the line store hang on the input clock of
+their gate, because a gated clock net of a dozen registers pulls the bits of a bank
+together, away from their logic. The configuration and receiver registers stay on their
+gates, so that each bank, whose fields feed logic all over the die, stays together and its
+branch short. Placed free, the receiver's 42 pair registers spread over 0.26 ns of one tap
+on the global route, and 0.12 ns on their gate. The registers then go back behind their
+gates, and each bank gate moves to the centre of its registers before the placement
+repair, which then buffers the enable on its way there.
 
-The clock-tree script builds the tiles with each gate as a sink, so that a gate falls in the
-tile around it. The gate then takes its clock from the input of its tile's tap, in parallel
-with the tap buffer, and drives a ``sg13g2_buf_8`` root (``gated_bank_N_tap``), below which
-leaves are built and levelled as for any other tap (Clock structure). A gate more than
-150 um from its tap buffer gets a ``sg13g2_buf_16`` relay half way, because the last wire of
-a trunk cannot also drive long branches to the gates. A gate and its relay follow every
-delay buffer put in front of their tap, so that the gate stays one tap buffer ahead of its
-tile. A tile that holds only gates keeps its trunk for them and loses its tap buffer. Each
-configuration register has a gate of its own, so that no gated branch is deeper than a
-tile. The BIST engine keeps its own gate, fed from the raster root.
+The clock-tree script feeds the bank gates of each clock from a root buffer of their own,
+``gate_feed_raster_root_buffer`` or ``gate_feed_pixel_root_buffer``, which stands beside
+the clock's root on the same net. The gates are grouped by position, up to eight in a
+group and each group as narrow as the root's fanout of eight allows (400 um for the raster
+gates and 500 um for the pixel gates), and each group gets a trunk of its own
+(``gate_feed_CLOCK_N``) whose tap buffer drives its gates. Each gate drives a root
+(``gated_bank_N_tap``), a ``sg13g2_buf_8``, or a ``sg13g2_buf_16`` where its registers
+spread wider than 400 um, below which leaves are built and levelled as for any other tap
+(Clock structure). No buffer of the register tree drives a gate, so levelling a plain tap
+never moves a gate, and the delay buffers of a gated tap stand between the gate and its
+root, where they stop with the gated clock. The feeds skip the hubs of the register tree,
+so the raster gated branches arrive ahead of the latest plain tap. The pixel gated
+branches arrive about 0.2 ns after the latest plain pixel tap, since the pixel clock's
+plain tiles are small and shallow, and set the pixel levelling target; the plain pixel
+taps then take the delay buffers. Each configuration register has a gate of its own, so
+that no gated branch is deeper than a tile. The BIST engine keeps its own gate, fed from
+the raster root.
 
-On the first complete layout with this structure the gated branches came out later than
-the placement estimate said, the levelling delayed every other tap to them, and the
-insertion delay and skew of both clocks passed their limits (runs/clock_gating.rst). The
-gates must therefore be fed early enough that their branches arrive ahead of the plain
-taps, so that the levelling cells stand behind the gates.
+The first complete layout hung each gate beside the tap of its tile, with a relay where it
+stood far from the tap, and let the gate follow the delay buffers put in front of that
+tap. A gated branch behind an early tap was then delayed twice in each levelling round,
+once with its tap and once as a tap of its own, and overshot the target; the next levelling
+delayed every other tap to it, and the insertion delay and skew of both clocks passed their
+limits (runs/clock_gating.rst).
 
 ============  ================  =====  =====  ==========  ======  ===================================
 module        bank              width  gates  gate width  clock   enable
@@ -761,16 +774,17 @@ joins each enable with reset are not counted.
 Enable timing
 ~~~~~~~~~~~~~
 
-The clock of a gate is taken at the input of its tile's tap, so it runs ahead of the
-registers of its clock by the tap buffer and the levels below it. The enable is launched
-at the levelled arrival and must reach GATE before the next rising edge at the gate, so it
-has one period less that advance, the setup of GATE and the setup uncertainty. The figures
-use the slow Liberty (1.08 V, 125 °C) with 0.08 ns of clock slew at the gate and 0.10 ns
-of enable slew. In a tile a tap or branch buffer drives 8 inputs and 50 fF, and a leaf 8
-clock pins and 25 fF, while a gated branch is loaded as under Energies. The last column
-also takes the 5% derate on the branches of the gate and of the launching register below
-their common point, each as long as the advance. Delay buffers in front of a tap add to
-the advance, which the whole insertion delay in run third_release_run bounds.
+A gate runs ahead of its registers by the delay buffers behind it, its root and the levels
+below the root, and never by more than the whole insertion delay of its clock. The enable
+is launched at the levelled arrival and must reach GATE before the next rising edge at the
+gate, so it has one period less that advance, the setup of GATE and the setup uncertainty.
+The figures use the slow Liberty (1.08 V, 125 °C) with 0.08 ns of clock slew at the gate
+and 0.10 ns of enable slew. In a tile a tap or branch buffer drives 8 inputs and 50 fF,
+and a leaf 8 clock pins and 25 fF, while a gated branch is loaded as under Energies. The
+last column also takes the 5% derate on the branches of the gate and of the launching
+register below their common point, each as long as the advance. The first two rows are
+the advance of a gate hung at a tap's input, as on the first layout; the row of the whole
+insertion delay in run third_release_run bounds the feed of the gate trunks.
 
 ==========  ====================  ======  =======  =====  ===========  ======  ===========
 clock       advance of            period  advance  setup  uncertainty  budget  with derate

@@ -476,8 +476,7 @@ foreach gate $engine_gates {
     [$gate findITerm CLK] disconnect
 }
 
-# Each gate of a held bank stands at the centre of its registers, where it joins the tiles as a
-# sink. It is hung beside the tap of its tile once the tiles are built.
+# Each gate of a held bank stands at the centre of its registers.
 set bank_gate_clock {}
 foreach gate $bank_gates {
     set clock_net [[$gate findITerm CLK] getNet]
@@ -494,6 +493,64 @@ foreach gate $bank_gates {
     $gate setPlacementStatus PLACED
 }
 puts "bank clock gates: [llength $bank_gates], raster [llength [lsearch -all [dict values $bank_gate_clock] raster_clk]], pixel [llength [lsearch -all [dict values $bank_gate_clock] vid_clk]]"
+
+# The bank gates of a clock are fed from a root of their own beside the clock's root, by one
+# trunk for each group of up to eight gates. No register tap drives a gate, so the levelling
+# puts a gated tap's delay cells behind its gate, where they stop with the gated clock, and
+# never moves a gate with a plain tap. The feeds skip the hubs to arrive early.
+set gate_feed_nets {}
+proc gate_trunks {root_net name gates} {
+    global gate_feed_nets
+    set driver [[$root_net getFirstOutput] getInst]
+    set gate_root [add_clock_buffer ${name}_root_buffer sg13g2_buf_16 [[$driver findITerm A] getNet] \
+        [pin_centre [list [$driver findITerm A]]]]
+    set from [pin_centre [list [$gate_root getFirstOutput]]]
+    set items [lmap gate $gates {
+        set iterm [$gate findITerm CLK]
+        list {*}[lrange [$iterm getAvgXY] 1 2] $iterm
+    }]
+    # the widest group is kept as narrow as the root's fanout allows
+    foreach diameter {400 500 600 800 1000 0} {
+        set groups [position_groups $items 8 [expr {round($diameter * $::dbu)}]]
+        if {[llength $groups] <= 8} break
+    }
+    if {[llength $groups] > 8} {
+        stop "$name: [llength $gates] gates need [llength $groups] trunks, more than the fanout limit of 8"
+    }
+    puts "$name: [llength $groups] groups within $diameter um"
+    foreach group $groups index [lsearch -all $groups *] {
+        set iterms [lmap item $group {lindex $item 2}]
+        set feed [clock_trunk $gate_root $from [pin_centre $iterms] ${name}_$index]
+        move_loads $iterms $feed
+        lappend gate_feed_nets $feed
+        puts [format "%-18s group %d: %d gates" $name $index [llength $iterms]]
+    }
+    return $gate_root
+}
+set gate_roots {}
+foreach clock {raster_clk vid_clk} root_net [list $raster_root $pixel_root] name {gate_feed_raster gate_feed_pixel} {
+    set gates [lmap gate $bank_gates {expr {[dict get $bank_gate_clock $gate] eq $clock ? $gate : [continue]}}]
+    if {[llength $gates]} {
+        lappend gate_roots [gate_trunks $root_net $name $gates]
+    }
+}
+
+# Below each bank gate a buffer roots the gated branch, which is a tap of its own: a
+# sg13g2_buf_16 where the registers spread wider than a branch, else a sg13g2_buf_8.
+set bank_index 0
+foreach gate $bank_gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set registers [lsearch -all -inline -not -exact [$gated_net getITerms] [$gate findITerm GCLK]]
+    set spread [lindex [item_extent [lmap iterm $registers {lrange [$iterm getAvgXY] 1 2}]] 0]
+    set master [expr {$spread > 400 * $dbu ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    set root [add_clock_buffer gated_bank_${bank_index}_tap $master $gated_net [pin_centre [list [$gate findITerm GCLK]]]]
+    move_loads $registers $root
+    lappend tap_nets $root
+    dict set tap_clock $root [dict get $bank_gate_clock $gate]
+    puts [format "gate %-50s %-9s %4d registers over %4.0f um" [$gate getName] [dict get $bank_gate_clock $gate] \
+        [llength $registers] [expr {$spread / $dbu}]]
+    incr bank_index
+}
 
 # east root buffers
 proc east_root {root name} {
@@ -525,50 +582,6 @@ foreach gate $engine_gates {
     [$gate findITerm CLK] connect $raster_root
 }
 
-# A bank gate takes its clock from the input of its tile's tap, in parallel with the tap buffer,
-# so that it runs one stage ahead of the tile's registers. Its branch is a tap of its own.
-set bank_index 0
-set gate_reach [expr {150 * $dbu}]
-foreach gate $bank_gates {
-    set clock [dict get $bank_gate_clock $gate]
-    set tap [[$gate findITerm CLK] getNet]
-    if {$tap ni $tap_nets} {
-        stop "[$gate getName] is on [$tap getName], which is no tap"
-    }
-    set tap_buffer [[$tap getFirstOutput] getInst]
-    [$gate findITerm CLK] disconnect
-    set tap_input [[$tap_buffer findITerm A] getNet]
-    lassign [pin_centre [list [$gate findITerm CLK]]] gate_x gate_y
-    lassign [pin_centre [list [$tap_buffer findITerm A]]] tap_x tap_y
-    # A gate far from its tap gets a relay half way, because the trunk's last wire cannot also
-    # drive long branches to the gates.
-    if {abs($gate_x - $tap_x) + abs($gate_y - $tap_y) > $gate_reach} {
-        set tap_input [add_clock_buffer gate_relay_$bank_index sg13g2_buf_16 $tap_input \
-            [list [expr {($gate_x + $tap_x) / 2}] [expr {($gate_y + $tap_y) / 2}]]]
-    }
-    [$gate findITerm CLK] connect $tap_input
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set registers [lsearch -all -inline -not -exact [$gated_net getITerms] [$gate findITerm GCLK]]
-    set root [add_clock_buffer gated_bank_${bank_index}_tap sg13g2_buf_8 $gated_net [pin_centre [list [$gate findITerm GCLK]]]]
-    move_loads $registers $root
-    lappend tap_nets $root
-    dict set tap_clock $root $clock
-    puts [format "gate %-44s %-9s %4d registers, beside %s, %.0f um away" [$gate getName] $clock \
-        [llength $registers] [$tap_buffer getName] [expr {(abs($gate_x - $tap_x) + abs($gate_y - $tap_y)) / $dbu}]]
-    incr bank_index
-}
-
-# a tile of gates alone keeps its trunk for them and loses its tap buffer
-foreach tap $tap_nets {
-    if {[llength [$tap getITerms]] > 1} continue
-    set tap_buffer [[$tap getFirstOutput] getInst]
-    puts "removing [$tap_buffer getName], which drives only gates through its input"
-    set tap_nets [lsearch -all -inline -not -exact $tap_nets $tap]
-    dict unset tap_clock $tap
-    odb::dbInst_destroy $tap_buffer
-    odb::dbNet_destroy $tap
-}
-
 # one buffer below each gate
 set index 0
 foreach gate $engine_gates {
@@ -580,7 +593,7 @@ foreach gate $engine_gates {
     incr index
 }
 # root fanout check
-foreach root [list $raster_root $raster_east_root $pixel_root $pixel_east_root $tck_root] {
+foreach root [concat [list $raster_root $raster_east_root $pixel_root $pixel_east_root $tck_root] $gate_roots] {
     if {[llength [$root getITerms]] > 9} {
         stop "[$root getName] drives [expr {[llength [$root getITerms]] - 1}] trunks, more than the fanout limit of 8"
     }
@@ -671,6 +684,7 @@ foreach net [$block getNets] {
 }
 
 # macro pins on register leaves
+set far_macro_pins {}
 set original_nets [unique_by_name [lmap entry $macro_pins {lindex $entry 1}]]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -682,6 +696,8 @@ foreach inst [$block getInsts] {
         [$iterm getMTerm] getName
     }]
     if {"CLK" ni $load_pins || [llength [lsearch -all -inline -not -exact $load_pins CLK]]} continue
+    # a gate feed drives clock gates, not registers
+    if {[$output getName] in [lmap net $gate_feed_nets {$net getName}]} continue
     set net [[$inst findITerm A] getNet]
     while {$net ne "NULL" && $net ni $original_nets} {
         set net [clock_parent $net]
@@ -709,9 +725,37 @@ foreach entry $macro_pins {
     if {$best eq ""} {
         stop "no register leaf of [$original getName] left for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
+    if {[lindex $best 0] > 300 * $dbu} {
+        dict lappend far_macro_pins $original $iterm
+        continue
+    }
     $iterm connect [lindex $best 1]
 }
-puts "macro clock pins hung on register leaves: [llength $macro_pins]"
+puts "macro clock pins hung on register leaves: [expr {[llength $macro_pins] - [llength [concat {*}[dict values $far_macro_pins]]]}]"
+
+# Macro pins with no register leaf of their clock within 300 um get a tap of their own from
+# the clock's root, levelled like any other. Hung on a far leaf through a relay, they arrived
+# up to 0.5 ns after the rest of that leaf's tap.
+set raster_pad_net [[[$block findInst raster_root_buffer] findITerm A] getNet]
+dict for {original iterms} $far_macro_pins {
+    if {$original eq $raster_pad_net} {
+        lassign [list $raster_root raster raster_clk] root prefix clock
+    } elseif {$original eq $pixel_net} {
+        lassign [list $pixel_root pixel vid_clk] root prefix clock
+    } else {
+        stop "far macro clock pins on [$original getName], which is neither clock's root net"
+    }
+    set tap [clock_trunk $root [pin_centre [list [$root getFirstOutput]]] [pin_centre $iterms] ${prefix}_macros]
+    foreach iterm $iterms {
+        $iterm connect $tap
+    }
+    lappend tap_nets $tap
+    dict set tap_clock $tap $clock
+    puts [format "tree %-32s %4d macro pins, %d levels" [$tap getName] [llength $iterms] [leaf_tree $tap]]
+    if {[llength [$root getITerms]] > 9} {
+        stop "[$root getName] drives [expr {[llength [$root getITerms]] - 1}] trunks, more than the fanout limit of 8"
+    }
+}
 
 # relays for far macro pins
 set relayed 0
@@ -799,22 +843,6 @@ foreach clock {raster_clk vid_clk} {
         }
     }
 }
-# Bank gates beside a tap follow its delay cells, so that each gate stays one tap buffer ahead
-# of its tile's registers and its enable keeps the budget of the plan.
-proc tap_input_loads {tap_buffer} {
-    set input [$tap_buffer findITerm A]
-    set pins [list [sta::find_pin "[$tap_buffer getName]/A"]]
-    foreach iterm [[$input getNet] getITerms] {
-        if {[$iterm isOutputSignal] || $iterm eq $input} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" && ![string match gate_relay_* [$inst getName]]} {
-            return [lrange $pins 0 0]
-        }
-        lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-    return $pins
-}
-
 # the target stays the latest tap as built, so that a tap pushed past it does not raise it
 proc tap_means {tap_pins} {
     set means {}
@@ -844,7 +872,7 @@ for {set round 1} {$round <= 24} {incr round} {
             }
         }
         set name [$tap_buffer getName]_delay_$round
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [tap_input_loads $tap_buffer] \
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin "[$tap_buffer getName]/A"]] \
             -location [lmap value [$tap_buffer getLocation] {expr {double($value) / $dbu}}] \
             -buffer_name $name -net_name ${name}_out
         [[$tap_buffer findITerm A] getNet] setSigType CLOCK

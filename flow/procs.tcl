@@ -227,22 +227,9 @@ proc level_clock_taps {taps tolerance prefix estimate_command} {
             set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
             set net [odb::dbNet_create $block ${name}_out]
             $net setSigType CLOCK
-            # bank gates and their relays beside the tap move with it, unless another buffer shares the net
-            set followers {}
-            foreach iterm [[$input getNet] getITerms] {
-                if {[$iterm isOutputSignal] || $iterm eq $input} continue
-                set inst [$iterm getInst]
-                if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" && ![string match gate_relay_* [$inst getName]]} {
-                    set followers {}
-                    break
-                }
-                lappend followers $iterm
-            }
             [$delay findITerm A] connect [$input getNet]
-            foreach iterm [concat [list $input] $followers] {
-                $iterm disconnect
-                $iterm connect $net
-            }
+            $input disconnect
+            $input connect $net
             [$delay findITerm X] connect $net
             $delay setLocation {*}[$tap_buffer getLocation]
             $delay setPlacementStatus PLACED
