@@ -551,9 +551,13 @@ repair, which then buffers the enable on its way there.
 The clock-tree script feeds the bank gates of each clock from a root buffer of their own,
 ``gate_feed_raster_root_buffer`` or ``gate_feed_pixel_root_buffer``, which stands beside
 the clock's root on the same net. The gates are grouped by position, up to eight in a
-group and each group as narrow as the root's fanout of eight allows (400 um for the raster
-gates and 500 um for the pixel gates), and each group gets a trunk of its own
-(``gate_feed_CLOCK_N``) whose tap buffer drives its gates. Each gate drives a root
+group and each group as narrow as the root's fanout of eight allows (600 um for the raster
+gates and 500 um for the pixel gates), and each group has a tap buffer that drives its
+gates. Groups whose centres lie within 800 um share one trunk to a hub buffer
+(``gate_feed_CLOCK_hub_N``), which drives their taps directly; a lone group gets a trunk
+of its own. Most gates are shut for whole frames, but their feeds switch on every edge:
+on the tree database of the trial build, with the virus activity, a trunk for each group
+drew 1.93 mW and the shared trunks 1.18 mW. Each gate drives a root
 (``gated_bank_N_tap``), a ``sg13g2_buf_8``, or a ``sg13g2_buf_16`` where its registers
 spread wider than 400 um, below which leaves are built and levelled as for any other tap
 (Clock structure). No buffer of the register tree drives a gate, so levelling a plain tap

@@ -518,12 +518,33 @@ proc gate_trunks {root_net name gates} {
         stop "$name: [llength $gates] gates need [llength $groups] trunks, more than the fanout limit of 8"
     }
     puts "$name: [llength $groups] groups within $diameter um"
-    foreach group $groups index [lsearch -all $groups *] {
-        set iterms [lmap item $group {lindex $item 2}]
-        set feed [clock_trunk $gate_root $from [pin_centre $iterms] ${name}_$index]
-        move_loads $iterms $feed
-        lappend gate_feed_nets $feed
-        puts [format "%-18s group %d: %d gates" $name $index [llength $iterms]]
+    # Groups whose centres lie within 800 um of each other share one trunk to a hub buffer,
+    # which drives their taps directly, since parallel trunks of gates that are mostly shut
+    # would switch their wires on every edge for nothing.
+    set centres [lmap group $groups {list {*}[pin_centre [lmap item $group {lindex $item 2}]] $group}]
+    set clusters [position_groups $centres 8 [expr {800 * $::dbu}]]
+    foreach cluster $clusters index [lsearch -all $clusters *] {
+        if {[llength $cluster] == 1} {
+            set source $gate_root
+            set source_point $from
+        } else {
+            set xs [lmap centre $cluster {lindex $centre 0}]
+            set ys [lmap centre $cluster {lindex $centre 1}]
+            set source_point [list [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}] \
+                [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]]
+            set source [clock_trunk $gate_root $from $source_point ${name}_hub_$index]
+        }
+        foreach centre $cluster part [lsearch -all $cluster *] {
+            set iterms [lmap item [lindex $centre 2] {lindex $item 2}]
+            if {[llength $cluster] == 1} {
+                set feed [clock_trunk $source $source_point [pin_centre $iterms] ${name}_$index]
+            } else {
+                set feed [add_clock_buffer ${name}_${index}_${part}_tap sg13g2_buf_16 $source [pin_centre $iterms]]
+            }
+            move_loads $iterms $feed
+            lappend gate_feed_nets $feed
+            puts [format "%-18s trunk %d, group %d: %d gates" $name $index $part [llength $iterms]]
+        }
     }
     return $gate_root
 }
