@@ -522,7 +522,31 @@ proc gate_trunks {root_net name gates} {
     # which drives their taps directly, since parallel trunks of gates that are mostly shut
     # would switch their wires on every edge for nothing.
     set centres [lmap group $groups {list {*}[pin_centre [lmap item $group {lindex $item 2}]] $group}]
-    set clusters [position_groups $centres 8 [expr {800 * $::dbu}]]
+    set clusters {}
+    foreach cluster [position_groups $centres 8 [expr {800 * $::dbu}]] {
+        # a group that the hub would send back more than 300 um gets a trunk of its own
+        set xs [lmap centre $cluster {lindex $centre 0}]
+        set ys [lmap centre $cluster {lindex $centre 1}]
+        set hub_x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set hub_y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set kept {}
+        foreach centre $cluster {
+            lassign $centre x y
+            set direct [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+            set via [expr {abs($hub_x - [lindex $from 0]) + abs($hub_y - [lindex $from 1]) + abs($x - $hub_x) + abs($y - $hub_y)}]
+            if {[llength $cluster] > 1 && $via - $direct > 300 * $::dbu} {
+                lappend clusters [list $centre]
+            } else {
+                lappend kept $centre
+            }
+        }
+        if {[llength $kept]} {
+            lappend clusters $kept
+        }
+    }
+    if {[llength $clusters] > 8} {
+        stop "$name: [llength $clusters] trunks, more than the fanout limit of 8"
+    }
     foreach cluster $clusters index [lsearch -all $clusters *] {
         if {[llength $cluster] == 1} {
             set source $gate_root

@@ -116,13 +116,11 @@ source flow/place_line_store.tcl
 
 # Registers behind a clock gate are hung on the gate's own clock for global placement, because a
 # gated clock net of a dozen registers pulls a bank's bits together, away from their logic. The
-# configuration and receiver registers stay on their gates, so that each bank's branch stays
-# short. Placed free, the receiver's 42 pair registers spread over 0.26 ns of one tap on the
-# global route, and 0.12 ns on their gate.
+# configuration registers stay on their gates, so that each bank's branch stays short.
 set gated_registers {}
 foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
     set gate [sta::sta_to_db_inst $gate]
-    if {[string match *u_cfg_regs.* [$gate getName]] || [string match *u_vid_rx.* [$gate getName]]} continue
+    if {[string match *u_cfg_regs.* [$gate getName]]} continue
     set gated_net [[$gate findITerm GCLK] getNet]
     set clock_net [[$gate findITerm CLK] getNet]
     foreach iterm [$gated_net getITerms] {

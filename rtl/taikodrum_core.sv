@@ -133,7 +133,6 @@ module taikodrum_core #(
   vid_rx u_vid_rx (
     .vid_clk         (pixel_clk),
     .rst_n           (pixel_rst_n),
-    .scan_en         (scan_en),
     .vid_d           (vid_d),
     .wr_enable       (wr_enable),
     .wr_addr         (wr_addr),

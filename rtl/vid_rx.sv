@@ -1,7 +1,6 @@
 module vid_rx (
   input  logic        vid_clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic [15:0] vid_d,
 
   output logic [7:0]  wr_enable,
@@ -142,20 +141,17 @@ module vid_rx (
   logic [15:0] pixel_even;
   logic [10:0] pair_count;
   logic        pixel_write;
-  logic        even_load;
-  logic        pair_load;
-  logic        even_clk;
-  logic        pair_clk;
 
   assign pixel_write = stage_pixel[4] && !line_vertical;
-  assign even_load   = !stage_sav[4] && pixel_write && !pixel_odd;
-  assign pair_load   = !stage_sav[4] && pixel_write && pixel_odd && !pair_count[10];
 
   always_ff @(posedge vid_clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_odd  <= 1'b0;
+      pixel_even <= 16'd0;
       pair_count <= 11'd0;
       wr_enable  <= 8'd0;
+      wr_addr    <= 10'd0;
+      wr_data    <= 32'd0;
     end else begin
       wr_enable <= 8'd0;
 
@@ -164,44 +160,15 @@ module vid_rx (
         pair_count <= 11'd0;
       end else if (pixel_write) begin
         pixel_odd <= !pixel_odd;
-        if (pair_load) begin
+        if (!pixel_odd) begin
+          pixel_even <= stage_data[4];
+        end else if (!pair_count[10]) begin
           pair_count            <= pair_count + 11'd1;
           wr_enable[write_bank] <= 1'b1;
+          wr_addr               <= pair_count[9:0];
+          wr_data               <= {stage_data[4], pixel_even};
         end
       end
-    end
-  end
-
-  // open in reset, since a reset held from power-up gives no reset event in simulation
-  clock_gate u_even_gate (
-    .clk        (vid_clk),
-    .enable     (even_load || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (even_clk)
-  );
-
-  always_ff @(posedge even_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pixel_even <= 16'd0;
-    end else begin
-      pixel_even <= stage_data[4];
-    end
-  end
-
-  clock_gate u_pair_gate (
-    .clk        (vid_clk),
-    .enable     (pair_load || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (pair_clk)
-  );
-
-  always_ff @(posedge pair_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wr_addr <= 10'd0;
-      wr_data <= 32'd0;
-    end else begin
-      wr_addr <= pair_count[9:0];
-      wr_data <= {stage_data[4], pixel_even};
     end
   end
 
