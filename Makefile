@@ -277,7 +277,24 @@ VIRUS_CANDIDATES := virus ramp luma luma_chroma random virus_luma_inverted virus
 POWER_SRAM := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: virus-compare
+.PHONY: virus-compare gate-duty clock-power
+
+# power of the clock network's cells by part of the tree, under one candidate
+CLOCK_POWER_CANDIDATE ?= virus_luma_inverted
+clock-power: $(POWER)/activity/$(CLOCK_POWER_CANDIDATE).saif scripts/clock_power.tcl scripts/timing_session.tcl
+	SAIF=$< CORNER=typ_1p20V_25C MODE=func DB=$(DB) SPEF=$(SPEF) $(OWN_OPENROAD) scripts/clock_power.tcl \
+	    > $(POWER)/clock_power_$(CLOCK_POWER_CANDIDATE).log 2>&1 || { tail -3 $(POWER)/clock_power_$(CLOCK_POWER_CANDIDATE).log; exit 1; }
+	sed -n '/^part /,/^clock_power:/p' $(POWER)/clock_power_$(CLOCK_POWER_CANDIDATE).log
+
+# bank gates, the flip-flops behind them and their enable duty under each candidate
+gate-duty: $(VIRUS_CANDIDATES:%=$(POWER)/activity/%.saif) scripts/gate_duty.tcl scripts/timing_session.tcl
+	for candidate in $(VIRUS_CANDIDATES); do \
+	    echo "candidate $$candidate"; \
+	    SAIF=$(POWER)/activity/$$candidate.saif CORNER=typ_1p20V_25C MODE=func DB=$(DB) SPEF=$(SPEF) \
+	        $(OWN_OPENROAD) scripts/gate_duty.tcl > $(POWER)/gate_duty_$$candidate.log 2>&1 \
+	        || { tail -3 $(POWER)/gate_duty_$$candidate.log; exit 1; }; \
+	    grep '^gate_duty:' $(POWER)/gate_duty_$$candidate.log || exit 1; \
+	done
 
 virus-compare: $(VIRUS_CANDIDATES:%=$(POWER)/activity/%.saif) tests/power/power.tcl scripts/timing_session.tcl
 	CANDIDATES="$(VIRUS_CANDIDATES)" ACTIVITY=$(POWER)/activity CORNER=typ_1p20V_25C MODE=func DB=$(DB) SPEF=$(SPEF) \

@@ -541,12 +541,20 @@ This changes no duty in operation.
 
 During global placement the gated registers of the line store hang on the input clock of
 their gate, because a gated clock net of a dozen registers pulls the bits of a bank
-together, away from their logic. The configuration and receiver registers stay on their
-gates, so that each bank, whose fields feed logic all over the die, stays together and its
-branch short. Placed free, the receiver's 42 pair registers spread over 0.26 ns of one tap
-on the global route, and 0.12 ns on their gate. The registers then go back behind their
-gates, and each bank gate moves to the centre of its registers before the placement
-repair, which then buffers the enable on its way there.
+together, away from their logic. The configuration registers stay on their gates, so that
+each bank, whose fields feed logic all over the die, stays together and its branch short.
+The registers then go back behind their gates, and each bank gate moves to the centre of
+its registers before the placement repair, which then buffers the enable on its way
+there.
+
+The receiver's two banks (``pixel_even`` and ``wr_addr``, ``wr_data``) keep their hold
+multiplexers, though the table below prices their gates at 0.15 mW. Their registers stand
+in two clusters about 900 um apart along the macro column. Placed free, the 42 pair
+registers spread over 0.26 ns of one gated tap on the global route, more than the 0.3 ns
+skew limit leaves to a tap. Kept on their gate during global placement they spread less,
+but the write-data bus then ran the length of the column, and the final netlist drew
+86.41 mW under the virus against 84.86 mW with free placement, in the comparison of
+runs/clock_gating.rst.
 
 The clock-tree script feeds the bank gates of each clock from a root buffer of their own,
 ``gate_feed_raster_root_buffer`` or ``gate_feed_pixel_root_buffer``, which stands beside
@@ -555,16 +563,18 @@ group and each group as narrow as the root's fanout of eight allows (600 um for 
 gates and 500 um for the pixel gates), and each group has a tap buffer that drives its
 gates. Groups whose centres lie within 800 um share one trunk to a hub buffer
 (``gate_feed_CLOCK_hub_N``), which drives their taps directly; a lone group gets a trunk
-of its own. Most gates are shut for whole frames, but their feeds switch on every edge:
-on the tree database of the trial build, with the virus activity, a trunk for each group
-drew 1.93 mW and the shared trunks 1.18 mW. Each gate drives a root
+of its own. Most gates are shut for whole frames, but their feeds switch on every edge.
+By ``scripts/clock_power.tcl`` on the tree databases of two trials of the same placement,
+with the placement estimate and the virus activity of an earlier trial's final netlist, a
+trunk for each group drew 1.93 mW and trunks shared within 800 um 1.18 mW
+(runs/clock_gating.rst). Each gate drives a root
 (``gated_bank_N_tap``), a ``sg13g2_buf_8``, or a ``sg13g2_buf_16`` where its registers
 spread wider than 400 um, below which leaves are built and levelled as for any other tap
 (Clock structure). No buffer of the register tree drives a gate, so levelling a plain tap
 never moves a gate, and the delay buffers of a gated tap stand between the gate and its
 root, where they stop with the gated clock. The feeds skip the hubs of the register tree,
 so the raster gated branches arrive ahead of the latest plain tap. The pixel gated
-branches arrive about 0.2 ns after the latest plain pixel tap, since the pixel clock's
+branches arrive 0.2 to 0.3 ns after the latest plain pixel tap, since the pixel clock's
 plain tiles are small and shallow, and set the pixel levelling target; the plain pixel
 taps then take the delay buffers. Each configuration register has a gate of its own, so
 that no gated branch is deeper than a tile. The BIST engine keeps its own gate, fed from
@@ -577,16 +587,14 @@ once with its tap and once as a tap of its own, and overshot the target; the nex
 delayed every other tap to it, and the insertion delay and skew of both clocks passed their
 limits (runs/clock_gating.rst).
 
-============  ================  =====  =====  ==========  ======  ===================================
-module        bank              width  gates  gate width  clock   enable
-============  ================  =====  =====  ==========  ======  ===================================
-u_cfg_regs    shadow[k]           253     21     3 to 16  pixel   packet_write && packet_address == k
-u_cfg_regs    committed[k]        253     21     3 to 16  pixel   commit
-u_cfg_regs    working[k]          253     21     3 to 16  raster  apply
-u_line_store  macro_word[i]       256      8          32  raster  read_valid[i]
-u_vid_rx      pixel_even           16      1          16  pixel   even_load
-u_vid_rx      wr_addr, wr_data     42      1          42  pixel   pair_load
-============  ================  =====  =====  ==========  ======  ===================================
+============  =============  =====  =====  ==========  ======  ===================================
+module        bank           width  gates  gate width  clock   enable
+============  =============  =====  =====  ==========  ======  ===================================
+u_cfg_regs    shadow[k]        253     21     3 to 16  pixel   packet_write && packet_address == k
+u_cfg_regs    committed[k]     253     21     3 to 16  pixel   commit
+u_cfg_regs    working[k]       253     21     3 to 16  raster  apply
+u_line_store  macro_word[i]    256      8          32  raster  read_valid[i]
+============  =============  =====  =====  ==========  ======  ===================================
 
 The widths are the flip-flops that synthesis keeps in the netlist of release 1.2.
 ``committed_error``, ``cfg_error``, ``request`` and ``acknowledge`` stay on the
@@ -672,28 +680,28 @@ share of the leaf's power in the run, reduced by the Liberty difference between 
 because its loads remain. The workload column applies the workload duties to the instance
 power of the virus, since the workload run has no instance power.
 
-============  ================  ==============  ==============  =================  ====================
-module        bank              duty virus      duty workload   saving virus (uW)  saving workload (uW)
-============  ================  ==============  ==============  =================  ====================
-u_cfg_regs    shadow[k]                  0.000           0.000             1155.0                1155.0
-u_cfg_regs    committed[k]               0.000           0.000             1152.8                1152.8
-u_cfg_regs    working[k]                 0.000           0.000             1521.3                1521.3
-u_line_store  macro_word[i]     0.027 to 0.055  0.027 to 0.055             1443.3                1443.6
-u_vid_rx      pixel_even                 0.352           0.316               39.3                  43.0
-u_vid_rx      wr_addr, wr_data           0.352           0.316              113.2                 121.1
-============  ================  ==============  ==============  =================  ====================
+============  =============  ==============  ==============  =================  ====================
+module        bank           duty virus      duty workload   saving virus (uW)  saving workload (uW)
+============  =============  ==============  ==============  =================  ====================
+u_cfg_regs    shadow[k]               0.000           0.000             1155.0                1155.0
+u_cfg_regs    committed[k]            0.000           0.000             1152.8                1152.8
+u_cfg_regs    working[k]              0.000           0.000             1521.3                1521.3
+u_line_store  macro_word[i]  0.027 to 0.055  0.027 to 0.055             1443.3                1443.6
+============  =============  ==============  ==============  =================  ====================
 
 The banks that keep their multiplexers are priced in the same way, the read addresses
 with a gate for each bank and the interpolator history (``history[c][i]``, three channels
 of six 11-bit entries) with a gate for each channel and with a gate for each entry:
 
-============  =============  =====  ==========  ==============  ==============  =================  ====================  ============================
-module        bank           gates  gate width  duty virus      duty workload   saving virus (uW)  saving workload (uW)  reason
-============  =============  =====  ==========  ==============  ==============  =================  ====================  ============================
-u_line_store  read_addr[i]       8          10  0.027 to 0.055  0.027 to 0.055              376.9                 377.0  enable too late for the gate
-u_interp      history[c]         3          66           0.750           0.750              101.5                 101.5  branch deeper than a tile
-u_interp      history[c][i]     18          11           0.750           0.750              -70.7                 -70.7  costs more than it saves
-============  =============  =====  ==========  ==============  ==============  =================  ====================  ============================
+============  ================  =====  ==========  ==============  ==============  =================  ====================  ============================
+module        bank              gates  gate width  duty virus      duty workload   saving virus (uW)  saving workload (uW)  reason
+============  ================  =====  ==========  ==============  ==============  =================  ====================  ============================
+u_line_store  read_addr[i]          8          10  0.027 to 0.055  0.027 to 0.055              376.9                 377.0  enable too late for the gate
+u_interp      history[c]            3          66           0.750           0.750              101.5                 101.5  branch deeper than a tile
+u_interp      history[c][i]        18          11           0.750           0.750              -70.7                 -70.7  costs more than it saves
+u_vid_rx      pixel_even            1          16           0.352           0.316               39.3                  43.0  bank split across the die
+u_vid_rx      wr_addr, wr_data      1          42           0.352           0.316              113.2                 121.1  bank split across the die
+============  ================  =====  ==========  ==============  ==============  =================  ====================  ============================
 
 The enable of a read address bank, ``read_strobe && bank_select[i]``, is a long decode
 from the configuration registers and the read sequencer, and it cannot give up the clock
@@ -736,14 +744,14 @@ are not affected. The workload column starts from the ``ramp`` candidate on rele
 ====================================================  =====  ========
 item                                                  virus  workload
 ====================================================  =====  ========
-gates                                                    73
-gated flip-flops                                       1073
-flip-flop clock pins saved (mW)                        3.99      4.00
-shares of buf_8 leaves saved (mW)                      1.65      1.65
-gates, enables and gated branches added (mW)           0.21      0.21
-saving of gating (mW)                                  5.42      5.44
-saving of gating on the release's buf_16 leaves (mW)   6.51      6.52
-hold multiplexers removed, not counted (mW)            0.03
+gates                                                    71
+gated flip-flops                                       1015
+flip-flop clock pins saved (mW)                        3.87      3.87
+shares of buf_8 leaves saved (mW)                      1.56      1.56
+gates, enables and gated branches added (mW)           0.16      0.16
+saving of gating (mW)                                  5.27      5.27
+saving of gating on the release's buf_16 leaves (mW)   6.33      6.33
+hold multiplexers removed, not counted (mW)            0.01
 Q-net switching of the gated flip-flops, kept (mW)     0.00
 ====================================================  =====  ========
 
@@ -754,7 +762,7 @@ leaf buffers in the release                          622
 their power in the sign-off run (mW)               10.37
 their power from the Liberty energies (mW)         11.00
 saving of sg13g2_buf_8 leaves (mW)                  4.37
-of which on the leaves of ungated clock pins (mW)   3.25
+of which on the leaves of ungated clock pins (mW)   3.30
 =================================================  =====
 
 =====================================  =====  ========  =======================
@@ -762,14 +770,14 @@ design                                 virus  workload  goal 84 under the virus
 =====================================  =====  ========  =======================
 release                                93.84     87.09
 with buf_8 leaves                      89.46     82.72  misses 84
-with gating                            87.33     80.57  misses 84
-with buf_8 leaves and gating           84.04     77.28  misses 84
-the same, leaf sizing scaled by 0.942  84.23     77.47  misses 84
+with gating                            87.50     80.76  misses 84
+with buf_8 leaves and gating           84.19     77.44  misses 84
+the same, leaf sizing scaled by 0.942  84.38     77.63  misses 84
 =====================================  =====  ========  =======================
 
 Gating alone is predicted to miss the goal of at most 84 mW under the virus by about
-3.3 mW, and the ``sg13g2_buf_8`` leaves alone by about 5.5 mW. Together they are predicted
-0.04 mW above it, or 0.23 mW with the leaf saving scaled to the leaf power of the run.
+3.5 mW, and the ``sg13g2_buf_8`` leaves alone by about 5.5 mW. Together they are predicted
+0.19 mW above it, or 0.38 mW with the leaf saving scaled to the leaf power of the run.
 Both misses are smaller than the error of the prediction, so only sign-off on the rebuilt
 chip shows whether the goal is met. The removed multiplexers, the upper levels that the
 tiles no longer need, the delay buffers in front of shallow branches and the logic that

@@ -1,11 +1,12 @@
-Clock gating, first attempt
-===========================
+Clock gating, first and second attempts
+=======================================
 
 Release 1.2 draws 93.84 mW under the power virus in sign-off. About 37 mW of that is the
 pads. Of the rest, the flip-flops take 20.8 mW and the clock buffers 16.1 mW, and every one
 of the 876 clock buffers is a ``sg13g2_buf_16``. The power goal of release 2.0 is at most
-84 mW (``signoff/taikodrum.toml``). This record covers the first attempt: clock gates on
-the held registers, ``sg13g2_buf_8`` leaves, and the layout work to build the gated trees.
+84 mW (``signoff/taikodrum.toml``). This record covers the first attempt (clock gates on
+the held registers, ``sg13g2_buf_8`` leaves, and the layout work to build the gated trees)
+and, under Second attempt, the clock tree that feeds the gates on trunks of their own.
 doc/plan.rst (Clock gating) derives the banks, the break-even width and the predicted
 saving.
 
@@ -197,3 +198,214 @@ No sign-off run, GDS, IR repair, view, gate-level simulation or own script other
 ``scripts/clock_skew.tcl`` (``func``, slow corner) was run on the gated chip. The power
 figures above are from the project's harness, not from sign-off. The layout figures of the
 earlier trials are from the flow's logs of builds that were stopped or rebuilt.
+
+Second attempt
+--------------
+
+Cause found on the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock path to a register of line-store bank 7 on the tree database of the last trial
+above showed the cause that the list under Causes missed. The gate hung beside the tap of
+``raster_block_6_tile_2``, and the levelling had put 7 delay cells in front of that tap,
+which the gate followed, and 3 more behind the gate as a tap of its own. An early tap
+delayed its gates once with itself and once as their taps in every round, so the gated
+branches overshot the target (2.846 ns against 2.471 ns at the tree), the next levelling
+delayed every other tap to them, and the delays grew at each stage.
+
+The tree of the second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bank gates of each clock hang on trunks of their own from a root beside the clock's
+  root (``gate_feed_raster_root_buffer``, ``gate_feed_pixel_root_buffer``), in groups of
+  up to eight gates. No register tap drives a gate, so the levelling never moves a gate,
+  and a gated tap's delay cells stand between its gate and its root.
+- Groups whose centres lie within 800 um share one trunk to a hub buffer that drives
+  their taps, unless the hub would send a group back more than 300 um.
+- A gated root is a ``sg13g2_buf_16`` where its registers spread over more than 400 um,
+  else a ``sg13g2_buf_8``.
+- Pixel macro clock pins with no plain pixel leaf within 300 um get a tap of their own,
+  ``pixel_macros_tap``, in place of a relay from a far leaf.
+- The receiver's two banks keep their hold multiplexers (doc/plan.rst, Clock gating), so
+  71 gates remain.
+
+Trials
+~~~~~~
+
+Each trial was built from the scan or placement database of the commit before it, in a
+build folder of its own, at the default thread counts. Figures are the flow's own, at the
+slow corner in ``func``; "levelled" is the target of the tree stage, of the levelling on
+the global route and of the ECO's levelling on the routed chip, raster / pixel.
+
+=====================================  ==========================================  =================================================
+Trial                                  Change                                      Result
+=====================================  ==========================================  =================================================
+gate trunks                            each group of up to eight gates on a trunk  levelled 2.372 / 3.021, 2.263 / 2.915,
+                                       of its own from a root beside the clock's   2.341 / 2.942 ns. Final: raster skew 0.216 ns,
+                                       root; gates follow no tap                   insertion 2.353 ns; pixel skew 0.385 ns (fails),
+                                                                                   set by four macro write clocks relayed from far
+                                                                                   leaves, 0.44 ns inside one tap
+macro tap                              far pixel macro pins on a tap of their own  global route: raster 2.170 to 2.427 ns, pixel
+                                                                                   2.660 to 3.011 ns; the receiver's pair bank spread
+                                                                                   0.259 ns inside its tap
+parts                                  a bank over 400 um drives a tap for each    pixel levelled 3.214 ns at the tree; after the
+                                       part from one root                          global route's levelling three parts stood at
+                                                                                   3.32 to 3.40 ns; dropped
+part trunks                            a trunk from the gate to each part          pixel 3.630 ns at the tree; dropped
+receiver on its gates                  the receiver's registers stay on their      pair bank 0.116 ns inside its tap; final: raster
+                                       gates in global placement                   skew 0.295 ns, insertion 2.410 ns, pixel skew
+                                                                                   0.163 ns, all within limits; but 86.41 mW under
+                                                                                   the virus (combinational 18.9 against 17.6 mW);
+                                                                                   dropped
+hubs of 500 um, then 800 um            groups share a trunk to a hub               gate feeds at the tree 1.93, 1.45, 1.18 mW
+first hub build (b681f60)              hubs of 800 um                              the receiver's group went through a hub 700 um
+                                                                                   east of it; pixel levelled to 3.487 ns on the
+                                                                                   global route; stopped
+parts again, over 800 um               parts for the receiver only                 pixel 3.550 ns on the global route; dropped
+no detour                              a hub keeps no group behind it              2.372 / 3.078 ns at the tree, 2.316 / 2.950 ns on
+                                                                                   the global route
+receiver ungated (c80087f)             the receiver keeps its multiplexers, and    the build below
+                                       its registers are placed free again
+=====================================  ==========================================  =================================================
+
+Power of the trials' final netlists, by ``make virus-compare`` with each build's own
+slow-corner extraction and the typical Liberty, as for the first attempt above (release
+1.2 read 94.90 mW there):
+
+=============================  ===========  ============  ==========  =====  ===========
+Final netlist                  virus (mW)   workload (mW) sequential  clock  combinational
+=============================  ===========  ============  ==========  =====  ===========
+first attempt, last trial      85.21        78.66         16.9        13.5   17.6
+gate trunks                    84.86        78.29         16.9        13.2   17.6
+receiver on its gates          86.41        79.65         17.0        13.4   18.9
+=============================  ===========  ============  ==========  =====  ===========
+
+On the gate-trunk trial's final netlist under the virus, the clock network's cells drew
+13.2 mW: leaves 6.78 mW, trunks, taps and roots 3.89 mW, the gate feeds 1.69 mW, 184
+delay cells in front of plain taps 0.70 mW, gates 0.10 mW, gated roots 0.04 mW and 217
+delay cells behind gates 0.01 mW, by ``make clock-power`` on that netlist. The
+hubs came from that breakdown.
+
+The build
+~~~~~~~~~
+
+Run second_gating_build is ``make layout`` of commit c80087f from the synthesized netlist
+on, at the default thread counts, in ``build/flow``. Its flow, RTL and constraints are
+those of the commit that records it.
+
+==============================  ==========  ==========  ===================
+Stage                           WNS (ns)    Hold (ns)   Taps levelled to
+==============================  ==========  ==========  ===================
+placement                       +0.429      +0.465      n/a
+clock tree                      +0.351      +0.053      2.411 / 3.114 ns
+global route, after repair      +0.325      +0.055      2.354 / 2.905 ns
+final, flow report              +0.448      +0.059      2.415 / 2.903 ns (1)
+==============================  ==========  ==========  ===================
+
+(1) the ECO's levelling on the routed chip, raster / pixel. Global routing had no
+overflow, and the detailed router left no violation.
+
+``scripts/clock_skew.tcl`` on the final database with the flow's own slow-corner
+extraction, ``func``:
+
+.. code-block:: text
+
+   clock        sinks    min ns    max ns   skew ns     limit    insert  latest sink
+   raster_clk    3350     2.160     2.361     0.201     0.300     2.500  u_core.u_interp.component[0].output_lane[0].control[102]$_DFF_PN0_/CLK
+   vid_clk        755     2.670     2.809     0.139     0.300     3.367  u_core.u_line_store.g_bank[7].u_sram.u_macro/A_CLK
+   tck            157     1.024     2.584     1.560     3.000    25.000  u_core.u_jtag_tap.bsr_update[33]$_DFFE_NN0P_/CLK
+   clock_skew: PASS, 3 clocks in mode func at slow_1p08V_125C
+
+Release 1.2 read 0.235 ns and 2.322 ns (raster), 0.233 ns and 2.588 ns (pixel) in the same
+script.
+
+Power of the build
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's own power run on the final database of second_gating_build read 84.76 mW under
+the virus (the sum of ``power/instances.tsv`` in its folder), 9.7% below the 93.84 mW of
+release 1.2 and 0.76 mW above the goal of 84 mW. The goal is missed.
+
+``make virus-compare`` on both final databases with the typical SPEF of each one's sign-off
+run, with every candidate for the gated chip:
+
+.. code-block:: text
+
+   candidate             total_mW intern_mW switch_mW   leak_uW   core_mW   ratio annotated
+   virus_luma_inverted      84.72     38.63     46.07     16.43     47.72   1.007    100.0%
+   virus_preemph            84.67     38.59     46.06     16.43     47.70   1.006    100.0%
+   virus                    84.16     38.45     45.69     16.43     47.54   1.000    100.0%
+   virus_chroma             83.21     38.22     44.98     16.43     47.81   0.989    100.0%
+   luma_chroma              82.80     37.90     44.88     16.40     46.81   0.984    100.0%
+   random                   81.89     37.72     44.16     16.42     47.62   0.973    100.0%
+   virus_subcarrier         81.43     37.53     43.89     16.42     45.94   0.968    100.0%
+   ramp                     77.93     36.16     41.75     16.42     45.54   0.926    100.0%
+   luma                     75.27     35.36     39.90     16.39     43.56   0.894    100.0%
+
+``virus_luma_inverted``, the stimulus of sign-off's power run, is still the highest, so no
+other candidate has to be listed. By group, from ``report_power`` of the same runs
+(release 1.2 read 93.80 mW under the virus in this comparison, against 93.84 mW in its
+sign-off):
+
+====================  ===========  ===========  ===========  ===========
+Group (mW)            release 1.2  gated        release 1.2  gated
+                      virus        virus        workload     workload
+====================  ===========  ===========  ===========  ===========
+sequential            20.8         17.0         19.2         15.5
+combinational         18.0         18.2         17.2         17.3
+clock                 17.9         12.4         17.9         12.4
+macro                 0.1          0.1          0.4          0.4
+pad                   37.0         37.0         32.4         32.4
+total                 93.80        84.72        87.09        77.93
+====================  ===========  ===========  ===========  ===========
+
+The workload is the ``ramp`` candidate, the stimulus of the bench's ``test=workload``.
+``make gate-duty`` on the gated chip: 71 bank gates, 1,015 of 4,238 flip-flops behind them
+(23.9%), and a mean enable duty of 0.0038 over the gates, 0.0086 weighted by flip-flops,
+under both stimuli (the configuration gates stay shut, and the line-store word gates open
+for the read of each macro).
+
+``make clock-power`` on the gated chip under the virus, by part of the tree:
+
+.. code-block:: text
+
+   part                                  cells        mW
+   clock gates                              72     0.094
+   delay cells behind gates                188     0.004
+   delay cells in front of plain taps      207     0.780
+   gate feeds                               44     1.099
+   gated roots                              71     0.011
+   leaf trees                              708     6.625
+   trunks, taps, roots and the rest        254     3.771
+   clock_power: 1544 clock cells, 12.383 mW
+
+The plan predicted 84.19 mW for these 71 gates with ``sg13g2_buf_8`` leaves, before the
+gate feeds, which it did not count and which take 1.10 mW here, more than the miss. The
+delay cells in front of the plain taps (0.78 mW) are the other cost the plan left out: the
+pixel gated branches arrive after the plain pixel taps and set the pixel levelling target.
+A next attempt has to feed the gates from wires that switch anyway, or make the feeds and
+the upper levels of the tree cheaper, by about 0.8 mW.
+
+Sign-off of the build
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/taikodrum.toml -j 10 --record`` on second_gating_build read SIGNOFF
+FAIL: 26 checks passed (among them slack, hold at +0.059 ns, electrical, clocks, IR, DRC,
+LVS 25 of 25, gate-level simulation 24 of 24 and coverage), the mutant bar was open on its
+pending row (23 of 30), and two checks failed:
+
+- ``goals``: ``power_mw`` 84.761 against at most 84. It is listed in ``signoff/pending``.
+- ``crossings``: 35 crossings from ``g_committed[*].value`` to ``g_working[*].value``
+  had no entry, because the gated RTL renamed the committed set and the entry's pattern
+  ``commit*`` no longer matched it. The pattern was added to that entry in
+  ``signoff/taikodrum.toml``, and ``--only crossings`` on the same build then passed 21 of
+  21. This was missed in the first attempt, where no sign-off run was made.
+
+The run wrote the record of ``runs/signoff.csv``: setup +0.448 ns, hold +0.059 ns, 84.76 mW,
+34,889 synthesized cells and 26 exceptions over 4,266 endpoints. The own scripts on its
+final database: utilization 53.9%, clock skew and clock-path slew in every mode and
+corner, current density, the scan shift, the four-state reset, TopMetal2 spacing and
+``make own-modulator-carry`` passed. ``make own-clock-buffer-drop`` failed at first with
+71 clock drivers "with no voltage": the script looked up the gates' names with their bus
+escapes, which the voltage map drops. With that mended it passed, at 0.396% (VDD) and
+0.326% (VSS) against 1.5%.

@@ -226,3 +226,9 @@ Mutant                                                Why the bench cannot see i
 The control draw's new survivor holds the enable of a line-store word gate at 1 (the reset
 term of ``g_bank[7].u_word_gate`` stuck), which only stops the gating and changes no
 output. The bench is locked, so these stay in and are listed in ``signoff/pending``.
+
+The record run of the second gating attempt (run second_gating_build, commit c80087f),
+whose receiver keeps its multiplexers, read 23 of 30 over all modules. Its survivors were
+``preemph`` ``value3`` and ``csc`` ``step_q`` never reset, ``read_valid[4]`` stuck at 1,
+the two ``cfg_regs`` mutants above, and the ``modulator`` ``partial_sum4`` mutant, whose
+proof ended without a verdict in that run (the ``tool:`` row of ``signoff/pending``).

@@ -4,20 +4,20 @@ taikodrum,bench_line_cycles,3520
 taikodrum,bench_virus_end_ns,1.9988e+06
 taikodrum,bench_virus_start_ns,1.6468e+06
 taikodrum,bench_virus_swing_codes,1023
-taikodrum,cell_area_um2,765851
+taikodrum,cell_area_um2,748796
 taikodrum,core_area_um2,5.37428e+06
 taikodrum,die_area_um2,9.1809e+06
-taikodrum,excepted_endpoints,4442
+taikodrum,excepted_endpoints,4266
 taikodrum,exceptions,26
-taikodrum,hold_slack_ns,0.083582
+taikodrum,hold_slack_ns,0.058553
 taikodrum,max_delays_ns,113.468
 taikodrum,multicycles,3
 taikodrum,period_ns,10
-taikodrum,power_mw,93.8351
-taikodrum,setup_slack_ns,0.467021
-taikodrum,synth_cells,35815
-taikodrum,timed_endpoints,40059
-taikodrum,wire_length_um,2.86108e+06
+taikodrum,power_mw,84.7613
+taikodrum,setup_slack_ns,0.447736
+taikodrum,synth_cells,34889
+taikodrum,timed_endpoints,40343
+taikodrum,wire_length_um,2.80819e+06
 taikodrum_ir_eco,bench_active_cycles,2560
 taikodrum_ir_eco,bench_line_cycles,3520
 taikodrum_ir_eco,bench_virus_end_ns,1.9988e+06

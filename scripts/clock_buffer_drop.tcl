@@ -20,7 +20,8 @@ foreach clock [all_clocks] {
             if {![$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} continue
-            dict set buffers [$inst getName] [[$inst getMaster] getName]
+            # names as the voltage map gives them, without the escapes of a bus index
+            dict set buffers [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName]
         }
     }
 }

@@ -43,12 +43,6 @@ BANKS = [
     {"module": "u_line_store", "bank": "macro_word[i]", "label": "macro_word[{k}]", "count": 8, "width": 32,
      "pattern": r"u_core\.u_line_store\.macro_word\[(\d+)\]\$", "clock": "raster_clk",
      "enable": "read_valid[{k}]", "order": None, "index": "i"},
-    {"module": "u_vid_rx", "bank": "pixel_even", "label": "pixel_even", "count": 1, "width": None,
-     "pattern": r"u_core\.u_vid_rx\.pixel_even\[\d+\]\$", "clock": "vid_clk", "enable": "even_load",
-     "order": None},
-    {"module": "u_vid_rx", "bank": "wr_addr, wr_data", "label": "wr_addr, wr_data", "count": 1, "width": None,
-     "pattern": r"u_core\.u_vid_rx\.(?:wr_addr|wr_data)\[\d+\]\$", "clock": "vid_clk",
-     "enable": "pair_load", "order": None},
 ]
 
 # banks that keep their hold multiplexers, priced as if gated; history entries run c * 6 + i
@@ -58,11 +52,20 @@ READ_ADDRESS = {"module": "u_line_store", "bank": "read_addr[i]", "label": "read
 HISTORY = {"module": "u_interp", "bank": "history[c][i]", "label": "history[{c}][{i}]", "count": 18, "width": 11,
            "pattern": r"u_core\.u_interp\.history\[(\d+)\]\$", "clock": "raster_clk", "enable": "shift[{c}]",
            "order": "chain", "entries": 6}
+EVEN_PIXEL = {"module": "u_vid_rx", "bank": "pixel_even", "label": "pixel_even", "count": 1, "width": None,
+              "pattern": r"u_core\.u_vid_rx\.pixel_even\[\d+\]\$", "clock": "vid_clk", "enable": "even_load",
+              "order": None}
+PIXEL_PAIR = {"module": "u_vid_rx", "bank": "wr_addr, wr_data", "label": "wr_addr, wr_data", "count": 1, "width": None,
+              "pattern": r"u_core\.u_vid_rx\.(?:wr_addr|wr_data)\[\d+\]\$", "clock": "vid_clk",
+              "enable": "pair_load", "order": None}
 CONSIDERED = [
     {"source": READ_ADDRESS, "bank": "read_addr[i]", "label": "read_addr[{k}]",
      "reason": "enable too late for the gate"},
     {"source": HISTORY, "bank": "history[c]", "label": "history[{c}]", "reason": "branch deeper than a tile"},
     {"source": HISTORY, "bank": "history[c][i]", "label": "history[{c}][{i}]", "reason": "costs more than it saves"},
+    {"source": EVEN_PIXEL, "bank": "pixel_even", "label": "pixel_even", "reason": "bank split across the die"},
+    {"source": PIXEL_PAIR, "bank": "wr_addr, wr_data", "label": "wr_addr, wr_data",
+     "reason": "bank split across the die"},
 ]
 
 TREE_LEAF = re.compile(r"^clock_tree_\d+$")

@@ -118,7 +118,7 @@ reason = "configuration commit toggle from the pixel domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_cfg_regs.commit*", "u_core.u_cfg_regs.committed_error"]
+from = ["u_core.u_cfg_regs.commit*", "u_core.u_cfg_regs.committed_error", "u_core.u_cfg_regs.g_committed[*].value"]
 reason = "commit set, held from the request toggle until the raster side acknowledges"
 
 [[crossing]]

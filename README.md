@@ -4,7 +4,7 @@ Taikodrum-VTX is an HD-TVI coax camera transmitter. It takes 16-bit BT.1120 vide
 
 ![Routed chip of release 1.2](runs/layout.png)
 
-The picture shows the routed chip of release 1.2 (run third_release_run, commit 73acb42), drawn by `make layout-picture`. The eight line-store macros stand in two columns west of the datapath, and the north-east corner is reserved.
+The picture shows the routed chip of release 1.2 (run third_release_run, commit 73acb42), drawn by `make layout-picture`: eight line-store macros in two columns west of the datapath, and the reserved north-east corner.
 
 ## Targets and results
 
@@ -37,11 +37,11 @@ Figures without a corner are at the slow corner.
 
 ## Status
 
-The signed-off chip is release 1.2 (run third_release_run). One `make signoff` from a clean checkout of 73acb42 gave SIGNOFF PASS in both configurations as release runs, and every own script passed on the closed and the repaired database. `make` still builds that chip from a clean checkout of 73acb42. The die is 3,030 um square (9,180,900 um2 of the 9,260,000 um2 that the locked limits allow).
+The signed-off chip is release 1.2 (run third_release_run). One `make signoff` from a clean checkout of 73acb42, which still builds that chip, gave SIGNOFF PASS in both configurations as release runs, and every own script passed on the closed and the repaired database. The die is 3,030 um square (9,180,900 um2 of the 9,260,000 um2 that the locked limits allow).
 
-The main branch holds the work towards release 2.0, which gates the clocks of held registers to bring the virus power to at most 84 mW (a `[[goal]]` in `signoff/taikodrum.toml`). It is not signed off. Its first attempt drew 9.6% less power than release 1.2 on the final netlist, about 84.9 mW scaled to sign-off, but the levelling of its late gated branches pushed clock insertion and skew past their limits ([runs/clock_gating.rst](runs/clock_gating.rst)).
+The main branch holds the work towards release 2.0, which gates the clocks of held registers to bring the virus power to at most 84 mW (a `[[goal]]` in `signoff/taikodrum.toml`). It is not signed off. The first attempt's late gated branches broke the clock limits. The second (run second_gating_build) feeds its 71 gates on own trunks and holds the clock limits and timing; sign-off read 84.76 mW under the virus, 9.7% below release 1.2 but 0.76 mW above the goal ([runs/clock_gating.rst](runs/clock_gating.rst)).
 
-The two `tool:` rows of `signoff/pending` name a fault of the sign-off command: its proof of one equivalent `modulator` mutant ended without a verdict in fifteen of twenty-six runs, which then fail a release run. `make own-modulator-carry` stands in for that proof and passes ([runs/releases.rst](runs/releases.rst)).
+The two `tool:` rows of `signoff/pending` name a fault of the sign-off command: its proof of one equivalent `modulator` mutant ended without a verdict in fifteen of twenty-six runs, failing a release run. `make own-modulator-carry` stands in for that proof and passes ([runs/releases.rst](runs/releases.rst)).
 
 Sign-off left out the kit's extra-rule DRC decks, which had not ended after 2.5 hours on this die.
 
