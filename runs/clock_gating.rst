@@ -409,3 +409,11 @@ corner, current density, the scan shift, the four-state reset, TopMetal2 spacing
 71 clock drivers "with no voltage": the script looked up the gates' names with their bus
 escapes, which the voltage map drops. With that mended it passed, at 0.396% (VDD) and
 0.326% (VSS) against 1.5%.
+
+The hot-spot repair on the same build found no hot spot (0 changes), and the sign-off run of
+its configuration with ``--record`` (``make ir-eco-signoff``) read SIGNOFF FAIL: 28 checks
+passed, crossings among them with the mended entry, ``goals`` failed on the same 84.761 mW,
+and the mutant bar was open (23 of 30). It wrote that configuration's rows of
+``runs/signoff.csv``. The pending rows for the power goal were added after both runs, so no
+run has read them yet. ``make ir-eco-own`` was not run; the repaired database is the main
+one unchanged.
