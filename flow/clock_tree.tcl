@@ -864,9 +864,82 @@ for {set index 0} {$index < $groups} {incr index} {
 dict set tap_clock $trunk raster_clk
 puts "DAC branch from [$anchor getName]: 20 registers and the dac_clk buffer in $groups groups"
 
-# tap levelling
+# Clock buffers are sized by their load before the levelling. From the roots down, each buffer
+# takes the next smaller size where every pin it drives keeps a slew within 0.12 ns at the slow
+# corner on placement estimates, against the 0.20 ns limit on the routed chip. The clock cells'
+# own switching is about a seventh of the chip's power, and most leaves, branches and taps
+# carry far less than a sg13g2_buf_16 or sg13g2_buf_8 can drive. Branches behind a clock gate
+# and the gate feeds keep their sizes: the gated branches barely switch, so a smaller buffer
+# saves nothing there, and they set the levelling target. The DAC branch keeps its sizes too,
+# since its registers and the forwarded clock are timed against each other at the pads.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set sizing_slew 0.12
+# with several corners loaded each name matches one cell of every library
+proc clock_depth {inst} {
+    set depth 0
+    set gated 0
+    while {$depth < 100} {
+        set input NULL
+        foreach name {A CLK A0} {
+            if {[$inst findITerm $name] ne "NULL"} {
+                set input [$inst findITerm $name]
+                break
+            }
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf_|slgcp_|mux2_)} $master]} break
+        if {[string match sg13g2_slgcp_* $master]} {
+            set gated 1
+        }
+        incr depth
+    }
+    return [list $depth $gated]
+}
+proc worst_load_slew {inst} {
+    set worst 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] isPad]} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+set sizing {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_buf_16 sg13g2_buf_8}} continue
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    if {[string match dac_clock* [$inst getName]] || [string match gate_feed_* [$inst getName]]} continue
+    lassign [clock_depth $inst] depth gated
+    if {$gated} continue
+    lappend sizing [list $depth $inst]
+}
+set sized {}
+foreach entry [lsort -integer -index 0 $sizing] {
+    set inst [lindex $entry 1]
+    set master [[$inst getMaster] getName]
+    set smaller [dict get {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4} $master]
+    set cell [sta::find_instance [$inst getName]]
+    replace_cell $cell [lindex [get_lib_cells $smaller] 0]
+    if {[worst_load_slew $inst] > $sizing_slew} {
+        replace_cell $cell [lindex [get_lib_cells $master] 0]
+    } else {
+        dict incr sized "$master to $smaller"
+    }
+}
+dict for {change count} $sized {
+    puts "clock buffers sized down, $change: $count"
+}
+puts "clock buffers kept at their size: [expr {[llength $sizing] - [::tcl::mathop::+ 0 {*}[dict values $sized]]}] of [llength $sizing]"
+estimate_parasitics -placement
+
+# tap levelling
 set tap_pins {}
 # tck is left as built, since its skew allowance is 3 ns
 foreach clock {raster_clk vid_clk} {
