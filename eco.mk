@@ -23,6 +23,9 @@ ifneq ($(abspath $(BUILD)),$(abspath $(IR_ECO_BUILD)))
 # edited database goes straight to fill.
 $(IR_ECO_BUILD)/6_eco.odb: $(IR_ECO_INPUT) $(IR_ECO_BUILD)/hot_spots.txt eco/ir_repair.tcl flow/hold_eco.tcl flow/eco_route.tcl $(BACKEND) $(COMMON)
 	mkdir -p $(IR_ECO_BUILD)/logs
+	# the GDS step below takes this database as old (-o), so the later stages of an earlier repair
+	# would pass as up to date
+	rm -f $(IR_ECO_BUILD)/7_*
 	BUILD=$(IR_ECO_BUILD) IR_ECO_INPUT=$(IR_ECO_INPUT) IR_ECO_OUTPUT=$(IR_ECO_BUILD)/6_ir_edit.odb HOT_SPOTS=$(IR_ECO_BUILD)/hot_spots.txt \
 	    $(OPENROAD) eco/ir_repair.tcl | tee $(IR_ECO_BUILD)/logs/6_ir_repair.log
 	if grep -qx 'ir_repair: changes 0' $(IR_ECO_BUILD)/logs/6_ir_repair.log; then \

@@ -430,9 +430,13 @@ builder:
   clock has a delay buffer in front of it, the last one of each comes out, and then a tap
   more than 0.08 ns early gets another. The TAP clock is not levelled, since its skew
   limit is ten times the raster clock's.
+* Before the levelling, the clock buffers are sized by their load (Sizing by load, under
+  Clock gating). The table gives the size each part is built with; a buffer outside the
+  gated branches, the gate feeds and the DAC branch then takes the next smaller size
+  where its loads allow.
 
 ============================  ==============================  ==============================
-Part of the tree              Cell                            Longest clock wire per buffer
+Part of the tree              Cell as built (1)               Longest clock wire per buffer
 ============================  ==============================  ==============================
 root, trunk, hub, tap         ``sg13g2_buf_16``               600 um (20 um for a trunk's
                                                               first buffer, 850 um across
@@ -442,6 +446,9 @@ leaf                          ``sg13g2_buf_8``                7 sinks within 250
 gate root                     ``sg13g2_buf_8``                a few micrometres
 delay in front of a tap       ``sg13g2_buf_4``                a few micrometres
 ============================  ==============================  ==============================
+
+(1) The size each part is built with. Outside the gated branches, the gate feeds and the
+DAC branch, sizing by load then takes most buffers one size down.
 
 The trunk spacing follows from the flow's clock wire estimate of 1.23 ohm and 0.20 fF per
 micrometre, fitted to the sign-off extraction (``flow/rc.tcl``). A 600 um segment is about
@@ -733,6 +740,48 @@ leaf           delay  transition
 sg13g2_buf_16  0.132       0.042
 sg13g2_buf_8   0.146       0.058
 =============  =====  ==========
+
+Sizing by load
+~~~~~~~~~~~~~~
+
+The gated chip of the second attempt (run second_gating_build) still drew 12.38 mW in its
+clock cells under the virus, and most leaves, branches and taps carried far less than
+their cell can drive. Before the levelling, ``flow/clock_tree.tcl`` therefore walks the
+clock buffers from the roots down, and each one takes the next smaller size
+(``sg13g2_buf_16`` to ``sg13g2_buf_8``, ``sg13g2_buf_8`` to ``sg13g2_buf_4``) where every
+pin it drives keeps a slew within 0.12 ns at the slow corner on placement estimates,
+against the 0.20 ns clock-path limit. Left at their size are:
+
+* the buffers behind a clock gate, which switch only while their gate is open, so that a
+  smaller cell saves nothing there, and which set the levelling target;
+* the gate feeds, which set when the gated branches arrive;
+* the DAC branch, whose registers and forwarded clock are timed against each other at the
+  pads.
+
+At the tree stage of run third_gating_build, which starts from the same scan database as
+second_gating_build, 124 buffers stepped down from ``sg13g2_buf_16`` and 409 from
+``sg13g2_buf_8``, and 165 of 698 kept their size. For the prediction, those sizes were put
+on the final database of second_gating_build by the timer's ``replace_cell`` in one
+session, with the activity of its virus comparison and the typical and slow parasitics of
+its sign-off run, and its clock cells were summed as ``make clock-power`` sums them:
+
+=================================================  ======  =========
+item                                               before  sized
+=================================================  ======  =========
+clock cells under the virus (mW)                    12.29       9.74
+worst slew behind a sized buffer, slow (ns)           n/a      0.126
+worst slew at a clock pin, typical (ns)               n/a      0.080
+virus, ``make virus-compare`` (mW)                  84.72   about 82.2
+=================================================  ======  =========
+
+The sized virus figure is the comparison's 84.72 mW less the 2.55 mW that the clock cells
+save; the smaller input pins of the sized cells are counted there, in their drivers.
+
+The taps move apart by the sizes, which the levelling takes up. In third_gating_build the
+raster taps were levelled to 2.402 ns and the pixel taps to 3.073 ns at the tree stage,
+against 2.411 ns and 3.114 ns in second_gating_build, and to 2.379 ns and 2.953 ns on the
+global route's estimate, against 2.354 ns and 2.905 ns. Setup after the global route's
+repair read +0.162 ns, against +0.325 ns.
 
 Predicted power
 ~~~~~~~~~~~~~~~

@@ -272,13 +272,13 @@ Power of the trials' final netlists, by ``make virus-compare`` with each build's
 slow-corner extraction and the typical Liberty, as for the first attempt above (release
 1.2 read 94.90 mW there):
 
-=============================  ===========  ============  ==========  =====  ===========
-Final netlist                  virus (mW)   workload (mW) sequential  clock  combinational
-=============================  ===========  ============  ==========  =====  ===========
-first attempt, last trial      85.21        78.66         16.9        13.5   17.6
-gate trunks                    84.86        78.29         16.9        13.2   17.6
-receiver on its gates          86.41        79.65         17.0        13.4   18.9
-=============================  ===========  ============  ==========  =====  ===========
+=============================  ===========  ==============  ==========  =====  =============
+Final netlist                  virus (mW)   workload (mW)   sequential  clock  combinational
+=============================  ===========  ==============  ==========  =====  =============
+first attempt, last trial      85.21        78.66           16.9        13.5   17.6
+gate trunks                    84.86        78.29           16.9        13.2   17.6
+receiver on its gates          86.41        79.65           17.0        13.4   18.9
+=============================  ===========  ==============  ==========  =====  =============
 
 On the gate-trunk trial's final netlist under the virus, the clock network's cells drew
 13.2 mW: leaves 6.78 mW, trunks, taps and roots 3.89 mW, the gate feeds 1.69 mW, 184
@@ -417,3 +417,182 @@ and the mutant bar was open (23 of 30). It wrote that configuration's rows of
 ``runs/signoff.csv``. The pending rows for the power goal were added after both runs, so no
 run has read them yet. ``make ir-eco-own`` was not run; the repaired database is the main
 one unchanged.
+
+Third attempt
+-------------
+
+Cause
+~~~~~
+
+``make clock-power`` on second_gating_build put 12.38 mW in the clock cells under the
+virus. The gate feeds (1.10 mW) and the delay cells in front of plain taps (0.78 mW), the
+two costs that the second attempt named, could at best have recovered the 0.76 mW of the
+miss with nothing to spare. The larger share was the ungated tree itself: 6.63 mW in the
+leaf trees and 3.77 mW in the trunks, taps and roots, built of ``sg13g2_buf_8`` leaves
+and ``sg13g2_buf_16`` above them, while most of them drive a few pins within a few hundred
+micrometres. On that chip's final database with its sign-off parasitics, each ungated
+clock buffer stepped one size down where its loads kept a slew within 0.12 ns at the slow
+corner would have put the clock cells at 9.74 mW (doc/plan.rst, Sizing by load).
+
+The change
+~~~~~~~~~~
+
+``flow/clock_tree.tcl`` (commit 39cc976) sizes the clock buffers by their load before the
+levelling: from the roots down, each buffer takes the next smaller size where every pin it
+drives keeps a slew within 0.12 ns at the slow corner on placement estimates. The gated
+branches, the gate feeds and the DAC branch keep their sizes. The gates, the enables, the
+RTL and the rest of the flow are those of the second attempt.
+
+Trials
+~~~~~~
+
+Both were built from the scan database of second_gating_build in a folder of their own, at
+the default thread counts; figures as for the second attempt's trials.
+
+=====================================  ==========================================  =================================================
+Trial                                  Change                                      Result
+=====================================  ==========================================  =================================================
+every clock buffer sized               the gated branches and the gate feeds       812 buffers one size down; the gated
+                                       sized as well                               configuration and line-store branches came
+                                                                                   0.1 ns later, and the raster taps were levelled
+                                                                                   to 2.502 ns at the tree (2.411 ns before);
+                                                                                   dropped
+ungated buffers sized (39cc976)        gated branches, gate feeds and the DAC      533 buffers one size down, 165 kept; levelled
+                                       branch keep their sizes                     2.402 / 3.073 ns at the tree and 2.379 /
+                                                                                   2.953 ns on the global route; clock cells
+                                                                                   11.00 mW against 13.49 mW on the tree database
+                                                                                   (placement estimates, the virus activity of
+                                                                                   second_gating_build); the build below
+=====================================  ==========================================  =================================================
+
+The build
+~~~~~~~~~
+
+Run third_gating_build is ``make layout`` of commit 39cc976 in ``build/flow``, at the
+default thread counts. Its synthesis, placement and scan databases are those of
+second_gating_build, since the flow up to the scan stage did not change, and its tree and
+global-route databases are those of the second trial above, which ran the same script
+from the same scan database; ``make`` built the rest.
+
+==============================  ==========  ==========  ===================
+Stage                           WNS (ns)    Hold (ns)   Taps levelled to
+==============================  ==========  ==========  ===================
+placement                       +0.429      +0.465      n/a
+clock tree                      +0.290      +0.051      2.402 / 3.073 ns
+global route, after repair      +0.162      +0.036      2.379 / 2.953 ns
+final, flow report              +0.422      +0.057      2.497 / 3.067 ns (1)
+==============================  ==========  ==========  ===================
+
+(1) the ECO's levelling on the routed chip, raster / pixel, which added 138 delay cells
+against 73 in second_gating_build. Global routing had no overflow, and the detailed router
+left no violation.
+
+``scripts/clock_skew.tcl`` on the final database with the flow's own slow-corner
+extraction, ``func``:
+
+.. code-block:: text
+
+   clock        sinks    min ns    max ns   skew ns     limit    insert  latest sink
+   raster_clk    3350     2.256     2.480     0.224     0.300     2.500  u_core.u_line_store.macro_word[96]$_DFF_PN0_/CLK
+   vid_clk        755     2.822     3.004     0.182     0.300     3.367  u_core.u_cfg_regs.g_shadow[13].value[1]$_DFF_PN1_/CLK
+   tck            157     1.068     2.571     1.502     3.000    25.000  u_core.u_jtag_tap.bsr_update[33]$_DFFE_NN0P_/CLK
+   clock_skew: PASS, 3 clocks in mode func at slow_1p08V_125C
+
+The raster insertion delay is within 20 ps of its 2.5 ns limit. The latest raster branch
+is a line-store word gate's: it had one delay cell more than in second_gating_build behind
+its gate after the tree's levelling, the global route's trimming stopped at a tap with no
+delay cell, and the routed chip put that branch 0.08 ns later than second_gating_build's
+latest tap.
+
+Power of the build
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's own power run on the final database of third_gating_build read 82.26 mW under
+the virus, 12.3% below the 93.84 mW of release 1.2 and 1.74 mW below the goal of 84 mW.
+The goal is met. ``make virus-compare`` on the final database with the typical SPEF of its
+sign-off run, with every candidate:
+
+.. code-block:: text
+
+   candidate             total_mW intern_mW switch_mW   leak_uW   core_mW   ratio annotated
+   virus_luma_inverted      82.21     36.49     45.71     16.12     45.22   1.007    100.0%
+   virus_preemph            82.16     36.44     45.70     16.12     45.20   1.006    100.0%
+   virus                    81.65     36.31     45.33     16.11     45.05   1.000    100.0%
+   virus_chroma             80.72     36.08     44.62     16.11     45.33   0.989    100.0%
+   luma_chroma              80.30     35.76     44.52     16.09     44.31   0.983    100.0%
+   random                   79.40     35.58     43.80     16.11     45.13   0.972    100.0%
+   virus_subcarrier         78.94     35.39     43.53     16.11     43.44   0.967    100.0%
+   ramp                     75.44     34.03     41.39     16.11     43.05   0.924    100.0%
+   luma                     72.76     33.21     39.53     16.07     41.05   0.891    100.0%
+
+``virus_luma_inverted``, the stimulus of sign-off's power run, is still the highest. By
+group, from ``report_power`` of the same runs, against the same comparison of release 1.2
+and second_gating_build:
+
+====================  ===========  ===========  ===========  ===========  ===========  ===========
+Group (mW)            release 1.2  second       third        release 1.2  second       third
+                      virus        virus        virus        workload     workload     workload
+====================  ===========  ===========  ===========  ===========  ===========  ===========
+sequential            20.8         17.0         16.9         19.2         15.5         15.4
+combinational         18.0         18.2         18.2         17.2         17.3         17.3
+clock                 17.9         12.4         9.9          17.9         12.4         9.9
+macro                 0.1          0.1          0.1          0.4          0.4          0.4
+pad                   37.0         37.0         37.0         32.4         32.4         32.4
+total                 93.80        84.72        82.21        87.09        77.93        75.44
+====================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The workload is the ``ramp`` candidate, the stimulus of the bench's ``test=workload``;
+third_gating_build saves 13.4% there against release 1.2. ``make gate-duty`` on the
+third build reads as on the second: 71 bank gates, 1,015 of 4,238 flip-flops behind them
+(23.9%), and a mean enable duty of 0.0038 over the gates, 0.0086 weighted by flip-flops,
+under both stimuli. ``make clock-power`` under the virus:
+
+.. code-block:: text
+
+   part                                  cells        mW
+   clock gates                              72     0.094
+   delay cells behind gates                229     0.005
+   delay cells in front of plain taps      232     0.817
+   gate feeds                               44     0.928
+   gated roots                              71     0.010
+   leaf trees                              708     4.820
+   trunks, taps, roots and the rest        254     3.261
+   clock_power: 1610 clock cells, 9.934 mW
+
+The plan's prediction of about 82.2 mW (doc/plan.rst, Sizing by load) came within
+0.05 mW of the comparison's 82.21 mW.
+
+Sign-off of the build
+~~~~~~~~~~~~~~~~~~~~~
+
+``make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record GATESIM_JOBS=11`` on
+third_gating_build. Its first step, ``signoff run signoff/taikodrum.toml -j 10 --record``,
+read SIGNOFF FAIL: 27 checks passed, among them slack (setup +0.422 ns, hold +0.057 ns),
+electrical, clocks (clock-pin slew 76 ps at the typical corner against 150 ps), IR (0.30%
+VDD, 0.38% VSS), power, DRC, LVS 25 of 25, gate-level simulation 24 of 24 and coverage
+(99.0% of lines, 95.2% of branches). It wrote the ``taikodrum`` rows of
+``runs/signoff.csv``.
+
+- ``goals`` failed on one item only: power_mw read 82.257 mW, within the goal of 84 mW,
+  and the command asked for the pending row of that goal to be removed, since nothing
+  failed under it. Both power-goal rows were then removed from ``signoff/pending``.
+- ``mutants`` was open on its pending row: 24 of 30 over all modules and 17 of 20 in
+  control logic. The command's proof decided the ``modulator`` mutant this time, and six
+  survivors remain (runs/mutants.rst, Clock-gated RTL).
+
+The own scripts on its final database, with that run's parasitics (``make -k
+signoff-own``), all passed:
+
+- utilization 53.7%;
+- clock skew and insertion in ``func`` and ``shift`` at every corner (figures as above;
+  ``scan_clk`` 0.970 ns against 1.2 ns);
+- clock-path slew in every mode and corner, worst 0.172 ns at the slow corner;
+- current density, worst 41.2% of the limit (Metal1, VSS);
+- drop at the 1,641 clock buffers 0.373% (VDD) and 0.319% (VSS);
+- TopMetal2 spacing, the scan shift through the eight chains, the four-state reset, the IR
+  map and ``make own-modulator-carry``.
+
+``make own-scan-capture own-mbist-netlist`` on the same final netlist passed. The scan
+capture passed without delays and with the slow and the fast SDF. The BIST through the TAP
+passed with good macros without delays and with both SDFs, and each of the eight
+stuck-cell runs flagged its own macro alone.

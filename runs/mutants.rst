@@ -232,3 +232,24 @@ whose receiver keeps its multiplexers, read 23 of 30 over all modules. Its survi
 ``preemph`` ``value3`` and ``csc`` ``step_q`` never reset, ``read_valid[4]`` stuck at 1,
 the two ``cfg_regs`` mutants above, and the ``modulator`` ``partial_sum4`` mutant, whose
 proof ended without a verdict in that run (the ``tool:`` row of ``signoff/pending``).
+
+The record run of the third gating attempt (run third_gating_build, commit 39cc976, whose
+RTL is that of c80087f) read 24 of 30 over all modules and 17 of 20 in control logic.
+This time the command's proof decided the ``modulator`` ``partial_sum4`` mutant (one of
+three proved equivalent), so every miss of the bar is a survivor:
+
+========================================================  ==================================
+Survivor                                                  Earlier draws
+========================================================  ==================================
+``preemph`` ``value3`` never reset                        release 1.2 and both gated draws
+``csc`` ``step_q`` never reset                            release 1.2 and both gated draws
+``line_store`` ``read_valid[4]`` stuck at 1               release 1.2 and both gated draws
+``line_store`` ``read_enable[0]`` stuck at 1              release 1.2 and the first gated draw
+``cfg_regs`` ``g_committed[3].value`` never reset         both gated draws
+``cfg_regs`` ``g_committed[20].value`` bit 11 stuck at 0  both gated draws
+========================================================  ==================================
+
+Register 20 is ``cfg_phase``. The two ``cfg_regs`` survivors come with the gated RTL, and
+with them the draw stays below the bar of 26 whatever the proof does. The bench is locked
+and the design is not changed to remove a mutant, so the gated chip cannot pass a release
+run's mutant bar; both configurations list it in ``signoff/pending``.

@@ -4,36 +4,36 @@ taikodrum,bench_line_cycles,3520
 taikodrum,bench_virus_end_ns,1.9988e+06
 taikodrum,bench_virus_start_ns,1.6468e+06
 taikodrum,bench_virus_swing_codes,1023
-taikodrum,cell_area_um2,748796
+taikodrum,cell_area_um2,741030
 taikodrum,core_area_um2,5.37428e+06
 taikodrum,die_area_um2,9.1809e+06
 taikodrum,excepted_endpoints,4266
 taikodrum,exceptions,26
-taikodrum,hold_slack_ns,0.058553
+taikodrum,hold_slack_ns,0.057161
 taikodrum,max_delays_ns,113.468
 taikodrum,multicycles,3
 taikodrum,period_ns,10
-taikodrum,power_mw,84.7613
-taikodrum,setup_slack_ns,0.447736
+taikodrum,power_mw,82.2568
+taikodrum,setup_slack_ns,0.422074
 taikodrum,synth_cells,34889
 taikodrum,timed_endpoints,40343
-taikodrum,wire_length_um,2.80819e+06
+taikodrum,wire_length_um,2.80638e+06
 taikodrum_ir_eco,bench_active_cycles,2560
 taikodrum_ir_eco,bench_line_cycles,3520
 taikodrum_ir_eco,bench_virus_end_ns,1.9988e+06
 taikodrum_ir_eco,bench_virus_start_ns,1.6468e+06
 taikodrum_ir_eco,bench_virus_swing_codes,1023
-taikodrum_ir_eco,cell_area_um2,748796
+taikodrum_ir_eco,cell_area_um2,741030
 taikodrum_ir_eco,core_area_um2,5.37428e+06
 taikodrum_ir_eco,die_area_um2,9.1809e+06
 taikodrum_ir_eco,excepted_endpoints,4266
 taikodrum_ir_eco,exceptions,26
-taikodrum_ir_eco,hold_slack_ns,0.058553
+taikodrum_ir_eco,hold_slack_ns,0.057161
 taikodrum_ir_eco,max_delays_ns,113.468
 taikodrum_ir_eco,multicycles,3
 taikodrum_ir_eco,period_ns,10
-taikodrum_ir_eco,power_mw,84.7613
-taikodrum_ir_eco,setup_slack_ns,0.447736
+taikodrum_ir_eco,power_mw,82.2568
+taikodrum_ir_eco,setup_slack_ns,0.422074
 taikodrum_ir_eco,synth_cells,34889
 taikodrum_ir_eco,timed_endpoints,40343
-taikodrum_ir_eco,wire_length_um,2.80819e+06
+taikodrum_ir_eco,wire_length_um,2.80638e+06
