@@ -596,3 +596,13 @@ signoff-own``), all passed:
 capture passed without delays and with the slow and the fast SDF. The BIST through the TAP
 passed with good macros without delays and with both SDFs, and each of the eight
 stuck-cell runs flagged its own macro alone.
+
+The hot-spot repair on the same build found no hot spot (0 changes). The first run of its
+configuration read the repaired database of second_gating_build: with no change the
+repair's GDS step took that folder's earlier final database as current. ``eco.mk`` now
+clears those stages when it repairs again. The repair was run again in an empty folder,
+and ``make ir-eco-signoff SIGNOFF_FLAGS=--record`` then read SIGNOFF OPEN: 29 checks passed,
+``goals`` among them (power 82.257 mW, no cell removed), and the mutant bar was open on its
+row (24 of 30). It wrote that configuration's rows of ``runs/signoff.csv``. ``make
+ir-eco-own`` was not run on this repair. A CI trial of ``.ci/run`` on a clean clone of
+9bf51b8 with an empty HOME passed in 24 minutes.
