@@ -70,21 +70,22 @@
       "tests/cases/r720p60.hex",
       "tests/cases/config.hex",
       "tests/cases/resets.hex",
-      "tests/cases/saturation.hex"
+      "tests/cases/saturation.hex",
+      "tests/cases/config_frame.hex"
     ],
     "plusargs": {
       "test=workload": "+test=workload +verilator+error+limit+100",
       "test=virus": "+test=virus +verilator+error+limit+100",
-      "test=r720p25": "+test=r720p25 +verilator+error+limit+100",
-      "test=r720p30": "+test=r720p30 +verilator+error+limit+100",
-      "test=r720p50": "+test=r720p50 +verilator+error+limit+100",
-      "test=r720p60": "+test=r720p60 +verilator+error+limit+100",
+      "test=rasters": "+test=rasters +verilator+error+limit+100",
       "test=config": "+test=config +verilator+error+limit+100",
       "test=servo": "+test=servo +verilator+error+limit+100",
       "test=resets": "+test=resets +verilator+error+limit+100",
       "test=jtag": "+test=jtag +verilator+error+limit+100",
       "test=mbist": "+test=mbist +verilator+error+limit+100",
-      "test=test_mode": "+test=test_mode +verilator+error+limit+100"
+      "test=test_mode": "+test=test_mode +verilator+error+limit+100",
+      "test=servo_alias": "+test=servo_alias +verilator+error+limit+100",
+      "test=servo_distance7": "+test=servo_distance7 +verilator+error+limit+100",
+      "test=config_frame": "+test=config_frame +verilator+error+limit+100"
     }
   },
   "spec": "doc/interface.rst",

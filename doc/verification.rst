@@ -81,13 +81,21 @@ Run                               What it shows
 ``+test=workload``                1080p25 ramp, sustained; prints ``FIGURE line_cycles`` (sync edge to
                                   sync edge) and ``FIGURE active_cycles``
 ``+test=virus``                   the power virus above
-``+test=r720p25`` to ``r720p60``  each 720p raster set by packet, a few active lines compared
+``+test=rasters``                 each 720p raster in turn set by packet, a few active lines compared;
+                                  ``+test=r720p25`` to ``r720p60`` run one raster alone
 ``+test=config``                  a saturating matrix drives every interpolator to both limits; bad
                                   checksums set ``status[1]`` for one frame; a matrix update sent on
                                   each blanking line in turn is applied whole at a frame start
 ``+test=servo``                   repeat, drop and missed frame at the decision line, each decision predicted
                                   from D0 counted at the pins; ``frame_sync`` high for exactly one
                                   line in every frame
+``+test=servo_alias``             frame starts 21 and 17 lines before the decision are missed frames; the
+                                  first picture is input active line 0 of the restart that follows
+``+test=servo_distance7``         D0 = 7 with ``WIN`` 0x73 and 0xF3 drops line FA - 1 and clears
+                                  ``status[0]``; D0 = 6 with 0x73 is normal
+``+test=config_frame``            ``BLANK_LVL``, ``SYNC_LVL``, ``PE_GAIN``, ``BURST_AMP``, ``NCO_PHASE``
+                                  and ``NCO_FCW`` changed at once; every sample of the last two
+                                  lines of the old frame and the first six of the new one compared
 ``+test=resets``                  each reset alone in mid-traffic, both together, at minimum length,
                                   an access in the first cycle after each ends
 ``+test=jtag``                    IDCODE, BYPASS, SAMPLE and EXTEST; ``tdo`` high impedance outside the
@@ -101,7 +109,20 @@ Run                               What it shows
 ================================  ===========================================================================
 
 Every run has a watchdog, checks that no DAC sample of a compared line differs from the
-model, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+model, and ends with ``BENCH PASS`` or ``BENCH FAIL``. Sign-off takes at most twelve
+runs, so the four 720p rasters share one.
+
+The bench predicts each decision from D0 counted at the pins, without a modulus, so a
+count of 8 or more is a missed frame. The ``servo_alias`` and ``servo_distance7`` runs
+need an exact D0 at the first decision after reset. There the bench stretches the
+horizontal blanking of the last vertical-blanking line before the frame, so that the
+decision falls half way between two input EAVs, and fails the run as a stimulus fault
+when the counted D0 is not the one intended.
+
+In ``config_frame`` the model writes the old frame's last lines and the new frame's
+first lines as one sample stream. Each sample is pre-emphasized with the gain of its own
+frame, and its neighbours are taken across the frame start. The bench compares those
+lines in every cycle, and takes the sync threshold of the new frame from line 1 on.
 
 Output hold
 -----------

@@ -9,6 +9,11 @@ module cfg_regs (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         frame_apply,
+  input  logic         matrix_frame,
+  input  logic         level_frame,
+  input  logic         burst_frame,
+  input  logic         sync_frame,
+  input  logic         gain_frame,
 
   output logic [2:0]   cfg_raster,
   output logic [125:0] cfg_matrix,
@@ -198,6 +203,7 @@ module cfg_regs (
   // working set
   logic        request_sync;
   logic        apply;
+  logic        apply_open;
   logic [15:0] working [REGISTERS];
 
   sync_bit u_request_sync (
@@ -209,14 +215,31 @@ module cfg_regs (
 
   assign apply = frame_apply && request_sync != acknowledge;
 
-  // the working set loads from the synchronized request only
+  // The datapath fields load when the frame start reaches the stage that reads them, one cycle
+  // ahead of it, so that the old frame's last samples keep the old set. The commit set stays
+  // held until the last of them, the gain, has loaded.
   for (genvar k = 0; k < REGISTERS; k++) begin : g_working
+    logic        load;
     logic        apply_clk;
     logic [15:0] value;
 
+    if (k == 0 || k == 13) begin : at_counter
+      assign load = apply;
+    end else if (k <= 12) begin : at_matrix
+      assign load = apply_open && matrix_frame;
+    end else if (k == 16) begin : at_burst
+      assign load = apply_open && burst_frame;
+    end else if (k == 17) begin : at_gain
+      assign load = apply_open && gain_frame;
+    end else if (k == 19) begin : at_sync
+      assign load = apply_open && sync_frame;
+    end else begin : at_level
+      assign load = apply_open && level_frame;
+    end
+
     clock_gate u_apply_gate (
       .clk        (clk),
-      .enable     (apply || !rst_n),
+      .enable     (load || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (apply_clk)
     );
@@ -235,9 +258,13 @@ module cfg_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_error   <= 1'b0;
+      apply_open  <= 1'b0;
       acknowledge <= 1'b0;
     end else if (apply) begin
       cfg_error   <= committed_error;
+      apply_open  <= 1'b1;
+    end else if (apply_open && gain_frame) begin
+      apply_open  <= 1'b0;
       acknowledge <= request_sync;
     end
   end

@@ -6,6 +6,8 @@ module csc (
   input  logic       [125:0] cfg_matrix,
   input  logic        [32:0] cfg_offset,
   input  logic         [2:0] cfg_raster,
+  input  logic               frame_ahead,
+  output logic               matrix_frame,
   output logic               pix_slot,
   output logic signed [10:0] pix_y,
   output logic signed [10:0] pix_u,
@@ -23,11 +25,23 @@ module csc (
   logic  [1:0] step;
   logic [10:0] pixel;
   logic [10:0] line_pixels;
+  logic  [2:0] raster_q;
+
+  // raster copy
+  // the working set changes when the frame start leaves the raster counter, some cycles before
+  // it reaches this stage, so the copy is taken with the frame start here
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raster_q <= '0;
+    end else if (frame_ahead) begin
+      raster_q <= cfg_raster;
+    end
+  end
 
   assign line_begin = ls_tim[3] & ~active_q;
   assign step = line_begin ? 2'd0 : step_q + 2'd1;
   assign pixel = line_begin ? 11'd0 : next_pixel_q;
-  assign line_pixels = (cfg_raster inside {3'd1, 3'd2, 3'd3, 3'd4}) ? 11'd1280 : 11'd1920;
+  assign line_pixels = (raster_q inside {3'd1, 3'd2, 3'd3, 3'd4}) ? 11'd1280 : 11'd1920;
 
   // timing bus and slots
   logic [4:0] tim_pipe [LATENCY];
@@ -49,6 +63,7 @@ module csc (
   end
 
   assign pix_tim = tim_pipe[LATENCY-1];
+  assign matrix_frame = tim_pipe[1][4];
   assign pix_slot = slot_pipe[LATENCY-1];
 
   logic [31:0] word1;

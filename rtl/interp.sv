@@ -14,7 +14,8 @@ module interp #(
   output logic signed [10:0] int_u1,
   output logic signed [10:0] int_v0,
   output logic signed [10:0] int_v1,
-  output logic         [4:0] int_tim
+  output logic         [4:0] int_tim,
+  output logic               int_frame_ahead
 );
 
   import taikodrum_tables_pkg::*;
@@ -72,6 +73,7 @@ module interp #(
   end
 
   assign int_tim = tim_pipe[LATENCY-1];
+  assign int_frame_ahead = tim_pipe[LATENCY-2][4];
 
   // input cadence
   logic       active_q;

@@ -30,6 +30,7 @@ module line_store (
   output logic [31:0]  ls_word,
   output logic [4:0]   ls_tim,
   output logic         ls_first_read,
+  output logic         ls_frame_ahead,
 
   input  logic         bist_enable,
   input  logic         bist_quiet,
@@ -113,15 +114,19 @@ module line_store (
   logic [3:0] read_index;
   logic [7:0] bank_select;
   logic [3:0] frame_distance;
+  logic [3:0] start_distance;
+  logic [3:0] current_distance;
+  logic       frame_aged;
   logic       enter_first;
   logic       frame_missed;
 
   assign window_low  = cfg_window[3:0];
   assign window_high = cfg_window[7:4];
 
+  // a normal decision at a distance of 7 would read bank F after line F + 8 has started into it
   assign frame_missed = pending && frame_distance[3];
   assign servo_hold   = !pending || frame_distance[3] || frame_distance < window_low;
-  assign servo_skip   = frame_distance > window_high;
+  assign servo_skip   = frame_distance > window_high || frame_distance == 4'd7;
   assign enter_first  = ahead_before_first || (ahead_decision && !servo_hold && servo_skip);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,12 +156,24 @@ module line_store (
   end
 
   // distance and window flag
+  // The distance saturates at 8 from the frame start on, because a 4-bit difference of an older
+  // frame start would alias back into the window.
+  assign start_distance   = write_count_binary - frame_base;
+  assign current_distance = written - frame_first;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_distance <= 4'd0;
+      frame_aged     <= 1'b0;
       servo_window   <= 1'b0;
     end else begin
-      frame_distance <= written - frame_first;
+      if (frame_event) begin
+        frame_aged     <= start_distance[3];
+        frame_distance <= start_distance[3] ? 4'd8 : start_distance;
+      end else begin
+        frame_aged     <= frame_aged || current_distance[3];
+        frame_distance <= (frame_aged || current_distance[3]) ? 4'd8 : current_distance;
+      end
       if (ahead_decision) begin
         servo_window <= !servo_hold && !servo_skip;
       end
@@ -294,5 +311,7 @@ module line_store (
       ls_first_read <= ahead_active_start;
     end
   end
+
+  assign ls_frame_ahead = tim_delay[2][4];
 
 endmodule

@@ -15,7 +15,8 @@ module modulator (
   input  logic         [9:0] cfg_sync,
   output logic         [9:0] mod_v0,
   output logic         [9:0] mod_v1,
-  output logic         [4:0] mod_tim
+  output logic         [4:0] mod_tim,
+  output logic               sync_frame
 );
 
   localparam int LATENCY = 5;
@@ -36,6 +37,7 @@ module modulator (
   end
 
   assign mod_tim = tim_pipe[LATENCY-1];
+  assign sync_frame = tim_pipe[LATENCY-3][4];
 
   // subcarrier
   logic signed [10:0] sine [2];

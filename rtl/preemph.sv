@@ -6,7 +6,8 @@ module preemph (
   input  logic  [4:0] mod_tim,
   input  logic  [5:0] cfg_pe_gain,
   output logic [19:0] dac_data,
-  output logic  [4:0] dac_tim
+  output logic  [4:0] dac_tim,
+  output logic        gain_frame
 );
 
   localparam int LATENCY = 4;
@@ -27,6 +28,7 @@ module preemph (
   end
 
   assign dac_tim = tim_pipe[LATENCY-1];
+  assign gain_frame = tim_pipe[0][4];
 
   // second difference
   logic        [9:0] early1;

@@ -53,6 +53,11 @@ module taikodrum_core #(
 
   logic [4:0] tim;
   logic       frame_apply;
+  logic       ls_frame_ahead;
+  logic       matrix_frame;
+  logic       int_frame_ahead;
+  logic       sync_frame;
+  logic       gain_frame;
   logic       ahead_line_start;
   logic       ahead_line_end;
   logic       ahead_line_active;
@@ -156,6 +161,11 @@ module taikodrum_core #(
     .clk          (raster_clk),
     .rst_n        (raster_rst_n),
     .frame_apply  (frame_apply),
+    .matrix_frame (matrix_frame),
+    .level_frame  (int_frame_ahead),
+    .burst_frame  (int_tim[4]),
+    .sync_frame   (sync_frame),
+    .gain_frame   (gain_frame),
     .cfg_raster   (cfg_raster),
     .cfg_matrix   (cfg_matrix),
     .cfg_offset   (cfg_offset),
@@ -198,6 +208,7 @@ module taikodrum_core #(
     .ls_word            (ls_word),
     .ls_tim             (ls_tim),
     .ls_first_read      (ls_first_read),
+    .ls_frame_ahead     (ls_frame_ahead),
     .bist_enable        (bist_enable),
     .bist_quiet         (bist_quiet),
     .bist_wr_en         (bist_wr_en),
@@ -239,6 +250,8 @@ module taikodrum_core #(
     .cfg_matrix(cfg_matrix),
     .cfg_offset(cfg_offset),
     .cfg_raster(cfg_raster),
+    .frame_ahead(ls_frame_ahead),
+    .matrix_frame(matrix_frame),
     .pix_slot  (pix_slot),
     .pix_y     (pix_y),
     .pix_u     (pix_u),
@@ -262,7 +275,8 @@ module taikodrum_core #(
     .int_u1  (int_u1),
     .int_v0  (int_v0),
     .int_v1  (int_v1),
-    .int_tim (int_tim)
+    .int_tim (int_tim),
+    .int_frame_ahead(int_frame_ahead)
   );
 
   modulator u_modulator (
@@ -282,7 +296,8 @@ module taikodrum_core #(
     .cfg_sync     (cfg_sync),
     .mod_v0       (mod_v0),
     .mod_v1       (mod_v1),
-    .mod_tim      (mod_tim)
+    .mod_tim      (mod_tim),
+    .sync_frame   (sync_frame)
   );
 
   preemph u_preemph (
@@ -293,7 +308,8 @@ module taikodrum_core #(
     .mod_tim    (mod_tim),
     .cfg_pe_gain(cfg_pe_gain),
     .dac_data   (dac_data),
-    .dac_tim    (dac_tim)
+    .dac_tim    (dac_tim),
+    .gain_frame (gain_frame)
   );
 
   // check the latency exactly rather than against the limit of 28, so that an added stage fails it

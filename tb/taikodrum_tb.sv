@@ -13,6 +13,7 @@ module taikodrum_tb;
   localparam int FIRST_ANY = 0;
   localparam int FIRST_REPEAT = 1;
   localparam int FIRST_DROP = 2;
+  localparam int FIRST_NORMAL = 3;
 
   localparam int START_REPEAT = 0;
   localparam int START_DROP = 1;
@@ -207,6 +208,12 @@ module taikodrum_tb;
   int plan_status1 [1:PLAN_FRAMES] = '{default: -1};
   int plan_first_active [1:PLAN_FRAMES] = '{default: 0};
   bit plan_picture [1:PLAN_FRAMES] = '{default: 1'b1};
+  int plan_blank_level [1:PLAN_FRAMES] = '{default: -1};
+  int plan_sync_level [1:PLAN_FRAMES] = '{default: -1};
+  int plan_head_base [1:PLAN_FRAMES] = '{default: 0};
+  int plan_head_lines [1:PLAN_FRAMES] = '{default: 0};
+  int plan_tail_base [1:PLAN_FRAMES] = '{default: 0};
+  int plan_tail_lines [1:PLAN_FRAMES] = '{default: 0};
 
   // monitor state
   logic [19:0] line_words [0:LINE_BUFFER-1];
@@ -228,6 +235,7 @@ module taikodrum_tb;
   bit reset_reported = 1'b0;
   longint restart_edge = -1;
   int compared_lines = 0;
+  int whole_lines = 0;
   event line_compared;
   event line_closed;
   int status0_rises [1:PLAN_FRAMES] = '{default: 0};
@@ -289,6 +297,25 @@ module taikodrum_tb;
     plan_status1[frame] = status1;
     plan_first_active[frame] = first_rule;
     plan_picture[frame] = picture;
+    plan_blank_level[frame] = -1;
+    plan_sync_level[frame] = -1;
+    plan_head_lines[frame] = 0;
+    plan_tail_lines[frame] = 0;
+  endfunction
+
+  // levels that the frame's configuration gives the sync threshold
+  function automatic void plan_levels(input int frame, input int blank, input int sync);
+    plan_blank_level[frame] = blank;
+    plan_sync_level[frame] = sync;
+  endfunction
+
+  // the first head_lines and last tail_lines lines of a frame compared in every cycle
+  function automatic void plan_whole_lines(input int frame, input int head_base, input int head_lines, input int tail_base,
+                                           input int tail_lines);
+    plan_head_base[frame] = head_base;
+    plan_head_lines[frame] = head_lines;
+    plan_tail_base[frame] = tail_base;
+    plan_tail_lines[frame] = tail_lines;
   endfunction
 
   function automatic void monitor_reset();
@@ -459,19 +486,24 @@ module taikodrum_tb;
     end
 
     if (decision_distance[index] < 0) begin
-      decision_distance[index] = count % 16;
+      decision_distance[index] = count;
       decision_line[index] = line_number - 1;
       decision_ns[index] = when;
       decision_unclear[index] = nearest < DECISION_MARGIN_NS;
     end
-    note($sformatf("D0 = %0d at the end of line %0d (%0.1f ns at the servo), %0d EAVs after the frame start sent at %0.1f ns, WIN 0x%02x",
-                   count % 16, line_number - 1, when, count, frame_sav_ns, servo_window));
+    note($sformatf("D0 = %0d at the end of line %0d (%0.1f ns at the servo), counted in EAVs after the frame start sent at %0.1f ns, WIN 0x%02x",
+                   count, line_number - 1, when, frame_sav_ns, servo_window));
     if (!servo_waiting)
       return;
     if (nearest < DECISION_MARGIN_NS)
       predict_unclear("an input EAV");
     else
-      predict_outcome(count % 16);
+      predict_outcome(count);
+  endfunction
+
+  // WIN_HI above 6 counts as 6, because at a distance of 7 line F + 8 starts into bank F before it is read
+  function automatic int window_top();
+    return servo_window[7:4] > 6 ? 6 : servo_window[7:4];
   endfunction
 
   // the outcome of every decision that a frame start reaches, from the decision table
@@ -484,7 +516,7 @@ module taikodrum_tb;
       return;
     consumed_sav_ns = frame_sav_ns;
     servo_waiting = 1'b0;
-    predicted_first = distance > servo_window[7:4] ? line_number : line_number + 1;
+    predicted_first = distance > window_top() ? line_number : line_number + 1;
   endfunction
 
   function automatic void predict_unclear(input string reason);
@@ -507,6 +539,10 @@ module taikodrum_tb;
       restart_edge = -1;
     end
     frame_count++;
+    if (plan_blank_level[plan_index()] >= 0) begin
+      blank_level = plan_blank_level[plan_index()];
+      sync_level = plan_sync_level[plan_index()];
+    end
     line_number = 1;
     lines_in_frame = 0;
     servo_waiting = 1'b1;
@@ -528,15 +564,57 @@ module taikodrum_tb;
   endfunction
 
   function automatic void close_line();
+    int base;
     if (line_number == 0)
       return;
     if (position != format.line_cycles)
       fail($sformatf("line %0d of frame %0d from %0.1f ns lasted %0d cycles, expected %0d", line_number, frame_count,
                      line_start_ns, position, format.line_cycles));
-    if (line_number <= 5)
+    if (whole_line_base(plan_index(), base))
+      compare_whole_line(base);
+    else if (line_number <= 5)
       check_vsync_line();
     else
       check_picture_line(plan_index());
+  endfunction
+
+  // the last lines are counted back from the frame length that the first active line gives
+  function automatic bit whole_line_base(input int index, output int base);
+    int last;
+    base = 0;
+    if (line_number <= plan_head_lines[index]) begin
+      base = plan_head_base[index] + (line_number - 1) * format.line_cycles;
+      return 1'b1;
+    end
+    if (first_active_line == 0 || plan_tail_lines[index] == 0)
+      return 1'b0;
+    last = format.lines + first_active_line - format.first_active;
+    if (line_number <= last - plan_tail_lines[index] || line_number > last)
+      return 1'b0;
+    base = plan_tail_base[index] + (line_number - last + plan_tail_lines[index] - 1) * format.line_cycles;
+    return 1'b1;
+  endfunction
+
+  function automatic void compare_whole_line(input int base);
+    int mismatches;
+    int first;
+    int last;
+    mismatches = 0;
+    first = -1;
+    last = -1;
+    for (int cycle = 0; cycle < format.line_cycles; cycle++)
+      if (cycle >= position || line_words[cycle] !== (expected[base + cycle][19:0] & pin_mask)) begin
+        if (first < 0)
+          first = cycle;
+        last = cycle;
+        mismatches++;
+      end
+    if (mismatches > 0)
+      fail($sformatf("line %0d of frame %0d (raster line %0d), every cycle compared: %0d words differ, cycles %0d to %0d, first at %0.1f ns: expected %05x, seen %05x",
+                     line_number, frame_count, first_active_line > 0 ? line_number - first_active_line + format.first_active : line_number,
+                     mismatches, first, last, line_start_ns + first * raster_period, expected[base + first][19:0] & pin_mask,
+                     first < position ? line_words[first] : 20'hxxxxx));
+    whole_lines++;
   endfunction
 
   function automatic void check_vsync_line();
@@ -561,6 +639,9 @@ module taikodrum_tb;
 
     if (!flat && first_active_line == 0) begin
       first_active_line = line_number;
+      if (servo_waiting && decision_distance[index] >= 0 && plan_picture[index])
+        fail($sformatf("frame %0d: picture at line %0d, but no decision since line %0d had D0 in the window", frame_count,
+                       line_number, decision_line[index]));
       check_first_active(index);
     end else if (flat && first_active_line == 0 && line_number == predicted_first && plan_picture[index]) begin
       fail($sformatf("frame %0d: line %0d is blank, but the servo decision before it puts the first active line there",
@@ -585,11 +666,12 @@ module taikodrum_tb;
     case (rule)
       FIRST_REPEAT: good = line_number > format.first_active;
       FIRST_DROP: good = line_number == format.first_active - 1;
+      FIRST_NORMAL: good = line_number == format.first_active;
       default: good = 1'b1;
     endcase
     if (!good)
       fail($sformatf("frame %0d: first active line at position %0d, expected %0s", frame_count, line_number,
-                     rule == FIRST_REPEAT ? "after FA (repeats)" : "at FA - 1 (drop)"));
+                     rule == FIRST_REPEAT ? "after FA (repeats)" : rule == FIRST_DROP ? "at FA - 1 (drop)" : "at FA"));
     if (predicted_first > 0 && plan_picture[index] && line_number != predicted_first)
       fail($sformatf("frame %0d: first active line at position %0d, but D0 at the decisions puts it at %0d", frame_count,
                      line_number, predicted_first));
@@ -906,6 +988,10 @@ module taikodrum_tb;
     logic [7:0] payload [$];
     logic [15:0] value;
     bit tail;
+
+    // a stopped source must not take the packets queued for the next session
+    if (video_abort)
+      return;
     total = input_line_cycles(input_format);
     pixels = input_format.pixels;
     sav_at = total - pixels - 4;
@@ -977,8 +1063,31 @@ module taikodrum_tb;
   task automatic send_frame(input int frame, input int rule, input int active_lines, input int pattern);
     while (!video_abort && !frame_start_due(frame, rule))
       send_line(1'b1, 0, pattern);
-    if (packet_queue.size() > 0 || tail_pending)
+    if (!video_abort && (packet_queue.size() > 0 || tail_pending))
       fail($sformatf("%0d packets were still waiting when input frame %0d began", packet_queue.size(), frame));
+    for (int line = 0; line < active_lines && !video_abort; line++)
+      send_line(1'b0, line, pattern);
+  endtask
+
+  // active line 0 begins so that the first decision falls half way between the EAVs of lines distance - 1 and
+  // distance; the horizontal blanking of the last V = 1 line is stretched to set the phase
+  task automatic send_frame_at(input int frame, input int distance, input int active_lines, input int pattern);
+    real line_ns;
+    real input_line_ns;
+    real decision_at;
+    real start_at;
+    while (!video_abort && (frame_count != frame || line_number == 0))
+      send_line(1'b1, 0, pattern);
+    line_ns = format.line_cycles * raster_period;
+    input_line_ns = input_line_cycles(input_format) * source_period;
+    decision_at = frame_start_ns + (format.first_active - 2) * line_ns - LATENCY_CYCLES * raster_period;
+    start_at = decision_at - (distance + 0.5) * input_line_ns;
+    if ($realtime > start_at)
+      fail($sformatf("stimulus: a frame start %0d lines before the decision of frame %0d is already past", distance, frame));
+    while (!video_abort && $realtime + input_line_ns <= start_at)
+      send_line(1'b1, 0, pattern);
+    while (!video_abort && $realtime < start_at)
+      vid_cycle(16'h1080);
     for (int line = 0; line < active_lines && !video_abort; line++)
       send_line(1'b0, line, pattern);
   endtask
@@ -1117,16 +1226,29 @@ module taikodrum_tb;
                    active_high, (active_high - active_low) / 2));
   endtask
 
-  task automatic run_raster(input int code, input string name);
+  task automatic run_raster(input int code, input string name, input bit watchdog = 1'b1);
     raster_format_t target;
     target = raster_format(code);
-    arm_watchdog(45.0 * target.line_cycles * raster_period + 2.0e6);
+    if (watchdog)
+      arm_watchdog(45.0 * target.line_cycles * raster_period + 2.0e6);
     load_case(name, 0, 3, target.line_cycles);
     plan_frame(1, 0, 3, 1, 0, FIRST_REPEAT);
     packet_queue = '{packet(REG_RASTER, code)};
     start_session(code, 1'b1, 1'b1);
     video_frames(START_REPEAT, 6, START_REPEAT, 0, PATTERN_RAMP);
-    wait_compared(3);
+    wait_compared(compared_lines + 3);
+  endtask
+
+  task automatic run_rasters();
+    string names [1:4] = '{"r720p25", "r720p30", "r720p50", "r720p60"};
+    arm_watchdog(1.0e7);
+    for (int code = 1; code <= 4; code++) begin
+      if (code > 1)
+        fork
+          video_stop();
+        join_none
+      run_raster(code, names[code], 1'b0);
+    end
   endtask
 
   task automatic run_config();
@@ -1226,6 +1348,114 @@ module taikodrum_tb;
       fail($sformatf("stimulus: the first decision of frame %0d saw D0 = %0d%0s with WIN 0x%02x, not a clear %0s", index, distance,
                      decision_unclear[index] ? " within an EAV's margin" : "", servo_window, outcome));
   endfunction
+
+  function automatic void check_decision_count(input int index, input int wanted);
+    note($sformatf("first decision of frame %0d at the end of line %0d, %0.1f ns: D0 = %0d with WIN 0x%02x, first active line at %0d",
+                   index, decision_line[index], decision_ns[index], decision_distance[index], servo_window, first_active_line));
+    if (decision_distance[index] != wanted || decision_unclear[index])
+      fail($sformatf("stimulus: the first decision of frame %0d saw D0 = %0d%0s, not a clear %0d", index, decision_distance[index],
+                     decision_unclear[index] ? " within an EAV's margin" : "", wanted));
+  endfunction
+
+  function automatic void check_status_normal(input string when);
+    if (status0_rises[1] != 1 || status0_rise_line[1] != first_active_line - 1 || status0_falls[1] != 0)
+      fail($sformatf("status[0] rose %0d times (last at line %0d) and fell %0d times %0s; expected one rise, at line %0d",
+                     status0_rises[1], status0_rise_line[1], status0_falls[1], when, first_active_line - 1));
+  endfunction
+
+  // frame starts 21 and 17 lines before the decision are missed, and the restart after them is shown
+  task automatic run_servo_alias();
+    int distances [2] = '{21, 17};
+    arm_watchdog(6.0e6);
+    load_case("r720p60", 0, 3, 2200);
+    servo_window = 8'h53;
+    foreach (distances[item]) begin
+      int distance;
+      distance = distances[item];
+      if (item > 0)
+        fork
+          video_stop();
+        join_none
+      plan_frame(1, 0, 3, 1, 0, FIRST_REPEAT);
+      packet_queue = '{packet(REG_RASTER, 16'd4)};
+      start_session(4, item == 0, 1'b1);
+      video_busy = 1'b1;
+      fork
+        begin
+          send_frame_at(1, distance, distance + 6, PATTERN_VIRUS);
+          send_line(1'b1, 0, PATTERN_RAMP);
+          send_frame(1, START_AFTER_DECISION, 6, PATTERN_RAMP);
+          send_blanking();
+          video_busy = 1'b0;
+          ->video_idle;
+        end
+      join_none
+      wait_compared(compared_lines + 3);
+      check_decision_count(1, distance);
+      check_status_normal($sformatf("after a frame start %0d lines before the decision", distance));
+    end
+  endtask
+
+  // D0 = 7 drops line FA - 1 for any WIN_HI of 6 or more, and D0 = 6 is normal
+  task automatic run_servo_distance7();
+    int windows [3] = '{8'h73, 8'hF3, 8'h73};
+    int distances [3] = '{7, 7, 6};
+    arm_watchdog(6.0e6);
+    load_case("r720p60", 0, 3, 2200);
+    foreach (windows[item]) begin
+      int distance;
+      bit drop;
+      distance = distances[item];
+      servo_window = windows[item];
+      drop = distance > window_top();
+      if (item > 0)
+        fork
+          video_stop();
+        join_none
+      plan_frame(1, 0, 3, drop ? 0 : 1, 0, drop ? FIRST_DROP : FIRST_NORMAL);
+      packet_queue = '{packet(REG_RASTER, 16'd4), packet(REG_WIN, servo_window[15:0])};
+      start_session(4, item == 0, 1'b1);
+      video_busy = 1'b1;
+      fork
+        begin
+          send_frame_at(1, distance, 12, PATTERN_RAMP);
+          send_blanking();
+          video_busy = 1'b0;
+          ->video_idle;
+        end
+      join_none
+      wait_compared(compared_lines + 3);
+      check_decision_count(1, distance);
+      if (drop && status0_rises[1] != 0)
+        fail($sformatf("status[0] rose at line %0d after a drop at D0 = %0d with WIN 0x%02x, expected low through the frame",
+                       status0_rise_line[1], distance, servo_window));
+      if (!drop)
+        check_status_normal($sformatf("at D0 = %0d with WIN 0x%02x", distance, servo_window));
+    end
+  endtask
+
+  // every sample from the old frame's last lines into the new frame's first lines, across a change of levels, gain,
+  // burst and subcarrier
+  task automatic run_config_frame();
+    arm_watchdog(2.5e7);
+    load_case("r720p60", 0, 3, 2200);
+    load_case("config_frame", 6600, 11, 2200);
+    plan_frame(1, 0, 3, 1, 0, FIRST_REPEAT);
+    plan_whole_lines(1, 0, 0, 6600 + 3 * 2200, 2);
+    plan_frame(2, 6600, 3, 1, 0, FIRST_REPEAT);
+    plan_levels(2, 200, 60);
+    plan_whole_lines(2, 6600 + 5 * 2200, 6, 0, 0);
+    packet_queue = '{packet(REG_RASTER, 16'd4)};
+    start_session(4, 1'b1, 1'b1);
+
+    packet_queue = '{packet(REG_BLANK_LVL, 16'd200), packet(REG_SYNC_LVL, 16'd60), packet(REG_PE_GAIN, 16'd20),
+                     packet(REG_BURST_AMP, 16'd180), packet(REG_NCO_PHASE, 16'h2345), packet(REG_NCO_FCW_LO, 16'h1234),
+                     packet(REG_NCO_FCW_HI, 16'h2F00)};
+    video_frames(START_REPEAT, 4, START_REPEAT, 4, PATTERN_RAMP);
+    wait_compared(6);
+    if (whole_lines != 8)
+      fail($sformatf("%0d lines compared in every cycle across the frame start, expected 8", whole_lines));
+  endtask
 
   task automatic servo_packets();
     packet_queue = '{packet(REG_RASTER, 16'd4), packet(REG_WIN, 16'h0042)};
@@ -1520,8 +1750,12 @@ module taikodrum_tb;
       "r720p30": run_raster(2, "r720p30");
       "r720p50": run_raster(3, "r720p50");
       "r720p60": run_raster(4, "r720p60");
+      "rasters": run_rasters();
       "config": run_config();
       "servo": run_servo();
+      "servo_alias": run_servo_alias();
+      "servo_distance7": run_servo_distance7();
+      "config_frame": run_config_frame();
       "resets": run_resets();
       "jtag": run_jtag();
       "mbist": run_mbist();
