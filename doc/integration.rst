@@ -89,7 +89,9 @@ clock. The setup uncertainty is all that timing allows for period jitter, so a s
 with more jitter than the table gives needs a new timing run. ``raster_clk`` is timed
 1% faster than its nominal frequency. The servo absorbs the difference between the
 oscillator and the ISP by repeating or leaving out one vertical-blanking line, as the
-Interface specification describes.
+Interface specification describes, provided that ``vid_clk`` stays between 0.36% below
+and 0.089% above three quarters of ``raster_clk``. In the 720p rasters the upper limit is
+0.13%. The Architecture, section Line store and servo, derives these limits.
 
 Every input, the clock inputs included, presents 0.24 pF at its pin (0.240 pF to
 0.244 pF over the three corners, from the timing models of ``make views``). Each clock
@@ -139,9 +141,9 @@ Check at the pins (sign-off)          Corner   Worst slack
 ``frame_sync`` is high for the whole of output line 1 of each output frame. An ISP that
 times its frame from ``frame_sync`` must start its line 1 between 4 and 7 output lines
 before the rising edge of ``frame_sync`` with the reset window (``WIN_LO`` + 1 to
-``WIN_HI`` + 2 lines in general), in every raster. This places the decision distance
-inside the servo window. An ISP that starts anywhere else is brought into lock by
-repeated lines within one frame time.
+min(``WIN_HI``, 6) + 2 lines in general), in every raster. This places the decision
+distance inside the servo window. An ISP that starts anywhere else is brought into lock
+by repeated lines within one frame time.
 
 The ISP sends configuration packets in the luma byte of vertical-blanking lines. A
 change takes effect at an output frame start, and every output frame uses one whole

@@ -33,7 +33,7 @@ Port              Dir    Side   Function
 ``tdo``           out    south  test data out, high impedance outside Shift-IR and Shift-DR
 ``trst_n``        in     south  test reset, active low
 ``test_mode``     in     south  1 for scan; 0 in normal operation and memory BIST
-``scan_en``       in     south  scan shift enable, used only while ``test_mode`` is 1
+``scan_en``       in     south  scan shift enable, must be 0 while ``test_mode`` is 0
 ================  =====  =====  ========================================================
 
 While ``test_mode`` is 1, ``vid_d[7:0]`` carry scan chain inputs 0 to 7 and
@@ -70,16 +70,18 @@ after SAV, so pixels 2q and 2q+1 share the pair (Cb\ :sub:`q`, Cr\ :sub:`q`).
 
 Timing reference codes are recognized on the luma byte alone: the sequence FF, 00, 00,
 XY on four consecutive cycles. XY is ``1 F V H P3 P2 P1 P0`` with P3 = V xor H,
-P2 = F xor H, P1 = F xor V and P0 = F xor V xor H. A code whose protection bits do not
-match is ignored and changes nothing. H = 0 marks SAV and H = 1 marks EAV. F is not used,
+P2 = F xor H, P1 = F xor V and P0 = F xor V xor H. A fourth byte with bit 7 at 0 makes
+no code, and the four bytes are data. A code whose protection bits do not match is
+ignored and changes nothing. H = 0 marks SAV and H = 1 marks EAV. F is not used,
 because every supported raster is progressive.
 
 A line whose SAV has V = 0 is an active line. Its pixels are the cycles between that SAV
 and the next EAV. The receiver packs pixels in pairs into 32-bit words, pixel 2q in the
 low half and pixel 2q+1 in the high half, each half as ``{Y, C}``, and writes word q to
 address q of the current write bank. At most 1,024 words are written, and a final
-unpaired pixel is not written. An active line
-that follows a line with V = 1 is the first active line of an input frame.
+unpaired pixel is not written. An active line that follows a line with V = 1 is the first
+active line of an input frame. That V = 1 line must have been received after the pixel
+domain last left reset.
 
 Line store and servo
 --------------------
@@ -97,30 +99,39 @@ near the decision distance D0 below through the frame.
 
 Output line FA - 1 (the last vertical-blanking line before active video) is the only
 line that the servo moves. At the end of line FA - 2 the servo decides what follows,
-from D0 = W - F modulo 16 and a pending flag that a frame-start toggle sets and that the
-start of line FA clears:
+from a pending flag and the decision distance D0. A frame-start toggle sets the pending
+flag, and the start of line FA clears it. D0 is the number of input active lines
+completed since the frame start F (W - F). It is counted from the frame-start event and
+saturates at 8, so that an old pending frame start never aliases back into the window.
 
-=================================  ===================================  ================
-Condition at the end of line FA-2  Next line                            Outcome
-=================================  ===================================  ================
-no pending frame start             FA - 2 again                          repeat
-D0 < ``WIN_LO``                    FA - 2 again                          repeat
-``WIN_LO`` <= D0 <= ``WIN_HI``     FA - 1                               normal
-``WIN_HI`` < D0 <= 7               FA (line FA - 1 is left out)          drop
-D0 >= 8                            FA - 2 again, pending cleared         frame missed
-=================================  ===================================  ================
+=========================================  ==============================  ============
+Condition at the end of line FA-2          Next line                       Outcome
+=========================================  ==============================  ============
+no pending frame start                     FA - 2 again                    repeat
+D0 >= 8                                    FA - 2 again, pending cleared   frame missed
+D0 < ``WIN_LO``                            FA - 2 again                    repeat
+``WIN_LO`` <= D0 <= min(``WIN_HI``, 6)     FA - 1                          normal
+min(``WIN_HI``, 6) < D0 <= 7               FA (line FA - 1 is left out)    drop
+=========================================  ==============================  ============
+
+The conditions are taken in this order, which decides where a ``WIN_HI`` of 8 or more or
+a ``WIN_LO`` above ``WIN_HI`` makes them overlap: no pending frame start, D0 >= 8,
+D0 < ``WIN_LO``, D0 > min(``WIN_HI``, 6), and otherwise normal. A normal decision at
+D0 = 7 would read bank F after line F + 8 has started into it, so D0 = 7 is always a drop.
 
 ``status[0]`` is set by a normal decision and cleared by a repeat, a drop or a missed
-frame, and holds between decisions. A repeated or dropped line is always a vertical-blanking line clear of the vertical sync
-and of line 1, so ``frame_sync`` is high for exactly one full line in every output frame.
-At the start of line FA the read index R is set to F. In lock the input's first active
-line begins between ``WIN_LO`` and ``WIN_HI`` output lines before output line FA - 1, so
-output line FA shows input active line 0 and output line FA + j shows input active
-line j. An image signal processor that times its own frame
-from ``frame_sync`` must start its line 1 between ``WIN_LO`` + 1 and ``WIN_HI`` + 2 output
-lines before the rising edge of ``frame_sync`` (4 to 7 lines with the reset window), which
-puts D0 inside the window at the decision. A source that starts anywhere else is locked by repeats within
-one frame time.
+frame, and holds between decisions. A repeated or dropped line is always a
+vertical-blanking line clear of the vertical sync and of line 1, so ``frame_sync`` is
+high for exactly one full line in every output frame. At the start of line FA the read
+index R is set to F, and output line FA + j shows input active line j.
+
+Here an input line begins at the EAV before its SAV. In lock the input's first active
+line begins between ``WIN_LO`` and min(``WIN_HI``, 6) + 1 output lines before
+output line FA - 1. An image signal processor that times its own frame from
+``frame_sync`` locks when it starts its line 1 between ``WIN_LO`` + 1 and
+min(``WIN_HI``, 6) + 2 output lines before the rising edge of ``frame_sync`` (4 to 7
+lines with the reset window), which puts D0 inside the window at the decision. A source
+that starts anywhere else is locked by repeats within one frame time.
 
 Raster formats
 --------------
@@ -223,7 +234,10 @@ fewer. The DAC pins show the output register.
 
 ``frame_sync`` rises in the cycle in which the DAC pins show the first cycle of output
 line 1 and falls with the first cycle of line 2. ``status`` changes only in cycles in
-which the DAC pins show the first cycle of a line.
+which the DAC pins show the first cycle of a line. After reset, with the first rising
+edge of ``raster_clk`` that samples ``rst_n`` high counted as edge 1, ``frame_sync``
+first rises at edge 32 (edge 31 at ``TAPS`` = 3 or 4), or one edge later when the
+release of ``rst_n`` falls in the setup or hold window of the raster reset synchronizer.
 
 Configuration
 -------------
@@ -245,11 +259,13 @@ Byte    Value      Meaning
 7       CS         (51 + A + DH + DL) modulo 256
 ======  =========  ==========================================================
 
-The parser looks for the flag at every byte, so a packet may follow a stray 00. Payload
-bytes must not form a timing reference code. A packet with another identifier is ignored. A packet with identifier 51 and a wrong
-checksum is discarded and sets the error flag. A packet is parsed only between SAV and
-EAV of a V = 1 line, and a timing reference code or the end of the line abandons a
-packet in progress. A write to an address not in the table is ignored without error.
+The parser looks for the flag at every byte, so a packet may follow a stray 00. After the
+identifier 51, the next four bytes are taken as A, DH, DL and CS without a new search for
+the flag. Payload bytes must not form a timing reference code. A packet with another
+identifier is ignored. A packet with identifier 51 and a wrong checksum is discarded and
+sets the error flag. A packet is parsed only between SAV and EAV of a V = 1 line, and a
+timing reference code or the end of the line abandons a packet in progress. A write to
+an address not in the table is ignored without error.
 
 Register map
 ~~~~~~~~~~~~
@@ -283,13 +299,19 @@ Packets write a shadow set in the pixel domain. At the SAV of each input frame's
 active line the whole shadow set, with the error flag, is copied into a commit set and a
 request toggle is sent to the raster domain, provided the raster domain has acknowledged
 the previous one. Otherwise that commit is skipped, and the shadow set keeps its writes
-for the next one. The error flag in the shadow set is cleared by the copy. At the start
-of the next output line 1 the raster domain copies the commit set into its working
-registers and returns the acknowledge. Every output frame therefore uses one whole
-configuration, and a change reaches the output at the second output frame start after
-the end of the input's vertical blanking at most. ``status[1]`` is the committed error
-flag, so it is high for the whole output frame that follows an input frame in which a
-bad packet arrived.
+for the next one. The error flag in the shadow set is cleared by the copy.
+
+The raster domain applies the commit set at the next output frame start, and each
+datapath stage takes it into its working registers when the frame start reaches that
+stage. The raster counter takes ``RASTER``, ``WIN`` and the error flag at the start of
+line 1. The matrix and offsets and the subcarrier, burst, blanking, sync and pre-emphasis
+settings are taken when the first sample of line 1 reaches the stage that reads them. At
+the DAC pins the old values therefore last up to the old frame's last sample, and the new
+set starts with the first sample of line 1. The acknowledge is returned once the
+pre-emphasis has taken the set. Every output frame uses one whole configuration, and a
+change reaches the output at the second output frame start after the end of the input's
+vertical blanking at most. ``status[1]`` is the committed error flag, so it is high for
+the whole output frame that follows an input frame in which a bad packet arrived.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,12 +343,14 @@ cycles before the video path may access a macro again. Done and fail bits keep t
 values until the next request starts BIST or ``rst_n`` acts. Busy is high from the start
 of the entry window until done, or until the exit window of an abandoned run ends. BIST
 starts only on a rising request, so a request still high when ``rst_n`` ends starts
-nothing until it has fallen and risen again.
+nothing until it has fallen and risen again. The run bit is cleared when another
+instruction is loaded and in Test-Logic-Reset, so loading ``MBIST_RUN`` again starts
+nothing until a 1 is shifted into the run bit.
 
 While BIST runs, sync and burst continue on the DAC pins and the active picture is
 undefined until the first output frame that starts after the exit window. Video input
 keeps its timing reference decoding and packet parsing, but writes to the macros are
-held off.
+held off. W, F and the frame-start toggle keep counting.
 
 Test access port
 ----------------

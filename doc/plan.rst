@@ -171,12 +171,11 @@ base F and sends it to the raster domain with a frame-start toggle. The raster s
 reads output active line j from index F + j, so the first active output line is always
 the first line of an input frame.
 
-The servo compares the registered distance between W and the read index with a window at
-each line start. Only the last vertical-blanking line before active video is ever
-repeated or left out, which keeps corrections clear of the vertical sync and of
-``frame_sync``. Eight lines with a window centred on a distance of four absorb a rate
-offset of about 0.25% over one active field, well beyond the difference of two crystals.
-The decision table is in the Interface specification, section Line store and servo.
+At the end of line FA - 2 the servo compares the registered decision distance D0, the
+number of input active lines completed since the frame start, with its window. Only the
+last vertical-blanking line before active video is ever repeated or left out, which keeps
+corrections clear of the vertical sync and of ``frame_sync``. The decision table is in
+the Interface specification, section Line store and servo.
 
 The decision from the registered distance through the window compare and bank select to
 the read enables and addresses of all eight macros must finish in one raster cycle. The
@@ -188,15 +187,66 @@ slow corner, which leaves about 1.6 ns for wire, setup, derate and uncertainty, 
 little to reach the datapath. ``A_DLY`` and ``B_DLY`` are tied to 1, the byte masks to
 all ones, and the port B write inputs are held inactive.
 
+Rate offset
+~~~~~~~~~~~
+
+At nominal rates an input line lasts exactly as long as an output line (Interface
+specification, section Raster formats), and the writer and the reader cover a line at
+the same speed. The writer writes word q at pixel 2q + 1 after SAV, and the reader reads
+three words every eight raster cycles from the active start. The writer overruns the
+reader when it writes a word of line R + 8 into bank R mod 8 before that word of line R
+has been read. The reader underruns when it reads a word that has not yet been written.
+At equal speeds both are decided at the first word of a line.
+
+Take 1080p25, with times in output lines from the start of line FA. A normal decision at
+D0 = d falls at -1, after the EAV of input active line d - 1 and before that of line d.
+The EAV comes 1,924/2,640 = 0.73 line after the first pixel, so input active line 0
+starts between -(d + 1.73) and -(d + 0.73). Output line FA + j reads its first word at
+j + 0.18 (cycle 640 of 3,520). The writer starts line j + 8 at least 6.09 - d lines after
+that read (the fast margin), and line j has started at least d + 0.91 lines before it
+(the slow margin). The two add up to 7 lines, the eight banks less the line over which
+the phase at the decision is unknown. A normal decision at D0 = 7 would leave -0.91 line,
+which is why D0 = 7 is always a drop. A drop at D0 = 6 reads like a normal decision at
+D0 = 5.
+
+With ``vid_clk`` off three quarters of ``raster_clk`` by a fraction e, the writer gains or
+loses e of a line in every line. Within the 1,080 active lines of a field, an offset of
+the margin divided by 1,080 is absorbed:
+
+====  =================  =================  ===========  ===========
+D0    Fast margin        Slow margin        Fast offset  Slow offset
+====  =================  =================  ===========  ===========
+3     3.09 lines         3.91 lines         0.29%        0.36%
+4     2.09 lines         4.91 lines         0.19%        0.45%
+5     1.09 lines         5.91 lines         0.10%        0.55%
+====  =================  =================  ===========  ===========
+
+The receiver's pipeline and the synchronizers of W move the margins by less than 0.01
+line. In 720p the EAV comes 1,284 input cycles after the first pixel and the read starts
+at cycle 360 at every line length. The fast margin is then 6.06 - d (720p60) to
+6.61 - d (720p25) and the slow margin d + 0.39 (720p25) to d + 0.94 (720p60), over 720
+lines, which absorbs at least 0.14% fast and 0.47% slow within a field.
+
+A sustained offset must be corrected every frame. Only line FA - 1 can be left out, once
+a frame, so a fast offset above one line a frame cannot be followed at all. That limit is
+1/1,124 = 0.089% at 1080p25 and 1/749 = 0.13% in 720p. Below it D0 rises to 6 and that
+frame is dropped. No field then starts with less than the fast margin of D0 = 5, 1.09
+lines (1.06 in 720p60), which exceeds the 0.96 line that an offset at the limit gains
+over a field. A slow input is held back by repeats, as many as a frame needs, and with
+the reset window settles at D0 = ``WIN_LO`` = 3 at any phase. Its sustained limit is the
+field figure at D0 = 3, 0.36% at 1080p25 and at least 0.47% in 720p. A ``vid_clk``
+between 0.36% below and 0.089% above three quarters of ``raster_clk`` is therefore
+followed in every raster, well beyond the difference of two crystal oscillators.
+
 Configuration
 -------------
 
 Packets are parsed into a shadow set in the pixel domain. At the first active line of
 each input frame the shadow set is copied to a commit set and sent to the raster domain
-by a toggle handshake. It is applied at the next output line 1, so every output frame
-uses one whole configuration. After reset the raster side starts line 1 a few cycles
-after its domain leaves reset, and a commit that has arrived by then is applied to that
-first output frame.
+by a toggle handshake. It is applied at the next output frame start, each stage taking it
+when line 1 reaches that stage, so every output frame uses one whole configuration. After
+reset the raster side starts line 1 a few cycles after its domain leaves reset, and a
+commit that has arrived by then is applied to that first output frame.
 
 Test
 ----
@@ -599,7 +649,7 @@ module        bank           width  gates  gate width  clock   enable
 ============  =============  =====  =====  ==========  ======  ===================================
 u_cfg_regs    shadow[k]        253     21     3 to 16  pixel   packet_write && packet_address == k
 u_cfg_regs    committed[k]     253     21     3 to 16  pixel   commit
-u_cfg_regs    working[k]       253     21     3 to 16  raster  apply
+u_cfg_regs    working[k]       253     21     3 to 16  raster  frame start at its stage
 u_line_store  macro_word[i]    256      8          32  raster  read_valid[i]
 ============  =============  =====  =====  ==========  ======  ===================================
 
