@@ -1449,7 +1449,7 @@ module taikodrum_tb;
     start_session(4, 1'b1, 1'b1);
 
     packet_queue = '{packet(REG_BLANK_LVL, 16'd200), packet(REG_SYNC_LVL, 16'd60), packet(REG_PE_GAIN, 16'd20),
-                     packet(REG_BURST_AMP, 16'd180), packet(REG_NCO_PHASE, 16'h2345), packet(REG_NCO_FCW_LO, 16'h1234),
+                     packet(REG_BURST_AMP, 16'd180), packet(REG_NCO_PHASE, 16'h2B45), packet(REG_NCO_FCW_LO, 16'h1234),
                      packet(REG_NCO_FCW_HI, 16'h2F00)};
     video_frames(START_REPEAT, 4, START_REPEAT, 4, PATTERN_RAMP);
     wait_compared(6);
