@@ -255,6 +255,7 @@ own-bad: $(OWN)/sim/models.v $(BAD_SIM_DB)
 	! DB=$(OWN)/bad/missing.odb openroad -no_init -exit scripts/check_floorplan.tcl | tee $(OWN)/bad/utilization.log
 	! CORNER=slow_1p08V_125C MODE=func DB=$(BUILD)/3_place.odb \
 	    $(OWN_OPENROAD) scripts/clock_skew.tcl | tee $(OWN)/bad/clock_skew.log
+	grep -q 'SHARES ITS CLOCK NET WITH THE TREE' $(OWN)/bad/clock_skew.log
 	! CORNER=slow_1p08V_125C MODE=func DB=$(BUILD)/3_place.odb SDC=tests/cases/clock_slew_tight.sdc \
 	    $(OWN_OPENROAD) scripts/clock_slew.tcl | tee $(OWN)/bad/clock_slew.log
 	! DB=$(BUILD)/3_place.odb IR=tests/cases/ir_standin \

@@ -30,14 +30,6 @@ set_output_delay -clock raster_clk 0.0 [get_ports dac_clk]
 set_output_delay -clock raster_clk -max 5.0 [get_ports {frame_sync status*}]
 set_output_delay -clock raster_clk -min 0.0 [get_ports {frame_sync status*}]
 
-# Two raster cycles for setup, hold on the launching edge. The output pad alone takes 3.6 ns of
-# the 5.0 ns budget into 5 pF, and no clock path from the pad leaves room for clock to output and
-# the boundary-scan mux. Each pin holds every value for at least one line (2,200 raster cycles or
-# more), which the testbench checks at the pins in every run, so the ISP reads a change one raster
-# cycle later at most, as the Interface specification states.
-set_multicycle_path -setup 2 -to [get_ports {frame_sync status*}]
-set_multicycle_path -hold 1 -to [get_ports {frame_sync status*}]
-
 # The three input clocks are asynchronous, so every crossing goes through a synchronizer or a held
 # word that one qualifies. Bound each crossing to the shorter period of the pair and drop hold.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks vid_clk] -to [get_clocks raster_clk]

@@ -78,13 +78,13 @@ plan. No requirement was eased.
        available, and clock pad 0.18, branch buffer 0.20, clock to output 0.39, mux 0.41
        and pad into 5 pF 3.62 ns leave a slack of -0.12 ns.
      - medium
-     - Registers clocked from the pad net missed by 0.164 ns in run third_route, and
-       by 0.15 ns with no buffer at all. The outputs are now timed over two raster
-       cycles with hold on the launching edge, because each holds every value for at
-       least one line. The receiver's uncertainty is in the Interface specification.
-     - sign-off timing, which passes in run fourth_route; the testbench's hold check at
-       the pins in every run
-     - checked
+     - The registers are clocked from one buffer beside the ``raster_clk`` pad, ahead of
+       the tree, and the outputs are timed in one raster cycle. Three ways tried in run
+       one_cycle_outputs missed by 0.16 to 0.24 ns at the clock tree stage, because the
+       board driver and the output pad alone take 3.93 ns. The receiver's uncertainty is
+       in the integration notes.
+     - sign-off timing; the miss is in the pending list
+     - open
    * - DR-7
      - A configuration update could be torn. A transfer at output frame start falls in
        input blanking, when packets arrive, so a matrix update could be split across two

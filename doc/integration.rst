@@ -152,20 +152,21 @@ configuration.
 Sampling frame_sync and status
 ------------------------------
 
-``frame_sync`` and ``status[1:0]`` are timed over two raster cycles, because the output
-pad alone takes about 3.6 ns of a 5.0 ns budget into 5 pF. On the final database of
-run mux_clean_build, with the parasitics of its main sign-off run, ``make output-change``
-(``scripts/output_change.tcl``) reads the paths launched by ``raster_clk`` into these pins:
-they change between 2.23 ns (fast corner) and 6.99 ns (slow corner) after the rising edge
-of ``raster_clk`` at its pin. The latest change leaves 7.71 ns of the 14.7 ns that two
-raster cycles allow after the 5.0 ns output delay and the 0.3 ns setup uncertainty.
+``frame_sync`` and ``status[1:0]`` are timed in one raster cycle against a 5.0 ns output
+delay at the ``raster_clk`` pin. Their registers are clocked from a buffer beside the
+``raster_clk`` pad, ahead of the raster clock tree. On the clock-tree database of run
+one_cycle_outputs, on placement estimates, ``scripts/output_change.tcl`` reads the paths
+launched by ``raster_clk`` into these pins: they change between 1.56 ns (fast corner) and
+4.90 ns (slow corner) after the rising edge of ``raster_clk`` at its pin. The latest change
+is 0.20 ns later than the 4.70 ns that the output delay and the 0.3 ns setup uncertainty
+allow, and this miss is listed as open.
 
 ===============  ===============  ===============
 Pin              Earliest, fast   Latest, slow
 ===============  ===============  ===============
-``frame_sync``   2.300 ns         6.992 ns
-``status[0]``    2.242 ns         6.755 ns
-``status[1]``    2.225 ns         6.720 ns
+``frame_sync``   1.556 ns         4.893 ns
+``status[0]``    1.562 ns         4.900 ns
+``status[1]``    1.563 ns         4.901 ns
 ===============  ===============  ===============
 
 A receiver must follow these rules:

@@ -47,19 +47,16 @@ Interface                                          Reference       Budget
 =================================================  ==============  =================================================
 ``vid_d`` setup and hold                           ``vid_clk``     valid from 1.0 ns to 6.0 ns after the rising edge
 ``dac_d`` to the DAC                               ``dac_clk``     DAC setup 4.5 ns, hold 1.0 ns
-``frame_sync``, ``status``                         ``raster_clk``  output delay 5.0 ns over two cycles, 0.0 ns minimum
+``frame_sync``, ``status``                         ``raster_clk``  output delay 5.0 ns, 0.0 ns minimum
 ``tdi``, ``tms`` to ``tck``                        ``tck``         20 ns setup and hold
 ``tdo`` from falling ``tck``                       ``tck``         valid 30 ns after the falling edge
 ``rst_n``, ``trst_n``, ``test_mode``, ``scan_en``  none            asynchronous or static
 =================================================  ==============  =================================================
 
-``frame_sync`` and ``status`` are timed over two raster cycles. A value launched on a
-``raster_clk`` edge is stable at the pin from 5.0 ns before the second rising edge after
-it, up to 15.0 ns after the launching edge, and the old value is held until the launching
-edge. A receiver that samples these pins on ``raster_clk`` must allow one cycle of
-uncertainty in where a change falls, and one that samples on its own clock must allow one
-raster period plus its own sampling period. Every value lasts at least one output line
-(2,200 raster cycles in the shortest format), so the ISP should act on the level.
+A value launched on a ``raster_clk`` edge is stable at ``frame_sync`` and ``status`` from
+5.0 ns before the next rising edge of ``raster_clk`` at its pin, and the old value is held
+until the launching edge. Every value lasts at least one output line (2,200 raster cycles
+in the shortest format), so the ISP should act on the level.
 
 Video input
 -----------

@@ -422,6 +422,10 @@ builder:
   drives the tree. The raster pad and the ``clock_mux`` output each drive a second root
   buffer for the east region, which holds two thirds of the raster registers and most of
   the pixel ones, and lies farthest from both.
+* The raster pad drives one ``sg13g2_buf_16`` beside it (``raster_pad_buffer``), and that
+  buffer drives the raster root buffers and the ``frame_sync`` and ``status`` registers.
+  These three registers are thus one buffer below the pad, ahead of the tree, and are left
+  out of the tree, its levelling and the skew figures, as given below.
 * The sinks of each root are grouped by floorplan region: west strip, east region, north
   band, south band, and the gaps between macro rows (channel A, the gap between rows 2
   and 3, channel B). Each region is cut into tiles no wider or taller than 600 um and with
@@ -523,9 +527,16 @@ pin of every clock net (buffers, gates, muxes, register and macro clock pins) in
 mode and corner, and fails where one is over.
 
 The ``frame_sync`` and ``status`` registers are placed at the adjacent north pad sites,
-100 um apart, and hang on the raster tree like every other register. No clock path from
-the pad meets the one-cycle budget. With the three registers straight on the pad net,
-a trial of the tree before the fourth layout run gave on the placement estimate:
+100 um apart, with their boundary-scan muxes between them and the pads. Their pins are
+timed in one raster cycle against the specification's 5.0 ns output delay, so the
+registers are clocked from ``raster_pad_buffer`` beside the ``raster_clk`` pad, about
+1.8 ns ahead of the tree's mean arrival, and sign-off lists them under
+``[[timing.offset]]``. The pad drives only that buffer, since its own edge on the 300 um
+wire to the three registers was 0.29 ns, over the clock-path slew limit. Hold into the
+registers gains what setup into them loses, and setup there keeps over 3 ns. Paths from
+them into tree registers lose as much hold, and the tree stage's hold repair restores it,
+in ``shift`` on the scan path as well. On the placement estimate of the tree (slow corner,
+5% derate):
 
 ===================================================  =======
 ``frame_sync`` and ``status`` budget                 ns
@@ -535,17 +546,19 @@ output delay                                         -5.00
 setup uncertainty (3%)                               -0.30
 available from the ``raster_clk`` pin                4.70
 board driver into the clock pad                      0.30
-clock pad into its net                               0.22
-clock to output                                      0.38
-boundary-scan mux (``sg13g2_mux2_2``)                0.30
-output pad into 5 pF, slow corner with 5% derate     3.64
-total                                                4.84
+clock pad into ``raster_pad_buffer``                 0.14
+``raster_pad_buffer`` and wire to the register       0.17
+clock to output (``sg13g2_sdfrbpq_1``)               0.35
+boundary-scan mux (``sg13g2_mux2_2``)                0.31
+output pad into 5 pF                                 3.63
+total                                                4.89 to 4.90
 ===================================================  =======
 
-The outputs are therefore timed over two raster cycles, with hold on the launching edge.
-Each of them holds every value for at least one line, which the testbench checks at the
-pins in every run, and the Interface specification states the uncertainty that the
-receiver must allow for.
+The outputs miss the budget by about 0.2 ns. Three ways were tried (the registers
+straight on the pad net, the buffer above, and plain ``sg13g2_dfrbpq_1`` registers taken
+out of the scan chains), and none came within 0.16 ns, because the board driver and the
+output pad alone take 3.93 ns of the 4.70 ns. The miss stands in the pending list with
+its figure, and run one_cycle_outputs gives the trials.
 
 ``dac_clk`` leaves through the ``clock_fwd`` wrapper, driven from the same branch as
 the DAC output registers, and uses the same output pad as the data. Pad delays of clock

@@ -81,25 +81,44 @@ proc clock_parent {net} {
     return NULL
 }
 
-# root buffer beside each pad
-proc pad_root {port name} {
-    set pad_net [pad_net $port p2c]
-    set pad_pin {}
+# root buffer beside each clock source
+proc source_root {net name {kept {}}} {
     set loads {}
-    foreach iterm [$pad_net getITerms] {
-        if {[[$iterm getInst] isPad]} {
-            set pad_pin $iterm
-        } else {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ni $kept} {
             lappend loads $iterm
         }
     }
-    set root [add_clock_buffer $name sg13g2_buf_16 $pad_net [pin_centre [list $pad_pin]]]
+    set root [add_clock_buffer $name sg13g2_buf_16 $net [pin_centre [list [$net getFirstOutput]]]]
     move_loads $loads $root
     return $root
 }
-set raster_root [pad_root raster_clk raster_root_buffer]
-set tck_root [pad_root tck tck_root_buffer]
-set video_root [pad_root vid_clk video_root_buffer]
+
+# The frame_sync and status registers are clocked ahead of the tree, from one buffer beside the
+# raster_clk pad that also drives the tree's roots, because the 5.0 ns output delay of their pins
+# in one raster cycle leaves no room for the tree's insertion. The pad then drives one input,
+# which keeps its slow edge off the registers. The tree, its levelling and the skew checks leave
+# these registers out, and sign-off lists them as offset.
+set pad_registers {}
+foreach pattern {u_core.u_raster_gen.frame_sync_q* u_core.u_raster_gen.status_q*} {
+    foreach cell [get_cells $pattern] {
+        lappend pad_registers [sta::sta_to_db_inst $cell]
+    }
+}
+if {[llength $pad_registers] != 3} {
+    stop "expected the frame_sync and two status registers, found [llength $pad_registers]"
+}
+set raster_pad_net [pad_net raster_clk p2c]
+foreach inst $pad_registers {
+    if {[[$inst findITerm CLK] getNet] ne $raster_pad_net} {
+        stop "[$inst getName] is not clocked from the raster_clk pad net"
+    }
+}
+set raster_source [source_root $raster_pad_net raster_pad_buffer]
+puts "clocked from raster_pad_buffer ahead of the tree: [join [lmap inst $pad_registers {$inst getName}] {, }]"
+set raster_root [source_root $raster_source raster_root_buffer $pad_registers]
+set tck_root [source_root [pad_net tck p2c] tck_root_buffer]
+set video_root [source_root [pad_net vid_clk p2c] video_root_buffer]
 
 # test clock mux
 set test_mux [$block findInst u_core.u_pixel_clock_mux.u_mux]
@@ -781,7 +800,6 @@ puts "macro clock pins hung on register leaves: [expr {[llength $macro_pins] - [
 # Macro pins with no register leaf of their clock within 300 um get a tap of their own from
 # the clock's root, levelled like any other. Hung on a far leaf through a relay, they arrived
 # up to 0.5 ns after the rest of that leaf's tap.
-set raster_pad_net [[[$block findInst raster_root_buffer] findITerm A] getNet]
 dict for {original iterms} $far_macro_pins {
     if {$original eq $raster_pad_net} {
         lassign [list $raster_root raster raster_clk] root prefix clock
@@ -916,6 +934,7 @@ foreach inst [$block getInsts] {
     set output [$inst findITerm X]
     if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
     if {[string match dac_clock* [$inst getName]] || [string match gate_feed_* [$inst getName]]} continue
+    if {[$inst getName] eq "raster_pad_buffer"} continue
     lassign [clock_depth $inst] depth gated
     if {$gated} continue
     lappend sizing [list $depth $inst]
@@ -952,6 +971,7 @@ foreach clock {raster_clk vid_clk} {
         }
     }
     foreach pin $pins {
+        if {[sta::sta_to_db_inst [$pin instance]] in $pad_registers} continue
         set net [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]] getNet]
         while {$net ne "NULL" && ![dict exists $tap_clock $net]} {
             set net [clock_parent $net]

@@ -43,9 +43,8 @@ if {$step eq "dac"} {
         # gates at slow edges follows every change of their wires in the reroute.
         set_max_transition 0.75 [current_design]
         repair_design -slew_margin 10 -cap_margin 10
-        # Setup repair leaves out frame_sync and status, whose miss is the pad's own delay, and
-        # dac_d, whose two-corner reading mixes the pad delays of both corners.
-        set_false_path -setup -to [get_ports {frame_sync status* dac_d*}]
+        # Setup repair leaves out dac_d, whose two-corner reading mixes the pad delays of both corners.
+        set_false_path -setup -to [get_ports dac_d*]
         # the 0.15 ns margin covers the change when every signal wire is routed again
         set_dont_touch [get_cells {dac_hold_* dac_eco_*}]
         repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20

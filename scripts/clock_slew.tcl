@@ -32,6 +32,24 @@ foreach pin $pins {
     }
 }
 
+# The frame_sync and status registers are clocked from one buffer beside the raster_clk pad, ahead
+# of the tree, for their pins' one-cycle output budget. Their clock pins are held to the same limit
+# and shown by name, and the check fails if one of them is missing.
+set pad_register_pins {}
+foreach pattern {u_core.u_raster_gen.frame_sync_q* u_core.u_raster_gen.status_q*} {
+    foreach cell [get_cells -quiet $pattern] {
+        lappend pad_register_pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+}
+set missing [expr {3 - [llength $pad_register_pins]}]
+if {$missing} {
+    puts "frame_sync and status registers: found [llength $pad_register_pins] of 3"
+}
+foreach pin $pad_register_pins {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    puts [format "pad register %-55s %.3f ns" [get_full_name $pin] $slew]
+}
+
 # summary table
 puts [format "%-11s %6s %10s %10s  %s" clock pins "worst ns" "limit ns" "worst pin"]
 dict for {clock entry} $worst {
@@ -47,8 +65,8 @@ if {![dict size $clock_path_limits]} {
     puts "clock_slew: N/A, $sdc sets no clock-path slew limit in mode $mode"
     exit 0
 }
-if {$misses} {
-    puts "clock_slew: FAIL, $misses clock pins over the limit in mode $mode at $corner"
+if {$misses || $missing} {
+    puts "clock_slew: FAIL, $misses clock pins over the limit and $missing frame_sync or status registers missing in mode $mode at $corner"
     exit 1
 }
 puts "clock_slew: PASS, [llength $pins] clock pins in mode $mode at $corner"

@@ -91,6 +91,10 @@ name = ["dac_clk"]
 modes = ["shift"]
 output_ns = [0.0, 0.0]
 
+[[timing.offset]]
+name = ["u_core.u_raster_gen.frame_sync_q*", "u_core.u_raster_gen.status_q*"]
+reason = "the frame_sync and status registers are clocked from one buffer beside the raster_clk pad, ahead of the tree, because the 5.0 ns output delay of their pins in one raster cycle leaves no room for the tree's insertion delay"
+
 [[timing.macro_pin]]
 name = ["u_pad_e_dac_clk/pad", "u_pad_e_dac_d_*/pad", "u_pad_n_frame_sync/pad", "u_pad_n_status_*/pad", "u_pad_s_tdo/pad"]
 reason = "the board load of 5 pF is above the slow-corner capacitance limit of the output pads' pad pin (2.1 pF)"
