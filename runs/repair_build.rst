@@ -1,0 +1,95 @@
+Servo and configuration repair
+==============================
+
+Three RTL defects were mended on the clock-gated chip, and the ``frame_sync`` and
+``status`` pins are now timed in one raster cycle. Run repair_build is ``make -j3 signoff
+SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record GATESIM_JOBS=11`` from synthesis at commit
+ca43507 (RTL of eb9ef31), at the default thread counts, in ``build/flow``.
+
+Defects
+-------
+
+==========================  ==============================================  ==========================================
+Defect                      Cause                                           Mend (eb9ef31)
+==========================  ==============================================  ==========================================
+picture 16 or 32 lines off  the decision distance was ``written -           the distance is counted from the
+                            frame_first`` in four bits, so a frame start    frame-start event and saturates at 8,
+                            16 or more lines old aliased into the window    which is a missed frame
+frame eight lines late at   ``servo_skip`` let any distance up to           a decision at D0 = 7 is a drop whatever
+``WIN_HI`` = 7              ``WIN_HI`` be normal, and at D0 = 7 line F + 8  ``WIN_HI`` is
+                            starts into bank F before the read of line F
+new configuration at the    the whole working set loaded at the raster      each datapath field loads one cycle before
+DAC 17 cycles early         counter's line 1, 26 or 27 cycles ahead of the  the frame start reaches the stage that
+                            DAC register                                    reads it, and the acknowledge waits for the
+                                                                            last, the pre-emphasis gain
+==========================  ==============================================  ==========================================
+
+Each defect has a bench run of its own. On the RTL of commit 0c81eae, ``signoff run
+signoff/taikodrum.toml --only design,bench`` with the new bench passed design and failed
+exactly these three runs. On the mended RTL all twelve runs pass.
+
+===================  ============================================================================
+Run                  Failure on the RTL before the mend
+===================  ============================================================================
+``servo_alias``      ``frame 1: picture at line 26, but no decision since line 24 had D0 in the
+                     window``; active line 26 showed input line 16 (1,710 words differ)
+``servo_distance7``  ``first active line at position 26, expected at FA - 1 (drop)``; line 26
+                     showed input line 8 and ``status[0]`` was 1
+``config_frame``     ``line 752 of frame 1 (raster line 750), every cycle compared: 19 words
+                     differ, cycles 2181 to 2199 ... expected 40100, seen 44900``
+===================  ============================================================================
+
+The four 720p runs became one run, ``rasters``, because the command allows twelve runs.
+The bench's runs now take about 160 s in all, against 77 s before, mostly in
+``config_frame``, which needs one whole 720p60 frame.
+
+The layout
+----------
+
+The flow is that of one_cycle_outputs (runs/one_cycle_outputs.rst), whose second way it
+keeps. Figures are the flow's own, at the slow corner where no corner is named.
+
+==============  ==========  ==========  ========  ==================================
+Stage           WNS (ns)    Hold (ns)   Overflow  Worst endpoint
+==============  ==========  ==========  ========  ==================================
+placement       +0.434      +0.465      n/a       DAC output
+clock tree      -0.271      +0.036      n/a       ``status[1]``
+global route    -0.224      +0.038      0         ``status[1]``
+final           -0.209      +0.070      n/a       ``status[1]``
+==============  ==========  ==========  ========  ==================================
+
+The three output pins are the only misses. Every other ``raster_clk`` path, and the DAC
+outputs at +0.448 ns, meet.
+
+Sign-off
+--------
+
+The record run of the main configuration ended ``SIGNOFF OPEN``, with 27 checks passed and
+two open under their rows in ``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN  slack        58 of 60 items passed
+         fail output_setup/func/slow_1p08V_125C: -0.20934 ns (at least 0),
+         u_core.u_raster_gen.status_q[1]$_DFFE_PN0P_/Q to status[1]; 3 of 24 endpoints miss, by 0.523 ns in all
+   OPEN  mutants      1 of 2 items passed
+         fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent, 1 set aside)
+   PASS  clocks       30 of 30 items passed
+         note: 3 listed registers are not held to the mean arrival
+   PASS  power        5 of 5 items passed
+   PASS  goals        4 of 4 items passed
+   figures: synth_cells=34880 power_mw=81.902 setup_slack_ns=-0.20934 hold_slack_ns=0.069679
+
+Crossings passed 21 of 21, gatesim 24 of 24, coverage, DRC and LVS (25 of 25) passed, and
+the static IR drop read 0.31% on VDD and 0.28% on VSS. The power goal of 84 mW is met at
+81.90 mW, 0.35 mW below third_gating_build, though the repair added the csc's own
+``RASTER`` copy and the load enables. The record wrote 18 figures to ``runs/signoff.csv``.
+
+In the mutant draw ``config_frame`` now catches ``g_committed[20]`` bit 11 stuck at 0, and
+the change of ``cfg_regs`` brought one new survivor: ``level_frame`` stuck at 1 in the
+load of ``g_working[20]`` (``NCO_PHASE``). It loads the phase up to about twenty cycles
+early, while no line start reaches the NCO, and the phase is read only at a line start, so
+no output changes. The modulator proof ended without a verdict, which leaves 23 of 30
+(runs/mutants.rst).
+
+OWN_RESULTS
