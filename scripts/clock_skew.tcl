@@ -22,52 +22,6 @@ foreach pattern {u_core.u_raster_gen.frame_sync_q* u_core.u_raster_gen.status_q*
     lappend pad_registers {*}[get_cells -quiet $pattern]
 }
 set pad_names [lmap cell $pad_registers {get_full_name $cell}]
-set clock_pad ""
-foreach iterm [[[[ord::get_db_block] findBTerm raster_clk] getNet] getITerms] {
-    if {[[$iterm getInst] isPad]} {
-        set clock_pad [$iterm getInst]
-    }
-}
-set pad_misses 0
-if {[llength $pad_registers] != 3} {
-    puts "frame_sync and status registers: found [llength $pad_registers] of 3"
-    incr pad_misses
-}
-puts [format "%-50s %8s %9s %7s  %s" "pad register" buffers "clock ns" shared verdict]
-foreach cell $pad_registers {
-    set inst [sta::sta_to_db_inst $cell]
-    set clock_net [[$inst findITerm CLK] getNet]
-    set net $clock_net
-    set buffers 0
-    set source NULL
-    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-        set driver [[$net getFirstOutput] getInst]
-        if {[[$driver getMaster] isPad]} {
-            set source $driver
-            break
-        }
-        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
-        incr buffers
-        set net [[$driver findITerm A] getNet]
-    }
-    set shared 0
-    foreach iterm [$clock_net getITerms] {
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne "" && [get_property $pin is_register_clock] && [get_full_name [$pin instance]] ni $pad_names} {
-            incr shared
-        }
-    }
-    set verdict ok
-    if {$source ne $clock_pad || $buffers > 1} {
-        set verdict "NOT ON THE PAD NET OR ONE BUFFER BELOW IT"
-        incr pad_misses
-    } elseif {$shared} {
-        set verdict "SHARES ITS CLOCK NET WITH THE TREE"
-        incr pad_misses
-    }
-    set arrival [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
-    puts [format "%-50s %8d %9.3f %7d  %s" [get_full_name $cell] $buffers $arrival $shared $verdict]
-}
 
 set misses 0
 set judged 0
@@ -126,6 +80,55 @@ foreach clock [all_clocks] {
     }
     incr judged
     puts [format "%-11s %6d %9.3f %9.3f %9.3f %9.3f %9.3f  %s%s" $name [llength $sinks] $earliest $latest $skew $skew_limit $insertion_limit $latest_pin $verdict]
+}
+
+# Arrivals are read first in the tree loop above: with the parasitics loaded, the first
+# timing update crashed OpenSTA when it came after the walk of the pad registers' nets.
+set clock_pad ""
+foreach iterm [[[[ord::get_db_block] findBTerm raster_clk] getNet] getITerms] {
+    if {[[$iterm getInst] isPad]} {
+        set clock_pad [$iterm getInst]
+    }
+}
+set pad_misses 0
+if {[llength $pad_registers] != 3} {
+    puts "frame_sync and status registers: found [llength $pad_registers] of 3"
+    incr pad_misses
+}
+puts [format "%-50s %8s %9s %7s  %s" "pad register" buffers "clock ns" shared verdict]
+foreach cell $pad_registers {
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set net $clock_net
+    set buffers 0
+    set source NULL
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[[$driver getMaster] isPad]} {
+            set source $driver
+            break
+        }
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        incr buffers
+        set net [[$driver findITerm A] getNet]
+    }
+    set shared 0
+    foreach iterm [$clock_net getITerms] {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "" && [get_property $pin is_register_clock] && [get_full_name [$pin instance]] ni $pad_names} {
+            incr shared
+        }
+    }
+    set verdict ok
+    if {$source ne $clock_pad || $buffers > 1} {
+        set verdict "NOT ON THE PAD NET OR ONE BUFFER BELOW IT"
+        incr pad_misses
+    } elseif {$shared} {
+        set verdict "SHARES ITS CLOCK NET WITH THE TREE"
+        incr pad_misses
+    }
+    set arrival [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
+    puts [format "%-50s %8d %9.3f %7d  %s" [get_full_name $cell] $buffers $arrival $shared $verdict]
 }
 
 if {!$judged} {
