@@ -253,3 +253,33 @@ Register 20 is ``cfg_phase``. The two ``cfg_regs`` survivors come with the gated
 with them the draw stays below the bar of 26 whatever the proof does. The bench is locked
 and the design is not changed to remove a mutant, so the gated chip cannot pass a release
 run's mutant bar; both configurations list it in ``signoff/pending``.
+
+Servo and configuration repair
+------------------------------
+
+The record run of ``repair_build`` (RTL of eb9ef31) drew 30 mutants over all modules and
+caught 23 (3 others proved equivalent, 1 set aside), and 17 of 20 in control logic.
+
+=========================================================  ==========================================
+Survivor                                                   Why no run catches it
+=========================================================  ==========================================
+``preemph`` ``value3`` never reset                         loaded from a reset register on every edge,
+                                                           and the clock runs through reset
+``csc`` ``step_q`` never reset                             set by the first active cycle of each line
+``line_store`` ``read_valid[4]`` stuck at 1                the word register loads the macro's held
+                                                           output, which only a read changes
+``line_store`` ``read_enable[0]`` stuck at 1 in            as above for bank 0
+``read_valid``
+``cfg_regs`` ``g_committed[3]`` never reset                the working set loads only after a commit
+                                                           has loaded the committed set
+``cfg_regs`` ``level_frame`` stuck at 1 in the load of     the phase then loads up to about twenty
+``g_working[20]`` (``NCO_PHASE``)                          cycles early, while no line start reaches
+                                                           the NCO, and it is read only at a line start
+``modulator`` ``partial_sum4`` bit 2 stuck at 1            equivalent by the carry fact above; the
+                                                           command's proof ended without a verdict
+=========================================================  ==========================================
+
+``g_committed[20]`` bit 11 stuck at 0, a survivor of the previous draw, is caught by
+``config_frame``, which writes ``NCO_PHASE`` = 0x2B45. The ``level_frame`` mutant comes
+with the stage-by-stage load of the working set. The bar of 26 is not met, and
+``signoff/pending`` lists the figure.

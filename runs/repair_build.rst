@@ -92,4 +92,31 @@ early, while no line start reaches the NCO, and the phase is read only at a line
 no output changes. The modulator proof ended without a verdict, which leaves 23 of 30
 (runs/mutants.rst).
 
-OWN_RESULTS
+Own scripts
+-----------
+
+On the final database with the sign-off parasitics of the main run:
+
+===========================================  ==================================================
+Script                                       Result
+===========================================  ==================================================
+``clock_skew.tcl``, func and shift, 3        PASS; raster skew 0.227 ns, insertion 2.460 ns,
+corners                                      pixel 0.186 ns, ``scan_clk`` 1.128 ns, ``tck``
+                                             1.566 ns (slow); pad registers clocked at 0.569 to
+                                             0.572 ns through one buffer
+``clock_slew.tcl``, 3 modes, 3 corners       PASS; worst 0.171 ns at the slow corner
+``check_floorplan.tcl``                      PASS; utilization 53.7%
+``current_density.tcl``                      PASS; Metal1 46.8% of its limit
+``clock_buffer_drop.tcl``                    PASS; 0.391% VDD, 0.344% VSS
+``topmetal2_spacing.tcl``                     PASS
+``modulator_carry.tcl``                       PASS
+``scan_shift.sv``, ``reset_fourstate.sv``    PASS
+``scan_capture.sv``, no delays               PASS, 5 patterns
+``output_change.tcl``                        1.535 to 1.552 ns (fast), 4.855 to 4.909 ns (slow)
+===========================================  ==================================================
+
+``clock_skew.tcl`` crashed OpenSTA at first on this database with the parasitics loaded,
+at the first timing update after its walk of the pad registers' clock nets. The walk now
+follows the tree loop (commit f85b22b), and the figures above are from that version.
+
+GATESIM_RESULTS

@@ -119,7 +119,7 @@ Run                                 Stage         WNS (ns)  TNS (ns)  Hold (ns) 
 `repair_build`_                     placement     0.434     0.0       0.465      n/a       n/a  n/a    n/a
 `repair_build`_                     clock tree    -0.271    -0.7      0.036      n/a       n/a  n/a    n/a
 `repair_build`_                     global route  -0.224    -0.6      0.038      0         n/a  n/a    n/a
-`repair_build`_                     ECO route     -0.209    -0.5      0.070      n/a       0    UTIL   0.000
+`repair_build`_                     ECO route     -0.209    -0.5      0.070      n/a       0    53.7%  0.000
 ==================================  ============  ========  ========  =========  ========  ===  =====  ===========
 
 The DRC column counts router violations up to the route and the counted markers of the
