@@ -58,6 +58,9 @@ global route    -0.224      +0.038      0         ``status[1]``
 final           -0.209      +0.070      n/a       ``status[1]``
 ==============  ==========  ==========  ========  ==================================
 
+The routed chip (``runs/repair_build_layout.png``, from ``scripts/layout_picture.py`` on the
+flow's route picture) keeps the floorplan of the earlier builds.
+
 The three output pins are the only misses. Every other ``raster_clk`` path, and the DAC
 outputs at +0.448 ns, meet.
 
