@@ -122,4 +122,17 @@ corners                                      pixel 0.186 ns, ``scan_clk`` 1.128 
 at the first timing update after its walk of the pad registers' clock nets. The walk now
 follows the tree loop (commit f85b22b), and the figures above are from that version.
 
-GATESIM_RESULTS
+The gate-level scan capture and memory BIST ran on the final netlist (``make
+own-scan-capture own-mbist-netlist``, part of ``make signoff``):
+
+=======================  ===========================================================
+Simulation               Result
+=======================  ===========================================================
+scan capture             PASS without delays and with the SDF of the slow and fast
+                         corners: 5 patterns, 3,735 pixel and 16,775 raster captures
+BIST, good macros        PASS without delays and with both SDFs: done, no fail bit
+BIST, one faulty macro   PASS without delays for each of the eight macros: the fail
+                         bit of that macro alone
+=======================  ===========================================================
+
+IR_ECO_RESULTS
