@@ -135,4 +135,35 @@ BIST, one faulty macro   PASS without delays for each of the eight macros: the f
                          bit of that macro alone
 =======================  ===========================================================
 
-IR_ECO_RESULTS
+Hot-spot repair
+---------------
+
+``make signoff`` then ran the hot-spot repair on the final database with the IR map of the
+main configuration's record run (``IR_ECO_BUILD=build/ir_eco``). The finder marked no
+hot spot, and the edit session changed nothing::
+
+   VDD worst square 4.69 mV (0.391%) at 1950 2070 um, 0 over 18.67 mV
+   VSS worst square 4.13 mV (0.344%) at 1950 2070 um, 0 over 18.67 mV
+   VDD 0 cells over 14.00 mV
+   VSS 0 cells over 14.00 mV
+   ir_repair: stacks added 0, straps added 0, clock buffers moved 0
+   ir_repair: changes 0
+
+The hot-spot configuration's record run (``signoff run signoff/taikodrum_ir_eco.toml``
+with ``--record``, in the same ``make signoff``) gave::
+
+   SIGNOFF OPEN taikodrum_ir_eco (not signed off): 28 passed; open: mutants, slack
+
+``frozen`` passed (5 of 5), DRC (3 of 3) and LVS (25 of 25) passed on the edited database,
+IR read 0.313% (VDD) and 0.276% (VSS), and the figures are those of the main run: setup
+-0.209 ns at ``status[1]``, hold +0.070 ns, 81.90 mW. The two open checks are the same
+items as in the main configuration, listed under ``taikodrum_ir_eco`` in
+``signoff/pending``. Its draw also read 23 of 30; this time the command's proof did not
+decide the ``modulator`` ``partial_sum4`` mutant either, and it stays among the survivors.
+
+The project's own scripts on the repaired database (``make -k ir-eco-own``, with that run's
+parasitics and IR) all passed with the same figures as the main database: raster skew
+0.227 ns, insertion 2.460 ns, pixel 0.186 ns, ``scan_clk`` 1.128 ns and ``tck`` 1.566 ns
+at the slow corner, clock-path slew 0.171 ns, the clock-buffer drop within its limit,
+scan shift, four-state reset, scan capture without delays and with both SDFs, and the
+memory BIST on the netlist (11 PASS lines).

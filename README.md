@@ -42,7 +42,7 @@ Figures without a corner are at the slow corner. The two power rows are sign-off
 
 The signed-off chip is release 1.2 (run third_release_run). One `make signoff` from a clean checkout of 73acb42, which still builds that chip, gave SIGNOFF PASS in both configurations as release runs, and every own script passed on the closed and the repaired database. The die is 3,030 um square (9,180,900 um2 of the 9,260,000 um2 that the locked limits allow).
 
-The main branch holds the clock-gated chip (71 clock gates in front of held registers) with a repair of three RTL defects, which release 1.2 carries too. The servo measured the distance to a pending frame start modulo 16, so a frame start 16 or 32 lines old locked the picture 16 or 32 lines off. The distance now saturates at 8, which is a missed frame. A decision at a distance of 7 was normal where `WIN_HI` was 7 and showed the frame eight lines late. It is now a drop. A committed configuration reached the DAC pins about 17 raster cycles before the old frame ended. Each datapath stage now takes the new set when the frame start reaches it. The testbench runs `servo_alias`, `servo_distance7` and `config_frame` fail on the RTL before the repair and pass on it. The RTL is frozen again at eb9ef31. `frame_sync` and `status` are now timed in one raster cycle, with their registers clocked from a buffer beside the `raster_clk` pad, ahead of the tree. Run repair_build (commit ca43507) built that chip, and its record sign-off run of the main configuration ended SIGNOFF OPEN with 27 checks passed, 81.90 mW under the virus against the 84 mW goal ([runs/repair_build.rst](runs/repair_build.rst)).
+The main branch holds the clock-gated chip (71 clock gates in front of held registers) with a repair of three RTL defects, which release 1.2 carries too. The servo measured the distance to a pending frame start modulo 16, so a frame start 16 or 32 lines old locked the picture 16 or 32 lines off. The distance now saturates at 8, which is a missed frame. A decision at a distance of 7 was normal where `WIN_HI` was 7 and showed the frame eight lines late. It is now a drop. A committed configuration reached the DAC pins about 17 raster cycles before the old frame ended. Each datapath stage now takes the new set when the frame start reaches it. The testbench runs `servo_alias`, `servo_distance7` and `config_frame` fail on the RTL before the repair and pass on it. The RTL is frozen again at eb9ef31. `frame_sync` and `status` are now timed in one raster cycle, with their registers clocked from a buffer beside the `raster_clk` pad, ahead of the tree. Run repair_build (commit ca43507) built that chip, and its record sign-off run of the main configuration ended SIGNOFF OPEN with 27 checks passed, 81.90 mW under the virus against the 84 mW goal ([runs/repair_build.rst](runs/repair_build.rst)). The hot-spot repair on its final database found no hot spot and changed nothing, and that configuration's record run ended SIGNOFF OPEN with 28 checks passed, open on the same two items.
 
 It misses two held targets, each open in `signoff/pending` with its figure and cause. The three output pins arrive up to 4.91 ns after `raster_clk` at the slow corner, 0.21 ns later than their one-cycle budget allows, because the board driver and the output pad into 5 pF alone take 3.93 ns of the 4.70 ns. Three ways were tried ([runs/one_cycle_outputs.rst](runs/one_cycle_outputs.rst)). Release 1.2 timed these pins over two cycles. The mutant draw over all modules reads 23 of 30 against 26, with six survivors that reach no output under the specification's stimulus and the modulator mutant whose proof did not end ([runs/mutants.rst](runs/mutants.rst)). The design is not changed to remove a mutant, so release 2.0 was not made, and release 1.2 stays the signed-off chip.
 
