@@ -294,3 +294,30 @@ release 1.2 tree database, ``virus_luma_inverted``    96.11            96.11
 On the release netlist every net common to both activity files has the same T0, T1 and
 TC, so the earlier comparisons stand. The other seven candidates were not run again on the
 gated netlist.
+
+Final netlist of repair_build
+-----------------------------
+
+The comparison was run on the final database of run repair_build (runs/repair_build.rst),
+the clock-gated chip with the servo and configuration repair, with the typical SPEF of its
+main configuration's record sign-off run (``make -j 6 virus-compare
+DB=build/flow/7_final.odb SPEF=build/signoff/taikodrum/parasitics/typ_1p20V_25C.spef``,
+25 minutes). ``virus_luma_inverted`` stays the highest, 0.13% above ``virus_preemph``, and
+the sign-off power run on the same database read 81.90 mW. Every candidate annotated
+146,512 pin activities:
+
+.. code-block:: text
+
+   candidate             total_mW intern_mW switch_mW   leak_uW   core_mW   ratio annotated
+   virus_luma_inverted      81.86     36.29     45.55     16.04     44.87   1.008    100.0%
+   virus_preemph            81.75     36.22     45.51     16.04     44.78   1.006    100.0%
+   virus                    81.24     36.08     45.14     16.04     44.63   1.000    100.0%
+   virus_chroma             80.42     35.90     44.51     16.04     45.03   0.990    100.0%
+   luma_chroma              80.11     35.63     44.46     16.01     44.13   0.986    100.0%
+   random                   79.29     35.46     43.82     16.03     45.02   0.976    100.0%
+   virus_subcarrier         78.52     35.15     43.35     16.04     43.03   0.967    100.0%
+   ramp                     75.23     33.88     41.34     16.03     42.84   0.926    100.0%
+   luma                     72.72     33.15     39.55     15.99     41.02   0.895    100.0%
+
+The order is that of third_gating_build, and every total is 0.04 to 0.41 mW lower. The
+workload, the ``ramp`` candidate, reads 75.23 mW.

@@ -167,3 +167,26 @@ parasitics and IR) all passed with the same figures as the main database: raster
 at the slow corner, clock-path slew 0.171 ns, the clock-buffer drop within its limit,
 scan shift, four-state reset, scan capture without delays and with both SDFs, and the
 memory BIST on the netlist (11 PASS lines).
+
+After the sign-off
+------------------
+
+On the same checkout, after ``make signoff``:
+
+=================================================  ===============================================
+Command                                            Result
+=================================================  ===============================================
+``make -j 6 virus-compare`` on the main final      ``virus_luma_inverted`` highest at 81.86 mW,
+database with its record run's typical SPEF        0.13% above ``virus_preemph``; the workload
+                                                   (``ramp``) 75.23 mW (runs/power_virus.rst)
+``make -j 3 views``                                every hand-off view built from the repaired
+                                                   database, ``views pass``; ``raster_clk`` to
+                                                   ``frame_sync`` 3.53 ns in the slow model at
+                                                   the smallest load
+``make pin-list``                                  the same pins as before; only the run named in
+                                                   ``doc/pin_list.rst`` changed
+=================================================  ===============================================
+
+The clock-pin slew at the typical corner, 76.7 ps at ``u_interp`` ``partial_sum[130]``
+against 150 ps, and the coverage, 99.0% of lines and 95.1% of branches, are read from the
+report of the main configuration's record run.

@@ -21,22 +21,22 @@ The release 1.2 column is from run third_release_run (commit 73acb42), its main 
 | Static IR drop | 2% per rail at 1.25x virus power (1.6% at 1x) | 0.43% VDD, 0.39% VSS at 1x (93.8 mW) | 0.31% VDD, 0.28% VSS at 1x (81.9 mW) |
 | Current density | under 70% of the DC limit | 51.9% of that 70% | 46.8% of that 70% |
 | Drop at clock buffers | 1.5% per rail at 1.25x | 0.48% VDD, 0.45% VSS | 0.39% VDD, 0.34% VSS |
-| Clock-pin slew | 150 ps, typical corner | 49 ps | within the limit by sign-off's clocks check, figure not read |
+| Clock-pin slew | 150 ps, typical corner | 49 ps | 77 ps |
 | Clock-path slew | 0.20 ns | 0.170 ns | 0.171 ns |
 | Clock skew | raster and pixel 0.3 ns, `scan_clk` 1.2 ns, `tck` 3.0 ns | 0.235, 0.233, 0.737, 1.676 ns | 0.227, 0.186, 1.128, 1.566 ns |
 | Raster insertion | 2.5 ns | 2.322 ns | 2.460 ns |
 | DRC and LVS | clean, no waiver | 0 markers, LVS 25 of 25 | 0 markers, LVS 25 of 25 |
 | Keep-out | nothing below TopMetal1 | empty | empty |
 | 1080p25 line | 3,520 raster cycles | 3,520 | 3,520 |
-| Power virus | highest candidate | `virus_luma_inverted` ([runs/power_virus.rst](runs/power_virus.rst)) | comparison not run |
+| Power virus | highest candidate | `virus_luma_inverted` ([runs/power_virus.rst](runs/power_virus.rst)) | `virus_luma_inverted`, 0.13% above the next |
 | Power under the virus | at most 84 mW for release 2.0 | 93.84 mW | 81.90 mW |
-| Power under the workload | recorded only | 87.09 mW | not run |
+| Power under the workload | recorded only | 87.09 mW | 75.23 mW |
 | Testbench | every run passes | 17 of 17 RTL, 24 of 24 gate-level | 17 of 17 RTL, 24 of 24 gate-level (12 runs, three of them new) |
 | Scan capture and BIST | pass on the final netlist | pass, with and without SDF ([runs/gate_level.rst](runs/gate_level.rst)) | pass, with and without SDF |
-| Coverage | 90% of lines and branches | 99.0%, 95.2% | passed, figures not read |
+| Coverage | 90% of lines and branches | 99.0%, 95.2% | 99.0%, 95.1% |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 ([runs/mutants.rst](runs/mutants.rst)) | **23 of 30**, 17 of 20: missed |
 
-Figures without a corner are at the slow corner. The two power rows are sign-off's power run (virus) and `make virus-compare` (workload, the `ramp` candidate), each on the chip's final netlist with its sign-off typical SPEF.
+Figures without a corner are at the slow corner. The repaired column's clock-pin slew and coverage are read from its record run's report. The two power rows are sign-off's power run (virus) and `make virus-compare` (workload, the `ramp` candidate), each on the chip's final netlist with its sign-off typical SPEF.
 
 ## Status
 
