@@ -185,6 +185,13 @@ database with its record run's typical SPEF        0.13% above ``virus_preemph``
                                                    the smallest load
 ``make pin-list``                                  the same pins as before; only the run named in
                                                    ``doc/pin_list.rst`` changed
+``make -k own-bad``                                exit 0: each own check failed on its bad input
+                                                   (the power harness's cell checks,
+                                                   scan capture and BIST on the netlist, floorplan,
+                                                   skew, slew, current density, clock-buffer drop,
+                                                   TopMetal2 spacing, scan shift, four-state reset
+                                                   and the modulator carry), on this build's
+                                                   placement database and final netlist
 =================================================  ===============================================
 
 The clock-pin slew at the typical corner, 76.7 ps at ``u_interp`` ``partial_sum[130]``
