@@ -283,3 +283,10 @@ Survivor                                                   Why no run catches it
 ``config_frame``, which writes ``NCO_PHASE`` = 0x2B45. The ``level_frame`` mutant comes
 with the stage-by-stage load of the working set. The bar of 26 is not met, and
 ``signoff/pending`` lists the figure.
+
+The mutant check alone was run again on the same sources with signoff 1.6d (``signoff run
+signoff/taikodrum.toml --only mutants -j 10``, 21 minutes), to try the ``tool:`` row once
+more. The draw, the verdicts and the survivors were those above: 23 of 30 and 17 of 20,
+and the ``modulator`` ``partial_sum4`` proof, still under ``prlimit --cpu=20``, again left
+an empty log and no verdict. The hot-spot configuration's record run had ended the same
+way. The row stays.
