@@ -69,7 +69,7 @@ The IHP SG13G2 kit is read in place from `$PDK_ROOT/ihp-sg13g2` and `$FLOW_HOME/
 
 | Command | Result |
 |---|---|
-| `make ci` | the CI test (15 to 25 minutes) |
+| `make ci` | the CI test (39 to 51 minutes on a fresh clone of the repair_build commits, on this machine) |
 | `make layout` | RTL to filled GDS in `build/flow` |
 | `make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release GATESIM_JOBS=11` | layout, both sign-off configurations as release runs, IR repair and own scripts (2 hours 55 minutes) |
 | `make own-bad` | each own check on a bad input, which must fail |
