@@ -141,7 +141,7 @@ Check at the pins (sign-off)          Corner   Worst slack
 ``frame_sync`` is high for the whole of output line 1 of each output frame. An ISP that
 times its frame from ``frame_sync`` must start its line 1 between 4 and 7 output lines
 before the rising edge of ``frame_sync`` with the reset window (``WIN_LO`` + 1 to
-min(``WIN_HI``, 6) + 2 lines in general), in every raster. This places the decision
+min(``WIN_HI``, 5) + 2 lines in general), in every raster. This places the decision
 distance inside the servo window. An ISP that starts anywhere else is brought into lock
 by repeated lines within one frame time.
 

@@ -205,9 +205,9 @@ starts between -(d + 1.73) and -(d + 0.73). Output line FA + j reads its first w
 j + 0.18 (cycle 640 of 3,520). The writer starts line j + 8 at least 6.09 - d lines after
 that read (the fast margin), and line j has started at least d + 0.91 lines before it
 (the slow margin). The two add up to 7 lines, the eight banks less the line over which
-the phase at the decision is unknown. A normal decision at D0 = 7 would leave -0.91 line,
-which is why D0 = 7 is always a drop. A drop at D0 = 6 reads like a normal decision at
-D0 = 5.
+the phase at the decision is unknown. A drop starts the read one line earlier, so a drop
+at D0 = d reads like a normal decision at d - 1. The effective distance of a decision is
+D0 for a normal decision and D0 - 1 for a drop, and the margins follow from it.
 
 With ``vid_clk`` off three quarters of ``raster_clk`` by a fraction e, the writer gains or
 loses e of a line in every line. Within the 1,080 active lines of a field, an offset of
@@ -229,11 +229,15 @@ lines, which absorbs at least 0.14% fast and 0.47% slow within a field.
 
 A sustained offset must be corrected every frame. Only line FA - 1 can be left out, once
 a frame, so a fast offset above one line a frame cannot be followed at all. That limit is
-1/1,124 = 0.089% at 1080p25 and 1/749 = 0.13% in 720p. Below it D0 rises to 6 and that
-frame is dropped. No field then starts with less than the fast margin of D0 = 5, 1.09
-lines (1.06 in 720p60), which exceeds the 0.96 line that an offset at the limit gains
-over a field. A slow input is held back by repeats, as many as a frame needs, and with
-the reset window settles at D0 = ``WIN_LO`` = 3 at any phase. Its sustained limit is the
+1/1,124 = 0.089% at 1080p25 and 1/749 = 0.13% in 720p. An offset at the limit gains
+0.96 line over a 1080p25 field (0.94 in 720p), more than the 0.09 line (0.06 in 720p60)
+that a read started at an effective distance of 6 leaves. The read therefore never starts
+at an effective distance above 5. The normal range ends at D0 = 5 whatever ``WIN_HI`` is,
+D0 = 6 is always a drop, and D0 = 7, which a drop would leave at 6, is a missed frame.
+Under a fast offset D0 rises to 6 and that frame is dropped. No field then starts with
+less than the fast margin of an effective distance of 5, 1.09 lines (1.06 in 720p60).
+A slow input is held back by repeats, as many as a frame needs, and with the reset
+window settles at D0 = ``WIN_LO`` = 3 at any phase. Its sustained limit is the
 field figure at D0 = 3, 0.36% at 1080p25 and at least 0.47% in 720p. A ``vid_clk``
 between 0.36% below and 0.089% above three quarters of ``raster_clk`` is therefore
 followed in every raster, well beyond the difference of two crystal oscillators.

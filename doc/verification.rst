@@ -91,8 +91,10 @@ Run                               What it shows
                                   line in every frame
 ``+test=servo_alias``             frame starts 21 and 17 lines before the decision are missed frames; the
                                   first picture is input active line 0 of the restart that follows
-``+test=servo_distance7``         D0 = 7 with ``WIN`` 0x73 and 0xF3 drops line FA - 1 and clears
-                                  ``status[0]``; D0 = 6 with 0x73 is normal
+``+test=servo_distance7``         D0 = 7 with ``WIN`` 0x53 and 0xF3 is a missed frame, and D0 = 6 with
+                                  0x63 drops line FA - 1 and clears ``status[0]``; then a 1080p25 input
+                                  0.085% fast is dropped at D0 = 6, 0.1 line before its seventh EAV,
+                                  and every line of the field is compared
 ``+test=config_frame``            ``BLANK_LVL``, ``SYNC_LVL``, ``PE_GAIN``, ``BURST_AMP``, ``NCO_PHASE``
                                   and ``NCO_FCW`` changed at once; every sample of the last two
                                   lines of the old frame and the first six of the new one compared
@@ -113,11 +115,20 @@ model, and ends with ``BENCH PASS`` or ``BENCH FAIL``. Sign-off takes at most tw
 runs, so the four 720p rasters share one.
 
 The bench predicts each decision from D0 counted at the pins, without a modulus, so a
-count of 8 or more is a missed frame. The ``servo_alias`` and ``servo_distance7`` runs
+count of 7 or more is a missed frame. The ``servo_alias`` and ``servo_distance7`` runs
 need an exact D0 at the first decision after reset. There the bench stretches the
 horizontal blanking of the last vertical-blanking line before the frame, so that the
-decision falls half way between two input EAVs, and fails the run as a stimulus fault
-when the counted D0 is not the one intended.
+decision falls at a set phase between two input EAVs (half way, or 0.1 line before the
+next EAV for the fast input), and fails the run as a stimulus fault when the counted D0
+is not the one intended.
+
+The bench runs ``raster_clk`` at 10.0 ns, 1% fast, so at the nominal ``vid_clk`` the
+reader gains on the writer by about a line every hundred lines. The fast input of
+``servo_distance7`` therefore sets ``vid_clk`` from the simulated raster period, at
+0.085% above three quarters of it, close to the 0.089% limit of the Architecture,
+section Rate offset. Its pattern repeats the ramp of input lines 0 to 11, so that the
+twelve lines of the ``workload`` case check each of the 1,080 lines, and line j + 8 in
+place of line j cannot pass.
 
 In ``config_frame`` the model writes the old frame's last lines and the new frame's
 first lines as one sample stream. Each sample is pre-emphasized with the gain of its own

@@ -123,10 +123,11 @@ module line_store (
   assign window_low  = cfg_window[3:0];
   assign window_high = cfg_window[7:4];
 
-  // a normal decision at a distance of 7 would read bank F after line F + 8 has started into it
-  assign frame_missed = pending && frame_distance[3];
-  assign servo_hold   = !pending || frame_distance[3] || frame_distance < window_low;
-  assign servo_skip   = frame_distance > window_high || frame_distance == 4'd7;
+  // The read must start at most five lines behind the writer, or a fast source overtakes it within the
+  // field. A drop starts the read a line earlier, so a distance of 6 is always a drop and 7 a missed frame.
+  assign frame_missed = pending && frame_distance >= 4'd7;
+  assign servo_hold   = !pending || frame_distance >= 4'd7 || frame_distance < window_low;
+  assign servo_skip   = frame_distance > window_high || frame_distance >= 4'd6;
   assign enter_first  = ahead_before_first || (ahead_decision && !servo_hold && servo_skip);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -26,6 +26,10 @@ module taikodrum_tb;
   // the raster gains a line on the input about every hundred lines, which moves the distance out of the window
   localparam int DRIFT_LINES = 120;
 
+  // vid_clk 0.085% above three quarters of raster_clk, inside the servo's fast limit of 0.089%
+  localparam real FAST_OFFSET = 0.00085;
+  localparam int FIELD_LINES = 1080;
+
   localparam int WAKE_WORDS = 8;
   localparam int MBIST_DONE_FIRST = 10240;
   localparam int MBIST_DONE_LAST = 10300;
@@ -204,6 +208,7 @@ module taikodrum_tb;
   int release_cycles = 2;
   int plan_case_base [1:PLAN_FRAMES] = '{default: 0};
   int plan_case_lines [1:PLAN_FRAMES] = '{default: 0};
+  int plan_case_cycle [1:PLAN_FRAMES] = '{default: 0};
   int plan_status0 [1:PLAN_FRAMES] = '{default: -1};
   int plan_status1 [1:PLAN_FRAMES] = '{default: -1};
   int plan_first_active [1:PLAN_FRAMES] = '{default: 0};
@@ -293,6 +298,7 @@ module taikodrum_tb;
                                      input bit picture = 1'b1);
     plan_case_base[frame] = case_base;
     plan_case_lines[frame] = case_lines;
+    plan_case_cycle[frame] = 0;
     plan_status0[frame] = status0;
     plan_status1[frame] = status1;
     plan_first_active[frame] = first_rule;
@@ -301,6 +307,11 @@ module taikodrum_tb;
     plan_sync_level[frame] = -1;
     plan_head_lines[frame] = 0;
     plan_tail_lines[frame] = 0;
+  endfunction
+
+  // every active line of the frame is compared, active line j against case line j modulo the case's lines
+  function automatic void plan_cycle(input int frame);
+    plan_case_cycle[frame] = plan_case_lines[frame];
   endfunction
 
   // levels that the frame's configuration gives the sync threshold
@@ -501,14 +512,14 @@ module taikodrum_tb;
       predict_outcome(count);
   endfunction
 
-  // WIN_HI above 6 counts as 6, because at a distance of 7 line F + 8 starts into bank F before it is read
+  // WIN_HI above 5 counts as 5, because a read that starts six lines behind the writer is overtaken by a fast source
   function automatic int window_top();
-    return servo_window[7:4] > 6 ? 6 : servo_window[7:4];
+    return servo_window[7:4] > 5 ? 5 : servo_window[7:4];
   endfunction
 
   // the outcome of every decision that a frame start reaches, from the decision table
   function automatic void predict_outcome(input int distance);
-    if (distance >= 8) begin
+    if (distance >= 7) begin
       consumed_sav_ns = frame_sav_ns;
       return;
     end
@@ -632,6 +643,7 @@ module taikodrum_tb;
     bit flat;
     bit full;
     int base;
+    int case_line;
     flat = 1'b1;
     for (int cycle = format.active_start; cycle < format.active_start + format.active_length; cycle++)
       if (line_words[cycle] !== level_word(blank_level))
@@ -648,9 +660,10 @@ module taikodrum_tb;
                      frame_count, line_number));
     end
 
-    full = !flat && plan_picture[index] && active_index < plan_case_lines[index];
+    full = !flat && plan_picture[index] && (active_index < plan_case_lines[index] || plan_case_cycle[index] > 0);
     if (plan_case_lines[index] > 0) begin
-      base = plan_case_base[index] + (full ? active_index * format.line_cycles : 0);
+      case_line = plan_case_cycle[index] > 0 ? active_index % plan_case_cycle[index] : active_index;
+      base = plan_case_base[index] + (full ? case_line * format.line_cycles : 0);
       compare_line(base, full, index);
     end
     if (!flat)
@@ -1042,7 +1055,7 @@ module taikodrum_tb;
   endtask
 
   // the frame starts on the first input line that begins after the lead, so D0 takes one of two values
-  // at the decision (6 or 7 for a drop, 8 or 9 for a miss)
+  // at the decision (5 or 6 for a drop, 8 or 9 for a miss)
   function automatic bit frame_start_due(input int frame, input int rule);
     real line_ns;
     real decision_at;
@@ -1053,7 +1066,7 @@ module taikodrum_tb;
       return line_number >= format.first_active - 3;
     if (rule == START_AFTER_DECISION)
       return line_number >= format.first_active - 1;
-    lead = rule == START_MISS ? 10.0 : 7.5;
+    lead = rule == START_MISS ? 10.0 : 6.5;
     line_ns = format.line_cycles * raster_period;
     decision_at = frame_start_ns + (format.first_active - 2) * line_ns;
     return $realtime >= decision_at - lead * line_ns;
@@ -1069,9 +1082,10 @@ module taikodrum_tb;
       send_line(1'b0, line, pattern);
   endtask
 
-  // active line 0 begins so that the first decision falls half way between the EAVs of lines distance - 1 and
-  // distance; the horizontal blanking of the last V = 1 line is stretched to set the phase
-  task automatic send_frame_at(input int frame, input int distance, input int active_lines, input int pattern);
+  // active line 0 begins so that the first decision falls after the EAV of line distance - 1, by the fraction phase of an
+  // input line; the horizontal blanking of the last V = 1 line is stretched to set the phase
+  task automatic send_frame_at(input int frame, input int distance, input int active_lines, input int pattern,
+                               input real phase = 0.5);
     real line_ns;
     real input_line_ns;
     real decision_at;
@@ -1081,7 +1095,7 @@ module taikodrum_tb;
     line_ns = format.line_cycles * raster_period;
     input_line_ns = input_line_cycles(input_format) * source_period;
     decision_at = frame_start_ns + (format.first_active - 2) * line_ns - LATENCY_CYCLES * raster_period;
-    start_at = decision_at - (distance + 0.5) * input_line_ns;
+    start_at = decision_at - (distance + phase) * input_line_ns;
     if ($realtime > start_at)
       fail($sformatf("stimulus: a frame start %0d lines before the decision of frame %0d is already past", distance, frame));
     while (!video_abort && $realtime + input_line_ns <= start_at)
@@ -1341,7 +1355,7 @@ module taikodrum_tb;
     int distance;
     bit fits;
     distance = decision_distance[index];
-    fits = outcome == "drop" ? distance > servo_window[7:4] && distance <= 7 : distance >= 8;
+    fits = outcome == "drop" ? distance > window_top() && distance <= 6 : distance >= 7;
     note($sformatf("first decision of frame %0d at the end of line %0d, %0.1f ns: D0 = %0d with WIN 0x%02x, first active line at %0d",
                    index, decision_line[index], decision_ns[index], distance, servo_window, first_active_line));
     if (distance < 0 || decision_unclear[index] || !fits)
@@ -1396,29 +1410,36 @@ module taikodrum_tb;
     end
   endtask
 
-  // D0 = 7 drops line FA - 1 for any WIN_HI of 6 or more, and D0 = 6 is normal
+  // D0 = 7 is a missed frame and D0 = 6 a drop for any window, then a source near its fast limit is read from a drop at
+  // D0 = 6 at the latest phase through a whole 1080p25 field
   task automatic run_servo_distance7();
-    int windows [3] = '{8'h73, 8'hF3, 8'h73};
+    int windows [3] = '{8'h53, 8'hF3, 8'h63};
     int distances [3] = '{7, 7, 6};
-    arm_watchdog(6.0e6);
+    arm_watchdog(7.0e7);
     load_case("r720p60", 0, 3, 2200);
     foreach (windows[item]) begin
       int distance;
-      bit drop;
+      bit missed;
       distance = distances[item];
       servo_window = windows[item];
-      drop = distance > window_top();
+      missed = distance >= 7;
       if (item > 0)
         fork
           video_stop();
         join_none
-      plan_frame(1, 0, 3, drop ? 0 : 1, 0, drop ? FIRST_DROP : FIRST_NORMAL);
+      plan_frame(1, 0, 3, missed ? 1 : 0, 0, missed ? FIRST_REPEAT : FIRST_DROP);
       packet_queue = '{packet(REG_RASTER, 16'd4), packet(REG_WIN, servo_window[15:0])};
       start_session(4, item == 0, 1'b1);
       video_busy = 1'b1;
       fork
         begin
-          send_frame_at(1, distance, 12, PATTERN_RAMP);
+          if (missed) begin
+            send_frame_at(1, distance, 12, PATTERN_VIRUS);
+            send_line(1'b1, 0, PATTERN_RAMP);
+            send_frame(1, START_AFTER_DECISION, 6, PATTERN_RAMP);
+          end else begin
+            send_frame_at(1, distance, 12, PATTERN_RAMP);
+          end
           send_blanking();
           video_busy = 1'b0;
           ->video_idle;
@@ -1426,12 +1447,36 @@ module taikodrum_tb;
       join_none
       wait_compared(compared_lines + 3);
       check_decision_count(1, distance);
-      if (drop && status0_rises[1] != 0)
+      if (missed)
+        check_status_normal($sformatf("after a frame missed at D0 = %0d with WIN 0x%02x", distance, servo_window));
+      else if (status0_rises[1] != 0)
         fail($sformatf("status[0] rose at line %0d after a drop at D0 = %0d with WIN 0x%02x, expected low through the frame",
                        status0_rise_line[1], distance, servo_window));
-      if (!drop)
-        check_status_normal($sformatf("at D0 = %0d with WIN 0x%02x", distance, servo_window));
     end
+
+    // the writer gains 0.92 line over the field on a read that starts 1.19 lines ahead of line j + 8
+    fork
+      video_stop();
+    join_none
+    vid_period = raster_period * 4.0 / 3.0 / (1.0 + FAST_OFFSET);
+    source_period = vid_period;
+    servo_window = 8'h63;
+    load_case("workload", 0, 12, 3520);
+    plan_frame(1, 0, 12, 0, 0, FIRST_DROP);
+    plan_cycle(1);
+    packet_queue = '{packet(REG_RASTER, 16'd0), packet(REG_WIN, servo_window[15:0])};
+    start_session(0, 1'b0, 1'b1);
+    video_busy = 1'b1;
+    fork
+      begin
+        send_frame_at(1, 6, FIELD_LINES, PATTERN_RAMP12, 0.9);
+        send_blanking();
+        video_busy = 1'b0;
+        ->video_idle;
+      end
+    join_none
+    wait_compared(compared_lines + FIELD_LINES);
+    check_decision_count(1, 6);
   endtask
 
   // every sample from the old frame's last lines into the new frame's first lines, across a change of levels, gain,

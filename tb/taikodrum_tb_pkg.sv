@@ -71,6 +71,9 @@ package taikodrum_tb_pkg;
   localparam int PATTERN_RAMP = 0;
   localparam int PATTERN_VIRUS = 1;
 
+  // ramp lines 0 to 11 over and over, so that twelve expected lines check every line of a field
+  localparam int PATTERN_RAMP12 = 2;
+
   function automatic logic [15:0] pattern_pixel(input int pattern, input int line, input int n);
     int pair;
     int luma;
@@ -80,6 +83,8 @@ package taikodrum_tb_pkg;
       luma = n % 2 == 1 ? 235 : 16;
       chroma = 128;
     end else begin
+      if (pattern == PATTERN_RAMP12)
+        line = line % 12;
       luma = 16 + (3 * n + 5 * line) % 220;
       if (n % 2 == 0)
         chroma = 128 + (7 * pair + line) % 97 - 48;
