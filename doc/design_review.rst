@@ -6,8 +6,9 @@ requirements and the plan at hand. Concrete cases were worked through it step by
 area and pin counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. A fault was kept only where a
 failing case could be shown, and the plan was corrected for each case in the table. The
-DR cases come from that review and the SR cases from a second review of the corrected
-plan. No requirement was eased.
+DR cases come from that review and SR-1 to SR-4 from a second review of the corrected
+plan. SR-5 to SR-8 come from a review of the servo's decision rule when it was changed.
+No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +190,42 @@ plan. No requirement was eased.
      - GDS stage, ``scripts/check_keep_out.py`` (fails the build on a shape in the
        keep-out), run gds_clean
      - checked
+   * - SR-5
+     - A fast input overwrote lines late in the field. A normal decision at D0 = 6, or a
+       drop at D0 = 7, starts the read six lines behind the writer, which leaves 0.09
+       line of fast margin at the latest phase. With a 1080p25 input 0.085% fast and
+       the decision 0.1 line before the next EAV, output line FA + j showed input line
+       j + 8 from j = 227 on.
+     - high
+     - The read starts at most five lines behind the writer. The normal range ends at
+       min(``WIN_HI``, 5), D0 = 6 is always a drop and D0 = 7 a missed frame.
+     - ``+test=servo_distance7``, every line of a 1080p25 field from an input 0.085% fast,
+       dropped at D0 = 6 at the latest phase
+     - fixed
+   * - SR-6
+     - The stated fast limit of 1/1,124 let a normal frame skip the drop. Between
+       1/1,125 and 1/1,124 a normal frame moves D0 by more than one line, so from just
+       below 6 it reaches 7 and the frame is missed, about once in 4,900 frames.
+     - medium
+     - The fast limit is 1/1,125, stated as 0.088% at 1080p25, and 0.13% in 720p.
+     - Architecture, section Rate offset, and the Integration notes, section Clocks
+     - fixed
+   * - SR-7
+     - A ``WIN_LO`` of 7 never locked. D0 = 6 was repeated and D0 = 7 is a missed frame,
+       in every frame. With a ``WIN_LO`` of 6 a fast input could step from a repeat at
+       5 to 7.
+     - medium
+     - The repeat test counts a ``WIN_LO`` above 5 as 5.
+     - ``+test=servo_distance7`` with ``WIN`` 0x57, locked by repeats at D0 = 5
+     - fixed
+   * - SR-8
+     - The lower end of the lead rule gave a repeat. An ISP that starts its line 1
+       exactly ``WIN_LO`` + 1 lines before ``frame_sync`` shows D0 = ``WIN_LO`` - 1,
+       because the decision comes about 32 raster cycles before its line reaches the pins.
+     - low
+     - The lead rule starts at min(``WIN_LO``, 5) + 1.05 lines.
+     - Interface specification, section Line store and servo
+     - fixed
 
 A case is "fixed" where its fix is a rule of the Interface or Verification
 specification. It is "in the plan" where the fix is a design measure of the

@@ -90,7 +90,7 @@ with more jitter than the table gives needs a new timing run. ``raster_clk`` is 
 1% faster than its nominal frequency. The servo absorbs the difference between the
 oscillator and the ISP by repeating or leaving out one vertical-blanking line, as the
 Interface specification describes, provided that ``vid_clk`` stays between 0.36% below
-and 0.089% above three quarters of ``raster_clk``. In the 720p rasters the upper limit is
+and 0.088% above three quarters of ``raster_clk``. In the 720p rasters the upper limit is
 0.13%. The Architecture, section Line store and servo, derives these limits.
 
 Every input, the clock inputs included, presents 0.24 pF at its pin (0.240 pF to
@@ -139,9 +139,9 @@ Check at the pins (sign-off)          Corner   Worst slack
 ====================================  =======  ==========
 
 ``frame_sync`` is high for the whole of output line 1 of each output frame. An ISP that
-times its frame from ``frame_sync`` must start its line 1 between 4 and 7 output lines
-before the rising edge of ``frame_sync`` with the reset window (``WIN_LO`` + 1 to
-min(``WIN_HI``, 5) + 2 lines in general), in every raster. This places the decision
+times its frame from ``frame_sync`` must start its line 1 between 4.05 and 7 output
+lines before the rising edge of ``frame_sync`` with the reset window
+(min(``WIN_LO``, 5) + 1.05 to min(``WIN_HI``, 5) + 2 lines in general), in every raster. This places the decision
 distance inside the servo window. An ISP that starts anywhere else is brought into lock
 by repeated lines within one frame time.
 

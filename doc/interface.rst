@@ -108,20 +108,23 @@ Condition at the end of line FA-2          Next line                       Outco
 =========================================  ==============================  ============
 no pending frame start                     FA - 2 again                    repeat
 D0 >= 7                                    FA - 2 again, pending cleared   frame missed
-D0 < ``WIN_LO``                            FA - 2 again                    repeat
-``WIN_LO`` <= D0 <= min(``WIN_HI``, 5)     FA - 1                          normal
+D0 < min(``WIN_LO``, 5)                    FA - 2 again                    repeat
+min(``WIN_LO``, 5) <= D0                   FA - 1                          normal
+and D0 <= min(``WIN_HI``, 5)
 min(``WIN_HI``, 5) < D0 <= 6               FA (line FA - 1 is left out)    drop
 =========================================  ==============================  ============
 
 The conditions are taken in this order, which decides where a ``WIN_LO`` above ``WIN_HI``
-or above 6 makes them overlap: no pending frame start, D0 >= 7, D0 < ``WIN_LO``,
+makes them overlap: no pending frame start, D0 >= 7, D0 < min(``WIN_LO``, 5),
 D0 > min(``WIN_HI``, 5), and otherwise normal.
 
 The read of line FA must start at most five input lines behind the writer. Otherwise an
 input within the fast limit of the Integration notes, section Clocks, starts line j + 8
 into the bank of line j before line j has been read, later in the field. A drop starts
 that read one line earlier than a normal decision at the same D0, so D0 = 6 is always a
-drop and D0 = 7 always a missed frame, whatever ``WIN_HI`` is.
+drop and D0 = 7 always a missed frame, whatever ``WIN_HI`` is. A repeat moves D0 by a
+little more than one line when the input is fast, so a repeat at D0 = 5 or 6 could pass
+the drop and miss the frame. A ``WIN_LO`` above 5 therefore counts as 5.
 
 ``status[0]`` is set by a normal decision and cleared by a repeat, a drop or a missed
 frame, and holds between decisions. A repeated or dropped line is always a
@@ -132,9 +135,11 @@ index R is set to F, and output line FA + j shows input active line j.
 Here an input line begins at the EAV before its SAV. In lock the input's first active
 line begins between ``WIN_LO`` and min(``WIN_HI``, 5) + 1 output lines before
 output line FA - 1. An image signal processor that times its own frame from
-``frame_sync`` locks when it starts its line 1 between ``WIN_LO`` + 1 and
-min(``WIN_HI``, 5) + 2 output lines before the rising edge of ``frame_sync`` (4 to 7
-lines with the reset window), which puts D0 inside the window at the decision. A source
+``frame_sync`` locks when it starts its line 1 between min(``WIN_LO``, 5) + 1.05 and
+min(``WIN_HI``, 5) + 2 output lines before the rising edge of ``frame_sync`` (4.05 to 7
+lines with the reset window), which puts D0 inside the window at the decision. The 0.05
+line at the lower end covers the pipeline from the decision to the pins and the
+synchronizer of W. A source
 that starts anywhere else is locked by repeats within one frame time.
 
 Raster formats

@@ -228,19 +228,23 @@ at cycle 360 at every line length. The fast margin is then 6.06 - d (720p60) to
 lines, which absorbs at least 0.14% fast and 0.47% slow within a field.
 
 A sustained offset must be corrected every frame. Only line FA - 1 can be left out, once
-a frame, so a fast offset above one line a frame cannot be followed at all. That limit is
-1/1,124 = 0.089% at 1080p25 and 1/749 = 0.13% in 720p. An offset at the limit gains
-0.96 line over a 1080p25 field (0.94 in 720p), more than the 0.09 line (0.06 in 720p60)
-that a read started at an effective distance of 6 leaves. The read therefore never starts
-at an effective distance above 5. The normal range ends at D0 = 5 whatever ``WIN_HI`` is,
-D0 = 6 is always a drop, and D0 = 7, which a drop would leave at 6, is a missed frame.
-Under a fast offset D0 rises to 6 and that frame is dropped. No field then starts with
-less than the fast margin of an effective distance of 5, 1.09 lines (1.06 in 720p60).
-A slow input is held back by repeats, as many as a frame needs, and with the reset
-window settles at D0 = ``WIN_LO`` = 3 at any phase. Its sustained limit is the
-field figure at D0 = 3, 0.36% at 1080p25 and at least 0.47% in 720p. A ``vid_clk``
-between 0.36% below and 0.089% above three quarters of ``raster_clk`` is therefore
-followed in every raster, well beyond the difference of two crystal oscillators.
+a frame. At 1080p25 a normal frame moves D0 by 1,125e and a dropped frame by 1,124e - 1.
+Above e = 1/1,125 = 0.0889% a normal frame at D0 = 5 can step past 6 straight to 7, a
+missed frame, so the fast limit is 1/1,125, stated as 0.088%, and 1/750 = 0.133% in
+720p, stated as 0.13%. An offset at the limit gains 0.96 line over a field in every
+raster, more than the 0.09 line (0.06 in 720p60) that a read started at an effective
+distance of 6 leaves. The read therefore never starts at an effective distance above 5.
+The normal range ends at D0 = 5 whatever ``WIN_HI`` is, D0 = 6 is always a drop, and
+D0 = 7, which a drop would leave at 6, is a missed frame. Under a fast offset D0 rises to 6
+and that frame is dropped, after which D0 is 5 or 6 again. A repeat moves D0 by 1 + e,
+so the repeat test counts a ``WIN_LO`` above 5 as 5, and a repeat never passes the drop
+at 6. No field then starts with less than the fast margin of an effective distance of 5,
+1.09 lines (1.06 in 720p60). A slow input is held back by repeats, as many as a frame
+needs, and with the reset window settles at D0 = ``WIN_LO`` = 3 at any phase. Its
+sustained limit is the field figure at D0 = 3, 0.36% at 1080p25 and at least 0.47% in
+720p. A ``vid_clk`` between 0.36% below and 0.088% above three quarters of
+``raster_clk`` is therefore followed in every raster, well beyond the difference of two
+crystal oscillators.
 
 Configuration
 -------------

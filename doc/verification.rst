@@ -92,7 +92,8 @@ Run                               What it shows
 ``+test=servo_alias``             frame starts 21 and 17 lines before the decision are missed frames; the
                                   first picture is input active line 0 of the restart that follows
 ``+test=servo_distance7``         D0 = 7 with ``WIN`` 0x53 and 0xF3 is a missed frame, and D0 = 6 with
-                                  0x63 drops line FA - 1 and clears ``status[0]``; then a 1080p25 input
+                                  0x63 drops line FA - 1 and clears ``status[0]``; ``WIN`` 0x57 locks by
+                                  repeats at D0 = 5; then a 1080p25 input
                                   0.085% fast is dropped at D0 = 6, 0.1 line before its seventh EAV,
                                   and every line of the field is compared
 ``+test=config_frame``            ``BLANK_LVL``, ``SYNC_LVL``, ``PE_GAIN``, ``BURST_AMP``, ``NCO_PHASE``
@@ -125,7 +126,7 @@ is not the one intended.
 The bench runs ``raster_clk`` at 10.0 ns, 1% fast, so at the nominal ``vid_clk`` the
 reader gains on the writer by about a line every hundred lines. The fast input of
 ``servo_distance7`` therefore sets ``vid_clk`` from the simulated raster period, at
-0.085% above three quarters of it, close to the 0.089% limit of the Architecture,
+0.085% above three quarters of it, close to the 0.088% limit of the Architecture,
 section Rate offset. Its pattern repeats the ramp of input lines 0 to 11, so that the
 twelve lines of the ``workload`` case check each of the 1,080 lines, and line j + 8 in
 place of line j cannot pass.

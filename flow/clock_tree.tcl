@@ -799,14 +799,18 @@ puts "macro clock pins hung on register leaves: [expr {[llength $macro_pins] - [
 
 # Macro pins with no register leaf of their clock within 300 um get a tap of their own from
 # the clock's root, levelled like any other. Hung on a far leaf through a relay, they arrived
-# up to 0.5 ns after the rest of that leaf's tap.
+# up to 0.5 ns after the rest of that leaf's tap. Where the root has no output to spare, the
+# tap hangs from the east root beside it, which the pad net drives in parallel.
 dict for {original iterms} $far_macro_pins {
     if {$original eq $raster_pad_net} {
-        lassign [list $raster_root raster raster_clk] root prefix clock
+        lassign [list $raster_root $raster_east_root raster raster_clk] root east prefix clock
     } elseif {$original eq $pixel_net} {
-        lassign [list $pixel_root pixel vid_clk] root prefix clock
+        lassign [list $pixel_root $pixel_east_root pixel vid_clk] root east prefix clock
     } else {
         stop "far macro clock pins on [$original getName], which is neither clock's root net"
+    }
+    if {[llength [$root getITerms]] > 8} {
+        set root $east
     }
     set tap [clock_trunk $root [pin_centre [list [$root getFirstOutput]]] [pin_centre $iterms] ${prefix}_macros]
     foreach iterm $iterms {

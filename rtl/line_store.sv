@@ -111,6 +111,7 @@ module line_store (
   // servo decision
   logic [3:0] window_low;
   logic [3:0] window_high;
+  logic [3:0] repeat_limit;
   logic [3:0] read_index;
   logic [7:0] bank_select;
   logic [3:0] frame_distance;
@@ -123,10 +124,14 @@ module line_store (
   assign window_low  = cfg_window[3:0];
   assign window_high = cfg_window[7:4];
 
+  // A repeat at a distance of 5 or 6 can take a fast source past the drop at 6 into a missed
+  // frame, so a WIN_LO above 5 counts as 5.
+  assign repeat_limit = window_low > 4'd5 ? 4'd5 : window_low;
+
   // The read must start at most five lines behind the writer, or a fast source overtakes it within the
   // field. A drop starts the read a line earlier, so a distance of 6 is always a drop and 7 a missed frame.
   assign frame_missed = pending && frame_distance >= 4'd7;
-  assign servo_hold   = !pending || frame_distance >= 4'd7 || frame_distance < window_low;
+  assign servo_hold   = !pending || frame_distance >= 4'd7 || frame_distance < repeat_limit;
   assign servo_skip   = frame_distance > window_high || frame_distance >= 4'd6;
   assign enter_first  = ahead_before_first || (ahead_decision && !servo_hold && servo_skip);
 

@@ -26,7 +26,7 @@ module taikodrum_tb;
   // the raster gains a line on the input about every hundred lines, which moves the distance out of the window
   localparam int DRIFT_LINES = 120;
 
-  // vid_clk 0.085% above three quarters of raster_clk, inside the servo's fast limit of 0.089%
+  // vid_clk 0.085% above three quarters of raster_clk, inside the servo's fast limit of 0.088%
   localparam real FAST_OFFSET = 0.00085;
   localparam int FIELD_LINES = 1080;
 
@@ -517,13 +517,18 @@ module taikodrum_tb;
     return servo_window[7:4] > 5 ? 5 : servo_window[7:4];
   endfunction
 
+  // WIN_LO above 5 counts as 5, because a repeat at 5 can step a fast source past the drop at 6
+  function automatic int window_bottom();
+    return servo_window[3:0] > 5 ? 5 : servo_window[3:0];
+  endfunction
+
   // the outcome of every decision that a frame start reaches, from the decision table
   function automatic void predict_outcome(input int distance);
     if (distance >= 7) begin
       consumed_sav_ns = frame_sav_ns;
       return;
     end
-    if (distance < servo_window[3:0])
+    if (distance < window_bottom())
       return;
     consumed_sav_ns = frame_sav_ns;
     servo_waiting = 1'b0;
@@ -1410,24 +1415,26 @@ module taikodrum_tb;
     end
   endtask
 
-  // D0 = 7 is a missed frame and D0 = 6 a drop for any window, then a source near its fast limit is read from a drop at
-  // D0 = 6 at the latest phase through a whole 1080p25 field
+  // D0 = 7 is a missed frame and D0 = 6 a drop for any window, and a WIN_LO of 7 locks by repeats at D0 = 5; then a
+  // source near its fast limit is read from a drop at D0 = 6 at the latest phase through a whole 1080p25 field
   task automatic run_servo_distance7();
-    int windows [3] = '{8'h53, 8'hF3, 8'h63};
-    int distances [3] = '{7, 7, 6};
+    int windows [4] = '{8'h53, 8'hF3, 8'h63, 8'h57};
+    int distances [4] = '{7, 7, 6, 2};
     arm_watchdog(7.0e7);
     load_case("r720p60", 0, 3, 2200);
     foreach (windows[item]) begin
       int distance;
       bit missed;
+      bit repeated;
       distance = distances[item];
       servo_window = windows[item];
       missed = distance >= 7;
+      repeated = distance < window_bottom();
       if (item > 0)
         fork
           video_stop();
         join_none
-      plan_frame(1, 0, 3, missed ? 1 : 0, 0, missed ? FIRST_REPEAT : FIRST_DROP);
+      plan_frame(1, 0, 3, missed || repeated ? 1 : 0, 0, missed || repeated ? FIRST_REPEAT : FIRST_DROP);
       packet_queue = '{packet(REG_RASTER, 16'd4), packet(REG_WIN, servo_window[15:0])};
       start_session(4, item == 0, 1'b1);
       video_busy = 1'b1;
@@ -1447,8 +1454,9 @@ module taikodrum_tb;
       join_none
       wait_compared(compared_lines + 3);
       check_decision_count(1, distance);
-      if (missed)
-        check_status_normal($sformatf("after a frame missed at D0 = %0d with WIN 0x%02x", distance, servo_window));
+      if (missed || repeated)
+        check_status_normal($sformatf("after a %0s at D0 = %0d with WIN 0x%02x", missed ? "frame missed" : "repeat", distance,
+                                      servo_window));
       else if (status0_rises[1] != 0)
         fail($sformatf("status[0] rose at line %0d after a drop at D0 = %0d with WIN 0x%02x, expected low through the frame",
                        status0_rise_line[1], distance, servo_window));
