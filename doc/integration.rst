@@ -91,7 +91,8 @@ with more jitter than the table gives needs a new timing run. ``raster_clk`` is 
 oscillator and the ISP by repeating or leaving out one vertical-blanking line, as the
 Interface specification describes, provided that ``vid_clk`` stays between 0.36% below
 and 0.088% above three quarters of ``raster_clk``. In the 720p rasters the upper limit is
-0.13%. The Architecture, section Line store and servo, derives these limits.
+0.13%. With a ``WIN_LO`` of 0, 1 or 2 the lower limit is 0.10%, 0.17% or 0.26%. The
+Architecture, section Line store and servo, derives these limits.
 
 Every input, the clock inputs included, presents 0.24 pF at its pin (0.240 pF to
 0.244 pF over the three corners, from the timing models of ``make views``). Each clock

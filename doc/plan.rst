@@ -205,7 +205,8 @@ starts between -(d + 1.73) and -(d + 0.73). Output line FA + j reads its first w
 j + 0.18 (cycle 640 of 3,520). The writer starts line j + 8 at least 6.09 - d lines after
 that read (the fast margin), and line j has started at least d + 0.91 lines before it
 (the slow margin). The two add up to 7 lines, the eight banks less the line over which
-the phase at the decision is unknown. A drop starts the read one line earlier, so a drop
+the phase at the decision is unknown. At D0 = 0 no EAV bounds line 0 from below: its
+frame start, at its SAV, came before the decision, so the slow margin is 1.18 lines. A drop starts the read one line earlier, so a drop
 at D0 = d reads like a normal decision at d - 1. The effective distance of a decision is
 D0 for a normal decision and D0 - 1 for a drop, and the margins follow from it.
 
@@ -216,6 +217,9 @@ the margin divided by 1,080 is absorbed:
 ====  =================  =================  ===========  ===========
 D0    Fast margin        Slow margin        Fast offset  Slow offset
 ====  =================  =================  ===========  ===========
+0     6.09 lines         1.18 lines         0.56%        0.11%
+1     5.09 lines         1.91 lines         0.47%        0.18%
+2     4.09 lines         2.91 lines         0.38%        0.27%
 3     3.09 lines         3.91 lines         0.29%        0.36%
 4     2.09 lines         4.91 lines         0.19%        0.45%
 5     1.09 lines         5.91 lines         0.10%        0.55%
@@ -225,7 +229,8 @@ The receiver's pipeline and the synchronizers of W move the margins by less than
 line. In 720p the EAV comes 1,284 input cycles after the first pixel and the read starts
 at cycle 360 at every line length. The fast margin is then 6.06 - d (720p60) to
 6.61 - d (720p25) and the slow margin d + 0.39 (720p25) to d + 0.94 (720p60), over 720
-lines, which absorbs at least 0.14% fast and 0.47% slow within a field.
+lines, which absorbs at least 0.14% fast and 0.47% slow within a field. At D0 = 0 the
+slow margin is 1.07 (720p25) to 1.16 lines (720p60).
 
 A sustained offset must be corrected every frame. Only line FA - 1 can be left out, once
 a frame. At 1080p25 a normal frame moves D0 by 1,125e and a dropped frame by 1,124e - 1.
@@ -240,11 +245,13 @@ and that frame is dropped, after which D0 is 5 or 6 again. A repeat moves D0 by 
 so the repeat test counts a ``WIN_LO`` above 5 as 5, and a repeat never passes the drop
 at 6. No field then starts with less than the fast margin of an effective distance of 5,
 1.09 lines (1.06 in 720p60). A slow input is held back by repeats, as many as a frame
-needs, and with the reset window settles at D0 = ``WIN_LO`` = 3 at any phase. Its
-sustained limit is the field figure at D0 = 3, 0.36% at 1080p25 and at least 0.47% in
-720p. A ``vid_clk`` between 0.36% below and 0.088% above three quarters of
-``raster_clk`` is therefore followed in every raster, well beyond the difference of two
-crystal oscillators.
+needs, and settles at D0 = min(``WIN_LO``, 5) at any phase, 3 with the reset window. Its
+sustained limit is the field figure at that D0, rounded down: 0.36% at 1080p25
+and at least 0.47% in 720p for a ``WIN_LO`` of 3 or more, and 0.10%, 0.17% or 0.26%
+for a ``WIN_LO`` of 0, 1 or 2, where 720p allows at least 0.14%, 0.19% or 0.33%. A
+``vid_clk`` between 0.36% below and 0.088% above three quarters of ``raster_clk`` is
+therefore followed in every raster with a ``WIN_LO`` of 3 or more, well beyond the
+difference of two crystal oscillators.
 
 Configuration
 -------------
