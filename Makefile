@@ -88,14 +88,16 @@ $(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(BACKEN
 
 # The post-route ECO runs twice, because the first round times nets that its repair splits on
 # their old wires, and the reroute can then cost hold slack. The second round repairs on the
-# wires of the first route.
+# wires of the first route. Each round starts by levelling the clock taps on the routed wires,
+# since the first ECO route can redraw a trunk wire and move its tap by a buffer's delay.
 $(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/eco_clock_level.tcl flow/hold_eco.tcl flow/eco_route.tcl $(BACKEND) $(COMMON)
 	CORNERS=slow ECO_INPUT=6_route ECO_OUTPUT=6_eco_level $(OPENROAD) flow/eco_clock_level.tcl | tee $(BUILD)/logs/6_eco_level.log
 	ECO_STEP=func ECO_INPUT=6_eco_level ECO_OUTPUT=6_eco_func $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_func.log
 	ECO_STEP=shift ECO_INPUT=6_eco_func ECO_OUTPUT=6_eco_shift $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_shift.log
 	CORNERS=fast ECO_STEP=dac ECO_INPUT=6_eco_shift ECO_OUTPUT=6_eco_dac $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_dac.log
 	ECO_INPUT=6_eco_dac $(ROUTE_OPENROAD) flow/eco_route.tcl | tee $(BUILD)/logs/6_eco_route.log
-	ECO_STEP=func ECO_INPUT=6_eco ECO_OUTPUT=6_eco_func_2 $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_func_2.log
+	CORNERS=slow ECO_INPUT=6_eco ECO_OUTPUT=6_eco_level_2 $(OPENROAD) flow/eco_clock_level.tcl | tee $(BUILD)/logs/6_eco_level_2.log
+	ECO_STEP=func ECO_INPUT=6_eco_level_2 ECO_OUTPUT=6_eco_func_2 $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_func_2.log
 	ECO_STEP=shift ECO_INPUT=6_eco_func_2 ECO_OUTPUT=6_eco_shift_2 $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_shift_2.log
 	CORNERS=fast ECO_STEP=dac ECO_INPUT=6_eco_shift_2 ECO_OUTPUT=6_eco_dac_2 $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_dac_2.log
 	ECO_INPUT=6_eco_dac_2 $(ROUTE_OPENROAD) flow/eco_route.tcl | tee $(BUILD)/logs/6_eco_route_2.log

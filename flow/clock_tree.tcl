@@ -747,6 +747,14 @@ foreach net [$block getNets] {
     puts "[$net getName]: [llength $loads] loads split behind $index buffers"
 }
 
+# Distance from a macro clock pin to a leaf buffer, the one measure of the far-pin test and the
+# relay test below.
+proc leaf_distance {iterm inst} {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$inst getLocation] leaf_x leaf_y
+    return [expr {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)}]
+}
+
 # macro pins on register leaves
 set far_macro_pins {}
 set original_nets [unique_by_name [lmap entry $macro_pins {lindex $entry 1}]]
@@ -772,16 +780,12 @@ foreach inst [$block getInsts] {
 }
 foreach entry $macro_pins {
     lassign $entry iterm original
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best {}
     foreach leaf $leaves {
         lassign $leaf inst root
         set output [[$inst findITerm X] getNet]
         if {$root ne $original || [llength [$output getITerms]] > 8} continue
-        set box [$inst getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        set distance [leaf_distance $iterm $inst]
         if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $output]
         }
@@ -789,7 +793,7 @@ foreach entry $macro_pins {
     if {$best eq ""} {
         stop "no register leaf of [$original getName] left for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    if {[lindex $best 0] > 300 * $dbu} {
+    if {[lindex $best 0] > 700 * $dbu} {
         dict lappend far_macro_pins $original $iterm
         continue
     }
@@ -797,10 +801,14 @@ foreach entry $macro_pins {
 }
 puts "macro clock pins hung on register leaves: [expr {[llength $macro_pins] - [llength [concat {*}[dict values $far_macro_pins]]]}]"
 
-# Macro pins with no register leaf of their clock within 300 um get a tap of their own from
-# the clock's root, levelled like any other. Hung on a far leaf through a relay, they arrived
-# up to 0.5 ns after the rest of that leaf's tap. Where the root has no output to spare, the
-# tap hangs from the east root beside it, which the pad net drives in parallel.
+# Macro pins with no register leaf of their clock within 700 um get taps of their own from
+# the clock's root, levelled like any other. Hung on a leaf that far through a relay, they
+# arrived up to 0.5 ns after the rest of that leaf's tap. Where the root has no output to spare, the
+# taps hang from the east root beside it, which the pad net drives in parallel. Pins within
+# one leaf's spread share a tap. Pins of macros far apart get a tap each, fed by a buffered
+# trunk from a hub at the centre of all of them: one tap there for all of them left a single
+# buffer driving wires across the macro columns, whose slew and spread broke the limits. A hub
+# at the centre keeps the taps near the other taps' arrival, so they need few delay cells.
 dict for {original iterms} $far_macro_pins {
     if {$original eq $raster_pad_net} {
         lassign [list $raster_root $raster_east_root raster raster_clk] root east prefix clock
@@ -812,26 +820,46 @@ dict for {original iterms} $far_macro_pins {
     if {[llength [$root getITerms]] > 8} {
         set root $east
     }
-    set tap [clock_trunk $root [pin_centre [list [$root getFirstOutput]]] [pin_centre $iterms] ${prefix}_macros]
-    foreach iterm $iterms {
-        $iterm connect $tap
+    set from [pin_centre [list [$root getFirstOutput]]]
+    set items [lmap iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        list $x $y $iterm
+    }]
+    set parts [lmap group [position_groups $items 7 $leaf_diameter] {lmap item $group {lindex $item 2}}]
+    if {[llength $parts] == 1} {
+        set taps [list [clock_trunk $root $from [pin_centre $iterms] ${prefix}_macros]]
+    } else {
+        set hub_point [pin_centre $iterms]
+        set hub [clock_trunk $root $from $hub_point ${prefix}_macros]
+        set taps [lmap part $parts index [lsearch -all $parts *] {
+            clock_trunk $hub $hub_point [pin_centre $part] ${prefix}_macros_group_$index
+        }]
     }
-    lappend tap_nets $tap
-    dict set tap_clock $tap $clock
-    puts [format "tree %-32s %4d macro pins, %d levels" [$tap getName] [llength $iterms] [leaf_tree $tap]]
+    foreach part $parts tap $taps {
+        foreach iterm $part {
+            $iterm connect $tap
+        }
+        lappend tap_nets $tap
+        dict set tap_clock $tap $clock
+        puts [format "tree %-32s %4d macro pins, %d levels" [$tap getName] [llength $part] [leaf_tree $tap]]
+    }
     if {[llength [$root getITerms]] > 9} {
         stop "[$root getName] drives [expr {[llength [$root getITerms]] - 1}] trunks, more than the fanout limit of 8"
     }
 }
 
-# relays for far macro pins
+# A macro pin 300 to 700 um from its leaf gets a relay buffer half way, which keeps the slew of
+# the two wires within the limit and puts the pin about 0.15 ns after the leaf's registers. A
+# tap of its own would sit inside the macro columns: its trunks and the delay cells that its
+# early arrival needs crowded the channel between the macro rows, and the trunks of the
+# engine-gated branch there arrived 0.3 ns late on the global route.
 set relayed 0
 foreach entry $macro_pins {
     set iterm [lindex $entry 0]
     set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    if {[leaf_distance $iterm $leaf] <= 300 * $dbu} continue
     lassign [$iterm getAvgXY] found pin_x pin_y
     lassign [$leaf getLocation] leaf_x leaf_y
-    if {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y) < 300 * $dbu} continue
     incr relayed
     set name macro_clock_relay_$relayed
     set buffer [insert_buffer -buffer_cell sg13g2_buf_16 \

@@ -22,7 +22,8 @@ set taps [clock_taps]
 report_clock_taps $taps $reports/${name}_taps_before.txt
 global_route_layers
 global_route -start_incremental
-level_clock_taps $taps 0.08 eco {}
+# the second round's delay cells take names of their own
+level_clock_taps $taps 0.08 [expr {$name eq "6_eco_level" ? "eco" : "eco2"}] {}
 report_clock_taps $taps $reports/${name}_taps.txt
 detailed_placement -max_displacement {400 450}
 check_placement -verbose
