@@ -22,8 +22,15 @@ set taps [clock_taps]
 report_clock_taps $taps $reports/${name}_taps_before.txt
 global_route_layers
 global_route -start_incremental
-# the second round's delay cells take names of their own
-level_clock_taps $taps 0.08 [expr {$name eq "6_eco_level" ? "eco" : "eco2"}] {}
+# The first ECO route can redraw a trunk and make its taps late, which would raise the second
+# round's target: there the latest taps first lose a delay cell where each has one. The second
+# round's delay cells take names of their own.
+if {$name eq "6_eco_level"} {
+    level_clock_taps $taps 0.08 eco {}
+} else {
+    trim_clock_taps $taps {}
+    level_clock_taps $taps 0.08 eco2 {}
+}
 report_clock_taps $taps $reports/${name}_taps.txt
 detailed_placement -max_displacement {400 450}
 check_placement -verbose

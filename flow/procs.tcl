@@ -256,8 +256,8 @@ proc report_clock_taps {taps path} {
     close $report
 }
 
-# Taps levelled on placement estimates can end up late. While every tap near the latest of its
-# clock has a delay cell, the last cell of each comes out.
+# Taps levelled on placement estimates, or before an ECO route, can end up late. While every tap
+# near the latest of its clock has a delay cell, the last cell of each comes out.
 proc trim_clock_taps {taps estimate_command} {
     set block [ord::get_db_block]
     set removed 0
@@ -276,7 +276,7 @@ proc trim_clock_taps {taps estimate_command} {
             set clock [dict get $taps $tap clock]
             if {[lindex $mean 0] < [dict get $latest $clock] - 0.05} continue
             set driver [[[[$block findInst $tap] findITerm A] getNet] getFirstOutput]
-            if {$driver ne "NULL" && [regexp {_(delay|level)_[0-9]+$} [[$driver getInst] getName]]} {
+            if {$driver ne "NULL" && [regexp {_(delay|level|eco|eco2)_[0-9]+$} [[$driver getInst] getName]]} {
                 dict lappend delays $clock [$driver getInst]
             } else {
                 lappend blocked_clocks $clock
