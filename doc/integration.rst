@@ -91,8 +91,10 @@ with more jitter than the table gives needs a new timing run. ``raster_clk`` is 
 oscillator and the ISP by repeating or leaving out one vertical-blanking line, as the
 Interface specification describes, provided that ``vid_clk`` stays between 0.36% below
 and 0.088% above three quarters of ``raster_clk``. In the 720p rasters the upper limit is
-0.13%. With a ``WIN_LO`` of 0, 1 or 2 the lower limit is 0.10%, 0.17% or 0.26%. The
-Architecture, section Line store and servo, derives these limits.
+0.13%. With a ``WIN_LO`` of 0, 1 or 2 the lower limit is 0.10%, 0.17% or 0.26%. Where
+``WIN_HI`` is below min(``WIN_LO``, 5) the lower limit is that of a ``WIN_LO`` one less,
+except that with a ``WIN_HI`` of 0 and a ``WIN_LO`` of 0 or 1 it is 0.08% (0.05% in 720p).
+The Architecture, section Line store and servo, derives these limits.
 
 Every input, the clock inputs included, presents 0.24 pF at its pin (0.240 pF to
 0.244 pF over the three corners, from the timing models of ``make views``). Each clock

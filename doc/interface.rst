@@ -133,7 +133,7 @@ high for exactly one full line in every output frame. At the start of line FA th
 index R is set to F, and output line FA + j shows input active line j.
 
 Here an input line begins at the EAV before its SAV. In lock the input's first active
-line begins between ``WIN_LO`` and min(``WIN_HI``, 5) + 1 output lines before
+line begins between min(``WIN_LO``, 5) and min(``WIN_HI``, 5) + 1 output lines before
 output line FA - 1. An image signal processor that times its own frame from
 ``frame_sync`` locks when it starts its line 1 between min(``WIN_LO``, 5) + 1.05 and
 min(``WIN_HI``, 5) + 2 output lines before the rising edge of ``frame_sync`` (4.05 to 7

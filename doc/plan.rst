@@ -208,7 +208,9 @@ that read (the fast margin), and line j has started at least d + 0.91 lines befo
 the phase at the decision is unknown. At D0 = 0 no EAV bounds line 0 from below: its
 frame start, at its SAV, came before the decision, so the slow margin is 1.18 lines. A drop starts the read one line earlier, so a drop
 at D0 = d reads like a normal decision at d - 1. The effective distance of a decision is
-D0 for a normal decision and D0 - 1 for a drop, and the margins follow from it.
+D0 for a normal decision and D0 - 1 for a drop, and the margins follow from it. A drop
+at D0 = d falls at 0, after the EAV of line d - 1, so its slow margin is d - 0.09 lines,
+0.91 line at d = 1 against the 1.18 of a normal decision at D0 = 0.
 
 With ``vid_clk`` off three quarters of ``raster_clk`` by a fraction e, the writer gains or
 loses e of a line in every line. Within the 1,080 active lines of a field, an offset of
@@ -248,10 +250,14 @@ at 6. No field then starts with less than the fast margin of an effective distan
 needs, and settles at D0 = min(``WIN_LO``, 5) at any phase, 3 with the reset window. Its
 sustained limit is the field figure at that D0, rounded down: 0.36% at 1080p25
 and at least 0.47% in 720p for a ``WIN_LO`` of 3 or more, and 0.10%, 0.17% or 0.26%
-for a ``WIN_LO`` of 0, 1 or 2, where 720p allows at least 0.14%, 0.19% or 0.33%. A
-``vid_clk`` between 0.36% below and 0.088% above three quarters of ``raster_clk`` is
-therefore followed in every raster with a ``WIN_LO`` of 3 or more, well beyond the
-difference of two crystal oscillators.
+for a ``WIN_LO`` of 0, 1 or 2, where 720p allows at least 0.14%, 0.19% or 0.33%. Where
+min(``WIN_HI``, 5) is below min(``WIN_LO``, 5), the decision at that D0 is a drop, and the
+limit is that of a ``WIN_LO`` one less, but for D0 = 1. A ``WIN_HI`` of 0 makes D0 = 1 a
+drop, which a slow input reaches after a repeat where ``WIN_LO`` is 0: with a ``WIN_LO`` of
+0 or 1 it leaves 0.91 line, 0.08% (0.39 line over 720, 0.05%, in 720p25). A ``vid_clk``
+between 0.36% below and 0.088% above three quarters of ``raster_clk`` is therefore
+followed in every raster with a ``WIN_LO`` of 4 or more, or of 3 with a ``WIN_HI`` of 3 or
+more, well beyond the difference of two crystal oscillators.
 
 Configuration
 -------------
