@@ -290,3 +290,16 @@ more. The draw, the verdicts and the survivors were those above: 23 of 30 and 17
 and the ``modulator`` ``partial_sum4`` proof, still under ``prlimit --cpu=20``, again left
 an empty log and no verdict. The hot-spot configuration's record run had ended the same
 way. The row stays.
+
+Servo margin repair
+-------------------
+
+The record run of ``margin_build`` (RTL of f26a6cb) drew 30 mutants over all
+modules and caught 23 (3 others proved equivalent, 1 set aside), and 17 of 20 in control
+logic. The seven survivors are those of ``repair_build`` above; the changes of
+``line_store`` for the servo margin brought none. The command's proof of the
+``modulator`` ``partial_sum4`` mutant ended without a verdict again, in the record run and
+in a run of the mutant check alone on the same sources (``signoff run
+signoff/taikodrum.toml --only mutants -j 4``, 51 minutes), so the ``tool:`` row stays. On
+the same RTL, the record run of the build's first pass and a fresh-clone trial of the CI
+test on commit 24a76a1 had that proof decide the mutant equivalent, and read 24 of 30.
