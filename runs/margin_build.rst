@@ -214,6 +214,20 @@ corners                                      ``vid_clk`` 0.175 ns, ``scan_clk`` 
 ``output_change.tcl``                        1.541 to 1.545 ns (fast), 4.877 to 4.885 ns (slow)
 ===========================================  ==================================================
 
+``make own-modulator-carry`` proved the carry fact (``modulator_carry.tcl``), and every
+own script above passed. The gate-level scan capture and memory BIST ran on the final
+netlist (part of ``make signoff``):
+
+=======================  ===========================================================
+Simulation               Result
+=======================  ===========================================================
+scan capture             PASS without delays and with the SDF of the slow and fast
+                         corners: 5 patterns, 3,735 pixel and 16,775 raster captures
+BIST, good macros        PASS without delays and with both SDFs: done, no fail bit
+BIST, one faulty macro   PASS without delays for each of the eight macros: the fail
+                         bit of that macro alone
+=======================  ===========================================================
+
 Hot-spot repair
 ---------------
 
@@ -228,10 +242,23 @@ and the edit session changed nothing::
    ir_repair: stacks added 0, straps added 0, clock buffers moved 0
    ir_repair: changes 0
 
+The hot-spot configuration's record run (``signoff run signoff/taikodrum_ir_eco.toml`` with
+``--record``, in the same ``make signoff``) gave::
+
+   SIGNOFF OPEN taikodrum_ir_eco (not signed off): 28 passed; open: mutants, slack
+
+``frozen`` passed (5 of 5), DRC (3 of 3) and LVS (25 of 25) passed on the edited database,
+IR read 0.306% (VDD) and 0.366% (VSS), and the draw read 23 of 30 again. ``make -k
+ir-eco-own`` passed every own script on the repaired database: skew, slew, clock-buffer
+drop, scan shift, four-state reset, scan capture without delays and with both SDFs, and the
+memory BIST on the netlist.
+
 After the sign-off
 ------------------
 
 On the same checkout, with the main final database and the typical SPEF of its record run,
 ``make -j 2`` of the nine candidates' SAIF files and then ``make virus-compare`` put
 ``virus_luma_inverted`` highest at 81.53 mW, 0.18% above ``virus_preemph`` (81.38 mW), and
-the workload (``ramp``) at 75.05 mW.
+the workload (``ramp``) at 75.05 mW. ``make pin-list`` on the repaired database wrote the
+same pins; only the run named in ``doc/pin_list.rst`` changed. ``make views`` and ``make
+own-bad`` were not run on this build.
