@@ -44,7 +44,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/tracks.tcl 
 $(BUILD)/2_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON)
 	$(OPENROAD) flow/pdn.tcl | tee $(BUILD)/logs/2_pdn.log
 
-$(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb flow/global_place.tcl flow/pad_cells.tcl flow/place_line_store.tcl $(COMMON)
+$(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb flow/global_place.tcl flow/pad_cells.tcl flow/place_line_store.tcl flow/diodes.tcl $(COMMON)
 	$(OPENROAD) flow/global_place.tcl | tee $(BUILD)/logs/3_global.log
 
 $(BUILD)/3_place.odb: $(BUILD)/3_global.odb flow/detail_place.tcl $(COMMON)
@@ -79,7 +79,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/4_scan.odb flow/clock_tree.tcl flow/shift_hold.tcl 
 	CORNERS=fast $(OPENROAD) flow/fast_hold.tcl | tee $(BUILD)/logs/5_fast_hold.log
 	CORNERS=slow $(OPENROAD) flow/dac_setup.tcl | tee $(BUILD)/logs/5_dac_setup.log
 
-$(BUILD)/6_global_route.odb: $(BUILD)/5_cts.odb flow/clock_level.tcl flow/global_route.tcl $(BACKEND) $(COMMON)
+$(BUILD)/6_global_route.odb: $(BUILD)/5_cts.odb flow/clock_level.tcl flow/global_route.tcl flow/diodes.tcl $(BACKEND) $(COMMON)
 	$(OPENROAD) flow/clock_level.tcl | tee $(BUILD)/logs/6_clock_level.log
 	$(OPENROAD) flow/global_route.tcl | tee $(BUILD)/logs/6_global_route.log
 
@@ -90,7 +90,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(BACKEN
 # their old wires, and the reroute can then cost hold slack. The second round repairs on the
 # wires of the first route. Each round starts by levelling the clock taps on the routed wires,
 # since the first ECO route can redraw a trunk wire and move its tap by a buffer's delay.
-$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/eco_clock_level.tcl flow/hold_eco.tcl flow/eco_route.tcl $(BACKEND) $(COMMON)
+$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/eco_clock_level.tcl flow/hold_eco.tcl flow/eco_route.tcl flow/diodes.tcl $(BACKEND) $(COMMON)
 	CORNERS=slow ECO_INPUT=6_route ECO_OUTPUT=6_eco_level $(OPENROAD) flow/eco_clock_level.tcl | tee $(BUILD)/logs/6_eco_level.log
 	ECO_STEP=func ECO_INPUT=6_eco_level ECO_OUTPUT=6_eco_func $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_func.log
 	ECO_STEP=shift ECO_INPUT=6_eco_func ECO_OUTPUT=6_eco_shift $(OPENROAD) flow/hold_eco.tcl | tee $(BUILD)/logs/6_eco_shift.log
@@ -163,7 +163,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_io/ve
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: signoff signoff-own output-change own-bad own-utilization own-clock-skew own-clock-slew own-current-density \
-    own-clock-buffer-drop own-topmetal2 own-scan-shift own-reset own-ir-map own-modulator-carry
+    own-clock-buffer-drop own-topmetal2 own-scan-shift own-reset own-ir-map own-modulator-carry own-antenna
 
 # The chip is built first where it is missing or older than its inputs. SIGNOFF_FLAGS="--release"
 # makes both sign-off runs release runs, in which nothing may be open. A failing step does not stop
@@ -179,7 +179,7 @@ signoff: layout
 	exit $$status
 
 signoff-own: own-utilization own-clock-skew own-clock-slew own-current-density own-clock-buffer-drop \
-    own-topmetal2 own-scan-shift own-reset own-ir-map own-modulator-carry
+    own-topmetal2 own-scan-shift own-reset own-ir-map own-modulator-carry own-antenna
 
 own-utilization:
 	mkdir -p $(OWN)
@@ -207,6 +207,14 @@ own-clock-buffer-drop:
 	mkdir -p $(OWN)
 	CORNER=typ_1p20V_25C MODE=func DB=$(FINAL_DB) IR=$(SIGNOFF_OUT)/ir HISTOGRAM=$(OWN)/clock_buffer_histogram.txt \
 	    $(OWN_OPENROAD) scripts/clock_buffer_drop.tcl | tee $(OWN)/clock_buffer_drop.log
+
+# Antenna rules on the GDS, with the gates and metal inside the macros and pads, and each diode
+# counted from the metal that joins it
+ANTENNA_THREADS ?= 4
+
+own-antenna:
+	mkdir -p $(OWN)
+	scripts/antenna_strict.sh $(basename $(FINAL_DB)).gds taikodrum $(OWN)/antenna $(ANTENNA_THREADS) | tee $(OWN)/antenna.log
 
 # sign-off IR drop map
 own-ir-map:
@@ -271,6 +279,9 @@ own-bad: $(OWN)/sim/models.v $(BAD_SIM_DB)
 	iverilog -g2012 -s reset_fourstate -o $(OWN)/bad/reset_fourstate.vvp scripts/reset_fourstate.sv $(OWN)/bad/netlist.v $(OWN)/sim/models.v $(UDP)
 	! vvp -n $(OWN)/bad/reset_fourstate.vvp +rst_cycles=0 +trst_ns=0 | tee $(OWN)/bad/reset_fourstate.log
 	! CARRY_BITS=4 yosys -c scripts/modulator_carry.tcl | tee $(OWN)/bad/modulator_carry.log
+	$(PYTHON_EXE) tests/cases/antenna_bad.py $(OWN)/bad/antenna.gds antenna_bad
+	! scripts/antenna_strict.sh $(OWN)/bad/antenna.gds antenna_bad $(OWN)/bad/antenna 2 | tee $(OWN)/bad/antenna.log
+	grep -q '^Ant.b_Metal4 .* ratio' $(OWN)/bad/antenna.log
 
 # power virus comparison
 DB ?= $(FINAL_DB)

@@ -412,6 +412,21 @@ them. The write side and the BIST address and data are shared by all eight macro
 are left to the placer. The registers are fixed for global placement only, so that
 repair can resize them.
 
+The macro's abstract carries no gate or wire of the macro itself, so the router's antenna
+check cannot see a net that crosses the macro edge. Inside the macro, an input's own wire
+reaches up to 41% of the kit's ratio limit of 200 (16.4 um2 of Metal2 over 0.20 um2 of
+gate in the macro's LEF). Every driven macro input and every cell input that a macro
+output drives therefore has an ``sg13g2_antennanp`` diode within 25 um, 1,456 in all: 118
+for each macro and one for each of the 512 read-data loads. The other 198 inputs of each
+macro are tied, and tie repair places a tie cell of its own beside each, whose diffusion
+joins the net on Metal1. Before global placement
+(``flow/diodes.tcl``), the macro inputs take the free sites nearest their pins, and the read
+registers then take theirs. The diodes stay fixed. The global route and each hold ECO give
+a diode back to a pin that a repair has moved onto a new net, or add one for a new load,
+and stop on any pin left without a diode within 25 um. ``make own-antenna`` checks the
+final GDS with the macros' and pads' own gates and metal, and counts each diffusion only
+from the metal that joins it.
+
 Keep-out
 ~~~~~~~~
 

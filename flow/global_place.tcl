@@ -112,7 +112,11 @@ dict for {port pad} $pads {
     place_chain $pad [list [$block findInst [get_full_name $buffer]]]
 }
 
+# antenna diodes at the macros and their read registers
+source flow/diodes.tcl
+reserve_macro_diodes 20
 source flow/place_line_store.tcl
+reserve_macro_diodes 20
 
 # Registers behind a clock gate are hung on the gate's own clock for global placement, because a
 # gated clock net of a dozen registers pulls a bank's bits together, away from their logic. The

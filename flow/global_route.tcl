@@ -1,5 +1,6 @@
 source flow/load_corners.tcl
 source flow/procs.tcl
+source flow/diodes.tcl
 
 # design and constraints
 read_db $build/6_1_level.odb
@@ -36,7 +37,10 @@ set_false_path -hold -to [get_ports dac_d*]
 macro_hold_uncertainty 0.5
 repair_timing -hold -hold_margin 0.05
 
+# antenna diodes at the macros
+add_macro_diodes 24
 detailed_placement -max_displacement {400 450}
+check_macro_diodes 25 $reports/macro_diodes.txt
 global_route -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 write_slack_table $reports/global_route_repaired.txt

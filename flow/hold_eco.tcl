@@ -1,5 +1,6 @@
 source flow/load_corners.tcl
 source flow/procs.tcl
+source flow/diodes.tcl
 
 # step and mode
 set step $::env(ECO_STEP)
@@ -55,7 +56,9 @@ if {$step eq "dac"} {
     repair_timing -hold -hold_margin 0.05
 }
 # legalize and save
+add_macro_diodes 24
 detailed_placement -max_displacement {400 450}
+check_macro_diodes 25 $reports/${name}_macro_diodes.txt
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
 global_connect
