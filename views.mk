@@ -10,7 +10,7 @@ VIEWS_SPEF ?= $(IR_ECO_SIGNOFF)/parasitics
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift mbist
 VIEWS_OPENROAD := openroad -no_init -threads 2 -exit
-LAYOUT_RUN ?= margin_build
+LAYOUT_RUN ?= antenna_build
 
 # The inputs are named by absolute path, so that make compares their dates without rebuilding the
 # layout behind them. A missing input stops the build with "No rule to make target".

@@ -158,26 +158,26 @@ Sampling frame_sync and status
 ``frame_sync`` and ``status[1:0]`` are timed in one raster cycle against a 5.0 ns output
 delay at the ``raster_clk`` pin. Their registers are clocked from a buffer beside the
 ``raster_clk`` pad, ahead of the raster clock tree. On the final database of run
-margin_build, with the parasitics of its main sign-off run, ``make output-change``
+antenna_build, with the parasitics of its main sign-off run, ``make output-change``
 (``scripts/output_change.tcl``) reads the paths launched by ``raster_clk`` into these pins:
-they change between 1.54 ns (fast corner) and 4.89 ns (slow corner) after the rising edge
-of ``raster_clk`` at its pin. The latest change is 0.19 ns later than the 4.70 ns that the
+they change between 1.55 ns (fast corner) and 4.90 ns (slow corner) after the rising edge
+of ``raster_clk`` at its pin. The latest change is 0.20 ns later than the 4.70 ns that the
 output delay and the 0.3 ns setup uncertainty allow, so the output delay that holds is
-4.81 ns. The miss is listed as open, because the board driver and the output pad into
+4.79 ns. The miss is listed as open, because the board driver and the output pad into
 5 pF alone take 3.93 ns.
 
 ===============  ===============  ===============
 Pin              Earliest, fast   Latest, slow
 ===============  ===============  ===============
-``frame_sync``   1.541 ns         4.879 ns
-``status[0]``    1.543 ns         4.877 ns
-``status[1]``    1.545 ns         4.885 ns
+``frame_sync``   1.547 ns         4.903 ns
+``status[0]``    1.549 ns         4.903 ns
+``status[1]``    1.549 ns         4.903 ns
 ===============  ===============  ===============
 
 A receiver must follow these rules:
 
 * A receiver clocked by ``raster_clk`` samples on the next rising edge when its setup
-  time and the board's clock skew come within 4.81 ns, and otherwise allows one raster
+  time and the board's clock skew come within 4.79 ns, and otherwise allows one raster
   cycle of uncertainty in where a change falls.
 * A receiver on its own clock synchronizes the pins and allows one raster period plus its
   own sampling period.

@@ -54,9 +54,9 @@ Interface                                          Reference       Budget
 =================================================  ==============  =================================================
 
 A value launched on a ``raster_clk`` edge is stable at ``frame_sync`` and ``status`` from
-4.81 ns before the next rising edge of ``raster_clk`` at its pin, once the 0.3 ns of clock
+4.79 ns before the next rising edge of ``raster_clk`` at its pin, once the 0.3 ns of clock
 uncertainty is allowed, and the old value is held until the launching edge. The budget of
-5.0 ns is missed by 0.19 ns (Integration notes, section Sampling frame_sync and status).
+5.0 ns is missed by 0.21 ns (Integration notes, section Sampling frame_sync and status).
 Every value lasts at least one output line (2,200 raster cycles in the shortest format),
 so the ISP should act on the level.
 

@@ -185,6 +185,52 @@ proc reserve_macro_diodes {reach} {
     puts "macro diodes: $added placed beside their pins"
 }
 
+# A spare diode may leave its net without a load, where a repair buffer drove it alone. Such a
+# buffer goes with it, and so does a buffer chain in front of it; a spare behind any other
+# driver stays.
+proc diode_spare_free {inst} {
+    set net [[$inst findITerm A] getNet]
+    set skip $inst
+    while {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $skip} {
+                return 1
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set skip [$driver getInst]
+        set net [[$skip findITerm A] getNet]
+    }
+    return 0
+}
+
+proc diode_release {net} {
+    set removed 0
+    while {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return $removed
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            return $removed
+        }
+        set buffer [[$net getFirstOutput] getInst]
+        set input [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+    return $removed
+}
+
 # after a repair
 proc add_macro_diodes {reach} {
     set block [ord::get_db_block]
@@ -230,13 +276,14 @@ proc add_macro_diodes {reach} {
     dict for {name entries} $diodes {
         foreach entry $entries {
             set inst [lindex $entry 0]
-            if {![info exists claimed($inst)] && [string match macro_diode_* [$inst getName]]} {
+            if {![info exists claimed($inst)] && [string match macro_diode_* [$inst getName]] && [diode_spare_free $inst]} {
                 lappend spares $entry
             }
         }
     }
 
     set reused 0
+    set removed 0
     foreach iterm $unserved {
         lassign [$iterm getAvgXY] found pin_x pin_y
         set nearest -1
@@ -253,13 +300,13 @@ proc add_macro_diodes {reach} {
         set inst [lindex $spares $choice 0]
         set spares [lreplace $spares $choice $choice]
         set diode_pin [$inst findITerm A]
-        if {[$diode_pin getNet] ne "NULL"} {
-            $diode_pin disconnect
-        }
+        set old_net [$diode_pin getNet]
+        $diode_pin disconnect
         $diode_pin connect [$iterm getNet]
+        incr removed [diode_release $old_net]
         incr reused
     }
-    puts "macro diodes: [llength $pins] pins, $reused spares taken back"
+    puts "macro diodes: [llength $pins] pins, $reused spares taken back, $removed buffers left without a load removed"
     reserve_macro_diodes $reach
 }
 

@@ -303,3 +303,10 @@ in a run of the mutant check alone on the same sources (``signoff run
 signoff/taikodrum.toml --only mutants -j 4``, 51 minutes), so the ``tool:`` row stays. On
 the same RTL, the record run of the build's first pass and a fresh-clone trial of the CI
 test on commit 24a76a1 had that proof decide the mutant equivalent, and read 24 of 30.
+
+The record run of ``antenna_build`` and a run of the CI checks (``--only
+lock,design,bench,coverage,mutants -j 4``, 51 minutes for the mutants) on the same RTL drew
+the same seven survivors, and the modulator proof ended without a verdict in both. The six
+survivors other than the modulator mutant are changes that no run of the bench catches,
+and each still wants a better test. ``signoff/pending`` lists them under the mutant bar, and
+the proof's fault under a row of its own, ``modulator-proof``.

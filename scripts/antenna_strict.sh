@@ -4,9 +4,10 @@ if [ $# -ne 4 ]; then
     echo "usage: scripts/antenna_strict.sh GDS TOPCELL FOLDER THREADS" >&2
     exit 2
 fi
-gds=$1
+# KLayout takes a relative report path from the input's folder
+gds=$(realpath -m "$1")
 topcell=$2
-folder=$3
+folder=$(realpath -m "$3")
 threads=$4
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 test -s "$gds" || { echo "antenna: no GDS at $gds"; exit 1; }

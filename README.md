@@ -8,31 +8,32 @@ The picture shows the routed chip of release 1.2 (run third_release_run, commit 
 
 ## Targets and results
 
-The release 1.2 column is from run third_release_run (commit 73acb42), its main sign-off run and the own scripts ([runs/third_release_run.rst](runs/third_release_run.rst)). The repaired column is the clock-gated chip with the servo, configuration and servo-margin repairs and one-cycle `frame_sync` and `status` timing, from run margin_build (commit 1fa738a, RTL of f26a6cb), its record sign-off run and the own scripts on its final database ([runs/margin_build.rst](runs/margin_build.rst)); that chip is not released.
+The release 1.2 column is from run third_release_run (commit 73acb42), its main sign-off run and the own scripts ([runs/third_release_run.rst](runs/third_release_run.rst)). The repaired column is the clock-gated chip with the servo, configuration and servo-margin repairs, one-cycle `frame_sync` and `status` timing and antenna diodes at the macros, from run antenna_build (commit 21976c2 and its diode mend, RTL of f26a6cb), its record sign-off run and the own scripts on its final database ([runs/antenna_build.rst](runs/antenna_build.rst)); that chip is not released.
 
 | Target | Required | Release 1.2 | Repaired, not released |
 |---|---|---|---|
-| Setup | 10.0 ns raster period, every mode | +0.467 ns (DAC output) | **-0.185 ns** (`status[1]`), every other path met: missed |
-| `frame_sync` and `status` | 5.0 ns output delay in one raster cycle, 4.70 ns after the uncertainty | timed over two cycles (6.99 ns in run mux_clean_build) | **4.89 ns**: missed ([runs/one_cycle_outputs.rst](runs/one_cycle_outputs.rst)) |
-| Hold | every mode and corner | +0.084 ns (`shift`, fast) | +0.047 ns (`shift`, fast) |
-| Cells | about 32,000 logic cells | 34,066 | 33,093 |
-| Utilization | 53% of core less keep-out | 54.2% | 53.7% |
+| Setup | 10.0 ns raster period, every mode | +0.467 ns (DAC output) | **-0.203 ns** (`status[0]`), every other path met: missed |
+| `frame_sync` and `status` | 5.0 ns output delay in one raster cycle, 4.70 ns after the uncertainty | timed over two cycles (6.99 ns in run mux_clean_build) | **4.90 ns**: missed ([runs/one_cycle_outputs.rst](runs/one_cycle_outputs.rst)) |
+| Hold | every mode and corner | +0.084 ns (`shift`, fast) | +0.102 ns (`dac_d[4]`, fast) |
+| Cells | about 32,000 logic cells | 34,066 | 33,094 |
+| Utilization | 53% of core less keep-out | 54.2% | 53.9% |
 | Routing and electrical | no overflow, violation or limit miss | none | none |
-| Static IR drop | 2% per rail at 1.25x virus power (1.6% at 1x) | 0.43% VDD, 0.39% VSS at 1x (93.8 mW) | 0.31% VDD, 0.37% VSS at 1x (81.6 mW) |
-| Current density | under 70% of the DC limit | 51.9% of that 70% | 46.0% of that 70% |
-| Drop at clock buffers | 1.5% per rail at 1.25x | 0.48% VDD, 0.45% VSS | 0.38% VDD, 0.38% VSS |
-| Clock-pin slew | 150 ps, typical corner | 49 ps | 79 ps |
-| Clock-path slew | 0.20 ns | 0.170 ns | 0.154 ns |
-| Clock skew | raster and pixel 0.3 ns, `scan_clk` 1.2 ns, `tck` 3.0 ns | 0.235, 0.233, 0.737, 1.676 ns | 0.251, 0.175, 0.996, 1.490 ns |
-| Raster insertion | 2.5 ns | 2.322 ns | 2.315 ns |
+| Static IR drop | 2% per rail at 1.25x virus power (1.6% at 1x) | 0.43% VDD, 0.39% VSS at 1x (93.8 mW) | 0.30% VDD, 0.38% VSS at 1x (81.9 mW) |
+| Current density | under 70% of the DC limit | 51.9% of that 70% | 42.2% of that 70% |
+| Drop at clock buffers | 1.5% per rail at 1.25x | 0.48% VDD, 0.45% VSS | 0.37% VDD, 0.39% VSS |
+| Clock-pin slew | 150 ps, typical corner | 49 ps | 93 ps |
+| Clock-path slew | 0.20 ns | 0.170 ns | 0.177 ns |
+| Clock skew | raster and pixel 0.3 ns, `scan_clk` 1.2 ns, `tck` 3.0 ns | 0.235, 0.233, 0.737, 1.676 ns | 0.295, 0.260, 1.021, 1.582 ns |
+| Raster insertion | 2.5 ns | 2.322 ns | 2.375 ns |
 | DRC and LVS | clean, no waiver | 0 markers, LVS 25 of 25 | 0 markers, LVS 25 of 25 |
+| Antennas, with the macros' own gates and wires | the kit's ratio limit of 200, each diffusion counted from the metal that joins it | not measured | 0 gates over the limit before seal ring and fill; the final GDS not yet read |
 | Keep-out | nothing below TopMetal1 | empty | empty |
 | 1080p25 line | 3,520 raster cycles | 3,520 | 3,520 |
-| Power virus | highest candidate | `virus_luma_inverted` ([runs/power_virus.rst](runs/power_virus.rst)) | `virus_luma_inverted`, 0.18% above the next |
-| Power under the virus | at most 84 mW for release 2.0 | 93.84 mW | 81.57 mW |
-| Power under the workload | recorded only | 87.09 mW | 75.05 mW |
+| Power virus | highest candidate | `virus_luma_inverted` ([runs/power_virus.rst](runs/power_virus.rst)) | not compared on this build (`virus_luma_inverted` 0.18% above the next in run margin_build) |
+| Power under the virus | at most 84 mW for release 2.0 | 93.84 mW | 81.94 mW |
+| Power under the workload | recorded only | 87.09 mW | not run on this build (75.05 mW in run margin_build) |
 | Testbench | every run passes | 17 of 17 RTL, 24 of 24 gate-level | 17 of 17 RTL, 24 of 24 gate-level |
-| Scan capture and BIST | pass on the final netlist | pass, with and without SDF ([runs/gate_level.rst](runs/gate_level.rst)) | pass, with and without SDF |
+| Scan capture and BIST | pass on the final netlist | pass, with and without SDF ([runs/gate_level.rst](runs/gate_level.rst)) | not ended when recorded (pass in run margin_build) |
 | Coverage | 90% of lines and branches | 99.0%, 95.2% | 99.0%, 95.1% |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 ([runs/mutants.rst](runs/mutants.rst)) | **23 of 30**, 17 of 20: missed |
 
@@ -42,9 +43,11 @@ Figures without a corner are at the slow corner. The repaired column's clock-pin
 
 The signed-off chip is release 1.2 (run third_release_run). One `make signoff` from a clean checkout of 73acb42, which still builds that chip, gave SIGNOFF PASS in both configurations as release runs, and every own script passed on the closed and the repaired database. The die is 3,030 um square (9,180,900 um2 of the 9,260,000 um2 that the locked limits allow).
 
-The main branch holds the clock-gated chip (71 clock gates in front of held registers) with repairs of four RTL defects, which release 1.2 carries too. The servo measured the distance to a pending frame start modulo 16, so a frame start 16 or 32 lines old locked the picture 16 or 32 lines off. The distance now saturates at 8, which is a missed frame. A decision at a distance of 7 was normal where `WIN_HI` was 7 and showed the frame eight lines late. It is now a missed frame. A committed configuration reached the DAC pins about 17 raster cycles before the old frame ended. Each datapath stage now takes the new set when the frame start reaches it. The testbench runs `servo_alias`, `servo_distance7` and `config_frame` fail on the RTL before that repair and pass on it ([runs/repair_build.rst](runs/repair_build.rst)). The fourth repair starts the read of each frame at most five input lines behind the writer, which an ISP within the fast limit, now stated as 0.088%, could otherwise overtake late in the field: D0 = 6 is always a drop, D0 = 7 a missed frame, and a `WIN_LO` above 5 counts as 5. The rewritten `servo_distance7` fails on the RTL before this repair and passes on it. The RTL is frozen again at f26a6cb. `frame_sync` and `status` are timed in one raster cycle, with their registers clocked from a buffer beside the `raster_clk` pad, ahead of the tree. Run margin_build (commit 1fa738a) built that chip, and its record sign-off run of the main configuration ended SIGNOFF OPEN with 27 checks passed, 81.57 mW under the virus against the 84 mW goal ([runs/margin_build.rst](runs/margin_build.rst)). The hot-spot repair on its final database found no hot spot and changed nothing. That configuration's record run ended SIGNOFF OPEN with 28 checks passed, open on the same two items, and every own script passed on both databases.
+The main branch holds the clock-gated chip (71 clock gates in front of held registers) with repairs of four RTL defects, which release 1.2 carries too. The servo measured the distance to a pending frame start modulo 16, so a frame start 16 or 32 lines old locked the picture 16 or 32 lines off. The distance now saturates at 8, which is a missed frame. A decision at a distance of 7 was normal where `WIN_HI` was 7 and showed the frame eight lines late. It is now a missed frame. A committed configuration reached the DAC pins about 17 raster cycles before the old frame ended. Each datapath stage now takes the new set when the frame start reaches it. The testbench runs `servo_alias`, `servo_distance7` and `config_frame` fail on the RTL before that repair and pass on it ([runs/repair_build.rst](runs/repair_build.rst)). The fourth repair starts the read of each frame at most five input lines behind the writer, which an ISP within the fast limit, now stated as 0.088%, could otherwise overtake late in the field: D0 = 6 is always a drop, D0 = 7 a missed frame, and a `WIN_LO` above 5 counts as 5. The rewritten `servo_distance7` fails on the RTL before this repair and passes on it. The RTL is frozen again at f26a6cb. `frame_sync` and `status` are timed in one raster cycle, with their registers clocked from a buffer beside the `raster_clk` pad, ahead of the tree. Run antenna_build (commit 21976c2 and its diode mend, RTL of f26a6cb) built that chip with antenna diodes at the macros, and its record sign-off run of the main configuration ended SIGNOFF OPEN with 27 checks passed, open on output slack and mutants as before, and 81.94 mW under the virus against the 84 mW goal ([runs/antenna_build.rst](runs/antenna_build.rst)). The hot-spot configuration's repair and sign-off run had not ended when these records were written, so that configuration has no result on this chip yet.
 
-It misses two held targets, each open in `signoff/pending` with its figure and cause. The three output pins arrive up to 4.89 ns after `raster_clk` at the slow corner, 0.19 ns later than their one-cycle budget allows, because the board driver and the output pad into 5 pF alone take 3.93 ns of the 4.70 ns. Three ways were tried ([runs/one_cycle_outputs.rst](runs/one_cycle_outputs.rst)). Release 1.2 timed these pins over two cycles. The mutant draw over all modules reads 23 of 30 against 26, with six survivors that reach no output under the specification's stimulus and the modulator mutant whose proof did not end ([runs/mutants.rst](runs/mutants.rst)). The design is not changed to remove a mutant, so release 2.0 was not made, and release 1.2 stays the signed-off chip.
+A check of margin_build's GDS with the macros' own gates and wires, counting each diffusion only from the metal that joins it, found a net into a macro over the kit's antenna limit (228 on Metal4 against 200, at `B_BIST_ADDR[6]` of bank 3), which neither the router's check nor sign-off's antenna check sees. Every driven macro input and every cell input that a macro output drives now has an antenna diode within 25 um, placed before global placement and kept through the repairs (Architecture, section Macros). `make own-antenna` runs that check on the final GDS. On run antenna_build it found no gate over the limit on the routed GDS before the seal ring and fill, which add no wire to any net. Its run on the final GDS had not ended when these records were written. Release 1.2's flow put no diode at the macro pins, and its GDS was not checked this way.
+
+It misses two held targets, each open in `signoff/pending` with its figure and cause. The three output pins arrive up to 4.90 ns after `raster_clk` at the slow corner, 0.20 ns later than their one-cycle budget allows, because the board driver and the output pad into 5 pF alone take 3.93 ns of the 4.70 ns. Three ways were tried ([runs/one_cycle_outputs.rst](runs/one_cycle_outputs.rst)). Release 1.2 timed these pins over two cycles. The mutant draw over all modules reads 23 of 30 against 26. Six survivors are changes that no run of the bench catches, and each still wants a better test. The seventh is the modulator mutant, which is equivalent but whose proof did not end ([runs/mutants.rst](runs/mutants.rst)). The design is not changed to remove a mutant, so release 2.0 was not made, and release 1.2 stays the signed-off chip.
 
 The command's proof of one equivalent `modulator` mutant runs under a CPU limit fixed in its own command line. On release 1.2's RTL it ended without a verdict in fifteen of twenty-six runs, failing a release run; it decided in both of release 1.2's release runs. `make own-modulator-carry` stands in for that proof and passes ([runs/releases.rst](runs/releases.rst)).
 
@@ -72,6 +75,7 @@ The IHP SG13G2 kit is read in place from `$PDK_ROOT/ihp-sg13g2` and `$FLOW_HOME/
 | `make ci` | the CI test (28 to 51 minutes in trials on fresh clones of the repair_build and margin_build commits, on this machine) |
 | `make layout` | RTL to filled GDS in `build/flow` |
 | `make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release GATESIM_JOBS=11` | layout, both sign-off configurations as release runs, IR repair and own scripts (2 hours 55 minutes) |
+| `make own-antenna` | the kit's antenna deck on the final GDS with the macros' own gates and wires, each diffusion counted from the metal that joins it (over half an hour) |
 | `make own-bad` | each own check on a bad input, which must fail |
 | `make views` | hand-off views in `build/views`, checked |
 | `make pin-list` | `doc/pin_list.rst` from the database |
