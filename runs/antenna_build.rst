@@ -68,11 +68,10 @@ Antennas
 
    antenna: 0 gates over a limit, 0 markers
 
-The first ``make own-antenna`` on the final GDS (``build/flow/7_final.gds``) read it for 60
-minutes and then failed, because KLayout took the relative report path from the input's
-folder and could not write the report. ``scripts/antenna_strict.sh`` now passes absolute
-paths. Its run again on the final GDS had not ended when these records were written. The
-seal ring and the fill add no wire to any net.
+``make own-antenna`` on the final GDS with seal ring and fill (``build/flow/7_final.gds``,
+63 minutes, on one core whatever the thread count)::
+
+   antenna: 0 gates over a limit, 0 markers
 
 Sign-off
 --------
@@ -123,12 +122,73 @@ corners                                      ``vid_clk`` 0.260 ns, ``scan_clk`` 
 The raster skew is 5 ps inside its 0.3 ns limit, against 0.251 ns in run margin_build; the
 latest raster sink is a macro's ``B_BIST_CLK`` pin.
 
+The gate-level scan capture and memory BIST ran on the final netlist with the SDFs written
+from the record run's parasitics (``make own-scan-capture own-mbist-netlist``, part of
+``make signoff-own``):
+
+=======================  ===========================================================
+Simulation               Result
+=======================  ===========================================================
+scan capture             PASS without delays and with the SDF of the slow and fast
+                         corners: 5 patterns, 3,735 pixel and 16,775 raster captures
+BIST, good macros        PASS without delays and with both SDFs: done, no fail bit
+BIST, one faulty macro   PASS without delays for each of the eight macros: the fail
+                         bit of that macro alone
+=======================  ===========================================================
+
+Hot-spot configuration
+----------------------
+
+``make ir-eco`` ran the hot-spot finder on the IR map of the main configuration's record
+run. It marked no hot spot, and the edit session changed nothing::
+
+   VDD worst square 4.49 mV (0.374%) at 1340 2660 um, 0 over 18.67 mV
+   VSS worst square 5.68 mV (0.473%) at 1500 2440 um, 0 over 18.67 mV
+   VDD 0 cells over 14.00 mV
+   VSS 0 cells over 14.00 mV
+   ir_repair: stacks added 0, straps added 0, clock buffers moved 0
+   ir_repair: changes 0
+
+The unchanged database then took the final stage and the GDS step in ``build/ir_eco``. The
+configuration's record run (``make ir-eco-signoff SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--record``) gave::
+
+   SIGNOFF OPEN taikodrum_ir_eco (not signed off): 28 passed; open: mutants, slack
+
+Its slack (-0.20319 ns at ``status[0]``, 3 pins, 0.6092 ns in all), hold (+0.1016 ns),
+power (81.94 mW) and IR drop (0.299% on VDD, 0.379% on VSS) equal the main run's.
+``frozen`` (5 of 5), DRC (3 of 3), LVS (25 of 25), gatesim (24 of 24) and the other checks
+passed; the draw read 23 of 30 with the same survivors, and the modulator proof ended
+without a verdict again. The ``taikodrum_ir_eco`` rows of ``runs/signoff.csv`` are from
+this run.
+
+The own scripts on the repaired database are ``make -k ir-eco-own``'s targets, run as two
+makes side by side: ``own-antenna`` alone, and the others with ``-j5`` (``FINAL_DB``,
+``SIGNOFF_OUT``, ``OWN`` and ``SCAN_CHAINS`` as ``ir-eco-own`` sets them). All passed with
+the figures of the main database: skew (raster 0.295 ns, insertion 2.375 ns), slew 0.177
+ns, utilization 53.9%, current density, clock-buffer drop (0.374% VDD, 0.392% VSS),
+TopMetal2, scan shift, four-state reset, modulator carry, and the IR map (0.299% and
+0.379%). The gate-level scan capture passed without delays and with both SDFs, and the
+memory BIST on the netlist passed without delays and with both SDFs with good macros, and
+without delays with a stuck cell in each of the eight macros in turn (the fail bit of that
+macro alone). ``make own-antenna`` on ``build/ir_eco/7_final.gds`` (71 minutes)::
+
+   antenna: 0 gates over a limit, 0 markers
+
+After the sign-off
+------------------
+
+On the same checkout, with the main final database and the typical SPEF of its record
+run, ``make -j3 virus-compare`` put ``virus_luma_inverted`` highest at 81.90 mW, 0.18%
+above ``virus_preemph`` (81.75 mW), and the workload (``ramp``) at 75.27 mW. ``make -j3
+views views-bad`` wrote the hand-off views from the repaired database, one corner a
+session, and passed its check (``raster_clk`` to ``frame_sync`` at the smallest load
+3.573, 2.116 and 1.451 ns at the slow, typical and fast corners); both of its bad inputs
+failed as they must. ``make -k -j2 own-bad`` passed: each bad input failed its check, the
+stricter antenna deck on ``tests/cases/antenna_bad.py`` included (1 gate over the limit,
+at Metal4).
+
 Not run
 -------
 
-The records were written while ``make signoff`` went on. At that point the gate-level scan
-capture and memory BIST on the final netlist, the hot-spot repair and its configuration's
-record sign-off run, and ``make -k ir-eco-own`` had not ended, so this run has no result
-for them; the ``taikodrum_ir_eco`` rows of ``runs/signoff.csv`` are still those of run
-margin_build. ``make virus-compare``, ``make views``, ``make own-bad`` (its antenna part
-was run alone and failed as it must) and a fresh-clone CI trial were not run on this build.
+A fresh-clone CI trial was not run on this build.

@@ -306,7 +306,8 @@ test on commit 24a76a1 had that proof decide the mutant equivalent, and read 24 
 
 The record run of ``antenna_build`` and a run of the CI checks (``--only
 lock,design,bench,coverage,mutants -j 4``, 51 minutes for the mutants) on the same RTL drew
-the same seven survivors, and the modulator proof ended without a verdict in both. The six
+the same seven survivors, and the modulator proof ended without a verdict in both; so did
+the record run of that build's hot-spot configuration. The six
 survivors other than the modulator mutant are changes that no run of the bench catches,
 and each still wants a better test. ``signoff/pending`` lists them under the mutant bar, and
 the proof's fault under a row of its own, ``modulator-proof``.

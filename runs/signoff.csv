@@ -22,16 +22,16 @@ taikodrum_ir_eco,bench_line_cycles,3520
 taikodrum_ir_eco,bench_virus_end_ns,1.9988e+06
 taikodrum_ir_eco,bench_virus_start_ns,1.6468e+06
 taikodrum_ir_eco,bench_virus_swing_codes,1023
-taikodrum_ir_eco,cell_area_um2,741609
+taikodrum_ir_eco,cell_area_um2,747255
 taikodrum_ir_eco,core_area_um2,5.37428e+06
 taikodrum_ir_eco,die_area_um2,9.1809e+06
-taikodrum_ir_eco,excepted_endpoints,4422
+taikodrum_ir_eco,excepted_endpoints,4358
 taikodrum_ir_eco,exceptions,24
-taikodrum_ir_eco,hold_slack_ns,0.046977
+taikodrum_ir_eco,hold_slack_ns,0.101603
 taikodrum_ir_eco,max_delays_ns,113.468
 taikodrum_ir_eco,period_ns,10
-taikodrum_ir_eco,power_mw,81.5748
-taikodrum_ir_eco,setup_slack_ns,-0.18504
+taikodrum_ir_eco,power_mw,81.9425
+taikodrum_ir_eco,setup_slack_ns,-0.203195
 taikodrum_ir_eco,synth_cells,34913
 taikodrum_ir_eco,timed_endpoints,40604
-taikodrum_ir_eco,wire_length_um,2.84945e+06
+taikodrum_ir_eco,wire_length_um,2.80878e+06

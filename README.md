@@ -26,14 +26,14 @@ The release 1.2 column is from run third_release_run (commit 73acb42), its main 
 | Clock skew | raster and pixel 0.3 ns, `scan_clk` 1.2 ns, `tck` 3.0 ns | 0.235, 0.233, 0.737, 1.676 ns | 0.295, 0.260, 1.021, 1.582 ns |
 | Raster insertion | 2.5 ns | 2.322 ns | 2.375 ns |
 | DRC and LVS | clean, no waiver | 0 markers, LVS 25 of 25 | 0 markers, LVS 25 of 25 |
-| Antennas, with the macros' own gates and wires | the kit's ratio limit of 200, each diffusion counted from the metal that joins it | not measured | 0 gates over the limit before seal ring and fill; the final GDS not yet read |
+| Antennas, with the macros' own gates and wires | the kit's ratio limit of 200, each diffusion counted from the metal that joins it | not measured | 0 gates over the limit on the final GDS of both configurations |
 | Keep-out | nothing below TopMetal1 | empty | empty |
 | 1080p25 line | 3,520 raster cycles | 3,520 | 3,520 |
-| Power virus | highest candidate | `virus_luma_inverted` ([runs/power_virus.rst](runs/power_virus.rst)) | not compared on this build (`virus_luma_inverted` 0.18% above the next in run margin_build) |
+| Power virus | highest candidate | `virus_luma_inverted` ([runs/power_virus.rst](runs/power_virus.rst)) | `virus_luma_inverted`, 0.18% above the next |
 | Power under the virus | at most 84 mW for release 2.0 | 93.84 mW | 81.94 mW |
-| Power under the workload | recorded only | 87.09 mW | not run on this build (75.05 mW in run margin_build) |
+| Power under the workload | recorded only | 87.09 mW | 75.27 mW |
 | Testbench | every run passes | 17 of 17 RTL, 24 of 24 gate-level | 17 of 17 RTL, 24 of 24 gate-level |
-| Scan capture and BIST | pass on the final netlist | pass, with and without SDF ([runs/gate_level.rst](runs/gate_level.rst)) | not ended when recorded (pass in run margin_build) |
+| Scan capture and BIST | pass on the final netlist | pass, with and without SDF ([runs/gate_level.rst](runs/gate_level.rst)) | pass, with and without SDF |
 | Coverage | 90% of lines and branches | 99.0%, 95.2% | 99.0%, 95.1% |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 ([runs/mutants.rst](runs/mutants.rst)) | **23 of 30**, 17 of 20: missed |
 
@@ -43,9 +43,9 @@ Figures without a corner are at the slow corner. The repaired column's clock-pin
 
 The signed-off chip is release 1.2 (run third_release_run). One `make signoff` from a clean checkout of 73acb42, which still builds that chip, gave SIGNOFF PASS in both configurations as release runs, and every own script passed on the closed and the repaired database. The die is 3,030 um square (9,180,900 um2 of the 9,260,000 um2 that the locked limits allow).
 
-The main branch holds the clock-gated chip (71 clock gates in front of held registers) with repairs of four RTL defects, which release 1.2 carries too. The servo measured the distance to a pending frame start modulo 16, so a frame start 16 or 32 lines old locked the picture 16 or 32 lines off. The distance now saturates at 8, which is a missed frame. A decision at a distance of 7 was normal where `WIN_HI` was 7 and showed the frame eight lines late. It is now a missed frame. A committed configuration reached the DAC pins about 17 raster cycles before the old frame ended. Each datapath stage now takes the new set when the frame start reaches it. The testbench runs `servo_alias`, `servo_distance7` and `config_frame` fail on the RTL before that repair and pass on it ([runs/repair_build.rst](runs/repair_build.rst)). The fourth repair starts the read of each frame at most five input lines behind the writer, which an ISP within the fast limit, now stated as 0.088%, could otherwise overtake late in the field: D0 = 6 is always a drop, D0 = 7 a missed frame, and a `WIN_LO` above 5 counts as 5. The rewritten `servo_distance7` fails on the RTL before this repair and passes on it. The RTL is frozen again at f26a6cb. `frame_sync` and `status` are timed in one raster cycle, with their registers clocked from a buffer beside the `raster_clk` pad, ahead of the tree. Run antenna_build (commit 21976c2 and its diode mend, RTL of f26a6cb) built that chip with antenna diodes at the macros, and its record sign-off run of the main configuration ended SIGNOFF OPEN with 27 checks passed, open on output slack and mutants as before, and 81.94 mW under the virus against the 84 mW goal ([runs/antenna_build.rst](runs/antenna_build.rst)). The hot-spot configuration's repair and sign-off run had not ended when these records were written, so that configuration has no result on this chip yet.
+The main branch holds the clock-gated chip (71 clock gates in front of held registers) with repairs of four RTL defects, which release 1.2 carries too. The servo measured the distance to a pending frame start modulo 16, so a frame start 16 or 32 lines old locked the picture 16 or 32 lines off. The distance now saturates at 8, which is a missed frame. A decision at a distance of 7 was normal where `WIN_HI` was 7 and showed the frame eight lines late. It is now a missed frame. A committed configuration reached the DAC pins about 17 raster cycles before the old frame ended. Each datapath stage now takes the new set when the frame start reaches it. The testbench runs `servo_alias`, `servo_distance7` and `config_frame` fail on the RTL before that repair and pass on it ([runs/repair_build.rst](runs/repair_build.rst)). The fourth repair starts the read of each frame at most five input lines behind the writer, which an ISP within the fast limit, now stated as 0.088%, could otherwise overtake late in the field: D0 = 6 is always a drop, D0 = 7 a missed frame, and a `WIN_LO` above 5 counts as 5. The rewritten `servo_distance7` fails on the RTL before this repair and passes on it. The RTL is frozen again at f26a6cb. `frame_sync` and `status` are timed in one raster cycle, with their registers clocked from a buffer beside the `raster_clk` pad, ahead of the tree. Run antenna_build (commit 21976c2 and its diode mend, RTL of f26a6cb) built that chip with antenna diodes at the macros, and its record sign-off run of the main configuration ended SIGNOFF OPEN with 27 checks passed, open on output slack and mutants as before, and 81.94 mW under the virus against the 84 mW goal ([runs/antenna_build.rst](runs/antenna_build.rst)). In the hot-spot configuration the repair found no hot spot, and its record run ended SIGNOFF OPEN on the same two items with the same figures.
 
-A check of margin_build's GDS with the macros' own gates and wires, counting each diffusion only from the metal that joins it, found a net into a macro over the kit's antenna limit (228 on Metal4 against 200, at `B_BIST_ADDR[6]` of bank 3), which neither the router's check nor sign-off's antenna check sees. Every driven macro input and every cell input that a macro output drives now has an antenna diode within 25 um, placed before global placement and kept through the repairs (Architecture, section Macros). `make own-antenna` runs that check on the final GDS. On run antenna_build it found no gate over the limit on the routed GDS before the seal ring and fill, which add no wire to any net. Its run on the final GDS had not ended when these records were written. Release 1.2's flow put no diode at the macro pins, and its GDS was not checked this way.
+The macros' LEF abstracts give the router none of the macros' own gates and wires, so neither the router's antenna check nor sign-off's sees a net that crosses a macro edge. Every driven macro input and every cell input that a macro output drives has an antenna diode within 25 um, placed before global placement and kept through the repairs (Architecture, section Macros). `make own-antenna` reads the final GDS with the macros' own gates and wires and counts each diffusion only from the metal that joins it. On run antenna_build it found no gate over the kit's limit of 200 in the final GDS of either configuration. Release 1.2's flow put no diode at the macro pins, and its GDS was not checked this way.
 
 It misses two held targets, each open in `signoff/pending` with its figure and cause. The three output pins arrive up to 4.90 ns after `raster_clk` at the slow corner, 0.20 ns later than their one-cycle budget allows, because the board driver and the output pad into 5 pF alone take 3.93 ns of the 4.70 ns. Three ways were tried ([runs/one_cycle_outputs.rst](runs/one_cycle_outputs.rst)). Release 1.2 timed these pins over two cycles. The mutant draw over all modules reads 23 of 30 against 26. Six survivors are changes that no run of the bench catches, and each still wants a better test. The seventh is the modulator mutant, which is equivalent but whose proof did not end ([runs/mutants.rst](runs/mutants.rst)). The design is not changed to remove a mutant, so release 2.0 was not made, and release 1.2 stays the signed-off chip.
 
