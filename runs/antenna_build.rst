@@ -188,7 +188,11 @@ failed as they must. ``make -k -j2 own-bad`` passed: each bad input failed its c
 stricter antenna deck on ``tests/cases/antenna_bad.py`` included (1 gate over the limit,
 at Metal4).
 
-Not run
--------
+CI trial
+--------
 
-A fresh-clone CI trial was not run on this build.
+``.ci/run`` on a fresh clone of commit 90f6610 with an empty ``HOME`` passed in 51 minutes.
+Its sign-off part ended ``SIGNOFF PARTIAL`` with the bench (17 of 17) and coverage passed
+and the mutants open under their row (23 of 30, the same seven survivors, the modulator
+proof again without a verdict), and ``make own-modulator-carry``, the
+global placement, ``make early`` and ``make check-floorplan`` passed.
